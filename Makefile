@@ -1,0 +1,30 @@
+# Embroidery-RMR build entry points
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+.PHONY: all ci bench bench-slice model-tests help
+
+all: help
+
+help:
+	@echo "make ci           landing checks (bench, mutants, model tests, slice to global placement, early sign-off)"
+	@echo "make bench        testbench through signoff at the top"
+	@echo "make model        Murphi protocol models (outside CI)"
+	@echo "make slice-place  slice from RTL to placement"
+	@echo "make top-place    top from RTL to placement"
+
+ci:
+	scripts/ci.sh
+
+bench:
+	signoff run signoff/rmr_top.toml --only lock,design,bench --out build/signoff/bench_top
+
+bench-slice:
+	signoff run signoff/rmr_slice.toml --only lock,design,bench --out build/signoff/bench_slice
+
+model-tests:
+	python3 -m pytest -q tests
+
+-include flow/flow.mk
+-include model/murphi/model.mk
