@@ -1,0 +1,920 @@
+Embroidery-RMR specification
+============================
+
+Embroidery-RMR is the multicast replica metadata regenerator in the egress of
+a 64-port switch. The queue manager hands it one packet per cycle, a 64-bit
+descriptor with the packet's 240-bit restored header, and the block sends one
+304-bit replica to every egress port that the packet's multicast group
+reaches. The switch has four egress pipes of 16 ports, and each pipe has its
+own slice, which walks the group's replication list in its own tables and
+feeds the pipe's egress parser. When a packet has left every pipe it names,
+its handle goes back to the queue manager for release.
+
+The block is built in ASAP7 at 1.125 GHz (888.9 ps) at the SS corner. What
+is seen at the ports and registers is fixed in *Embroidery-RMR interface*.
+This document explains how the block meets it, with the sizes, latencies and
+budgets behind the design.
+
+Levels and instances
+--------------------
+
+There are two levels. ``rmr_slice`` is hardened once and placed four times.
+``rmr_top`` holds the spine logic and the four slice instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Pipe
+     - Place
+     - Orientation
+   * - ``u_slice0``
+     - 0
+     - north-west
+     - R0
+   * - ``u_slice1``
+     - 1
+     - south-west
+     - R0
+   * - ``u_slice2``
+     - 2
+     - north-east
+     - MY, mirror of ``u_slice0``
+   * - ``u_slice3``
+     - 3
+     - south-east
+     - MY, mirror of ``u_slice1``
+
+A slice takes no parameter override and does not know its own number. The
+top works out everything that depends on the pipe before the spine: the
+slice's packet valid from the pipe mask, and the exclusion bit ``pkt_excl``,
+which is set when prune_en is set and the ingress port lies in that pipe.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 888.9 ps
+     - 10 ns
+     - datapath, tables, table control, live mask, fence
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - APB slave and register file
+
+In ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1. The
+clock uncertainty is 25 ps for setup and 8 ps for hold. Setup is closed at
+SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
+
+Data flow
+---------
+
+The top's ``rmr_ingress`` takes the packet into its input register, behind a
+two-entry skid so that ``qm_ready`` can come from a register. It keeps 16
+packet credits for each slice and dispatches a packet, in arrival order, once
+every slice that its pipe mask names has a credit. ``rmr_spine`` registers
+the packet once more and broadcasts it down the spine to the four slices,
+each with its own valid.
+
+In the slice, ``rmr_slice_in`` buffers the packet, gives it one of 16 slots,
+writes its header into the header store and reads the group head.
+``rmr_walker`` then reads the list one node per cycle, checks parity and the
+exclusion ID, masks the bitmap with the live mask and the ingress exclusion,
+and looks up the override class. ``rmr_expander`` picks one port per cycle
+from the masked bitmap, and ``rmr_merge`` builds the replica from the header
+and the override entry. ``rmr_skid`` holds replicas for the parser's credit
+link. When a packet's walk has ended and its last replica has left, the
+expander puts its handle on the slice's release lane.
+
+Cycle plan
+~~~~~~~~~~
+
+Edges are counted from the acceptance edge, edge 0, for one packet into an
+idle block with credits available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register or SRAM that takes the packet
+   * - 0
+     - top input register (``qm_valid`` and ``qm_ready`` high)
+   * - 1
+     - spine register, after dispatch
+   * - 2
+     - slice input buffer
+   * - 3
+     - header store write and group head read, context into the packet queue
+   * - 4
+     - first node read, with the head pointer
+   * - 5
+     - node checked and masked, replication ID registered
+   * - 6
+     - class looked up, expander loaded
+   * - 7
+     - pick-and-clear, override and header store reads, skid entry reserved
+   * - 8
+     - merged replica into the skid head, ``repN_valid`` high
+   * - 9
+     - the parser samples the first replica
+
+The first replica therefore reaches the parser 9 cycles (8.0 ns) after
+acceptance, against the specification's limit of 11. The class lookup has a
+stage of its own because the compare, priority and class mux do not fit
+behind the node SRAM read at SS (see the class lookup below). The two spare
+cycles are kept for stages that placed timing may ask for away from the
+node pointer loop, the first candidate being a second register on the
+spine. Any stage added is entered in this table, and the testbench's
+workload run reports the final count as ``first_replica_cycles``.
+
+Next-pointer loop
+~~~~~~~~~~~~~~~~~
+
+The next pointer (node bits [40:32]), with bit 8 as the bank select, and the
+end bit [41] go straight from the node SRAM's output to the address and
+enables of the next read. The walk reads one node per cycle only because this
+loop has no register on it. A register there would read a node every other
+cycle, so one-port nodes would run at 500 per mille. No stage may be added on
+this loop, whatever placed timing asks for.
+
+The loop has 888.9 - 25 (uncertainty) - 240 (SRAM clock to output with the
+derate) - 50 (SRAM setup) = about 574 ps for the bank output mux, the address
+mux and the wire back to the banks' pins. Parity, the exclusion ID and the
+mask are checked beside it in the edge 5 stage. A read that was issued from a
+node that then fails its parity check is discarded. When the expander is
+still busy with a node of several ports, the walker keeps the pointer in a
+register and issues the read again from it. That register only feeds the
+address mux, so the running loop stays without one.
+
+The group head read to the first node read (edges 3 to 4) is the same kind
+of path with the same budget.
+
+Header store port schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM in the slice is single-port, so every access is planned. The
+header store (two 256x128 macros, written and read as one 256-bit row) takes
+one write per packet at arrival and one read for its first replica. Later
+replicas of the same packet take the in-flight line instead. Reads win, and
+a waiting write stays in the input buffer.
+
+A packet with two or more replicas in the pipe therefore uses two port
+cycles and sends at least two replicas, so the port keeps up with one
+replica per cycle. A packet with one replica needs a read and a write for
+that one replica, and a stream of them runs at one replica every two cycles.
+This is why the specification's rate of one replica per cycle holds only for
+packets of two or more replicas. The steady state looks like this (packets
+B, C, D, E back to back):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - n
+     - n+1
+     - n+2
+     - n+3
+   * - header store port
+     - read B
+     - write D
+     - read C
+     - write E
+   * - replica, two per packet
+     - B1
+     - B2 from the line
+     - C1
+     - C2 from the line
+   * - replica, one per packet
+     - B1
+     - none
+     - C1
+     - none
+
+In-flight line
+~~~~~~~~~~~~~~
+
+The in-flight line is a register in ``rmr_merge`` that holds the last header
+read from the store, with its three parity bits, a valid bit and the slot
+number of its packet as the tag. Every header store read loads it. A replica
+takes the line instead of the store when the line is valid and its tag
+equals the replica's slot. The line is marked invalid when the packet in its
+slot is released, so the tag names one packet, not only a slot, and the
+first replica of a packet always misses and reads the store.
+
+Invalidation at release is what makes the tag safe. A generation bit per
+slot instead would not be. Slot 3 can hold packet P (generation 0), which
+loads the line, then packet Q (generation 1), which sends nothing in this
+pipe and so reads nothing, then packet R (generation 0 again), whose first
+replica would match and get P's header.
+
+Replica count and release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot keeps a replica count. It rises by the popcount of every masked
+node and falls by one for every replica that leaves the slice. A packet is
+released when its walk has ended and its count is zero. This also covers a
+list whose last nodes mask to nothing, and a packet that sends nothing in
+the pipe. The count and the walk's end flag are updated together, so a last
+replica that leaves in the same cycle as the walk ends gives exactly one
+release.
+
+Two packets can qualify in the same cycle. Packet P0's last replica leaves at
+edge 9, and packet P1, whose only port in the pipe is down and whose header
+write waited behind P0's read, ends its walk with a count of zero at the same
+edge. The release lane has a one-entry holding register for this case. A
+release from a leaving replica goes out at once, a release from the walker
+goes to the holding register when the lane is busy, and the holding register
+goes out at the next free cycle. The walker stalls while the holding
+register is full. Releases from leaving replicas come back to back only
+while the skid drains one-replica packets that it held during a credit
+stall, so the holding register waits at most about ``SKID_DEPTH`` cycles.
+Release order across packets is free.
+
+Output skid
+~~~~~~~~~~~
+
+``SKID_DEPTH`` is the slice's sizing parameter. A pick reserves a skid entry
+at edge 7, and the entry comes back through the same term that pops the
+skid, at the edge where the parser samples the replica (edge 9). The next
+pick that can use it is at edge 10, so each entry serves one replica every 3
+cycles and a depth of 3 sustains one replica per cycle. A depth of 2 gives
+two replicas every three cycles (667 per mille), so the usable range is 3 to
+6 of the 2 to 6 that the customer accepts. A deeper skid lets the walker and
+expander run further ahead while the parser holds back credits.
+
+The depth is set once, after the first synthesis of the slice. It is the
+depth within 3 to 6 whose estimated slice size comes nearest the planned
+22,000 cells, taking about 550 cells per entry (the plan's 2,200 cells at a
+depth of 4). If even the nearest depth misses by more than one entry, the
+planned slice size in the section on size is corrected instead.
+
+Parser credit link
+~~~~~~~~~~~~~~~~~~
+
+The slice's credit counter resets to 8, the parser's buffer depth. A replica
+is loaded into the skid's head register only while the counter is above
+zero, and the counter falls by one at that edge. The round trip of one
+credit passes these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Event
+   * - L
+     - skid head, credit counter
+     - replica launched, counter falls
+   * - L+1
+     - parser input buffer
+     - parser samples the replica
+   * - L+2
+     - parser credit register
+     - earliest credit pulse on ``repN_credit``
+   * - L+3
+     - slice credit input register
+     - credit sampled in the slice
+   * - L+4
+     - credit counter
+     - counter rises
+   * - L+5
+     - skid head
+     - next replica launched on that credit
+
+A credit is away for 5 cycles, so 5 credits keep one replica per cycle on
+the link. The parser's 8 leave 3 cycles for a parser that takes a replica
+from its buffer later than the cycle after it arrived. Credits are ignored
+while the slice is in reset, and the parsers are reset with the block.
+
+Note that the credit link and the skid cover different loops. The 8
+credits cover the round trip to the parser, and the skid covers the 3-cycle
+loop from pick to leave inside the slice.
+
+The top's 16 packet credits per slice cover the loop from dispatch to slot
+release in the same way, with a slot freed only when its packet is released.
+
+Class lookup
+------------
+
+The range table holds 16 entries of {valid, first boundary, class} in flops.
+It is an interval table in the sense of interval labelling (Vounckx et al.,
+"Fault-Tolerant Compact Routing based on Reduced Structural Information in
+Wormhole-Switching based Networks", section 1.3): each interval is held by
+its first boundary, it ends where the next one begins, and the last one
+wraps around to the first.
+
+The rule in hardware is defined by entry number. A replication ID takes the
+class of the highest-numbered valid entry whose boundary is not above it. An
+ID below every valid boundary wraps to the class of the highest-numbered
+valid entry, and with no valid entry the class is 0. With the entries in
+ascending order of boundary, this is exactly interval labelling.
+
+Take a table with entry 0 = {0x1000, class 2}, entry 1 = {0x4000, class 5},
+entry 2 = {0xA000, class 7}, and the rest invalid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replication ID
+     - Entries with boundary not above it
+     - Class
+   * - 0x4123
+     - 0, 1
+     - 5
+   * - 0xF000
+     - 0, 1, 2
+     - 7
+   * - 0x0800
+     - none, wraps to entry 2
+     - 7
+
+The interval of entry 2 is then 0xA000 to 0x0FFF through the wrap.
+
+Now suppose software adds entry 3 = {0x2000, class 9} without sorting. The
+rule still gives an exact answer: 0xB000 takes class 9 (entry 3 is the
+highest-numbered entry at or below it), 0x1800 takes class 2 (only entry 0
+qualifies), and 0x0800 wraps to entry 3 and takes class 9. Entry 2 can never
+win, because entry 3's boundary lies below every ID that entry 2 covers. An
+unsorted table is legal, but what it gives is rarely what was meant, so
+software keeps the table sorted.
+
+The lookup is 16 compares of 16 bits, a priority pick and a 16-way class
+mux. From the node SRAM output this took about 890 ps even with an order
+matrix (the plan's estimate), so it has its own stage from the registered
+replication ID at edge 5 to the expander at edge 6. It then starts from a
+register with a full cycle of 864 ps.
+
+Override merge
+--------------
+
+The override entry at {class, egress port} holds six value bytes, a byte
+mask and a byte offset. Value byte i replaces header byte offset + i where
+mask bit i is set, and a byte that would lie beyond byte 29 is dropped.
+
+The header's three parity bits (bytes 0 to 9, 10 to 19 and 20 to 29) are
+computed when the packet arrives and stored in the header store's spare bits
+(256 - 240 = 16 spare, 3 used). At the merge, only the replaced bytes change
+them. For each replaced byte, the parity of the old byte XOR the parity of
+the new byte flips the parity bit of its third. These corrections are worked
+out beside the byte merge, from the header store output and the override
+output, so the parity path after the merge mux is a single XOR.
+
+An example with offset 8, mask 0b000111 and value bytes 0x01, 0x03, 0x07,
+over a header whose bytes 8, 9 and 10 are all 0x00:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header byte
+     - Third
+     - Old, parity
+     - New, parity
+     - Flip
+   * - 8
+     - 0
+     - 0x00, 0
+     - 0x01, 1
+     - 1
+   * - 9
+     - 0
+     - 0x00, 0
+     - 0x03, 0
+     - 0
+   * - 10
+     - 1
+     - 0x00, 0
+     - 0x07, 1
+     - 1
+
+Third 0 gets one flip and third 1 gets one, so replica bits [301] and [302]
+both invert and [303] keeps its stored value. The metadata parity [300] is
+built from fields that are known before the merge, and only the "override
+applied" bit joins it in the merge cycle. An entry with offset 27 and mask
+0b111111 merges value bytes 0 to 2 into header bytes 27 to 29 and drops the
+other three.
+
+Merge cycle budget
+~~~~~~~~~~~~~~~~~~
+
+The merge has one cycle from the header store and override SRAM outputs to
+the skid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock period
+     - 888.9
+   * - setup uncertainty
+     - -25
+   * - SRAM clock to output, 218 in the typical model, +10% derate
+     - -240
+   * - skid register setup and clock skew (estimate)
+     - -30
+   * - left for logic and wire
+     - about 594
+
+With the full parity of each third computed after the merge (7 XOR levels
+for 80 bits) the path came to about 645 ps of logic and wire (the plan's
+estimate), 51 ps over at RVT. With the parity corrections beside the merge,
+the path is offset decode, byte select, merge mux and one XOR. The other long
+path in this cycle is the override entry's own parity check (6 XOR levels
+over 63 bits), which gates every byte select and the "override applied" bit.
+Both are checked by the slice's timing at SS from the SRAM clock to the
+skid, and faster cells on them stay within the SLVT limit. The SRAM model is
+typical-only, so every figure that rests on its 218 ps is an estimate.
+
+Crossings and resets
+--------------------
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+The only traffic between ``pclk`` and ``clk`` is the table access and a few
+status levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Crossing
+   * - table request
+     - ``pclk`` to ``clk``
+     - two-flop synchronizer
+   * - table acknowledge
+     - ``clk`` to ``pclk``
+     - two-flop synchronizer
+   * - direction, table, slice, index, write data
+     - ``pclk`` to ``clk``
+     - holding registers, stable from request to acknowledge
+   * - read data, error
+     - ``clk`` to ``pclk``
+     - holding registers, stable from acknowledge to request low
+   * - ``clk`` domain in reset (STATUS[0])
+     - ``clk`` to ``pclk``
+     - two-flop synchronizer
+   * - IRQ_STATUS[2:0] sources
+     - ``clk`` to ``pclk``
+     - two-flop synchronizer each (levels)
+
+The table access is a four-phase handshake. A TBL_CMD write copies the
+direction, TBL_ADDR and the write data into the ``pclk`` holding registers
+and raises the request. The ``clk`` side sees it, carries out the command,
+loads its read data and error into its own holding registers and raises the
+acknowledge. The ``pclk`` side sees the acknowledge, takes the read data,
+drops the request and completes the APB transfer. The ``clk`` side then
+drops the acknowledge, and the ``pclk`` side waits to see it low before the
+next command. The holding registers are a qualified crossing, and every
+crossing is bounded by a maximum delay of one ``clk`` period (888.9 ps).
+Synchronizer stages are not on scan chains.
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+Both resets are asynchronous in assertion. ``rst_n`` goes through a two-stage
+reset synchronizer and then one register, whose output resets the top's own
+``clk`` logic and the four slices alike, so both levels enter and leave reset
+on the same edge. Inside the slices that reset is synchronous. ``presetn``
+goes through its own two-stage synchronizer for the ``pclk`` logic.
+
+When ``rst_n`` falls, the registered reset rises at the next ``clk`` edge and
+every register with a reset is cleared at the edge after it. ``qm_ready``,
+``repN_valid`` and ``rel_valid`` are forced low by the registered reset, so
+no transfer completes from that second edge on. When ``rst_n`` rises, the two
+synchronizer stages and the register release the logic at the third edge,
+and ``qm_ready`` can rise after it. The interface's limit of the sixth edge
+keeps one edge for a synchronizer stage that resolves late and one spare.
+The first replica after a reset can then reach a parser no earlier than
+edge 13 after ``rst_n`` rises (acceptance at edge 4, plus 9), so the parsers
+must leave their own reset by then.
+
+Holding registers and datapath registers have no reset. A register behind a
+clock gate is cleared in reset only if its gate opens, so reset is ORed into
+the enable of every clock gate whose registers have a reset. It is not ORed
+into the gates of registers without one. The read data holding register in
+particular is gated by its load enable alone, because forcing its gate open
+in reset would load it from slices that are in reset while the ``pclk`` side
+may still be about to take it (finding R13 of the design review).
+
+Each reset clears only its own side's request or acknowledge and leaves the
+holding registers alone. A reset of one side in any phase therefore never
+writes a cleared address or returns cleared data. The outcomes of a table
+command met by each reset are listed in *Embroidery-RMR interface*, section
+Resets.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it must cover
+   * - ``rst_n``
+     - 4 ``pclk`` cycles
+     - the ``pclk`` side must see the ``clk`` reset and drop an outstanding request before the ``clk`` side leaves reset
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - clearing the ``clk`` logic and dropping the parsers' last credits
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - clearing the ``pclk`` side and letting the ``clk`` side go idle before the ``pclk`` side samples the acknowledge again
+
+The ``pclk`` term of ``rst_n`` comes from the handshake. The reset indication
+crosses a two-flop synchronizer, which shows it at the second ``pclk`` edge,
+or the third if the first stage resolves late. At the next edge the APB
+slave ends the outstanding command with PSLVERR and drops the request. That
+is 4 ``pclk`` edges, and the request must be low before the ``clk`` side's
+request synchronizer leaves reset, or the ``clk`` side would carry out the
+command a second time.
+
+The ``clk`` term covers 2 edges to clear the ``clk`` logic, and the credits
+that a parser sends before its own reset takes effect. We allow the parsers
+a reset path as deep as ours (3 edges), and a credit sent then reaches the
+counter 2 edges later, 5 edges in all. The specification's 8 cycles leave 3
+for the queue manager's and the parsers' own reset paths, which lie outside
+the block. In ``func`` the ``pclk`` term (40 ns, 45 ``clk`` cycles) is always
+the longer.
+
+For ``presetn``, the ``pclk`` logic is cleared at the second ``pclk`` edge
+(third with late resolution), and the request falls with it. The ``clk`` side
+sees the request fall within 3 ``clk`` edges, finishes a command it had
+already taken (a table command wins its SRAM, so it takes a few cycles) and
+drops its acknowledge, all within one ``pclk`` cycle. The ``pclk`` side must
+not leave reset before that, or it could start a new command and reload the
+holding registers while the old one is still being carried out. That gives
+4 ``pclk`` cycles.
+
+Drain fence
+-----------
+
+A packet reads its group head when it reaches the slice and can wait in the
+queue and the walk for as long as the parser holds back credits, so a node
+that software has unlinked can still be in use. The drain fence tells
+software when every packet that could still see the old list has gone.
+
+The top keeps a one-bit fence epoch. Every dispatched packet carries the
+current epoch to its slices on ``pkt_epoch``, and the slice returns it with
+the packet's release on ``rel_epoch``. ``rmr_table_ctrl`` counts the
+outstanding packets per slice and epoch (0 to 16, so 8 counters of 5 bits).
+A fence starts when its command is carried out: the epoch flips, the fence
+becomes active, and it is done when the counters of the old epoch are zero in
+every slice. A packet dispatched at the edge where the fence starts still
+carries the old epoch. A new fence may start only after the previous one is
+done, so the epoch being drained is never reused while it has packets out.
+
+The epochs are what make the status correct with release order free. Packet
+A, with 16 replicas, waits for credits in pipe 0 when the fence starts, so
+one packet of the old epoch is out. Packet B, dispatched later, masks to
+nothing and is released first. A fence that counted releases would reach
+zero here and report done while A is still sending. With epochs, B's release
+counts against the new epoch, and the fence stays active until A is released
+(finding R14 of the design review).
+
+Software changes a list under traffic in this order: unlink the node, start
+a fence, wait for done, and only then reuse the node.
+
+Power, clock and test
+---------------------
+
+Power
+~~~~~
+
+The slice has M1 and M2 rails and M5 straps, with its power pins on M5. The
+top adds M6 straps that join the slices' M5, M7 straps, and an M8 and M9
+mesh fed at the chip's bumps, one source per bump on a 50 um pitch for each
+rail. Only M8 and M9 cross the north-east keep-out.
+
+The static IR limit of 3% per rail is shared as 1% inside a slice and 2% at
+the top, because the drops of the two levels add. At the typical corner's
+0.7 V that is 7 mV in a slice and 14 mV at the top. The SRAM power is taken
+as 1.5 mW per 256x32, 2 mW per 256x64 and 3.5 mW per 256x128, which is 14.5
+mW for a slice's six macros and 58 mW for the block. The cells' power comes
+from the activity of the testbench's workload run.
+
+Clock
+~~~~~
+
+``clk`` enters at the north edge on the spine. The top's tree runs down the
+spine to the four slice clock pins and to the top's own registers, and is
+balanced against each slice's insertion delay from its timing view. SRAM
+clock pins are on the register tree, not on a tree of their own, so they
+track the flops that drive them. The SRAMs need 50 ps of hold and a flop at
+the fast corner gives 42 to 50 ps, so hold buffers are expected on the SRAM
+inputs (540 data, address and control inputs per slice). ``pclk`` has a
+small tree in the north strip.
+
+Test
+~~~~
+
+Every register is on a scan chain except the synchronizer stages, and no
+chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` as
+their test enable, so every gated register shifts. Each slice has 4 chains
+(chains 4N to 4N+3 run through slice N). The top has chains 16 to 18 on
+``clk`` and chain 19 on ``pclk``, 20 in all. The ``pclk`` registers have a
+chain of their own so that no chain crosses between the two clocks.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+Utilization here is standard cells and macros over the core area, as
+OpenROAD's ``report_design_area`` gives it before fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram_256x128 (header store)
+     - 16.72 x 84.0
+     - 2
+     - 2,808.96
+   * - fakeram_256x64 (node banks, override)
+     - 16.72 x 42.0
+     - 3
+     - 2,106.72
+   * - fakeram7_256x32 (group head)
+     - 8.36 x 42.0
+     - 1
+     - 351.12
+   * - SRAM total
+     -
+     - 6
+     - 5,266.80
+   * - standard cells (estimate)
+     -
+     - about 22,000
+     - about 4,000
+   * - core at 52%
+     -
+     -
+     - about 17,820
+
+The 84 um header store macros, with a 9 um channel above and below them for
+the buses that cross the slice from east to west, set the height at 102 um.
+17,820 / 102 gives a width of about 175 um, and 175 x 102 um = 17,850 um2 is
+51.9% utilized.
+
+Inside a slice the data flows from the spine edge to the pipe edge. The
+group head and node banks sit near the spine side, facing the walker. The
+header store macros face the merge logic with their pin edges, and the
+override table sits beside them. ASAP7 SRAM pins are all on one edge in M4,
+and the macros block M1 to M4, so the wide buses run in the two channels.
+
+Die
+~~~
+
+The die is about 370 x 250 um (1.48:1). Coordinates are in um from the
+die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Lower left (x, y)
+     - Size
+   * - ``u_slice1``
+     - 4, 2
+     - 175 x 102
+   * - ``u_slice0``
+     - 4, 116
+     - 175 x 102
+   * - ``u_slice3``
+     - 191, 2
+     - 175 x 102
+   * - ``u_slice2``
+     - 191, 106
+     - 175 x 102
+   * - spine channel
+     - 179, 2
+     - 12 x 216
+   * - north strip
+     - 0, 218
+     - 370 x 32
+   * - keep-out, M1 to M7
+     - 330, 210
+     - 40 x 40
+
+The width is two slices, the 12 um spine and a 4 um strip at each side edge
+for the replica port buffers (2 x 175 + 12 + 2 x 4 = 370). The height is a
+2 um margin at the south edge, two slices, the 12 um west channel and the
+32 um north strip (2 + 102 + 12 + 102 + 32 = 250). The keep-out reaches 8 um
+below the north strip and overlaps the north-east slice's columns from x =
+330 to 366, so ``u_slice2`` is pushed 10 um south to clear it by 2 um. The
+east channel then shrinks from 12 um to 2 um. The north strip has 330 x 32
+um beside the keep-out, and the top's units (about 9,500 cells, roughly
+1,700 um2) fill about a sixth of it, leaving room for the wide north buses to
+turn into the spine.
+
+Routing and pins
+~~~~~~~~~~~~~~~~
+
+Slices route on M1 to M5. The top routes on M1 to M7, and M8 and M9 carry
+power. Because a slice uses nothing above M5, the top runs the spine buses
+mostly on M7 over the slices. The 12 um channel alone would be short: it has
+about 770 vertical tracks on M3, M5 and M7 before power, and about 630
+signals pass the north slices on their way to the south ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Signals
+   * - slice, pipe edge (west in its own orientation)
+     - 306
+     - ``rep_valid``, ``rep_data``, ``rep_credit``
+   * - slice, spine edge (east in its own orientation)
+     - 504
+     - every other pin, clock pin in the middle
+   * - top, north
+     - 549
+     - clocks, resets, queue manager, release, APB, scan
+   * - top, west
+     - 612
+     - pipes 0 and 1
+   * - top, east
+     - 612
+     - pipes 2 and 3, below the keep-out
+
+Slice pins are on M4. In its own orientation a slice has its pipe edge west
+and every other pin on the east edge, so the same pin plan serves both
+orientations: under MY the pipe edge faces the die's east edge and the spine
+edge still faces the spine. The clock pin sits in the middle of the spine
+edge. The top has 1,773 ports, nearly all switching, and each gets a port
+buffer. The north edge keeps its pins west of x = 330.
+
+Timing budgets
+--------------
+
+Top ports
+~~~~~~~~~
+
+These are the specification's port budgets. Each counts from the mean clock
+arrival at the port registers, with a BUFx2 driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+     - Left inside the block
+   * - ``qm_*``
+     - ``func``
+     - 450 ps
+     - 450 ps
+     - 414 ps
+   * - ``rel_*``
+     - ``func``
+     -
+     - 450 ps
+     - 414 ps
+   * - ``repN_*``
+     - ``func``
+     - 360 ps
+     - 360 ps
+     - 504 ps
+   * - ``apb_*``
+     - ``func``
+     - 4 ns
+     - 4 ns
+     - 6 ns, less uncertainty
+   * - every port
+     - ``shift``
+     - 3 ns
+     - 3 ns
+     - 7 ns, less uncertainty
+
+The figure left inside is 888.9 ps less the uncertainty and the port's delay.
+
+Slice ports, first estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice is timed alone with its own port budgets. These first values come
+from the top's paths and are rebudgeted once from flat timing. A repeated
+wire on M6 or M7 at SS costs about 0.6 ps per um with BUFx4f repeaters (our
+estimate from the kit's layer RC and buffer tables). The longest spine run,
+from the north strip to the far end of a south slice's spine edge, is about
+240 um, or about 145 ps. A flop's clock to output at SS is taken as 60 ps
+and a port buffer as 25 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Path at the top
+     - Top's part (est.)
+     - Slice budget (est.)
+   * - ``pkt_*``, ``tbl_*`` in, ``live_mask``, ``rst``
+     - spine register or table control in the north strip, down the spine
+     - about 230 ps
+     - input delay 400 ps
+   * - ``pkt_credit``, ``tbl_done``, ``tbl_rdata``, ``rel_*``, ``err_*``
+     - up the spine to a register in the north strip
+     - about 190 ps
+     - output delay 350 ps
+   * - ``rep_valid``, ``rep_data``
+     - port buffer and a few um to the side edge, then 360 ps outside
+     - about 390 ps
+     - output delay 420 ps
+   * - ``rep_credit``
+     - 360 ps outside, then a port buffer and a few um
+     - about 390 ps
+     - input delay 420 ps
+   * - ``scan_*``
+     - top scan ports down the spine, in ``shift``
+     - about 3.2 ns
+     - 3.5 ns
+
+The margins over the top's part go to the top, because the spine is the
+risk. The slice keeps at least 440 ps on every port path, which is ample
+since its port registers sit at the pins. ``rst`` is the exception inside
+the slice, a synchronous reset that fans out to every register with a reset,
+and it has about 460 ps for that tree.
+
+Threshold voltages
+------------------
+
+RVT is the default library. LVT and SLVT cells are used only on paths that
+still fail at placement. The specification allows SLVT on at most 28% of
+cells. The plan's estimate is about 8%, mostly on the merge cycle, the node
+pointer loop and the class lookup. The placement and final runs record the
+measured share.
+
+Size
+----
+
+These are the plan's estimates. The first synthesis corrects them, and the
+chosen ``SKID_DEPTH`` with the measured counts will be recorded here and in
+the runs table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice unit
+     - Job
+     - Cells (est.)
+   * - ``rmr_slice_in``
+     - input buffer, slots, header store write, group head read, packet queue, credit to the top
+     - 4,500
+   * - ``rmr_walker``
+     - node read, parity, exclusion ID, mask, walk limit, class lookup
+     - 3,000
+   * - ``rmr_expander``
+     - pick-and-clear, replica counts, release and its holding register
+     - 1,500
+   * - ``rmr_merge``
+     - header store read or in-flight line, override read, byte merge
+     - 4,500
+   * - ``rmr_skid``
+     - output skid and parser credit link
+     - 2,200 at a depth of 4
+   * - ``rmr_slice_tables``
+     - table access and arbitration with the datapath
+     - 1,800
+   * - synthesized total
+     -
+     - 17,500
+   * - after layout
+     - with hold buffers on the SRAM inputs, clock tree and repair buffers
+     - 22,000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Cells (est.)
+   * - ``rmr_ingress``
+     - 3,500
+   * - ``rmr_spine``
+     - 1,500
+   * - ``rmr_release``
+     - 700
+   * - ``rmr_table_ctrl``
+     - 2,000
+   * - ``rmr_regfile``
+     - 1,800
+   * - synthesized total
+     - 9,500
+   * - after layout, with spine repeaters, 1,773 port buffers and hold buffers
+     - 15,000
+
+The block is then about 4 x 22,000 + 15,000 = 103,000 cells, with 24 SRAM
+macros.
