@@ -25,9 +25,9 @@ finding except where a reason is given.
      - serious
      - The counter resets to 8, the parser's buffer depth. The parser returns
        a credit only for a replica it took, and credits are ignored in reset.
-     - credits and parser reset run: parser reset released from 3 cycles
-       before to 8 after ``rst_n`` at random phases, counter back at 8, and
-       the workload rate still 1000
+     - Credits and parser reset run, with the parser's reset released from 3
+       cycles before to 8 after ``rst_n`` at random phases. The counter must
+       be back at 8 and the workload rate still 1000.
    * - R2
      - A ``presetn`` between the ``clk`` side's request synchronizer and its
        capture cleared the held address and data, and node 0 of a live list
@@ -37,8 +37,9 @@ finding except where a reason is given.
      - The holding registers on both sides have no reset. Each reset clears
        only its own side's request or acknowledge, and the interface gives
        each outcome.
-     - resets run: each reset alone at every ``clk`` and ``pclk`` cycle of
-       the four phases, every table entry compared with the model afterwards
+     - Resets run, with each reset alone at every ``clk`` and ``pclk`` cycle
+       of the four phases and every table entry compared with the model
+       afterwards.
    * - R3
      - Group 5 moved to a new head and node 10 was rewritten for group 9. A
        group-5 packet queued earlier walked group 9's list. A rewritten next
@@ -46,9 +47,10 @@ finding except where a reason is given.
      - serious
      - Drain fence register with a done status. Software unlinks, fences,
        waits for done, then reuses the node.
-     - tables and fence run: pipe 0's credits held, 16 packets of one group
-       queued, relink, fence, reuse, credits released. Every replica matches
-       the old or the new list, none the reused node.
+     - Tables and fence run. Pipe 0's credits are held, 16 packets of one
+       group queued, the list relinked, a fence run and the node reused
+       before the credits return. Every replica must match the old or the
+       new list, and none the reused node.
    * - R4
      - List A (port live) then five nodes whose ports are down. The walk ends
        at edge 10 or later, but A's replica merges at edge 7, so a "last"
@@ -56,8 +58,8 @@ finding except where a reason is given.
      - serious
      - The replica has no "last" bit, and its place goes to header parity.
        The release lane marks the end of a packet.
-     - directed cases run: that list, every field as the model gives it.
-       Workload run: ``first_replica_cycles`` at most 11.
+     - Directed cases run, with that list and every field checked against
+       the model. Workload run, with ``first_replica_cycles`` at most 11.
    * - R5
      - The skid entry came back one edge after its replica left, a loop of 4
        cycles. At a depth of 3, back-to-back two-replica packets ran at 750
@@ -65,8 +67,9 @@ finding except where a reason is given.
      - serious
      - The entry is returned by the term that pops the skid, at the leaving
        edge. The loop is 3 cycles.
-     - workload run at the chosen depth reads 1000. A one-cycle bubble forced
-       into one slice's expander reads below 1000.
+     - Workload run at the chosen depth, which must read 1000, and again
+       with a one-cycle bubble forced into one slice's expander, which must
+       read below 1000.
    * - R6
      - The top dispatches only when every named slice has a credit. With 8
        replicas in pipe 0 and 2 in the others, a correct design read about
@@ -74,7 +77,8 @@ finding except where a reason is given.
      - serious
      - The workload draws one count per packet and uses it in all four pipes.
        Unequal loads run elsewhere without the rate target.
-     - workload run reads 1000. Random traffic run for unequal loads.
+     - Workload run, which must read 1000. Random traffic run for unequal
+       loads.
    * - R7
      - Packet P0's last replica leaves at edge 9. P1, whose only port in the
        pipe is down and whose header write waited behind P0's read, ends its
@@ -82,8 +86,8 @@ finding except where a reason is given.
      - serious
      - One-entry holding register on the release lane, walker stalled while
        it is full. Release order across packets is free.
-     - directed cases run: this case. Every run checks that each handle is
-       released once on each lane its pipe mask names.
+     - Directed cases run, with this case. Every run checks that each
+       handle is released once on each lane its pipe mask names.
    * - R8
      - From the SRAM outputs (240 ps with the derate), offset decode, byte
        select, merge and full parity came to about 645 ps against about 594
@@ -91,9 +95,9 @@ finding except where a reason is given.
      - serious
      - Header parity is computed at arrival and stored in the header store's
        spare bits, and only the replaced bytes correct it at the merge.
-     - slice timing at SS from the SRAM clock to the skid (slice placement
-       run, then sign-off). Directed cases run: parity bits with offsets 0
-       and 24.
+     - Slice timing at SS from the SRAM clock to the skid, in the slice
+       placement run and then at sign-off. Directed cases run, with the
+       parity bits checked at offsets 0 and 24.
    * - R9
      - The slices left reset one or two edges after the top, so a replica
        could leave after ``rst_n`` fell. A register behind a clock gate with
@@ -102,8 +106,9 @@ finding except where a reason is given.
      - One registered reset for both levels, outputs held low in reset, and
        reset ORed into the enable of clock gates whose registers have a
        reset (narrowed by R13).
-     - resets run, including the four-state simulation: no ``repN_valid``
-       after ``rst_n`` falls, every slot and skid valid at its reset value
+     - Resets run and the four-state simulation. No ``repN_valid`` may
+       follow the fall of ``rst_n``, and every slot and skid valid must be at
+       its reset value.
    * - R10
      - The plan offered a register after the node read as a spare stage. On
        the next-pointer loop it reads a node every other cycle, so one-port
@@ -111,8 +116,8 @@ finding except where a reason is given.
      - minor
      - The next pointer, end bit and bank select go straight from the SRAM to
        the next read, and no stage may be added on that loop.
-     - workload run with one port per node, on the netlist after placed
-       timing, reads 1000
+     - Workload run with one port per node, on the netlist after placed
+       timing, which must read 1000.
    * - R11
      - With unsorted entries the class lookup took about 980 ps, and even with
        an order matrix about 890 ps from the node SRAM before wires.
@@ -120,8 +125,9 @@ finding except where a reason is given.
      - Software keeps the entries sorted, with an exact result stated for
        unsorted ones, and the lookup has its own stage. The first replica
        comes at edge 9 of 11.
-     - slice timing on the lookup path (slice placement run). Directed cases
-       run: unsorted boundaries and an ID below all of them.
+     - Slice timing on the lookup path in the slice placement run.
+       Directed cases run, with unsorted boundaries and an ID below all of
+       them.
    * - R12
      - The slice units added to about 17,500 cells, not 22,000, and the top's
        estimate left out a buffer for each of about 1,770 switching ports.
@@ -130,8 +136,8 @@ finding except where a reason is given.
        the skid depth from throughput alone was not taken, because the
        customer accepts 2 to 6 and sets the depth by area, and a deeper skid
        lets the walk run ahead while the parser holds credits.
-     - per-unit report of the first slice and top synthesis runs, and the
-       workload run at the chosen depth
+     - The per-unit report of the first slice and top synthesis runs, and
+       the workload run at the chosen depth.
    * - R13
      - An APB read has finished, the ``clk`` side's holding register has the
        word and the acknowledge is 1. ``pclk`` edge P samples the
@@ -143,8 +149,8 @@ finding except where a reason is given.
      - serious
      - Reset is ORed only into clock gates whose registers have a reset. The
        handshake's holding registers are gated by their load enable alone.
-     - resets run: ``rst_n`` at each phase of a read, which returns the
-       original word or an error
+     - Resets run, with ``rst_n`` at each phase of a read. The read must
+       return the original word or an error.
    * - R14
      - A drain fence that counts releases. Packet A with 16 replicas waits for
        credits and the fence records one outstanding packet. Packet B, sent
@@ -154,8 +160,9 @@ finding except where a reason is given.
      - A one-bit fence epoch travels with each packet and returns with its
        release. Outstanding packets are counted per slice and epoch, and a
        new fence starts only after the previous one is done.
-     - tables and fence run, directed case: A's credits held, fence, B
-       released first. The fence stays not done until A is released.
+     - Tables and fence run, as a directed case. A's credits are held, the
+       fence starts and B is released first. The fence must stay not done
+       until A is released.
 
 The review also worked through these and found them sound: the descriptor
 and replica widths, the override address and offset range, the range table's

@@ -2,7 +2,7 @@ Embroidery-RMR specification
 ============================
 
 Embroidery-RMR is the multicast replica metadata regenerator in the egress of
-a 64-port switch. The queue manager hands it one packet per cycle, a 64-bit
+a 64-port switch. The queue manager hands it up to one packet per cycle, a 64-bit
 descriptor with the packet's 240-bit restored header, and the block sends one
 304-bit replica to every egress port that the packet's multicast group
 reaches. The switch has four egress pipes of 16 ports, and each pipe has its
@@ -91,7 +91,8 @@ and looks up the override class. ``rmr_expander`` picks one port per cycle
 from the masked bitmap, and ``rmr_merge`` builds the replica from the header
 and the override entry. ``rmr_skid`` holds replicas for the parser's credit
 link. When a packet's walk has ended and its last replica has left, the
-expander puts its handle on the slice's release lane.
+expander puts its handle on the slice's release lane, and the top registers
+the four lanes near the north edge as ``rel_valid`` and ``rel_handle``.
 
 Cycle plan
 ~~~~~~~~~~
@@ -259,9 +260,10 @@ Parser credit link
 ~~~~~~~~~~~~~~~~~~
 
 The slice's credit counter resets to 8, the parser's buffer depth. A replica
-is loaded into the skid's head register only while the counter is above
-zero, and the counter falls by one at that edge. The round trip of one
-credit passes these registers:
+is loaded into the skid's head register only while a credit is left, and that
+credit is taken at the same edge. A credit arriving in a cycle counts toward
+the decision at the end of that cycle. The round trip of one credit passes
+these registers:
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +273,7 @@ credit passes these registers:
      - Event
    * - L
      - skid head, credit counter
-     - replica launched, counter falls
+     - replica launched, credit taken
    * - L+1
      - parser input buffer
      - parser samples the replica
@@ -282,16 +284,14 @@ credit passes these registers:
      - slice credit input register
      - credit sampled in the slice
    * - L+4
-     - credit counter
-     - counter rises
-   * - L+5
-     - skid head
-     - next replica launched on that credit
+     - skid head, credit counter
+     - credit counted, next replica launched on it
 
-A credit is away for 5 cycles, so 5 credits keep one replica per cycle on
-the link. The parser's 8 leave 3 cycles for a parser that takes a replica
-from its buffer later than the cycle after it arrived. Credits are ignored
-while the slice is in reset, and the parsers are reset with the block.
+A credit is away for 4 cycles, so 4 credits keep one replica per cycle on
+the link. The parser's 8 leave 4 cycles for a parser that takes a replica
+from its buffer later than the cycle after it arrived, or that registers its
+credit once more. Credits are ignored while the slice is in reset, and the
+parsers are reset with the block.
 
 Note that the credit link and the skid cover different loops. The 8
 credits cover the round trip to the parser, and the skid covers the 3-cycle
@@ -306,8 +306,8 @@ Class lookup
 The range table holds 16 entries of {valid, first boundary, class} in flops.
 It is an interval table in the sense of interval labelling (Vounckx et al.,
 "Fault-Tolerant Compact Routing based on Reduced Structural Information in
-Wormhole-Switching based Networks", section 1.3): each interval is held by
-its first boundary, it ends where the next one begins, and the last one
+Wormhole-Switching based Networks", section 1.3). Each interval is held by
+its first boundary and ends where the next one begins, and the last one
 wraps around to the first.
 
 The rule in hardware is defined by entry number. A replication ID takes the
@@ -338,7 +338,7 @@ entry 2 = {0xA000, class 7}, and the rest invalid:
 The interval of entry 2 is then 0xA000 to 0x0FFF through the wrap.
 
 Now suppose software adds entry 3 = {0x2000, class 9} without sorting. The
-rule still gives an exact answer: 0xB000 takes class 9 (entry 3 is the
+rule still gives an exact answer. 0xB000 takes class 9 (entry 3 is the
 highest-numbered entry at or below it), 0x1800 takes class 2 (only entry 0
 qualifies), and 0x0800 wraps to entry 3 and takes class 9. Entry 2 can never
 win, because entry 3's boundary lies below every ID that entry 2 covers. An
@@ -503,7 +503,7 @@ the enable of every clock gate whose registers have a reset. It is not ORed
 into the gates of registers without one. The read data holding register in
 particular is gated by its load enable alone, because forcing its gate open
 in reset would load it from slices that are in reset while the ``pclk`` side
-may still be about to take it (finding R13 of the design review).
+may still be about to take it (*Embroidery-RMR design review*, R13).
 
 Each reset clears only its own side's request or acknowledge and leaves the
 holding registers alone. A reset of one side in any phase therefore never
@@ -522,7 +522,7 @@ Minimum reset lengths
      - What it must cover
    * - ``rst_n``
      - 4 ``pclk`` cycles
-     - the ``pclk`` side must see the ``clk`` reset and drop an outstanding request before the ``clk`` side leaves reset
+     - the ``pclk`` side must see the ``clk`` reset and end an outstanding command with PSLVERR
    * - ``rst_n``
      - 8 ``clk`` cycles
      - clearing the ``clk`` logic and dropping the parsers' last credits
@@ -530,13 +530,15 @@ Minimum reset lengths
      - 4 ``pclk`` cycles
      - clearing the ``pclk`` side and letting the ``clk`` side go idle before the ``pclk`` side samples the acknowledge again
 
-The ``pclk`` term of ``rst_n`` comes from the handshake. The reset indication
-crosses a two-flop synchronizer, which shows it at the second ``pclk`` edge,
-or the third if the first stage resolves late. At the next edge the APB
-slave ends the outstanding command with PSLVERR and drops the request. That
-is 4 ``pclk`` edges, and the request must be low before the ``clk`` side's
-request synchronizer leaves reset, or the ``clk`` side would carry out the
-command a second time.
+The ``pclk`` term of ``rst_n`` comes from the handshake. After a reset the
+``clk`` side waits to see the request low once before it takes a command, so
+a request left over from before the reset is never carried out a second
+time. The ``pclk`` side must therefore see the reset and end the command
+with PSLVERR itself, or the transfer would wait for an acknowledge that never
+comes. The reset indication crosses a two-flop synchronizer, which shows it
+at the second ``pclk`` edge, or the third if the first stage resolves late,
+and at the next edge the APB slave ends the command and drops the request.
+That is 4 ``pclk`` edges.
 
 The ``clk`` term covers 2 edges to clear the ``clk`` logic, and the credits
 that a parser sends before its own reset takes effect. We allow the parsers
@@ -546,14 +548,14 @@ for the queue manager's and the parsers' own reset paths, which lie outside
 the block. In ``func`` the ``pclk`` term (40 ns, 45 ``clk`` cycles) is always
 the longer.
 
-For ``presetn``, the ``pclk`` logic is cleared at the second ``pclk`` edge
-(third with late resolution), and the request falls with it. The ``clk`` side
-sees the request fall within 3 ``clk`` edges, finishes a command it had
-already taken (a table command wins its SRAM, so it takes a few cycles) and
-drops its acknowledge, all within one ``pclk`` cycle. The ``pclk`` side must
-not leave reset before that, or it could start a new command and reload the
-holding registers while the old one is still being carried out. That gives
-4 ``pclk`` cycles.
+For ``presetn``, the request falls with the ``pclk`` logic. The ``clk``
+side sees it fall within 3 ``clk`` edges, finishes a command that it had
+already taken (a table command wins its SRAM, so this takes a few cycles)
+and drops its acknowledge, all within one ``pclk`` cycle. The ``pclk`` side's
+acknowledge synchronizer then needs 2 edges to flush an acknowledge that it
+may have caught, and one more if a stage resolves late. A new command starts
+only while the synchronized acknowledge is low, so with 4 ``pclk`` cycles
+the ``pclk`` side never starts one against the old command's acknowledge.
 
 Drain fence
 -----------
@@ -567,7 +569,7 @@ The top keeps a one-bit fence epoch. Every dispatched packet carries the
 current epoch to its slices on ``pkt_epoch``, and the slice returns it with
 the packet's release on ``rel_epoch``. ``rmr_table_ctrl`` counts the
 outstanding packets per slice and epoch (0 to 16, so 8 counters of 5 bits).
-A fence starts when its command is carried out: the epoch flips, the fence
+A fence starts when its command is carried out. The epoch flips, the fence
 becomes active, and it is done when the counters of the old epoch are zero in
 every slice. A packet dispatched at the edge where the fence starts still
 carries the old epoch. A new fence may start only after the previous one is
@@ -579,7 +581,7 @@ one packet of the old epoch is out. Packet B, dispatched later, masks to
 nothing and is released first. A fence that counted releases would reach
 zero here and report done while A is still sending. With epochs, B's release
 counts against the new epoch, and the fence stays active until A is released
-(finding R14 of the design review).
+(*Embroidery-RMR design review*, R14).
 
 Software changes a list under traffic in this order: unlink the node, start
 a fence, wait for done, and only then reuse the node.
@@ -726,9 +728,9 @@ Routing and pins
 
 Slices route on M1 to M5. The top routes on M1 to M7, and M8 and M9 carry
 power. Because a slice uses nothing above M5, the top runs the spine buses
-mostly on M7 over the slices. The 12 um channel alone would be short: it has
-about 770 vertical tracks on M3, M5 and M7 before power, and about 630
-signals pass the north slices on their way to the south ones.
+mostly on M7 over the slices. The 12 um channel alone would be short, with
+about 770 vertical tracks on M3, M5 and M7 before power for the about 630
+signals that pass the north slices on their way to the south ones.
 
 .. list-table::
    :header-rows: 1
@@ -754,7 +756,7 @@ signals pass the north slices on their way to the south ones.
 
 Slice pins are on M4. In its own orientation a slice has its pipe edge west
 and every other pin on the east edge, so the same pin plan serves both
-orientations: under MY the pipe edge faces the die's east edge and the spine
+orientations. Under MY the pipe edge faces the die's east edge and the spine
 edge still faces the spine. The clock pin sits in the middle of the spine
 edge. The top has 1,773 ports, nearly all switching, and each gets a port
 buffer. The north edge keeps its pins west of x = 330.
@@ -841,7 +843,7 @@ and a port buffer as 25 ps.
    * - ``scan_*``
      - top scan ports down the spine, in ``shift``
      - about 3.2 ns
-     - 3.5 ns
+     - input and output delay 3.5 ns
 
 The margins over the top's part go to the top, because the spine is the
 risk. The slice keeps at least 440 ps on every port path, which is ample
