@@ -11,9 +11,9 @@ Conventions
 
 Every signal except ``pclk`` domain signals is sampled on the rising edge of
 ``clk``. A transfer on a valid/ready link happens at a rising edge where both
-are high. Bit fields are written ``[msb:lsb]``. Parity is even: the parity bit
-equals the XOR of the bits it covers, so the covered bits and the parity bit
-together hold an even number of ones.
+are high. Bit fields are written ``[msb:lsb]``. Parity is even. The parity
+bit equals the XOR of the bits it covers, so the covered bits and the parity
+bit together hold an even number of ones.
 
 Top-level ports
 ---------------
@@ -65,7 +65,7 @@ Top-level ports
      - out
      - 1
      - clk
-     - registered; the block takes the packet at an edge where both are high
+     - registered, and the block takes the packet at an edge where both are high
    * - ``rel_valid``
      - out
      - 4
@@ -297,7 +297,7 @@ the end bit set has been handled.
 
 For each node:
 
-1. A node with a parity error ends the walk at once; it sends nothing and
+1. A node with a parity error sends nothing, ends the walk at once and
    counts one parity error.
 2. With xid_en set and the node's replication ID equal to xid, the node sends
    nothing and the walk goes on.

@@ -201,19 +201,21 @@ B, C, D, E back to back):
 In-flight line
 ~~~~~~~~~~~~~~
 
-The in-flight line is a register in ``rmr_merge`` that holds the last header
-read from the store, with its three parity bits, a valid bit and the slot
-number of its packet as the tag. Every header store read loads it. A replica
-takes the line instead of the store when the line is valid and its tag
-equals the replica's slot. The line is marked invalid when the packet in its
-slot is released, so the tag names one packet, not only a slot, and the
-first replica of a packet always misses and reads the store.
+The in-flight line is a register in ``rmr_merge`` that holds the header of
+the packet being expanded, with its three parity bits. The first pick of
+every packet reads the header store, and that read reloads the line. Every
+later replica of the packet takes the line. The choice is made by the pick's
+first-replica bit, which comes from the walker with the packet's first node,
+so the line is tagged with the packet itself and never looked up by slot.
+Replicas of one pipe never interleave between packets, so the line always
+holds the header of the packet that is being picked, and a freed and reused
+slot can never be served from it.
 
-Invalidation at release is what makes the tag safe. A generation bit per
-slot instead would not be. Slot 3 can hold packet P (generation 0), which
-loads the line, then packet Q (generation 1), which sends nothing in this
-pipe and so reads nothing, then packet R (generation 0 again), whose first
-replica would match and get P's header.
+A tag made of the slot number, even with a generation bit per slot, would
+not be safe. Slot 3 can hold packet P (generation 0), which loads the line,
+then packet Q (generation 1), which sends nothing in this pipe and so reads
+nothing, then packet R (generation 0 again), whose first replica would match
+and get P's header.
 
 Replica count and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,7 +599,7 @@ top adds M6 straps that join the slices' M5, M7 straps, and an M8 and M9
 mesh fed at the chip's bumps, one source per bump on a 50 um pitch for each
 rail. Only M8 and M9 cross the north-east keep-out.
 
-The static IR limit of 3% per rail is shared as 1% inside a slice and 2% at
+The static IR limit of 3% per rail is split as 1% inside a slice and 2% at
 the top, because the drops of the two levels add. At the typical corner's
 0.7 V that is 7 mV in a slice and 14 mV at the top. The SRAM power is taken
 as 1.5 mW per 256x32, 2 mW per 256x64 and 3.5 mW per 256x128, which is 14.5
