@@ -494,7 +494,7 @@ every register with a reset is cleared at the edge after it. ``qm_ready``,
 no transfer completes from that second edge on. When ``rst_n`` rises, the two
 synchronizer stages and the register release the logic at the third edge,
 and ``qm_ready`` can rise after it. The interface's limit of the sixth edge
-keeps one edge for a synchronizer stage that resolves late and one spare.
+keeps one edge for a synchronizer stage that resolves late and two spare.
 The first replica after a reset can then reach a parser no earlier than
 edge 13 after ``rst_n`` rises (acceptance at edge 4, plus 9), so the parsers
 must leave their own reset by then.
