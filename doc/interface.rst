@@ -389,7 +389,7 @@ read-only register, end with PSLVERR and change nothing.
    * - 0x00C
      - IRQ_ENABLE
      - RW
-     - [2:0]; ``apb_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit
+     - [2:0]; ``apb_irq`` is high while some bit is set in both IRQ_STATUS and IRQ_ENABLE
    * - 0x010
      - TBL_ADDR
      - RW
@@ -519,12 +519,16 @@ Resets
 queue, the spine, the four slices' pipelines and credit counters, the release
 lanes, the live mask, the error counters and the drain fence. It clears no
 table. Every packet in flight is dropped with its handle, and the queue
-manager and the parsers are reset with the block. From the first ``clk`` edge
-at which the block's internal reset is active until the block leaves reset,
-``qm_ready`` is low and no replica or release leaves. ``rst_n`` must be low
-for at least 8 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer,
-and ``clk`` must run meanwhile. ``qm_ready`` rises by the sixth ``clk`` edge after ``rst_n``
-rises.
+manager and the parsers are reset with the block. The internal reset is a
+register that follows ``rst_n`` through a two-stage synchronizer. In every
+cycle in which it is high, ``qm_ready`` is low and no replica or release
+leaves, so no transfer happens at an edge where the logic behind the port is
+reset. A packet taken at the last edge before that is dropped with the others.
+``rst_n`` must be low for at least 8 ``clk`` cycles and 4 ``pclk`` cycles,
+whichever is longer, and ``clk`` must run meanwhile. ``qm_ready`` rises by
+the sixth ``clk`` edge after ``rst_n`` rises. The first replica after a reset
+leaves no earlier than the 13th ``clk`` edge after ``rst_n`` rises, so a
+parser must have left its own reset by the 12th.
 
 ``presetn`` resets the ``pclk`` domain: the APB slave, IRQ_ENABLE, TBL_ADDR,
 the write data and the ``pclk`` side of the table handshake. It must be low
