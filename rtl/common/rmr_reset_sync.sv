@@ -1,0 +1,23 @@
+// Reset synchronizer, asynchronous assertion and synchronous deassertion
+module rmr_reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  output logic reset_n_sync
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign reset_n_sync = stage2;
+
+endmodule
