@@ -265,7 +265,9 @@ Override entry, 64 bits, 256 entries per slice, addressed by
 Value byte i replaces header byte ``offset + i`` when mask bit i is set.
 Header bytes are numbered from 0 (bits [7:0]) to 29 (bits [239:232]). A value
 byte whose position would lie beyond byte 29 is dropped, so offsets 25 to 31
-are legal and merge only what fits.
+are legal and merge only what fits. "Override applied" depends on the mask
+alone, so an entry at offset 30 or 31 with a nonzero mask sets it although
+no byte changes.
 
 Range table entry, 16 entries per slice, held in flip-flops:
 
@@ -284,27 +286,33 @@ Range table entry, 16 entries per slice, held in flip-flops:
      - read as 0, ignored on write
 
 No reset clears any table. Software writes every entry that it uses after
-power-up.
+power-up. Every lookup reads all 16 range table entries, so all 16, the
+invalid ones included, must be written before traffic starts.
 
 Replication
 -----------
 
 A packet sent to pipe n is handled by slice n alone. The slice reads the
 group head of the descriptor's group. An invalid head, or one with a parity
-error, ends the packet in this pipe with no replica. Otherwise the slice walks
+error, ends the packet in this pipe with no replica. Parity is checked before
+the valid bit, and a head with a parity error counts one parity error. Otherwise the slice walks
 the list from the head pointer, one node after the other, until a node with
 the end bit set has been handled.
 
 For each node:
 
 1. A node with a parity error sends nothing, ends the walk at once and
-   counts one parity error.
+   counts one parity error. This holds for the 512th node too, which then
+   counts no walk-limit error.
 2. With xid_en set and the node's replication ID equal to xid, the node sends
    nothing and the walk goes on.
 3. Otherwise the bitmap is ANDed with the pipe's 16 bits of the live mask,
    and, when prune_en is set and the ingress port lies in this pipe, the bit
    of the ingress port is cleared.
 4. One replica leaves for each remaining bit, in ascending port order.
+
+A node with the end bit set ends the walk whether it sent anything or not,
+a node skipped by xid included.
 
 A walk that reaches 512 nodes without an end bit stops there and counts one
 walk-limit error (a loop in the list). Nodes sent before that stay sent.
@@ -319,7 +327,8 @@ entries sorted by boundary gets interval labelling.
 
 The override entry at ``{class, egress port}`` is then merged into the
 header. An entry with a parity error is not merged, sets no "override
-applied" bit and counts one parity error; the replica still leaves.
+applied" bit and counts one parity error; the replica still leaves, with the
+class that the range table gave.
 "Override applied" is set when the entry's parity is good and its byte mask
 is not zero. The replica's header parity bits are those of the merged
 header.
@@ -416,7 +425,10 @@ read-only register, end with PSLVERR and change nothing.
      - read data [63:32]
 
 IRQ_ENABLE resets to 0. TBL_ADDR and the write data reset to 0 on
-``presetn``.
+``presetn``. A command copies them into holding registers that no reset
+touches, and the ``clk`` side reads only those. TBL_CMD's read fields and
+TBL_RDATA take no reset either, and are unknown until the first command.
+Unused register bits read as 0.
 
 Tables by TBL_ADDR.table:
 
