@@ -34,13 +34,6 @@ module rmr_regfile (
 
   localparam logic [31:0] ID_VALUE = 32'h524D_0001;
 
-  typedef enum logic [1:0] {
-    IDLE,
-    REQUEST,
-    DONE
-  } state_t;
-
-  state_t      state;
   logic        ack_sync;
   logic        clock_in_reset;
   logic [2:0]  irq_status;
@@ -51,7 +44,9 @@ module rmr_regfile (
   logic [63:0] read_data;
   logic        last_write;
   logic        last_error;
+  logic        response_ready;
   logic        done_error;
+  logic        idle;
 
   logic        access;
   logic [9:0]  word;
@@ -100,14 +95,15 @@ module rmr_regfile (
   assign register_error = word > 10'd9 || (apb_pwrite && read_only);
   assign command_access = access && apb_pwrite && word == 10'd7;
 
-  assign command_reject = command_access && state == IDLE && clock_in_reset;
-  assign command_start = command_access && state == IDLE && !clock_in_reset && !ack_sync;
+  assign idle = !command_request && !response_ready;
+  assign command_reject = command_access && idle && clock_in_reset;
+  assign command_start = command_access && idle && !clock_in_reset && !ack_sync;
 
   // Response
   always_comb begin
     if (command_access) begin
-      apb_pready = command_reject || state == DONE;
-      apb_pslverr = command_reject || (state == DONE && done_error);
+      apb_pready = command_reject || response_ready;
+      apb_pslverr = command_reject || (response_ready && done_error);
     end else begin
       apb_pready = access;
       apb_pslverr = access && register_error;
@@ -142,13 +138,18 @@ module rmr_regfile (
       table_address <= 14'd0;
       write_data <= 64'd0;
     end else if (register_write) begin
-      case (word)
-        10'd3: irq_enable <= apb_pwdata[2:0];
-        10'd4: table_address <= apb_pwdata[13:0];
-        10'd5: write_data[31:0] <= apb_pwdata;
-        10'd6: write_data[63:32] <= apb_pwdata;
-        default: ;
-      endcase
+      if (word == 10'd3) begin
+        irq_enable <= apb_pwdata[2:0];
+      end
+      if (word == 10'd4) begin
+        table_address <= apb_pwdata[13:0];
+      end
+      if (word == 10'd5) begin
+        write_data[31:0] <= apb_pwdata;
+      end
+      if (word == 10'd6) begin
+        write_data[63:32] <= apb_pwdata;
+      end
     end
   end
 
@@ -174,43 +175,27 @@ module rmr_regfile (
   // Handshake
   always_ff @(posedge pclk) begin
     if (preset) begin
-      state <= IDLE;
       command_request <= 1'b0;
+      response_ready <= 1'b0;
       done_error <= 1'b0;
-    end else begin
-      case (state)
-        IDLE: begin
-          if (command_start) begin
-            state <= REQUEST;
-            command_request <= 1'b1;
-          end
-        end
-        REQUEST: begin
-          if (ack_sync) begin
-            state <= DONE;
-            command_request <= 1'b0;
-            done_error <= response_error;
-          end else if (clock_in_reset) begin
-            state <= DONE;
-            command_request <= 1'b0;
-            done_error <= 1'b1;
-          end
-        end
-        DONE: begin
-          if (access) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+    end else if (command_start) begin
+      command_request <= 1'b1;
+    end else if (command_request && ack_sync) begin
+      command_request <= 1'b0;
+      response_ready <= 1'b1;
+      done_error <= response_error;
+    end else if (command_request && clock_in_reset) begin
+      command_request <= 1'b0;
+      response_ready <= 1'b1;
+      done_error <= 1'b1;
+    end else if (response_ready && access) begin
+      response_ready <= 1'b0;
     end
   end
 
   // Read data of the last good read
   always_ff @(posedge pclk) begin
-    if (!preset && state == REQUEST && ack_sync && !response_error && !command_write) begin
+    if (!preset && command_request && ack_sync && !response_error && !command_write) begin
       read_data <= response_data;
     end
   end

@@ -174,9 +174,6 @@ module rmr_table_ctrl (
             command_ack <= 1'b0;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
