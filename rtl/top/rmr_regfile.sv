@@ -202,10 +202,7 @@ module rmr_regfile (
 
   // Last command status
   always_ff @(posedge pclk) begin
-    if (preset) begin
-      last_write <= 1'b0;
-      last_error <= 1'b0;
-    end else if (command_access && apb_pready) begin
+    if (command_access && apb_pready) begin
       last_write <= apb_pwdata[0];
       last_error <= apb_pslverr;
     end
