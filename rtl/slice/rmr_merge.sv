@@ -1,0 +1,125 @@
+// Builds the replica in the cycle after the pick, from the header store line
+// (first replica of a packet) or the in-flight line (every later one), and
+// the override entry. Each value byte lands on header byte offset + i when
+// its mask bit is set. The three header parity bits are the stored ones,
+// corrected by the old and new parity of each replaced byte only, because a
+// full parity tree behind the SRAM does not fit the cycle.
+module rmr_merge (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // pick register
+  input  logic         p_valid,
+  input  logic         p_first,
+  input  logic [27:0]  p_handle,
+  input  logic [15:0]  p_replid,
+  input  logic [3:0]   p_egress,
+  input  logic [3:0]   p_class,
+  input  logic [5:0]   p_ingress,
+  input  logic         p_meta_parity,
+
+  // SRAM outputs
+  input  logic [242:0] hs_rdata,
+  input  logic [63:0]  ovr_rdata,
+
+  output logic [303:0] replica,
+  output logic         override_error
+);
+
+  // in-flight line
+  // Every first replica reads the header store and reloads this line, and a
+  // packet's replicas are contiguous, so a slot that is freed and reused can
+  // never be served from here.
+  logic [242:0] flight_line;
+  logic         flight_clk;
+
+  rmr_clock_gate u_flight_gate (
+    .clk        (clk),
+    .enable     (p_valid & p_first),
+    .test_enable(scan_en),
+    .gclk       (flight_clk)
+  );
+
+  always_ff @(posedge flight_clk)
+    flight_line <= hs_rdata;
+
+  logic [242:0] line;
+
+  assign line = p_first ? hs_rdata : flight_line;
+
+  // override entry
+  logic [7:0] value [6];
+  logic [5:0] value_parity;
+  logic [5:0] byte_mask;
+  logic [4:0] offset;
+  logic       entry_ok;
+  logic       applied;
+
+  for (genvar i = 0; i < 6; i++) begin : g_value
+    assign value[i] = ovr_rdata[8*i+7:8*i];
+    assign value_parity[i] = ^value[i];
+  end
+
+  assign byte_mask = ovr_rdata[53:48];
+  assign offset = ovr_rdata[58:54];
+  assign entry_ok = ~^ovr_rdata;
+  assign applied = entry_ok & (|byte_mask);
+
+  // offset decode
+  logic [29:0] at_offset;
+
+  for (genvar k = 0; k < 30; k++) begin : g_offset
+    assign at_offset[k] = offset == 5'(k);
+  end
+
+  // byte merge
+  logic [239:0] header;
+  logic [29:0]  replaced;
+  logic [29:0]  parity_change;
+
+  for (genvar j = 0; j < 30; j++) begin : g_byte
+    logic [5:0] hit;
+    logic [7:0] new_byte;
+    logic       new_parity;
+    logic [7:0] old_byte;
+
+    for (genvar i = 0; i < 6; i++) begin : g_hit
+      if (i <= j) begin : g_reach
+        assign hit[i] = at_offset[j-i] & byte_mask[i];
+      end else begin : g_short
+        assign hit[i] = 1'b0;
+      end
+    end
+
+    always_comb begin
+      new_byte = 8'd0;
+      new_parity = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        new_byte = new_byte | (hit[i] ? value[i] : 8'd0);
+        new_parity = new_parity | hit[i] & value_parity[i];
+      end
+    end
+
+    assign old_byte = line[8*j+7:8*j];
+    assign replaced[j] = entry_ok & (|hit);
+    assign header[8*j+7:8*j] = replaced[j] ? new_byte : old_byte;
+    assign parity_change[j] = replaced[j] & (new_parity ^ (^old_byte));
+  end
+
+  // header parity per third
+  logic [2:0] header_parity;
+
+  assign header_parity[0] = line[240] ^ (^parity_change[9:0]);
+  assign header_parity[1] = line[241] ^ (^parity_change[19:10]);
+  assign header_parity[2] = line[242] ^ (^parity_change[29:20]);
+
+  assign replica = {header_parity, p_meta_parity ^ applied, applied, p_first, p_ingress, p_class, p_egress, p_replid, p_handle, header};
+
+  always_ff @(posedge clk)
+    if (rst)
+      override_error <= 1'b0;
+    else
+      override_error <= p_valid & ~entry_ok;
+
+endmodule

@@ -1,0 +1,28 @@
+// Behavioural model of the kit macro fakeram7_256x32: a write stores the new
+// word, a read updates rd_out, and rd_out holds in every other cycle.
+module fakeram7_256x32 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [31:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [31:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [31:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule
