@@ -1,0 +1,97 @@
+# Embroidery-RMR slice constraints, in ps and fF
+# RMR_MODE selects func, shift or flow. The flow mode is func with scan_en
+# left free, so that placement and repair also see the scan paths.
+if {[info exists ::env(RMR_MODE)]} {
+  set rmr_mode $::env(RMR_MODE)
+} else {
+  set rmr_mode func
+}
+if {$rmr_mode ni {func shift flow}} {
+  error "RMR_MODE must be func, shift or flow, not $rmr_mode"
+}
+
+# clk
+if {$rmr_mode eq "shift"} {
+  set clk_period 10000.0
+} else {
+  set clk_period 888.9
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test mode
+# scan_en is a static test input: 0 in functional operation, 1 while the
+# chains shift, as the tester drives it.
+if {$rmr_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$rmr_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The fakeram macros have a typical view only, so they take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# port electrical
+# The top drives every slice input from a buffer and loads every output with
+# a buffer and a spine or edge wire. Views for the top are written with
+# RMR_ABSTRACT set, which leaves the clock's driver out of the arcs.
+if {[info exists ::env(RMR_ABSTRACT)] && $::env(RMR_ABSTRACT)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# spine edge
+# The spine register sits in the top's north strip. The farthest slice pin is
+# about 220 um of buffered M5 and M6 below it: 60 ps clock to output at SS,
+# about 200 ps of repeaters and wire, 40 ps of margin. Outputs go the same
+# way back to the top's registers. Flat timing rebudgets these.
+set spine_inputs [get_ports {rst pkt_valid pkt_handle* pkt_group* pkt_port* pkt_excl pkt_xid* pkt_epoch pkt_hdr*
+  tbl_valid tbl_write tbl_table* tbl_index* tbl_wdata* live_mask*}]
+set spine_outputs [get_ports {pkt_credit tbl_done tbl_rdata* err_* rel_*}]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+if {$rmr_mode eq "shift"} {
+  # the top's 3 ns shift budget at its ports, plus its wire to the slice
+  set spine_budget 4000
+} else {
+  set spine_budget 300
+}
+set_input_delay {*}$outside -max $spine_budget $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max $spine_budget $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# scan ports
+# They share the spine edge and its wires, so they take its budget.
+set_input_delay {*}$outside -max $spine_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $spine_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# pipe edge
+# The replica link leaves through the top's port buffer a few um away, so
+# the slice takes the top's 360 ps and 40 ps for that buffer and its wire.
+set pipe_inputs [get_ports rep_credit]
+set pipe_outputs [get_ports {rep_valid rep_data*}]
+if {$rmr_mode eq "shift"} {
+  set pipe_budget 4000
+} else {
+  set pipe_budget 400
+}
+set_input_delay {*}$outside -max $pipe_budget $pipe_inputs
+set_input_delay {*}$outside -min 0 $pipe_inputs
+set_output_delay {*}$outside -max $pipe_budget $pipe_outputs
+set_output_delay {*}$outside -min 0 $pipe_outputs

@@ -1,0 +1,40 @@
+# Settings that both levels share
+
+export PLATFORM = asap7
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+# SRAM views
+SRAM_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS += $(foreach name,$(SRAM_NAMES),$(ASAP7_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS += $(foreach name,$(SRAM_NAMES),$(ASAP7_DIR)/lib/NLDM/$(name).lib)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export RMR_MODE = flow
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# floorplan
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+# The macros are placed by script, so the macro placer only sees them fixed.
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# placement
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl

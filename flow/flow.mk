@@ -1,0 +1,80 @@
+# Implementation targets, included by the project's Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+FLOW_CORES ?= 8
+FLOW_BUILD = $(CURDIR)/build/flow
+
+# The platform sets DONT_USE_CELLS itself, so it must come from the command
+# line. DFFHQx4 has no scan twin, and the rest is the platform's own list.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/$(1) \
+  NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(if $(RMR_SLICE_RTL),RMR_SLICE_RTL='$(RMR_SLICE_RTL)') \
+  $(if $(RMR_SLICE_VIEWS),RMR_SLICE_VIEWS='$(RMR_SLICE_VIEWS)')
+
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-timing slice-views
+.PHONY: top-synth top-floorplan top-place top-timing
+.PHONY: ci-flow ci-slice-checks ci-top-early flow-clean
+
+# slice
+slice-synth:
+	$(call orfs,rmr_slice) synth
+	$(PYTHON_EXE) scripts/cell_report.py $(call results,rmr_slice)/1_2_yosys.v \
+	  --out $(call reports,rmr_slice)/cells_by_unit.txt
+
+slice-floorplan: slice-synth
+	$(call orfs,rmr_slice) floorplan
+
+slice-gp: slice-floorplan
+	$(call orfs,rmr_slice) $(call results,rmr_slice)/3_3_place_gp.odb
+
+slice-place: slice-floorplan
+	$(call orfs,rmr_slice) place
+	$(MAKE) --no-print-directory slice-timing
+
+slice-timing:
+	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
+	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_REPORT=$(call reports,rmr_slice)/place \
+	  RUN_LOG_NAME_STEM=3_timing
+
+# top
+top-synth:
+	$(call orfs,rmr_top) synth
+
+top-floorplan: top-synth
+	$(call orfs,rmr_top) floorplan
+
+top-place: top-floorplan
+	$(call orfs,rmr_top) place
+	$(MAKE) --no-print-directory top-timing
+
+top-timing:
+	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
+	  RMR_ODB=$(call results,rmr_top)/3_place.odb RMR_REPORT=$(call reports,rmr_top)/place \
+	  RUN_LOG_NAME_STEM=3_timing
+
+# CI: the slice from RTL through global placement, then its checks
+ci-flow: slice-gp
+	$(MAKE) --no-print-directory ci-slice-checks
+
+ci-slice-checks:
+	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl \
+	  RMR_ODB=$(call results,rmr_slice)/3_3_place_gp.odb RUN_LOG_NAME_STEM=3_ci_checks
+	signoff run signoff/rmr_slice.toml --early $(call results,rmr_slice)/3_3_place_gp.odb \
+	  --out build/flow/early_slice
+	$(PYTHON_EXE) scripts/check_floorplan.py --slice $(call results,rmr_slice)/3_3_place_gp.odb
+
+ci-top-early: top-synth
+	signoff run signoff/rmr_top.toml --early $(call results,rmr_top)/1_synth.v \
+	  --out build/flow/early_top
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/rmr_slice $(FLOW_BUILD)/rmr_top

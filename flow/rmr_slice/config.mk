@@ -1,0 +1,25 @@
+# rmr_slice: one hardened partition, placed four times at the top
+
+export DESIGN_NAME = rmr_slice
+export DESIGN_NICKNAME = rmr_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../asap7.mk
+
+# RTL
+# RMR_SLICE_RTL replaces the slice's own files, for a stand-in during bring-up.
+SLICE_RTL = $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv))
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(if $(RMR_SLICE_RTL),$(RMR_SLICE_RTL),$(SLICE_RTL))
+export SDC_FILE = $(PROJECT_DIR)/constraints/rmr_slice.sdc
+export RMR_SDC = $(SDC_FILE)
+
+# floorplan
+export DIE_AREA = 0 0 175.00 102.06
+export CORE_AREA = 1.08 1.08 173.92 100.98
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rmr_slice/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rmr_slice/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/rmr_slice/pdn.tcl
+export MAX_ROUTING_LAYER = M5
+export MIN_ROUTING_LAYER = M2
+
+# placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,22 @@
+# Slice power grid: M1 and M2 rails, M5 straps that are also the supply pins
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cells
+define_pdn_grid -name slice -voltage_domains CORE -pins M5
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 \
+  -extend_to_boundary
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+
+# SRAMs
+# Their supply pins are M4 bars across the whole macro, which the M5 straps
+# cross and reach by vias.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,66 @@
+# Replace every plain flop by its scan twin, before placement
+# ASAP7's SDFH has the pins of DFFHQN plus SI and SE, with QN equal to the
+# inverse of D (SE low) or of SI (SE high), so the swap keeps the logic.
+# Synchronizer stages (instances under an rmr_sync or rmr_reset_sync) keep
+# their plain flops, as the scan plan excludes them.
+
+proc rmr_scan_swap { enable_port } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_term [$block findBTerm $enable_port]
+  if { $enable_term == "NULL" } {
+    utl::error FLW 901 "scan swap: no port $enable_port"
+  }
+  set enable_net [$enable_term getNet]
+
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if { ![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> size vt] } {
+      continue
+    }
+    set name [$inst getName]
+    if { [regexp {sync[^/.]*[./\\]stage[0-9]} $name] } {
+      incr kept
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    if { $scan_master == "NULL" } {
+      utl::error FLW 902 "scan swap: no SDFHx${size}_ASAP7_75t_$vt"
+    }
+
+    # connections of the old flop
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" } {
+        dict set nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    set placement [$inst getPlacementStatus]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    # Until the chains are stitched, each flop shifts its own output back in.
+    if { [dict exists $nets QN] } {
+      [$scan_inst findITerm SI] connect [dict get $nets QN]
+    } else {
+      [$scan_inst findITerm SI] connect [dict get $nets D]
+    }
+    if { $placement != "NONE" && $placement != "UNPLACED" } {
+      $scan_inst setOrient $orient
+      $scan_inst setLocation {*}$location
+      $scan_inst setPlacementStatus $placement
+    }
+    incr swapped
+  }
+  utl::info FLW 903 "scan swap: $swapped flops swapped, $kept synchronizer stages kept"
+  return $swapped
+}
