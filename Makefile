@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench bench-slice model-tests help
+.PHONY: all ci bench bench-slice model-tests fourstate help
 
 all: help
 
@@ -25,6 +25,9 @@ bench-slice:
 
 model-tests:
 	python3 -m pytest -q tests
+
+fourstate:
+	tests/fourstate/run.sh
 
 -include flow/flow.mk
 -include model/murphi/model.mk

@@ -25,6 +25,7 @@ step() {
 }
 
 step model-tests python3 -m pytest -q tests
+step fourstate tests/fourstate/run.sh
 step top-function signoff run signoff/rmr_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/top_function
 step slice-function signoff run signoff/rmr_slice.toml --only lock,design,bench -j 4 --out build/ci/slice_function
 step slice-flow make ci-flow
