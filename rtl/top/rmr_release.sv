@@ -2,6 +2,7 @@
 module rmr_release (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_next,
 
   input  logic [3:0]   slice_rel_valid,
   input  logic [111:0] slice_rel_handle,
@@ -19,7 +20,7 @@ module rmr_release (
   logic [3:0]   epoch_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       valid_q <= 4'd0;
     end else begin
       valid_q <= slice_rel_valid;
@@ -32,8 +33,9 @@ module rmr_release (
     epoch_q <= slice_rel_epoch;
   end
 
-  // Lanes stay quiet in every cycle that ends in a reset.
-  assign rel_valid = rst ? 4'd0 : valid_q;
+  // rst_next clears the lanes at the edge where the reset register rises, so
+  // they stay quiet in every cycle that ends in a reset.
+  assign rel_valid = valid_q;
   assign rel_handle = handle_q;
 
   // Drain fence accounting

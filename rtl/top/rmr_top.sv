@@ -51,6 +51,7 @@ module rmr_top (
 );
 
   logic         clk_reset_n;
+  logic         rst_next;
   logic         rst_q;
   logic         pclk_reset_n;
 
@@ -100,15 +101,18 @@ module rmr_top (
 
   // Main clock reset
   // rst_q resets the top's own registers and every slice, so both levels
-  // enter and leave reset on the same edge.
+  // enter and leave reset on the same edge. The port registers take rst_next,
+  // its input, so they are already low in the first cycle of rst_q.
   rmr_reset_sync u_clk_reset_sync (
     .clk          (clk),
     .reset_n      (rst_n),
     .reset_n_sync (clk_reset_n)
   );
 
+  assign rst_next = !clk_reset_n;
+
   always_ff @(posedge clk) begin
-    rst_q <= !clk_reset_n;
+    rst_q <= rst_next;
   end
 
   // APB clock reset
@@ -122,6 +126,7 @@ module rmr_top (
   rmr_ingress u_ingress (
     .clk            (clk),
     .rst            (rst_q),
+    .rst_next       (rst_next),
     .scan_en        (scan_en),
     .qm_valid       (qm_valid),
     .qm_desc        (qm_desc),
@@ -156,6 +161,7 @@ module rmr_top (
   rmr_release u_release (
     .clk              (clk),
     .rst              (rst_q),
+    .rst_next         (rst_next),
     .slice_rel_valid  (slice_rel_valid),
     .slice_rel_handle (slice_rel_handle),
     .slice_rel_epoch  (slice_rel_epoch),
