@@ -60,9 +60,12 @@ module rmr_table_ctrl (
   logic [1:0]  slice_select;
 
   logic        index_in_range;
-  logic        fence_start;
-  logic        command_error;
+  logic        range_error;
   logic        control_table;
+  logic        live_mask_write;
+  logic        errors_write;
+  logic        fence_write;
+  logic        command_error;
   logic [63:0] control_rdata;
 
   logic [3:0]  done_q;
@@ -113,31 +116,34 @@ module rmr_table_ctrl (
     .gclk        (command_clock)
   );
 
+  // The checks are decoded on the way in, to keep the cycle that acts on
+  // them short.
+  always_comb begin
+    case (command_address[11:9])
+      3'd0: index_in_range = !command_address[8];
+      3'd1: index_in_range = 1'b1;
+      3'd2: index_in_range = !command_address[8];
+      3'd3: index_in_range = command_address[8:4] == 5'd0;
+      3'd4: index_in_range = command_address[8:0] < 9'd3;
+      default: index_in_range = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge command_clock) begin
     tbl_write <= command_write;
     tbl_index <= command_address[8:0];
     table_select <= command_address[11:9];
     slice_select <= command_address[13:12];
     tbl_wdata <= command_wdata;
+    range_error <= !index_in_range;
+    control_table <= command_address[11:9] == 3'd4;
+    live_mask_write <= command_address[11:9] == 3'd4 && command_address[1:0] == 2'd0 && command_write;
+    errors_write <= command_address[11:9] == 3'd4 && command_address[1:0] == 2'd1 && command_write;
+    fence_write <= command_address[11:9] == 3'd4 && command_address[1:0] == 2'd2 && command_write;
   end
 
   assign tbl_table = table_select[1:0];
-
-  // Checks
-  always_comb begin
-    case (table_select)
-      3'd0: index_in_range = !tbl_index[8];
-      3'd1: index_in_range = 1'b1;
-      3'd2: index_in_range = !tbl_index[8];
-      3'd3: index_in_range = tbl_index[8:4] == 5'd0;
-      3'd4: index_in_range = tbl_index < 9'd3;
-      default: index_in_range = 1'b0;
-    endcase
-  end
-
-  assign control_table = table_select == 3'd4;
-  assign fence_start = control_table && tbl_index == 9'd2 && tbl_write;
-  assign command_error = !index_in_range || (fence_start && fence_active);
+  assign command_error = range_error || (fence_write && fence_active);
 
   // Sequence
   always_ff @(posedge clk) begin
@@ -254,13 +260,13 @@ module rmr_table_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       live_mask <= 64'd0;
-    end else if (state == CHECK && !command_error && control_table && tbl_index == 9'd0 && tbl_write) begin
+    end else if (state == CHECK && live_mask_write && !range_error) begin
       live_mask[16*slice_select+:16] <= tbl_wdata[15:0];
     end
   end
 
   // Error counters
-  assign errors_clear = state == CHECK && !command_error && control_table && tbl_index == 9'd1 && tbl_write;
+  assign errors_clear = state == CHECK && errors_write && !range_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -333,7 +339,7 @@ module rmr_table_ctrl (
       fence_epoch <= 1'b0;
       fence_active <= 1'b0;
       fence_done <= 1'b0;
-    end else if (state == CHECK && fence_start && !command_error) begin
+    end else if (state == CHECK && fence_write && !command_error) begin
       current_epoch <= !current_epoch;
       fence_epoch <= current_epoch;
       fence_active <= 1'b1;
