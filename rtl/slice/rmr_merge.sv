@@ -74,7 +74,10 @@ module rmr_merge (
   end
 
   // byte merge
-  logic [239:0] header;
+  // Bytes and parity are merged as if the entry were good, and its parity
+  // check picks the merged or the stored line only at the end, because the
+  // 64-bit check is the deepest cone behind the SRAM.
+  logic [239:0] merged;
   logic [29:0]  replaced;
   logic [29:0]  parity_change;
 
@@ -102,17 +105,22 @@ module rmr_merge (
     end
 
     assign old_byte = line[8*j+7:8*j];
-    assign replaced[j] = entry_ok & (|hit);
-    assign header[8*j+7:8*j] = replaced[j] ? new_byte : old_byte;
+    assign replaced[j] = |hit;
+    assign merged[8*j+7:8*j] = replaced[j] ? new_byte : old_byte;
     assign parity_change[j] = replaced[j] & (new_parity ^ (^old_byte));
   end
 
   // header parity per third
-  logic [2:0] header_parity;
+  logic [2:0]   merged_parity;
+  logic [239:0] header;
+  logic [2:0]   header_parity;
 
-  assign header_parity[0] = line[240] ^ (^parity_change[9:0]);
-  assign header_parity[1] = line[241] ^ (^parity_change[19:10]);
-  assign header_parity[2] = line[242] ^ (^parity_change[29:20]);
+  assign merged_parity[0] = line[240] ^ (^parity_change[9:0]);
+  assign merged_parity[1] = line[241] ^ (^parity_change[19:10]);
+  assign merged_parity[2] = line[242] ^ (^parity_change[29:20]);
+
+  assign header = entry_ok ? merged : line[239:0];
+  assign header_parity = entry_ok ? merged_parity : line[242:240];
 
   assign replica = {header_parity, p_meta_parity ^ applied, applied, p_first, p_ingress, p_class, p_egress, p_replid, p_handle, header};
 

@@ -36,32 +36,43 @@ module rmr_range_table (
     assign below[i] = entry_valid[i] & (entry_bound[i] <= replid);
   end
 
-  // highest-numbered hit, one-hot
-  logic [15:0] below_above;
-  logic [15:0] valid_above;
-  logic [15:0] below_pick;
-  logic [15:0] wrap_pick;
+  // Highest-numbered flagged entry and its class, as a tree of pairs in
+  // which the upper entry wins, so the select is four muxes deep.
+  function automatic logic [4:0] highest(input logic [15:0] flag, input logic [15:0][3:0] classes);
+    logic [7:0]      flag_8;
+    logic [7:0][3:0] class_8;
+    logic [3:0]      flag_4;
+    logic [3:0][3:0] class_4;
+    logic [1:0]      flag_2;
+    logic [1:0][3:0] class_2;
+    for (int i = 0; i < 8; i++) begin
+      flag_8[i] = flag[2*i+1] | flag[2*i];
+      class_8[i] = flag[2*i+1] ? classes[2*i+1] : classes[2*i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      flag_4[i] = flag_8[2*i+1] | flag_8[2*i];
+      class_4[i] = flag_8[2*i+1] ? class_8[2*i+1] : class_8[2*i];
+    end
+    for (int i = 0; i < 2; i++) begin
+      flag_2[i] = flag_4[2*i+1] | flag_4[2*i];
+      class_2[i] = flag_4[2*i+1] ? class_4[2*i+1] : class_4[2*i];
+    end
+    return {flag_2[1] | flag_2[0], flag_2[1] ? class_2[1] : class_2[0]};
+  endfunction
 
-  assign below_above[15] = 1'b0;
-  assign valid_above[15] = 1'b0;
+  logic [15:0][3:0] class_list;
+  logic [4:0]       below_pick;
+  logic [4:0]       wrap_pick;
 
-  for (genvar i = 0; i < 15; i++) begin : g_above
-    assign below_above[i] = |below[15:i+1];
-    assign valid_above[i] = |entry_valid[15:i+1];
+  for (genvar i = 0; i < 16; i++) begin : g_class
+    assign class_list[i] = entry_class[i];
   end
 
-  assign below_pick = below & ~below_above;
-  assign wrap_pick = entry_valid & ~valid_above;
+  assign below_pick = highest(below, class_list);
+  assign wrap_pick = highest(entry_valid, class_list);
 
-  // class select
-  logic [15:0] pick;
-
-  assign pick = (|below) ? below_pick : wrap_pick;
-
-  always_comb begin
-    class_id = 4'd0;
-    for (int i = 0; i < 16; i++)
-      class_id = class_id | (pick[i] ? entry_class[i] : 4'd0);
-  end
+  // An ID below every valid boundary wraps to the highest valid entry, and
+  // with no valid entry the class is 0.
+  assign class_id = below_pick[4] ? below_pick[3:0] : (wrap_pick[4] ? wrap_pick[3:0] : 4'd0);
 
 endmodule

@@ -54,36 +54,45 @@ module rmr_slice_in (
   input  logic [3:0]   release_slot
 );
 
-  localparam int IB_DEPTH = 4;
+  // A line is indexed by the low bits of its packet's queue row, so the
+  // depth must divide 16. Eight lines absorb the opening burst of sixteen
+  // packets with two to eight replicas each without stalling a pick.
+  localparam int IB_DEPTH = 8;
+  localparam int IB_BITS = $clog2(IB_DEPTH);
   localparam int CTX_BITS = 53;
 
   logic [4:0]  wr_ptr;
   logic [4:0]  hw_ptr;
   logic [4:0]  rd_ptr;
-  logic [2:0]  ib_count;
+  logic [IB_BITS:0] ib_count;
   logic        ib_any;
   logic [4:0]  ready_count;
   logic        arrive;
   logic        write_go;
 
-  assign arrive = pkt_valid & ~rst;
+  assign arrive = pkt_valid;
 
-  // input buffer lines
-  logic [247:0] ib_line [IB_DEPTH];
+  // input buffer lines, with the header parity of each third
+  logic [2:0]   arrival_parity;
+  logic [250:0] ib_line [IB_DEPTH];
+
+  assign arrival_parity[0] = ^pkt_hdr[79:0];
+  assign arrival_parity[1] = ^pkt_hdr[159:80];
+  assign arrival_parity[2] = ^pkt_hdr[239:160];
 
   for (genvar i = 0; i < IB_DEPTH; i++) begin : g_ib
     logic         line_clk;
-    logic [247:0] line;
+    logic [250:0] line;
 
     rmr_clock_gate u_gate (
       .clk        (clk),
-      .enable     (arrive & (wr_ptr[1:0] == 2'(i))),
+      .enable     (arrive & (wr_ptr[IB_BITS-1:0] == IB_BITS'(i))),
       .test_enable(scan_en),
       .gclk       (line_clk)
     );
 
     always_ff @(posedge line_clk)
-      line <= {pkt_group, pkt_hdr};
+      line <= {arrival_parity, pkt_group, pkt_hdr};
 
     assign ib_line[i] = line;
   end
@@ -144,26 +153,39 @@ module rmr_slice_in (
   assign pkt_credit = credit & ~rst;
 
   // header store port
-  logic [247:0] ib_head;
-  logic [239:0] header;
-  logic [2:0]   header_parity;
+  // The head line and the queue front are read through one-hot selects
+  // kept beside the pointers, so no decoder sits in front of the wide muxes.
+  logic [IB_DEPTH-1:0] head_select;
+  logic [15:0]         front_select;
+  logic [250:0]        ib_head;
 
-  assign ib_head = ib_line[hw_ptr[1:0]];
-  assign header = ib_head[239:0];
-  assign header_parity[0] = ^header[79:0];
-  assign header_parity[1] = ^header[159:80];
-  assign header_parity[2] = ^header[239:160];
+  always_ff @(posedge clk)
+    if (rst) begin
+      head_select <= IB_DEPTH'(1);
+      front_select <= 16'd1;
+    end else begin
+      if (write_go)
+        head_select <= {head_select[IB_DEPTH-2:0], head_select[IB_DEPTH-1]};
+      if (front_pop)
+        front_select <= {front_select[14:0], front_select[15]};
+    end
+
+  always_comb begin
+    ib_head = '0;
+    for (int i = 0; i < IB_DEPTH; i++)
+      ib_head = ib_head | (head_select[i] ? ib_line[i] : 251'd0);
+  end
 
   assign write_go = ib_any & ~hs_read & ~gh_table_go;
 
   assign hs_ce = hs_read | write_go;
   assign hs_we = ~hs_read;
   assign hs_addr = {4'd0, hs_read ? hs_read_slot : alloc_slot};
-  assign hs_wdata = {13'd0, header_parity, header};
+  assign hs_wdata = {13'd0, ib_head[250:248], ib_head[239:0]};
 
   assign gh_ce = write_go;
   assign gh_addr = ib_head[247:240];
-  assign ib_full = ib_count == 3'(IB_DEPTH);
+  assign ib_full = ib_count == (IB_BITS+1)'(IB_DEPTH);
 
   // pointers and counts
   always_ff @(posedge clk)
@@ -178,8 +200,8 @@ module rmr_slice_in (
       wr_ptr <= wr_ptr + 5'(arrive);
       hw_ptr <= hw_ptr + 5'(write_go);
       rd_ptr <= rd_ptr + 5'(front_pop);
-      ib_count <= ib_count + 3'(arrive) - 3'(write_go);
-      ib_any <= (ib_count + 3'(arrive) - 3'(write_go)) != 3'd0;
+      ib_count <= ib_count + (IB_BITS+1)'(arrive) - (IB_BITS+1)'(write_go);
+      ib_any <= ib_count + (IB_BITS+1)'(arrive) != (IB_BITS+1)'(write_go);
       ready_count <= ready_count + 5'(write_go) - 5'(front_pop);
     end
 
@@ -212,12 +234,26 @@ module rmr_slice_in (
   logic                front_bypass;
   logic [CTX_BITS-1:0] front_ctx;
 
+  logic [8:0] stored_head;
+  logic       stored_head_ok;
+
+  always_comb begin
+    front_ctx = '0;
+    front_slot = '0;
+    stored_head = '0;
+    stored_head_ok = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      front_ctx = front_ctx | (front_select[i] ? row_ctx[i] : '0);
+      front_slot = front_slot | (front_select[i] ? row_slot[i] : 4'd0);
+      stored_head = stored_head | (front_select[i] ? row_head[i] : 9'd0);
+      stored_head_ok = stored_head_ok | front_select[i] & row_head_ok[i];
+    end
+  end
+
   assign front_bypass = head_pending & (head_row == rd_ptr[3:0]);
   assign front_valid = ready_count != 5'd0;
-  assign front_ctx = row_ctx[rd_ptr[3:0]];
-  assign front_slot = row_slot[rd_ptr[3:0]];
-  assign front_head = front_bypass ? gh_rdata[8:0] : row_head[rd_ptr[3:0]];
-  assign front_head_ok = front_bypass ? head_ok : row_head_ok[rd_ptr[3:0]];
+  assign front_head = front_bypass ? gh_rdata[8:0] : stored_head;
+  assign front_head_ok = front_bypass ? head_ok : stored_head_ok;
   assign {front_handle, front_port, front_excl, front_xid_en, front_xid, front_epoch} = front_ctx;
 
 endmodule

@@ -68,7 +68,7 @@ module rmr_slice_tables (
   logic        cmd_clk;
   logic        accept;
 
-  assign accept = tbl_valid & ~rst;
+  assign accept = tbl_valid;
 
   rmr_clock_gate u_cmd_gate (
     .clk        (clk),

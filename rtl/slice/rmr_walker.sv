@@ -82,27 +82,32 @@ module rmr_walker (
   assign node_bitmap = (node_error | node_skip) ? 16'd0 : node[31:16] & live_mask & keep_mask;
 
   // next read
-  logic advance;
-  logic consume;
-  logic stop;
-  logic follow;
-  logic start;
-  logic marker;
-  logic repeat_read;
-  logic want;
-  logic issued;
+  // The end bit and next pointer come late from the SRAM, so they steer only
+  // the last mux in front of the address and enables.
+  logic       advance;
+  logic       consume;
+  logic       stop;
+  logic       front_ready;
+  logic       start;
+  logic       marker;
+  logic [8:0] idle_ptr;
+  logic       idle_want;
+  logic       want;
+  logic       issued;
   logic [8:0] read_ptr;
 
   assign advance = ~w_valid | w_take;
   assign consume = walking & pending & advance;
   assign stop = node_end | at_limit;
-  assign follow = consume & ~stop;
-  assign start = front_valid & front_head_ok & (~walking | consume & stop);
+  assign front_ready = front_valid & front_head_ok;
+  assign start = front_ready & (~walking | consume & stop);
   assign marker = front_valid & ~front_head_ok & ~walking & advance;
-  assign repeat_read = walking & ~(pending & advance);
-  assign want = start | follow | repeat_read;
+
+  assign idle_ptr = walking ? node_ptr : front_head;
+  assign idle_want = walking | front_ready;
+  assign read_ptr = consume ? (stop ? front_head : next_ptr) : idle_ptr;
+  assign want = consume ? (~stop | front_ready) : idle_want;
   assign issued = want & ~node_table_busy;
-  assign read_ptr = start ? front_head : (follow ? next_ptr : node_ptr);
 
   assign node_ce0 = issued & ~read_ptr[8];
   assign node_ce1 = issued & read_ptr[8];
