@@ -47,6 +47,7 @@ module rmr_slice_in (
   output logic         front_epoch,
   output logic [8:0]   front_head,
   output logic         front_head_ok,
+  output logic         front_head_bad,
   input  logic         front_pop,
 
   // slot release
@@ -67,6 +68,7 @@ module rmr_slice_in (
   logic [IB_BITS:0] ib_count;
   logic        ib_any;
   logic [4:0]  ready_count;
+  logic        front_any;
   logic        arrive;
   logic        write_go;
 
@@ -188,6 +190,16 @@ module rmr_slice_in (
   assign ib_full = ib_count == (IB_BITS+1)'(IB_DEPTH);
 
   // pointers and counts
+  // The pop comes late from the walker, so it only picks between counts
+  // that are ready beforehand.
+  logic [4:0] ready_held;
+  logic [4:0] ready_popped;
+  logic [4:0] ready_next;
+
+  assign ready_held = ready_count + 5'(write_go);
+  assign ready_popped = ready_count + 5'(write_go) - 5'd1;
+  assign ready_next = front_pop ? ready_popped : ready_held;
+
   always_ff @(posedge clk)
     if (rst) begin
       wr_ptr <= '0;
@@ -196,21 +208,25 @@ module rmr_slice_in (
       ib_count <= '0;
       ib_any <= 1'b0;
       ready_count <= '0;
+      front_any <= 1'b0;
     end else begin
       wr_ptr <= wr_ptr + 5'(arrive);
       hw_ptr <= hw_ptr + 5'(write_go);
       rd_ptr <= rd_ptr + 5'(front_pop);
       ib_count <= ib_count + (IB_BITS+1)'(arrive) - (IB_BITS+1)'(write_go);
       ib_any <= ib_count + (IB_BITS+1)'(arrive) != (IB_BITS+1)'(write_go);
-      ready_count <= ready_count + 5'(write_go) - 5'(front_pop);
+      ready_count <= ready_next;
+      front_any <= ready_next != 5'd0;
     end
 
   // slot and group head per row
   logic       head_pending;
   logic [3:0] head_row;
   logic       head_ok;
+  logic       head_parity_ok;
 
-  assign head_ok = gh_rdata[9] & ~^gh_rdata;
+  assign head_parity_ok = ~^gh_rdata;
+  assign head_ok = gh_rdata[9] & head_parity_ok;
 
   always_ff @(posedge clk)
     if (rst)
@@ -251,9 +267,14 @@ module rmr_slice_in (
   end
 
   assign front_bypass = head_pending & (head_row == rd_ptr[3:0]);
-  assign front_valid = ready_count != 5'd0;
+  assign front_valid = front_any;
   assign front_head = front_bypass ? gh_rdata[8:0] : stored_head;
-  assign front_head_ok = front_bypass ? head_ok : stored_head_ok;
+
+  // A head taken straight from the SRAM starts its walk on the valid bit
+  // alone, and its parity check reaches the walker one cycle later, which
+  // then drops the walk before its first node is used.
+  assign front_head_ok = front_bypass ? gh_rdata[9] : stored_head_ok;
+  assign front_head_bad = front_bypass & ~head_parity_ok;
   assign {front_handle, front_port, front_excl, front_xid_en, front_xid, front_epoch} = front_ctx;
 
 endmodule

@@ -20,6 +20,7 @@ module rmr_walker (
   input  logic         front_epoch,
   input  logic [8:0]   front_head,
   input  logic         front_head_ok,
+  input  logic         front_head_bad,
   output logic         front_pop,
 
   // node banks
@@ -56,6 +57,7 @@ module rmr_walker (
   logic [8:0]  node_ptr;
   logic        bank;
   logic        first_node;
+  logic        head_bad;
   logic [8:0]  node_count;
   logic        at_limit;
   logic [3:0]  slot;
@@ -70,6 +72,7 @@ module rmr_walker (
   logic [63:0] node;
   logic [8:0]  next_ptr;
   logic        node_end;
+  logic        dropped;
   logic        node_error;
   logic        node_skip;
   logic [15:0] node_bitmap;
@@ -77,9 +80,10 @@ module rmr_walker (
   assign node = bank ? node_rdata1 : node_rdata0;
   assign next_ptr = node[40:32];
   assign node_end = node[41];
-  assign node_error = ^node;
+  assign dropped = first_node & head_bad;
+  assign node_error = ^node & ~dropped;
   assign node_skip = xid_en & (node[15:0] == xid);
-  assign node_bitmap = (node_error | node_skip) ? 16'd0 : node[31:16] & live_mask & keep_mask;
+  assign node_bitmap = (node_error | node_skip | dropped) ? 16'd0 : node[31:16] & live_mask & keep_mask;
 
   // next read
   // The end bit and next pointer come late from the SRAM, so they steer only
@@ -98,7 +102,7 @@ module rmr_walker (
 
   assign advance = ~w_valid | w_take;
   assign consume = walking & pending & advance;
-  assign stop = node_end | at_limit;
+  assign stop = node_end | at_limit | dropped;
   assign front_ready = front_valid & front_head_ok;
   assign start = front_ready & (~walking | consume & stop);
   assign marker = front_valid & ~front_head_ok & ~walking & advance;
@@ -150,6 +154,7 @@ module rmr_walker (
   // packet context
   always_ff @(posedge clk)
     if (start) begin
+      head_bad <= front_head_bad;
       slot <= front_slot;
       handle <= front_handle;
       port <= front_port;
@@ -207,7 +212,7 @@ module rmr_walker (
     end else begin
       parity_owed <= parity_owed + 3'(parity_new) - 3'(parity_owed != 3'd0);
       parity_pulse <= parity_owed != 3'd0;
-      walk_pulse <= consume & at_limit & ~node_end & ~node_error;
+      walk_pulse <= consume & at_limit & ~node_end & ~node_error & ~dropped;
     end
 
   assign err_parity = parity_pulse & ~rst;
