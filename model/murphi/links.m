@@ -288,9 +288,8 @@ liveness "packets drain and the fence completes"
 
 -- Replica credits
 
--- After reset the first replica reaches the parser 15 edges after rst_n
--- rises at the earliest (qm_ready by edge 6, then 9 edges), and the parser
--- leaves reset before that.
+-- The first replica after a reset reaches the parser no earlier than edge 13
+-- after rst_n rises, and the parser has left its own reset by then.
 rule "slice sends a replica"
   link = REPLICA_LINK & !replica.slice_reset & replica.counter > 0 &
   !(replica.resetting & replica.slice_entered & replica.parser_reset)
