@@ -79,12 +79,11 @@ module rmr_merge (
   // 64-bit check is the deepest cone behind the SRAM.
   logic [239:0] merged;
   logic [29:0]  replaced;
-  logic [29:0]  parity_change;
+  logic [29:0]  old_parity;
 
   for (genvar j = 0; j < 30; j++) begin : g_byte
     logic [5:0] hit;
     logic [7:0] new_byte;
-    logic       new_parity;
     logic [7:0] old_byte;
 
     for (genvar i = 0; i < 6; i++) begin : g_hit
@@ -97,27 +96,44 @@ module rmr_merge (
 
     always_comb begin
       new_byte = 8'd0;
-      new_parity = 1'b0;
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 6; i++)
         new_byte = new_byte | (hit[i] ? value[i] : 8'd0);
-        new_parity = new_parity | hit[i] & value_parity[i];
-      end
     end
 
     assign old_byte = line[8*j+7:8*j];
     assign replaced[j] = |hit;
     assign merged[8*j+7:8*j] = replaced[j] ? new_byte : old_byte;
-    assign parity_change[j] = replaced[j] & (new_parity ^ (^old_byte));
+    assign old_parity[j] = ^old_byte;
   end
 
   // header parity per third
+  // The stored parity is corrected by the replaced old bytes and by the value
+  // bytes that land in the third, two sums formed side by side.
   logic [2:0]   merged_parity;
   logic [239:0] header;
   logic [2:0]   header_parity;
 
-  assign merged_parity[0] = line[240] ^ (^parity_change[9:0]);
-  assign merged_parity[1] = line[241] ^ (^parity_change[19:10]);
-  assign merged_parity[2] = line[242] ^ (^parity_change[29:20]);
+  for (genvar k = 0; k < 3; k++) begin : g_third
+    logic [5:0] lands;
+    logic       old_sum;
+    logic       new_sum;
+
+    for (genvar i = 0; i < 6; i++) begin : g_lands
+      logic [5:0] position;
+
+      assign position = 6'(offset) + 6'(i);
+
+      if (k == 0) begin : g_first
+        assign lands[i] = byte_mask[i] & (position <= 6'd9);
+      end else begin : g_upper
+        assign lands[i] = byte_mask[i] & (position >= 6'(10*k)) & (position <= 6'(10*k+9));
+      end
+    end
+
+    assign old_sum = ^(replaced[10*k+9:10*k] & old_parity[10*k+9:10*k]);
+    assign new_sum = ^(lands & value_parity);
+    assign merged_parity[k] = line[240+k] ^ old_sum ^ new_sum;
+  end
 
   assign header = entry_ok ? merged : line[239:0];
   assign header_parity = entry_ok ? merged_parity : line[242:240];
