@@ -13,6 +13,7 @@ module rmr_expander (
   // node register and its class
   input  logic         w_valid,
   input  logic [15:0]  w_bitmap,
+  input  logic [4:0]   w_count,
   input  logic [15:0]  w_replid,
   input  logic         w_end,
   input  logic         w_first,
@@ -73,15 +74,6 @@ module rmr_expander (
   logic [5:0]  e_port;
   logic        e_epoch;
   logic        hold_valid;
-
-  // popcount of the incoming bitmap
-  logic [4:0] w_count;
-
-  always_comb begin
-    w_count = 5'd0;
-    for (int i = 0; i < 16; i++)
-      w_count = w_count + 5'(w_bitmap[i]);
-  end
 
   // pick-and-clear, lowest port first
   logic [15:0] lower_set;

@@ -152,6 +152,7 @@ module rmr_slice #(
   // node register
   logic        w_valid;
   logic [15:0] w_bitmap;
+  logic [4:0]  w_count;
   logic [15:0] w_replid;
   logic        w_end;
   logic        w_first;
@@ -187,6 +188,7 @@ module rmr_slice #(
     .live_mask      (live_mask),
     .w_valid        (w_valid),
     .w_bitmap       (w_bitmap),
+    .w_count        (w_count),
     .w_replid       (w_replid),
     .w_end          (w_end),
     .w_first        (w_first),
@@ -240,6 +242,7 @@ module rmr_slice #(
     .rst                (rst),
     .w_valid            (w_valid),
     .w_bitmap           (w_bitmap),
+    .w_count            (w_count),
     .w_replid           (w_replid),
     .w_end              (w_end),
     .w_first            (w_first),

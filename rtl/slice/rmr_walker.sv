@@ -36,6 +36,7 @@ module rmr_walker (
   // node register
   output logic         w_valid,
   output logic [15:0]  w_bitmap,
+  output logic [4:0]   w_count,
   output logic [15:0]  w_replid,
   output logic         w_end,
   output logic         w_first,
@@ -76,6 +77,7 @@ module rmr_walker (
   logic        node_error;
   logic        node_skip;
   logic [15:0] node_bitmap;
+  logic [4:0]  port_count;
 
   assign node = bank ? node_rdata1 : node_rdata0;
   assign next_ptr = node[40:32];
@@ -83,7 +85,23 @@ module rmr_walker (
   assign dropped = first_node & head_bad;
   assign node_error = ^node & ~dropped;
   assign node_skip = xid_en & (node[15:0] == xid);
-  assign node_bitmap = (node_error | node_skip | dropped) ? 16'd0 : node[31:16] & live_mask & keep_mask;
+  assign node_bitmap = node[31:16] & live_mask & keep_mask;
+
+  // port count as a tree of adders
+  function automatic logic [4:0] popcount(input logic [15:0] bits);
+    logic [7:0][1:0] sum_2;
+    logic [3:0][2:0] sum_4;
+    logic [1:0][3:0] sum_8;
+    for (int i = 0; i < 8; i++)
+      sum_2[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
+    for (int i = 0; i < 4; i++)
+      sum_4[i] = 3'(sum_2[2*i]) + 3'(sum_2[2*i+1]);
+    for (int i = 0; i < 2; i++)
+      sum_8[i] = 4'(sum_4[2*i]) + 4'(sum_4[2*i+1]);
+    return 5'(sum_8[0]) + 5'(sum_8[1]);
+  endfunction
+
+  assign port_count = popcount(node_bitmap);
 
   // next read
   // The end bit and next pointer come late from the SRAM, so they steer only
@@ -165,6 +183,13 @@ module rmr_walker (
     end
 
   // node register
+  // A node that sends nothing (parity error, xid skip, dropped walk) keeps its
+  // masked bitmap here and is cleared on the way out, which keeps the parity
+  // and xid checks off the bitmap and count inputs.
+  logic [15:0] w_mask_held;
+  logic [4:0]  w_count_held;
+  logic        w_drop;
+
   always_ff @(posedge clk)
     if (rst)
       w_valid <= 1'b0;
@@ -175,7 +200,9 @@ module rmr_walker (
 
   always_ff @(posedge clk)
     if (consume) begin
-      w_bitmap <= node_bitmap;
+      w_mask_held <= node_bitmap;
+      w_count_held <= port_count;
+      w_drop <= node_error | node_skip | dropped;
       w_replid <= node[15:0];
       w_end <= stop | node_error;
       w_first <= first_node;
@@ -184,7 +211,9 @@ module rmr_walker (
       w_port <= port;
       w_epoch <= epoch;
     end else if (marker) begin
-      w_bitmap <= 16'd0;
+      w_mask_held <= 16'd0;
+      w_count_held <= 5'd0;
+      w_drop <= 1'b1;
       w_replid <= 16'd0;
       w_end <= 1'b1;
       w_first <= 1'b1;
@@ -193,6 +222,9 @@ module rmr_walker (
       w_port <= front_port;
       w_epoch <= front_epoch;
     end
+
+  assign w_bitmap = w_drop ? 16'd0 : w_mask_held;
+  assign w_count = w_drop ? 5'd0 : w_count_held;
 
   // error pulses
   // Node and override parity errors can meet in one cycle, so the owed
