@@ -38,3 +38,4 @@ export MACRO_ROWS_HALO_Y = 0.54
 # placement
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl

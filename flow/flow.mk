@@ -9,11 +9,28 @@ FLOW_BUILD = $(CURDIR)/build/flow
 # line. DFFHQx4 has no scan twin, and the rest is the platform's own list.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# RTL_COMMIT=<rev> builds from that commit's RTL, unpacked under build/flow,
+# so that edits in progress in the tree never reach a run. The commit is
+# resolved once and handed to every recursive make.
+ifneq ($(RTL_COMMIT),)
+override RTL_COMMIT := $(shell git rev-parse --short $(RTL_COMMIT))
+RMR_RTL_DIR = $(FLOW_BUILD)/rtl/$(RTL_COMMIT)
+$(shell test -d $(RMR_RTL_DIR) || (mkdir -p $(RMR_RTL_DIR) && git archive $(RTL_COMMIT) rtl | tar -x -m -C $(RMR_RTL_DIR) --strip-components=1))
+endif
+RTL_SOURCE = $(if $(RMR_RTL_DIR),$(RMR_RTL_DIR),$(CURDIR)/rtl)
+
+# A netlist from other RTL is thrown away, since the stock flow only
+# compares file times.
+rtl_stamp = mkdir -p $(call results,$(1)) && \
+  if [ "$$(cat $(call results,$(1))/rtl_source 2>/dev/null)" != "$(RTL_SOURCE)" ]; then \
+    rm -f $(call results,$(1))/1_*; echo "$(RTL_SOURCE)" > $(call results,$(1))/rtl_source; fi
+
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(if $(RMR_RTL_DIR),RMR_RTL_DIR='$(RMR_RTL_DIR)') \
   $(if $(RMR_SLICE_RTL),RMR_SLICE_RTL='$(RMR_SLICE_RTL)') \
   $(if $(RMR_SLICE_VIEWS),RMR_SLICE_VIEWS='$(RMR_SLICE_VIEWS)')
 
@@ -26,6 +43,7 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 
 # slice
 slice-synth:
+	$(call rtl_stamp,rmr_slice)
 	$(call orfs,rmr_slice) synth
 	$(PYTHON_EXE) scripts/cell_report.py $(call results,rmr_slice)/1_2_yosys.v \
 	  --out $(call reports,rmr_slice)/cells_by_unit.txt
@@ -38,23 +56,35 @@ slice-gp: slice-floorplan
 
 slice-place: slice-floorplan
 	$(call orfs,rmr_slice) place
-	$(MAKE) --no-print-directory slice-timing
+	$(MAKE) --no-print-directory slice-timing $(if $(RTL_COMMIT),RTL_COMMIT=$(RTL_COMMIT))
 
 slice-timing:
 	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
 	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_REPORT=$(call reports,rmr_slice)/place \
 	  RUN_LOG_NAME_STEM=3_timing
 
+# Each corner's view is written in a session of its own.
+SLICE_VIEWS = $(FLOW_BUILD)/rmr_slice/views
+slice-views:
+	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RMR_CORNER=slow \
+	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_slow
+	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RMR_CORNER=fast \
+	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_fast
+
 # top
 top-synth:
+	$(call rtl_stamp,rmr_top)
 	$(call orfs,rmr_top) synth
+	$(PYTHON_EXE) scripts/cell_report.py $(call results,rmr_top)/1_2_yosys.v \
+	  --out $(call reports,rmr_top)/cells_by_unit.txt
 
 top-floorplan: top-synth
+	test -f $(SLICE_VIEWS)/rmr_slice.lef || $(MAKE) --no-print-directory slice-place slice-views $(if $(RTL_COMMIT),RTL_COMMIT=$(RTL_COMMIT))
 	$(call orfs,rmr_top) floorplan
 
 top-place: top-floorplan
 	$(call orfs,rmr_top) place
-	$(MAKE) --no-print-directory top-timing
+	$(MAKE) --no-print-directory top-timing $(if $(RTL_COMMIT),RTL_COMMIT=$(RTL_COMMIT))
 
 top-timing:
 	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
@@ -63,7 +93,7 @@ top-timing:
 
 # CI: the slice from RTL through global placement, then its checks
 ci-flow: slice-gp
-	$(MAKE) --no-print-directory ci-slice-checks
+	$(MAKE) --no-print-directory ci-slice-checks $(if $(RTL_COMMIT),RTL_COMMIT=$(RTL_COMMIT))
 
 ci-slice-checks:
 	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl \
@@ -73,7 +103,7 @@ ci-slice-checks:
 	$(PYTHON_EXE) scripts/check_floorplan.py --slice $(call results,rmr_slice)/3_3_place_gp.odb
 
 ci-top-early: top-synth
-	signoff run signoff/rmr_top.toml --early $(call results,rmr_top)/1_synth.v \
+	signoff run signoff/rmr_top.toml --early $(call results,rmr_top)/1_2_yosys.v \
 	  --out build/flow/early_top
 
 flow-clean:

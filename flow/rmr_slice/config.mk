@@ -5,16 +5,17 @@ export DESIGN_NICKNAME = rmr_slice
 include $(dir $(lastword $(MAKEFILE_LIST)))../asap7.mk
 
 # RTL
+RMR_RTL_DIR ?= $(PROJECT_DIR)/rtl
 # RMR_SLICE_RTL replaces the slice's own files, for a stand-in during bring-up.
-SLICE_RTL = $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv))
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+SLICE_RTL = $(sort $(wildcard $(RMR_RTL_DIR)/slice/*.sv))
+export VERILOG_FILES = $(sort $(wildcard $(RMR_RTL_DIR)/common/*.sv)) \
                        $(if $(RMR_SLICE_RTL),$(RMR_SLICE_RTL),$(SLICE_RTL))
 export SDC_FILE = $(PROJECT_DIR)/constraints/rmr_slice.sdc
 export RMR_SDC = $(SDC_FILE)
 
 # floorplan
-export DIE_AREA = 0 0 175.00 102.06
-export CORE_AREA = 1.08 1.08 173.92 100.98
+export DIE_AREA = 0 0 179.01 102.06
+export CORE_AREA = 1.08 1.08 177.93 100.98
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rmr_slice/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rmr_slice/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/rmr_slice/pdn.tcl

@@ -3,51 +3,7 @@
 # edge, with clk at its middle. Mirroring about the vertical axis keeps
 # every pin's height, so one plan serves R0 and MY copies alike.
 
-proc rmr_bus { name } {
-  set bits {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set term [$bterm getName]
-    if { $term eq $name } {
-      return [list $term]
-    }
-    if { [regexp {^(.*)\[(\d+)\]$} $term -> base index] && $base eq $name } {
-      lappend bits [list $index $term]
-    }
-  }
-  if { ![llength $bits] } {
-    utl::error FLW 920 "pin plan: no port $name"
-  }
-  set names {}
-  foreach bit [lsort -integer -index 0 $bits] {
-    lappend names [lindex $bit 1]
-  }
-  return $names
-}
-
-proc rmr_pin_list { buses } {
-  set names {}
-  foreach bus $buses {
-    lappend names {*}[rmr_bus $bus]
-  }
-  return $names
-}
-
-# Spread the names evenly between two heights, on M4 tracks.
-proc rmr_place_pins { names x bottom top } {
-  set count [llength $names]
-  set step [expr {($top - $bottom) / $count}]
-  if { $step < 0.096 } {
-    utl::error FLW 921 "pin plan: $count pins do not fit between $bottom and $top"
-  }
-  set index 0
-  foreach name $names {
-    set y [expr {$bottom + ($index + 0.5) * $step}]
-    set y [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
-    place_pin -pin_name $name -layer M4 -location [list $x $y] \
-      -pin_size {0.192 0.024} -force_to_die_boundary
-    incr index
-  }
-}
+source $::env(FLOW_DIR)/pin_plan.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -67,8 +23,7 @@ rmr_place_pins $west_pins $west $bottom $top
 # spine edge
 # The header splits between the lower and upper halves so that its bits
 # reach the header store through the channels below and above it.
-place_pin -pin_name clk -layer M4 -location [list $east $middle] \
-  -pin_size {0.192 0.024} -force_to_die_boundary
+rmr_side_pin clk $east $middle
 set header [rmr_bus pkt_hdr]
 set lower [concat [lrange $header 0 119] \
   [rmr_pin_list {tbl_wdata tbl_index tbl_table tbl_write tbl_valid tbl_done tbl_rdata}] \
@@ -80,12 +35,4 @@ set upper [concat \
 rmr_place_pins $lower $east $bottom [expr {$middle - 0.5}]
 rmr_place_pins $upper $east [expr {$middle + 0.5}] $top
 
-set placed 0
-foreach bterm [$block getBTerms] {
-  if { [$bterm getFirstPinPlacementStatus] != "NONE" && [$bterm getFirstPinPlacementStatus] != "UNPLACED" } {
-    incr placed
-  }
-}
-if { $placed != [llength [$block getBTerms]] } {
-  utl::error FLW 922 "pin plan: $placed of [llength [$block getBTerms]] ports placed"
-}
+rmr_check_pins

@@ -1,0 +1,23 @@
+# Timing view of the slice at one corner, and its abstract LEF
+# Each corner is written in a session of its own: with several corners
+# loaded, every view gets the slow corner's clock to output. The SDC is read
+# with RMR_ABSTRACT set, which leaves out the clock port's driving cell.
+
+set corner $::env(RMR_CORNER)
+set libraries $::env([string toupper $corner]_LIB_FILES)
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(RMR_ODB)
+set ::env(RMR_MODE) func
+set ::env(RMR_ABSTRACT) 1
+read_sdc $::env(RMR_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set views $::env(RMR_VIEWS)
+file mkdir $views
+write_timing_model -library_name rmr_slice_$corner $views/rmr_slice_$corner.lib
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $views/rmr_slice.lef
+}
