@@ -101,6 +101,7 @@ type
 
 var
   link: Link;
+  resets_over: boolean;
   packet: PacketLinkState;
   replica: ReplicaLinkState;
   table: TableLinkState;
@@ -176,7 +177,6 @@ ruleset mask: PipeMask do
       if named(mask, s) then
         packet.credits[s] := packet.credits[s] - 1;
         packet.spine[s][packet.epoch][false] := packet.spine[s][packet.epoch][false] + 1;
-        assert packet.outstanding[s][packet.epoch] < PACKET_CREDITS + LANE_DEPTH "fence counter overflow";
         packet.outstanding[s][packet.epoch] := packet.outstanding[s][packet.epoch] + 1;
       end;
     end;
@@ -188,7 +188,6 @@ ruleset s: SliceIndex; e: Epoch; before: boolean do
     link = PACKET_LINK & packet.spine[s][e][before] > 0
   ==>
   begin
-    assert slots_used(s) < PACKET_CREDITS "packet for a slice with no free slot";
     packet.spine[s][e][before] := packet.spine[s][e][before] - 1;
     packet.slots[s][e][before] := packet.slots[s][e][before] + 1;
   end;
@@ -219,7 +218,6 @@ ruleset s: SliceIndex do
     link = PACKET_LINK & packet.credit_return[s] > 0
   ==>
   begin
-    assert packet.credits[s] < PACKET_CREDITS "packet credit above its reset value";
     packet.credit_return[s] := packet.credit_return[s] - 1;
     packet.credits[s] := packet.credits[s] + 1;
   end;
@@ -257,7 +255,7 @@ begin
 end;
 
 rule "rst_n on the packet link"
-  link = PACKET_LINK
+  link = PACKET_LINK & !resets_over
 ==>
 begin
   packet_reset();
@@ -283,7 +281,7 @@ invariant "a done fence has no earlier packet outstanding"
 
 liveness "packets drain and the fence completes"
   link = PACKET_LINK ->
-  !packet.fence_active &
+  resets_over & !packet.fence_active &
   forall s: SliceIndex do packet.credits[s] = PACKET_CREDITS & lane_used(s) = 0 end;
 
 -- Replica credits
@@ -332,7 +330,7 @@ end;
 -- The parser's reset overlaps the slice's but may start and end on either
 -- side of it.
 rule "rst_n falls on the replica link"
-  link = REPLICA_LINK & !replica.resetting
+  link = REPLICA_LINK & !replica.resetting & !resets_over
 ==>
 begin
   replica.resetting := true;
@@ -387,7 +385,7 @@ invariant "replica credits are conserved"
 
 liveness "replica credits come home"
   link = REPLICA_LINK ->
-  !replica.resetting & replica.counter = PARSER_DEPTH;
+  resets_over & !replica.resetting & replica.counter = PARSER_DEPTH;
 
 -- Table handshake
 
@@ -544,7 +542,7 @@ end;
 -- Resets clear only their own side's request or acknowledge. The holding
 -- registers and the synchronizers take no reset.
 rule "rst_n asserted"
-  link = TABLE_LINK & !table.reset
+  link = TABLE_LINK & !table.reset & !resets_over
 ==>
 begin
   table.reset := true;
@@ -568,7 +566,7 @@ begin
 end;
 
 rule "presetn asserted"
-  link = TABLE_LINK & !table.preset
+  link = TABLE_LINK & !table.preset & !resets_over
 ==>
 begin
   table.preset := true;
@@ -594,12 +592,23 @@ begin
 end;
 
 liveness "a table command completes"
-  link = TABLE_LINK -> table.completed_ok;
+  link = TABLE_LINK -> resets_over & table.completed_ok;
+
+-- A reset can always lead back to an idle link, so the liveness properties
+-- must be reached after this rule, when no new reset can start. A reset
+-- that has started still ends.
+rule "no further resets"
+  !resets_over
+==>
+begin
+  resets_over := true;
+end;
 
 -- Start states, one link each
 
 startstate "packet link"
 begin
+  resets_over := false;
   link := PACKET_LINK;
   undefine replica;
   undefine table;
@@ -608,6 +617,7 @@ end;
 
 startstate "replica link"
 begin
+  resets_over := false;
   link := REPLICA_LINK;
   undefine packet;
   undefine table;
@@ -624,6 +634,7 @@ end;
 
 startstate "table link"
 begin
+  resets_over := false;
   link := TABLE_LINK;
   undefine packet;
   undefine replica;

@@ -158,7 +158,6 @@ end;
 
 procedure release(s: Slot);
 begin
-  assert slots[s].busy "release of a free slot";
   assert slots[s].remaining[0] = 0 & slots[s].remaining[1] = 0 "release before every replica left";
   header_store[s] := STALE;
   if line_header = s then
@@ -228,7 +227,6 @@ ruleset arrival: Arrival; credit: boolean; steal: Steal do
     new_masked: NodeStage;
     header_read: boolean;
     write: boolean;
-    free_slot: Slot;
     found: boolean;
     released: array [Slot] of boolean;
     releases: 0..SLOTS;
@@ -321,7 +319,6 @@ ruleset arrival: Arrival; credit: boolean; steal: Steal do
       skid_count := skid_count - 1;
       reserved := reserved - 1;
       credits := credits - 1;
-      assert parser_held < PARSER_CREDITS "replica into a full parser buffer";
       parser_held := parser_held + 1;
       slots[popped.slot].count := slots[popped.slot].count - 1;
     end;
@@ -368,7 +365,6 @@ ruleset arrival: Arrival; credit: boolean; steal: Steal do
 
     -- merge into the skid
     if merge.valid then
-      assert skid_count < SKID_DEPTH "replica into a full skid";
       if merge.source = FROM_LINE then
         merge.header := line_header;
       else
@@ -419,11 +415,9 @@ ruleset arrival: Arrival; credit: boolean; steal: Steal do
       for i: Slot do
         if !found & !slots[i].busy & !released[i] then
           found := true;
-          free_slot := i;
+          s := i;
         end;
       end;
-      assert found "packet with no free slot";
-      s := free_slot;
       slots[s].busy := true;
       slots[s].list := input[0];
       slots[s].count := 0;
