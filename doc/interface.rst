@@ -510,7 +510,7 @@ Requests that meet
    * - header store write against read
      - invisible; each packet gets its own header
    * - table command against the datapath's use of the same SRAM
-     - the command takes one SRAM cycle and stalls the stage that uses it
+     - the command takes one SRAM cycle and stalls the stage that uses it. A group head command waits instead while the slice's input buffer is full
    * - live mask write against a packet in its walk
      - nodes masked before the write completes use the old mask, later nodes the new one
    * - range table or override write against a packet in flight
@@ -646,7 +646,7 @@ leave reset on the same edge.
    * - ``tbl_done``
      - out
      - 1
-     - one cycle, some cycles after ``tbl_valid``; one command at a time
+     - one cycle, 3 cycles after ``tbl_valid``, later for a group head command while the input buffer is full; one command at a time
    * - ``tbl_rdata``
      - out
      - 64

@@ -164,7 +164,12 @@ Every SRAM in the slice is single-port, so every access is planned. The
 header store (two 256x128 macros, written and read as one 256-bit row) takes
 one write per packet at arrival and one read for its first replica. Later
 replicas of the same packet take the in-flight line instead. Reads win, and
-a waiting write stays in the input buffer.
+a waiting write stays in one of the input buffer's 8 lines. When all 8 lines
+are full the write wins instead, so that a packet arriving in the next cycle
+always has a line. The protocol model showed that a buffer of one or two lines
+overflows when reads always win (see the protocol models document). The
+group head is read together with the header write, so a table command on the
+group head waits while the buffer is full.
 
 A packet with two or more replicas in the pipe therefore uses two port
 cycles and sends at least two replicas, so the port keeps up with one
@@ -552,8 +557,10 @@ the longer.
 
 For ``presetn``, the request falls with the ``pclk`` logic. The ``clk``
 side sees it fall within 3 ``clk`` edges, finishes a command that it had
-already taken (a table command wins its SRAM, so this takes a few cycles)
-and drops its acknowledge, all within one ``pclk`` cycle. The ``pclk`` side's
+already taken and drops its acknowledge. A command takes 3 ``clk`` cycles in
+the slice, and a group head command also waits while the input buffer is
+full. With the traffic of the specification that wait is a few cycles, so the
+acknowledge falls within about 2 ``pclk`` cycles. The ``pclk`` side's
 acknowledge synchronizer then needs 2 edges to flush an acknowledge that it
 may have caught, and one more if a stage resolves late. A new command starts
 only while the synchronized acknowledge is low, so with 4 ``pclk`` cycles
