@@ -74,10 +74,9 @@ module rmr_merge (
   end
 
   // byte merge
-  // Bytes and parity are merged as if the entry were good, and its parity
-  // check picks the merged or the stored line only at the end, because the
-  // 64-bit check is the deepest cone behind the SRAM.
-  logic [239:0] merged;
+  // The 64-bit entry check is the deepest cone behind the SRAM, so it joins
+  // each byte's select last and picks the header parity only at the end.
+  logic [239:0] header;
   logic [29:0]  replaced;
   logic [29:0]  old_parity;
 
@@ -102,7 +101,7 @@ module rmr_merge (
 
     assign old_byte = line[8*j+7:8*j];
     assign replaced[j] = |hit;
-    assign merged[8*j+7:8*j] = replaced[j] ? new_byte : old_byte;
+    assign header[8*j+7:8*j] = (entry_ok & replaced[j]) ? new_byte : old_byte;
     assign old_parity[j] = ^old_byte;
   end
 
@@ -110,7 +109,6 @@ module rmr_merge (
   // The stored parity is corrected by the replaced old bytes and by the value
   // bytes that land in the third, two sums formed side by side.
   logic [2:0]   merged_parity;
-  logic [239:0] header;
   logic [2:0]   header_parity;
 
   for (genvar k = 0; k < 3; k++) begin : g_third
@@ -135,7 +133,6 @@ module rmr_merge (
     assign merged_parity[k] = line[240+k] ^ old_sum ^ new_sum;
   end
 
-  assign header = entry_ok ? merged : line[239:0];
   assign header_parity = entry_ok ? merged_parity : line[242:240];
 
   assign replica = {header_parity, p_meta_parity ^ applied, applied, p_first, p_ingress, p_class, p_egress, p_replid, p_handle, header};
