@@ -38,7 +38,9 @@
       "rtl/top/rmr_table_ctrl.sv",
       "rtl/top/rmr_regfile.sv",
       "rtl/top/rmr_top.sv",
+      "tb/rmr_ports.sv",
       "tb/rmr_tb_pkg.sv",
+      "tb/rmr_bench.sv",
       "tb/rmr_tb.sv"
     ],
     "inc": [],

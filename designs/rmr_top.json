@@ -50,7 +50,9 @@
   "bench": {
     "top": "rmr_tb",
     "files": [
+      "tb/rmr_ports.sv",
       "tb/rmr_tb_pkg.sv",
+      "tb/rmr_bench.sv",
       "tb/rmr_tb.sv"
     ],
     "inc": [],
@@ -77,6 +79,7 @@
   "spec": "doc/spec.rst",
   "model": "model/rmr_model.py",
   "macros": [
+    "rmr_slice",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32"

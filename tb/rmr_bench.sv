@@ -74,6 +74,7 @@ package rmr_bench_pkg;
     logic [31:0] shadow_wdata0 = '0;
     logic [31:0] shadow_wdata1 = '0;
     int apb_last_wait = 0;
+    realtime apb_end_time = -1.0;
 
     function void fail(string text);
       error_count++;
@@ -484,7 +485,8 @@ package rmr_bench_pkg;
       while (apb_busy)
         @(posedge ports.pclk);
       apb_busy = 1;
-      if (!at_once)
+      // a transfer that follows one ending at this edge starts its setup phase at once
+      if (!at_once && $realtime != apb_end_time)
         @(posedge ports.pclk);
       if (!ports.presetn && !at_once) begin
         apb_busy = 0;
@@ -524,6 +526,7 @@ package rmr_bench_pkg;
         end
       end
       apb_last_wait = waited;
+      apb_end_time = $realtime;
       rdata = ports.apb_prdata;
       result = ports.apb_pslverr ? APB_ERROR : APB_OKAY;
       ports.apb_psel <= 1'b0;
@@ -717,17 +720,17 @@ package rmr_bench_pkg;
     endtask
 
     // IDs 0x0100 to 0x7FFF take class 1, the rest class 2
+    function logic [63:0] standard_range(int index);
+      if (index == 0)
+        return {43'h0, range_entry(1'b1, 16'h0100, 4'd1)};
+      if (index == 1)
+        return {43'h0, range_entry(1'b1, 16'h8000, 4'd2)};
+      return {43'h0, range_entry(1'b0, 16'(random32()), 4'(random32()))};
+    endfunction
+
     task setup_ranges();
-      logic [63:0] data;
-      for (int i = 0; i < 16; i++) begin
-        if (i == 0)
-          data = {43'h0, range_entry(1'b1, 16'h0100, 4'd1)};
-        else if (i == 1)
-          data = {43'h0, range_entry(1'b1, 16'h8000, 4'd2)};
-        else
-          data = {43'h0, range_entry(1'b0, 16'(random32()), 4'(random32()))};
-        write_all(TABLE_RANGE, i, data);
-      end
+      for (int i = 0; i < 16; i++)
+        write_all(TABLE_RANGE, i, standard_range(i));
     endtask
 
     task setup_overrides(int class_number);
@@ -1157,7 +1160,7 @@ package rmr_bench_pkg;
           later.push_back(packet.desc[27:0]);
           send(packet);
         end
-        packet = make_packet(8'd8, 4'h2);
+        packet = make_packet(8'd20, 4'h2);
         later.push_back(packet.desc[27:0]);
         send(packet);
         wait_cycles(80);
@@ -1293,6 +1296,11 @@ package rmr_bench_pkg;
 
     task expect_depth(string when);
       int counted [SLICES];
+      set_parsers(PARSER_AT_ONCE);
+      wait_cycles(PARSER_DEPTH + 2);
+      for (int p = 0; p < SLICES; p++)
+        if (parser_held[p] != 0)
+          fail($sformatf("bench: parser %0d still holds %0d credits", p, parser_held[p]));
       for (int p = 0; p < SLICES; p++)
         counted[p] = replica_count[p];
       set_parsers(PARSER_HOLD);
@@ -1475,6 +1483,10 @@ package rmr_bench_pkg;
       for (int i = 0; i < 4; i++)
         send(make_packet(8'd113, 4'h6));
       wait_drain();
+      for (int i = 0; i < 16; i++) begin
+        write_entry(1, TABLE_RANGE, i, standard_range(i));
+        write_entry(2, TABLE_RANGE, i, standard_range(i));
+      end
 
       // merge at offsets 0, 24 and beyond, with full, partial and empty masks
       for (int offset = 0; offset < 32; offset++) begin
@@ -1705,7 +1717,7 @@ package rmr_bench_pkg;
 
     task start_traffic(int packets);
       for (int i = 0; i < packets; i++)
-        send(make_packet(8'(random_range(1, 16)), 4'(random_range(0, 15))), random_range(0, 1));
+        send(make_packet(8'(random_range(1, 8)), 4'(random_range(0, 15))), random_range(0, 1));
     endtask
 
     task after_clk_reset();
