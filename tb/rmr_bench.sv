@@ -845,6 +845,8 @@ package rmr_bench_pkg;
       int latency;
       int lowest;
       int count;
+      realtime traffic_start;
+      realtime traffic_end;
       setup_standard(1, 0);
       set_parsers(PARSER_AT_ONCE);
 
@@ -861,7 +863,8 @@ package rmr_bench_pkg;
           latency = int'(probe_first[p] - last_accept_cycle);
       end
 
-      // sustained traffic
+      // sustained traffic, whose window the power run can take from the figures below
+      traffic_start = $realtime;
       rate_reset();
       rate_active = 1;
       for (int i = 0; i < 800; i++) begin
@@ -871,6 +874,7 @@ package rmr_bench_pkg;
       end
       wait_drain();
       rate_active = 0;
+      traffic_end = $realtime;
       lowest = 1000000;
       for (int p = 0; p < SLICES; p++) begin
         $display("pipe %0d: %0d replicas in cycles %0d to %0d, %0d per mille", p, rate_count[p],
@@ -881,6 +885,8 @@ package rmr_bench_pkg;
       check_error_counters();
       $display("FIGURE replica_rate_permille %0d", lowest);
       $display("FIGURE first_replica_cycles %0d", latency);
+      $display("FIGURE workload_start_ns %0d", $rtoi(traffic_start));
+      $display("FIGURE workload_end_ns %0d", $rtoi(traffic_end));
     endtask
 
     // ---------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 module rmr_tb;
   import rmr_bench_pkg::*;
 
-  localparam real WATCHDOG_NS = 3.0e6;
+  localparam real WATCHDOG_NS = 4.0e5;
 
   rmr_ports ports ();
   logic [19:0] scan_out;
