@@ -104,6 +104,7 @@ module rmr_slice_in (
   logic [3:0]          row_slot [16];
   logic [8:0]          row_head [16];
   logic [15:0]         row_head_ok;
+  logic [15:0]         row_head_bad;
 
   for (genvar i = 0; i < 16; i++) begin : g_row
     logic                row_clk;
@@ -243,6 +244,8 @@ module rmr_slice_in (
       row_head[head_row] <= gh_rdata[8:0];
     if (head_pending)
       row_head_ok[head_row] <= head_ok;
+    if (head_pending)
+      row_head_bad[head_row] <= ~head_parity_ok;
   end
 
   // queue front, with the group head taken straight from the SRAM in the
@@ -252,17 +255,20 @@ module rmr_slice_in (
 
   logic [8:0] stored_head;
   logic       stored_head_ok;
+  logic       stored_head_bad;
 
   always_comb begin
     front_ctx = '0;
     front_slot = '0;
     stored_head = '0;
     stored_head_ok = 1'b0;
+    stored_head_bad = 1'b0;
     for (int i = 0; i < 16; i++) begin
       front_ctx = front_ctx | (front_select[i] ? row_ctx[i] : '0);
       front_slot = front_slot | (front_select[i] ? row_slot[i] : 4'd0);
       stored_head = stored_head | (front_select[i] ? row_head[i] : 9'd0);
       stored_head_ok = stored_head_ok | front_select[i] & row_head_ok[i];
+      stored_head_bad = stored_head_bad | front_select[i] & row_head_bad[i];
     end
   end
 
@@ -272,9 +278,10 @@ module rmr_slice_in (
 
   // A head taken straight from the SRAM starts its walk on the valid bit
   // alone, and its parity check reaches the walker one cycle later, which
-  // then drops the walk before its first node is used.
+  // then drops the walk before its first node is used. The walker counts a
+  // bad head as one parity error, valid or not.
   assign front_head_ok = front_bypass ? gh_rdata[9] : stored_head_ok;
-  assign front_head_bad = front_bypass & ~head_parity_ok;
+  assign front_head_bad = front_bypass ? ~head_parity_ok : stored_head_bad;
   assign {front_handle, front_port, front_excl, front_xid_en, front_xid, front_epoch} = front_ctx;
 
 endmodule

@@ -234,7 +234,7 @@ module rmr_walker (
   logic       walk_pulse;
   logic [1:0] parity_new;
 
-  assign parity_new = 2'(consume & node_error) + 2'(override_error);
+  assign parity_new = 2'(consume & (node_error | dropped) | marker & front_head_bad) + 2'(override_error);
 
   always_ff @(posedge clk)
     if (rst) begin
