@@ -24,6 +24,8 @@ export SYNTH_REPEATABLE_BUILD = 1
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# for the typical timing view of the slice only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export RMR_MODE = flow
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_CORES ?= 8
 FLOW_BUILD = $(CURDIR)/build/flow
+SLICE_SIGNOFF ?= signoff/rmr_slice.toml
+TOP_SIGNOFF ?= signoff/rmr_top.toml
 
 # The platform sets DONT_USE_CELLS itself, so it must come from the command
 # line. DFFHQx4 has no scan twin, and the rest is the platform's own list.
@@ -70,6 +72,8 @@ slice-views:
 	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_slow
 	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RMR_CORNER=fast \
 	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_fast
+	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RMR_CORNER=typical \
+	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_typical
 
 # top
 top-synth:
@@ -98,13 +102,13 @@ ci-flow: slice-gp
 ci-slice-checks:
 	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl \
 	  RMR_ODB=$(call results,rmr_slice)/3_3_place_gp.odb RUN_LOG_NAME_STEM=3_ci_checks
-	signoff run signoff/rmr_slice.toml --early $(call results,rmr_slice)/3_3_place_gp.odb \
-	  --out build/flow/early_slice
+	signoff run $(SLICE_SIGNOFF) --early $(call results,rmr_slice)/3_3_place_gp.odb \
+	  --out $(FLOW_BUILD)/early_slice
 	$(PYTHON_EXE) scripts/check_floorplan.py --slice $(call results,rmr_slice)/3_3_place_gp.odb
 
 ci-top-early: top-synth
-	signoff run signoff/rmr_top.toml --early $(call results,rmr_top)/1_2_yosys.v \
-	  --out build/flow/early_top
+	signoff run $(TOP_SIGNOFF) --early $(call results,rmr_top)/1_2_yosys.v \
+	  --out $(FLOW_BUILD)/early_top
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/rmr_slice $(FLOW_BUILD)/rmr_top

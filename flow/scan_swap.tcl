@@ -1,8 +1,49 @@
 # Replace every plain flop by its scan twin, before placement
 # ASAP7's SDFH has the pins of DFFHQN plus SI and SE, with QN equal to the
 # inverse of D (SE low) or of SI (SE high), so the swap keeps the logic.
-# Synchronizer stages (instances under an rmr_sync or rmr_reset_sync) keep
-# their plain flops, as the scan plan excludes them.
+# Synchronizer stages keep their plain flops, as the scan plan excludes them.
+# A first stage is the stage1 register of an rmr_sync or rmr_reset_sync
+# instance (u_*sync). Synthesis names the second stage after the net it
+# drives, so it is found as the flop fed by a first stage, directly or
+# through up to four inverters or buffers.
+
+proc rmr_driver { net } {
+  if { $net == "NULL" } {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc rmr_synchronizer_stages { block } {
+  set stages {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] \
+           && [regexp {sync/stage1\$} [$inst getName]] } {
+      dict set stages [$inst getName] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set driver [rmr_driver [[$inst findITerm D] getNet]]
+    for { set depth 0 } { $depth < 4 } { incr depth } {
+      if { $driver == "NULL" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]] } {
+        break
+      }
+      set driver [rmr_driver [[$driver findITerm A] getNet]]
+    }
+    if { $driver != "NULL" && [dict exists $stages [$driver getName]] } {
+      dict set stages [$inst getName] 1
+    }
+  }
+  return $stages
+}
 
 proc rmr_scan_swap { enable_port } {
   set block [ord::get_db_block]
@@ -13,6 +54,7 @@ proc rmr_scan_swap { enable_port } {
   }
   set enable_net [$enable_term getNet]
 
+  set stages [rmr_synchronizer_stages $block]
   set swapped 0
   set kept 0
   foreach inst [$block getInsts] {
@@ -21,7 +63,7 @@ proc rmr_scan_swap { enable_port } {
       continue
     }
     set name [$inst getName]
-    if { [regexp {sync[^/.]*[./\\]stage[0-9]} $name] } {
+    if { [dict exists $stages $name] } {
       incr kept
       continue
     }

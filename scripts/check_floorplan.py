@@ -44,7 +44,7 @@ TOP_EDGES = [
     (r"^rep[23]_", "east"),
     (r"^(clk|pclk|rst_n|presetn|qm_|rel_|apb_|scan_)", "north"),
 ]
-SYNCHRONIZER_STAGE = re.compile(r"sync[^/.]*[./\\]stage[0-9]")
+FIRST_STAGE = re.compile(r"sync/stage1\$")
 EDGE_TOLERANCE_UM = 0.5
 
 
@@ -123,8 +123,33 @@ def is_flop(master_name):
     return re.match(r"^(DFF|SDF)", master_name) is not None
 
 
+def driver(net):
+    if net is None:
+        return None
+    return next((iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def synchronizer_stages(block):
+    """First stages by name (stage1 of a u_*sync instance), second stages as the flops they feed
+    through at most four buffers or inverters."""
+    flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster().getName())]
+    stages = {inst.getName() for inst in flops if FIRST_STAGE.search(inst.getName())}
+    for inst in flops:
+        data = inst.findITerm("D")
+        source = driver(data.getNet()) if data else None
+        for _ in range(4):
+            if source is None or not re.match(r"^(INV|BUF)", source.getMaster().getName()):
+                break
+            source = driver(source.findITerm("A").getNet())
+        if source is not None and source.getName() in stages:
+            stages.add(inst.getName())
+    return stages
+
+
 def check_scan(report, block, chains_expected, require_chains):
+    stages = synchronizer_stages(block)
     plain = []
+    scanned_stages = []
     scan = 0
     for inst in block.getInsts():
         master = inst.getMaster().getName()
@@ -132,11 +157,16 @@ def check_scan(report, block, chains_expected, require_chains):
             continue
         if master.startswith("SDF"):
             scan += 1
-        elif not SYNCHRONIZER_STAGE.search(inst.getName()):
+            if inst.getName() in stages:
+                scanned_stages.append(inst.getName())
+        elif inst.getName() not in stages:
             plain.append(inst.getName())
     report.check("scan flops", not plain and scan > 0,
-                 f"{scan} scan flops, {len(plain)} plain flops outside synchronizers"
+                 f"{scan} scan flops, {len(stages)} synchronizer stages, {len(plain)} other plain flops"
                  + (f" (first: {', '.join(plain[:5])})" if plain else ""))
+    report.check("synchronizer stages", not scanned_stages,
+                 f"{len(stages)} stages, all plain" if not scanned_stages
+                 else f"{len(scanned_stages)} have scan flops: {', '.join(scanned_stages[:5])}")
 
     # A chain starts where a scan_in port's net reaches a scan input.
     chains = 0
@@ -274,8 +304,9 @@ def check_top(report, path, require_chains):
         report.check("slice places", s0[1] > s1[1] and s2[1] > s3[1] and s2[0] > s0[0] and s3[0] > s1[0],
                      "north-west, south-west, north-east, south-east")
         clearance = keepout[1] - s2[3]
-        report.check("north-east slice clearance", abs(clearance - KEEPOUT_CLEARANCE_UM) < 0.1,
-                     f"{clearance:.2f} um below the keep-out, planned {KEEPOUT_CLEARANCE_UM}")
+        report.check("north-east slice clearance",
+                     KEEPOUT_CLEARANCE_UM - 1e-6 <= clearance <= KEEPOUT_CLEARANCE_UM + 0.5,
+                     f"{clearance:.2f} um below the keep-out, planned {KEEPOUT_CLEARANCE_UM} to {KEEPOUT_CLEARANCE_UM + 0.5}")
         channels = {
             "spine": min(s2[0], s3[0]) - max(s0[2], s1[2]),
             "west": s0[1] - s1[3],

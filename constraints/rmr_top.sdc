@@ -1,0 +1,118 @@
+# Embroidery-RMR top constraints, in ps and fF
+# RMR_MODE selects func, shift or flow. The flow mode is func with scan_en
+# left free. Only ports and leaf pins are named, since sign-off reads the
+# layout flat.
+if {[info exists ::env(RMR_MODE)]} {
+  set rmr_mode $::env(RMR_MODE)
+} else {
+  set rmr_mode func
+}
+if {$rmr_mode ni {func shift flow}} {
+  error "RMR_MODE must be func, shift or flow, not $rmr_mode"
+}
+
+# clocks
+if {$rmr_mode eq "shift"} {
+  set clk_period 10000.0
+} else {
+  set clk_period 888.9
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period 10000.0 [get_ports pclk]
+set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# test mode
+# scan_en is a static test input: 0 in functional operation, 1 while the
+# chains shift. The tester holds both resets inactive during shift.
+if {$rmr_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$rmr_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports {rst_n presetn}]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# port electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Shift times every port at 3 ns, as the tester drives and samples them.
+set shift [expr {$rmr_mode eq "shift"}]
+
+# clk and pclk crossings
+# The APB table handshake is a four-phase request and acknowledge through
+# two-stage synchronizers, with the command and read data held stable from
+# request to acknowledge. Each crossing is bounded at one clk period so that
+# the held data settles before the synchronized strobe can use it. Hold is
+# not checked across the crossing, as the synchronizers resolve it.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# asynchronous resets
+# rst_n and presetn assert asynchronously into their reset synchronizers.
+# Their paths are bounded at one clk period, and hold is left to the
+# synchronizers' second stage.
+if {$rmr_mode ne "shift"} {
+  set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+}
+
+# queue manager link
+set_input_delay {*}$main -max [expr {$shift ? 3000 : 450}] [get_ports {qm_valid qm_desc* qm_hdr*}]
+set_input_delay {*}$main -min 0 [get_ports {qm_valid qm_desc* qm_hdr*}]
+set_output_delay {*}$main -max [expr {$shift ? 3000 : 450}] [get_ports qm_ready]
+set_output_delay {*}$main -min 0 [get_ports qm_ready]
+
+# release lanes
+set_output_delay {*}$main -max [expr {$shift ? 3000 : 450}] [get_ports rel_*]
+set_output_delay {*}$main -min 0 [get_ports rel_*]
+
+# replica links to the adjacent parsers
+set replica_outputs [get_ports {rep*_valid rep*_data*}]
+set replica_inputs [get_ports rep*_credit]
+set_input_delay {*}$main -max [expr {$shift ? 3000 : 360}] $replica_inputs
+set_input_delay {*}$main -min 0 $replica_inputs
+set_output_delay {*}$main -max [expr {$shift ? 3000 : 360}] $replica_outputs
+set_output_delay {*}$main -min 0 $replica_outputs
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+set_input_delay {*}$apb -max [expr {$shift ? 3000 : 4000}] $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max [expr {$shift ? 3000 : 4000}] $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# scan ports
+# Chains 0 to 18 run on clk and chain 19 on pclk. Shift times them at 3 ns.
+# In the functional modes scan_in never reaches a flop's data, and the
+# budget of half a period only keeps these ports constrained.
+set scan_budget [expr {$shift ? 3000 : 444}]
+set main_scan_inputs [get_ports scan_en]
+set main_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend main_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
+  lappend main_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
+set apb_scan_inputs [get_ports {scan_in[19]}]
+set apb_scan_outputs [get_ports {scan_out[19]}]
+set_input_delay {*}$main -max $scan_budget $main_scan_inputs
+set_input_delay {*}$main -min 0 $main_scan_inputs
+set_output_delay {*}$main -max $scan_budget $main_scan_outputs
+set_output_delay {*}$main -min 0 $main_scan_outputs
+set_input_delay {*}$apb -max 3000 $apb_scan_inputs
+set_input_delay {*}$apb -min 0 $apb_scan_inputs
+set_output_delay {*}$apb -max 3000 $apb_scan_outputs
+set_output_delay {*}$apb -min 0 $apb_scan_outputs

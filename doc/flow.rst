@@ -1,0 +1,272 @@
+Implementation flow
+===================
+
+Both levels are built with OpenROAD-flow-scripts on the ASAP7 kit. The slice
+(``rmr_slice``) is hardened once and its abstract is placed four times by the
+top (``rmr_top``). Our own scripts do the floorplan, pin plan, power grid and
+scan flop swap, and the stock flow does the rest. Everything runs from the
+project's root through ``flow/flow.mk``.
+
+Layout of the flow
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``flow/asap7.mk``
+     - settings that both levels share: libraries, corners, synthesis, hooks
+   * - ``flow/rmr_slice/config.mk``, ``flow/rmr_top/config.mk``
+     - one ORFS configuration per level: RTL, SDC, outline, hooks
+   * - ``flow/rmr_slice/macros.tcl``, ``flow/rmr_top/macros.tcl``
+     - macro placement (SRAMs in the slice, slices in the top)
+   * - ``flow/rmr_slice/pins.tcl``, ``flow/rmr_top/pins.tcl``, ``flow/pin_plan.tcl``
+     - pin plans
+   * - ``flow/rmr_slice/pdn.tcl``, ``flow/rmr_top/pdn.tcl``
+     - power grids
+   * - ``flow/scan_swap.tcl``
+     - swap of every flop for its scan twin, before placement
+   * - ``flow/place_repair.tcl``
+     - setup repair after global placement
+   * - ``flow/report_timing.tcl``
+     - timing, area and Vt census of a placed database
+   * - ``flow/write_views.tcl``
+     - the slice's abstract LEF and one Liberty view per corner
+   * - ``flow/ci_checks.tcl``, ``flow/check_grid.tcl``
+     - checks that stop the flow (below)
+   * - ``constraints/rmr_slice.sdc``, ``constraints/rmr_top.sdc``
+     - constraints, one file per level with the mode as a variable
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it builds
+   * - ``make slice-synth``
+     - slice netlist and the cell count per unit
+   * - ``make slice-place``
+     - slice through detailed placement, then the timing report
+   * - ``make slice-views``
+     - the slice's LEF and its slow and fast Liberty, from the placed slice
+   * - ``make top-synth``
+     - top netlist, with the slice as a black box
+   * - ``make top-place``
+     - top through detailed placement on the slice's views, then the timing report
+   * - ``make ci-flow``
+     - the slice from RTL through global placement, then its CI checks
+   * - ``make ci-top-early``
+     - the top's synthesis and the early sign-off run on its netlist
+
+``RTL_COMMIT=<rev>`` builds from that commit's RTL, unpacked under
+``build/flow/rtl``, instead of the tree. Every result lands under
+``build/flow/<level>``, with the stock flow's ``results``, ``reports`` and
+``logs`` folders below it.
+
+Constraints and modes
+---------------------
+
+Each level has one SDC in ps and fF, and ``RMR_MODE`` selects the mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - Used by
+   * - ``func``
+     - ``clk`` 888.9 ps, ``pclk`` 10 ns (top)
+     - held at 0
+     - sign-off, timing reports, CI checks
+   * - ``shift``
+     - both at 10 ns
+     - held at 1
+     - sign-off
+   * - ``flow``
+     - as ``func``
+     - free
+     - placement and repair
+
+The flow mode leaves ``scan_en`` free so that repair sees the scan paths as
+well. The sign-off configurations give the mode through ``[[mode]]`` vars.
+
+Uncertainty is 25 ps for setup and 8 ps for hold. Cells and nets take 5%
+derates early and late, and the SRAMs 10%, since their Liberty is typical
+only. Figures that depend on the SRAM timing are therefore estimates. Every
+port is driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF, and every port
+delay counts from the mean clock arrival at the registers
+(``at_mean_arrival``).
+
+The top's budgets are the specification's. The slice's are derived from the
+top's wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Budget
+     - Derivation
+   * - spine edge, in and out (``pkt_*``, ``tbl_*``, ``live_mask``, ``rst``, ``rel_*``, ``err_*``, scan)
+     - 300 ps
+     - the spine register in the north strip is up to 220 um of buffered M5 and M6 from a slice pin: 60 ps clock to output, about 200 ps of repeaters and wire, 40 ps margin
+   * - pipe edge (``rep_*``)
+     - 400 ps
+     - the top's 360 ps, plus its port buffer and a few um of wire
+   * - every port in shift
+     - 4 ns
+     - the top's 3 ns shift budget plus its wire to the slice
+
+These are first estimates. They are rebudgeted once from flat timing.
+
+At the top, ``clk`` and ``pclk`` cross only through the APB table handshake
+and the status synchronizers. Both directions are bounded by a
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period with hold cut,
+and so are ``rst_n`` and ``presetn`` into their reset synchronizers. The SDC
+gives the reason beside each exception.
+
+Settings by stage
+-----------------
+
+Synthesis
+~~~~~~~~~
+
+Synthesis runs at the slow corner (``CORNER = WC``) with the slang front end.
+The stock adder map is left out (``ADDER_MAP_FILE`` empty) and Yosys's own
+ABC pass is skipped (``SYNTH_ARGS = -noabc``), because the stock adder cells
+and an RVT-first mapping leave large ASAP7 designs far short of timing. The Vt
+list is LVT, RVT and SLVT, with LVT first, so flops and clock buffers are
+LVT. SLVT stays well under the limit of 28% of cells (see ``runs/``).
+Hierarchy is kept (``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE =
+0``), so cells keep their unit's name and ``scripts/cell_report.py`` can count
+them per unit.
+
+``DONT_USE_CELLS`` comes from make's command line, since the platform
+overwrites it in its own configuration. It adds ``DFFHQx4``, which has no
+scan twin, to the platform's list. The clock gates are instantiated in the
+RTL (``rmr_clock_gate`` around ``ICGx1_ASAP7_75t_R``) and kept as they are.
+
+Floorplan
+~~~~~~~~~
+
+The outline comes from synthesis. Utilization here is standard cells, taps
+and macros over the core, as ``report_design_area`` gives it before
+placement. The slice's scan netlist of 1a67ccc has 3,806 um2 of cells, 110 um2
+of taps and 5,267 um2 of SRAM, so 52% needs a core of 17,667 um2. The header
+store macros are 84 um tall and need a bus channel above and below, which
+sets the core height at 99.9 um (370 rows). The core is then 176.85 um wide
+(3,275 sites), and with 1.08 um on each side the slice is 179.01 x 102.06 um.
+The first synthesis (dd29369) had 3,566 um2 of cells and taps and gave
+172.206 um. The outline follows the RTL until it is frozen.
+
+Data enters on the east (spine) edge and leaves on the west (pipe) edge. The
+SRAMs stand in columns across that flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the west edge
+     - Contents
+   * - 30 um
+     - output skid and the replica port
+   * - header store, low half (MY)
+     - pins face east, into the merge column
+   * - 36 um merge column
+     - merge logic, with the override table (R0) in its middle facing the low half
+   * - header store, high half (R0)
+     - pins face west, into the merge column
+   * - node banks (MY, and R180 above)
+     - pins face east, into the walker column; the address pins of both meet at the column's middle
+   * - 26 um walker column
+     - walker, range table, expander
+   * - group head (R0)
+     - pins face west, into the walker column
+   * - 18 um port strip
+     - input buffer and the spine pins
+
+The node banks stack so that the next pointer reaches both banks' address
+pins within a few um, because the walk reads one node per cycle from that
+loop. The header write data (240 bits) reaches the merge column through the
+channels above and below the header store and node banks, and the merged
+replica (304 bits) reaches the skid through the channels around the low half.
+ASAP7 SRAMs block M1 to M4, so only M5 crosses them.
+
+The pin plan puts ``rep_*`` on the west edge in bit order and every other pin
+on the east edge, with ``clk`` at its middle. The header bits split between
+the lower and upper halves of the east edge, one half for each channel.
+Mirroring about the vertical axis keeps every pin's height, so the same plan
+serves the R0 and MY copies.
+
+Rows are cut 1.08 um beside and 0.54 um above and below each macro, and the
+stock tap script puts taps every 25 um and at both ends of each row segment,
+so the short rows beside the macros have taps too.
+
+The slice's grid has M1 and M2 rails, and M5 straps (0.12 um, 5.4 um pitch)
+that are also its supply pins. The M5 straps cross the SRAMs and reach their
+M4 supply bars by vias.
+
+The top is 380.808 x 250.29 um. The slices stand 5.4 um from the side edges,
+with a 12 um spine between the west and east pairs and a 12 um channel between
+the west pair. The north-east slice stands 2 um clear of the 40 x 40 um
+keep-out (place_macro puts its pins on tracks, and the script then steps it
+down a track at a time until it clears), which leaves 2.54 um between the
+east pair. The north strip above the west pair is 32.55 um deep and holds the
+top's logic. The keep-out is a placement blockage and a routing obstruction
+on M1 to M7, and the rows stop 1.08 um short of it, so no tap lands there.
+North-edge pins keep 2 um clear of it. Each replica port is level with its
+slice's own pin.
+
+The top's grid has M1 and M2 rails and M5 straps for its own rows, M6 straps
+that cross the slices and join their M5 straps, M7 straps, and an M8 and M9
+mesh. M6 to M7 and M8 to M9 vias use a wider cut pitch than pdngen's default,
+which the kit's via spacing rules need.
+
+Scan
+~~~~
+
+``flow/scan_swap.tcl`` runs in the floorplan hook, before placement. It
+replaces every ``DFFHQNx1``-``x3`` by ``SDFHx1``-``x3`` of the same Vt and
+connects ``SE`` to ``scan_en``. ASAP7's SDFH gives QN as the inverse of D, as
+DFFHQN does, so the logic is unchanged. Synchronizer stages stay plain,
+since the scan plan leaves them out. A first stage is the ``stage1`` register
+of an ``rmr_sync`` or ``rmr_reset_sync`` instance. Synthesis names the second
+stage after the net it drives, so the script finds it as the flop that a
+first stage feeds, directly or through up to four inverters or buffers. The reset
+synchronizers' flops have an asynchronous reset and no scan twin anyway.
+Until the chains are stitched, each flop's ``SI`` is tied to its own output.
+
+Placement
+~~~~~~~~~
+
+Placement is timing and routability driven at a target density of 0.60
+(slice) and 0.55 (top). After the stock slew and capacitance repair,
+``flow/place_repair.tcl`` runs setup repair with placement parasitics,
+because the stock place stage leaves setup unrepaired until the clock tree.
+Hold is repaired after the tree.
+
+Checks that stop the flow
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+     - Fails on
+   * - grid
+     - after the power grid (``flow/check_grid.tcl``)
+     - a supply shape, macro or tap not joined to its net
+   * - CI checks
+     - after global placement (``flow/ci_checks.tcl``)
+     - an SDC query that matches nothing, an unconstrained endpoint, an unclocked register, a macro that is unplaced, off the grid, outside the core or overlapping another, and a supply pin on no supply net
+   * - early sign-off
+     - after global placement
+     - ``signoff run --early`` on the placed slice
+   * - floorplan
+     - after global placement (``scripts/check_floorplan.py``)
+     - utilization outside 52% +- 3 points, a pin on the wrong edge, a macro or slice out of its planned orientation or order, the keep-out not clear, a channel wider than 12 um, a routing layer above the limits, a flop without scan outside a synchronizer, a wrong chain count once chains exist
+
+The CI checks read the SDC in the functional mode.

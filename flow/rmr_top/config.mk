@@ -1,0 +1,41 @@
+# rmr_top: the spine logic and four copies of the placed slice
+
+export DESIGN_NAME = rmr_top
+export DESIGN_NICKNAME = rmr_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../asap7.mk
+
+# RTL
+RMR_RTL_DIR ?= $(PROJECT_DIR)/rtl
+# The slice's RTL gives its ports only. Synthesis keeps it a black box, and
+# placement uses its abstract and timing views.
+export VERILOG_FILES = $(sort $(wildcard $(RMR_RTL_DIR)/common/*.sv)) \
+                       $(sort $(wildcard $(RMR_RTL_DIR)/top/*.sv)) \
+                       $(sort $(wildcard $(RMR_RTL_DIR)/slice/*.sv))
+export SYNTH_BLACKBOXES = rmr_slice
+export SDC_FILE = $(PROJECT_DIR)/constraints/rmr_top.sdc
+export RMR_SDC = $(SDC_FILE)
+
+# slice views
+# Synthesis reads the slice's RTL as a black box and never its Liberty,
+# which lacks the RTL's parameter. From the floorplan on, the corners' lists
+# carry the slice's views.
+RMR_SLICE_VIEWS ?= $(PROJECT_DIR)/build/flow/rmr_slice/views
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/rmr_top/slice_black_box.tcl
+ifneq ($(wildcard $(RMR_SLICE_VIEWS)/rmr_slice.lef),)
+export ADDITIONAL_LEFS += $(RMR_SLICE_VIEWS)/rmr_slice.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(RMR_SLICE_VIEWS)/rmr_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(RMR_SLICE_VIEWS)/rmr_slice_fast.lib
+endif
+
+# floorplan
+export DIE_AREA = 0 0 380.808 250.29
+export CORE_AREA = 1.08 1.08 379.728 249.21
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rmr_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rmr_top/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/rmr_top/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/rmr_top/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER = M2
+
+# placement
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,113 @@
+Runs
+====
+
+Every run is at SS in the functional mode, with placement parasitics and
+ideal clocks, from ``make slice-place`` or ``make top-place``. Hold is the
+worst hold slack at the fast corner before the clock tree, so it only shows
+that nothing is far off. Overflow comes from a separate global route of the
+placement where one was made. No run has been routed, so there is no DRC
+count yet. Utilization is cells, taps and macros over the core. Slack that
+rests on the SRAMs' typical-only view or on the slice's timing views is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+     - SLVT
+     - Record
+   * - slice 0
+     - stand-in
+     - placement
+     - +227.2
+     - 0
+     - -33.8
+     - not routed
+     - not routed
+     - 401
+     - 33%
+     - 3.8%
+     - bring-up of the flow on a stand-in with the slice's ports and SRAMs
+   * - slice 1
+     - dd29369
+     - placement
+     - -64.3
+     - -374.1
+     - -10.8
+     - 4,385
+     - not routed
+     - 3,490
+     - 51.4%
+     - 17.7%
+     - ``slice_1.rst``
+   * - slice 2
+     - uncommitted
+     - placement
+     - -8.5
+     - -18.4
+     - -11.7
+     - not routed
+     - not routed
+     - 4,009
+     - 55%
+     - 20.4%
+     - ``slice_2.rst``
+   * - slice 3
+     - 1a67ccc
+     - placement
+     - -5.4
+     - -5.4
+     - -3.8
+     - not routed
+     - not routed
+     - 3,837
+     - 52.2%
+     - 18.5%
+     - ``slice_3.rst``
+   * - top 1
+     - 42deb61
+     - placement
+     - +45.0
+     - 0
+     - +2.2
+     - not routed
+     - not routed
+     - 1,346
+     - 79%
+     - 10.3%
+     - ``top_1.rst`` (second stages of synchronizers scanned)
+   * - top 2
+     - 42deb61
+     - placement
+     - -1.9
+     - -1.9
+     - +2.7
+     - not routed
+     - not routed
+     - 1,337
+     - 79%
+     - 10.3%
+     - ``top_1.rst``
+   * - top 3
+     - 42deb61
+     - placement
+     - +37.9
+     - 0
+     - +1.3
+     - not routed
+     - not routed
+     - 1,320
+     - 79%
+     - 10.3%
+     - ``top_3.rst``
+
+The top's utilization counts the four slices as macros.
