@@ -1063,6 +1063,8 @@ package rmr_bench_pkg;
       int count;
       bit active;
       bit done;
+      int held;
+      int next;
       setup_standard(0, 0);
       setup_overrides(2);
       set_parsers(PARSER_AT_ONCE);
@@ -1138,55 +1140,60 @@ package rmr_bench_pkg;
         send(make_packet(i % 2 ? 8'd9 : 8'd5, 4'hF));
       wait_drain();
 
-      // A holds its fence while a later B that masks to nothing is released first
-      ports = '{16'hFFFF};
+      // A holds its fence while a later B that masks to nothing is released first,
+      // with A in each pipe in turn and a packet sent after the fence held in the next
+      // Ten replicas fill the parser's eight credits and two skid entries, so the
+      // walk can go on to B while A still waits.
+      ports = '{16'h03FF};
       ids = '{16'h0600};
       build_list(20, ports, ids, other);
       ports = '{16'h8000};
       ids = '{16'h0610};
       build_list(21, ports, ids, other);
-      set_live(0, 16'h7FFF);
-      for (int order = 0; order < 2; order++) begin
-        parser_mode[0] = PARSER_HOLD;
-        parser_mode[1] = PARSER_HOLD;
+      for (int round = 0; round < 4; round++) begin
+        held = round;
+        next = (round + 1) % SLICES;
+        set_live(held, 16'h7FFF);
+        parser_mode[held] = PARSER_HOLD;
+        parser_mode[next] = PARSER_HOLD;
         owed.delete();
         later.delete();
-        packet = make_packet(8'd20, 4'h1);
+        packet = make_packet(8'd20, 4'h1 << held);
         owed.push_back(packet.desc[27:0]);
         send(packet);
-        if (order == 1) begin
-          packet = make_packet(8'd21, 4'h1);
+        if (round % 2 == 1) begin
+          packet = make_packet(8'd21, 4'h1 << held);
           owed.push_back(packet.desc[27:0]);
           send(packet);
         end
         wait_cycles(60);
-        write_entry(0, TABLE_CONTROL, CONTROL_FENCE, 64'h0);
-        if (order == 0) begin
-          packet = make_packet(8'd21, 4'h1);
+        write_entry(round, TABLE_CONTROL, CONTROL_FENCE, 64'h0);
+        if (round % 2 == 0) begin
+          packet = make_packet(8'd21, 4'h1 << held);
           later.push_back(packet.desc[27:0]);
           send(packet);
         end
-        packet = make_packet(8'd20, 4'h2);
+        packet = make_packet(8'd20, 4'h1 << next);
         later.push_back(packet.desc[27:0]);
         send(packet);
         wait_cycles(80);
-        if (!released_lanes.exists(order == 0 ? later[0] : owed[1]))
-          $display("note: B was not released ahead of A (release order is free)");
+        if (!released_lanes.exists(round % 2 == 0 ? later[0] : owed[1]))
+          fail("the fence case did not arise: B, which masks to nothing, was not released while A waited");
         expect_fence_open(owed, 3);
-        parser_mode[0] = PARSER_AT_ONCE;
-        poll_fence_done(owed, 4'h1, 60);
+        parser_mode[held] = PARSER_AT_ONCE;
+        poll_fence_done(owed, 4'h1 << held, 60);
         if (released_lanes.exists(later[later.size() - 1]))
-          fail("bench: the packet held in pipe 1 was released");
+          fail("bench: the packet held in the next pipe was released");
         read_fence(active, done);
         if (active || !done)
           fail($sformatf("FENCE reads active %b done %b after its packets left", active, done));
-        parser_mode[1] = PARSER_AT_ONCE;
+        parser_mode[next] = PARSER_AT_ONCE;
         wait_drain();
         read_fence(active, done);
         if (!done)
           fail("the fence's done bit cleared before the next fence started");
+        set_live(held, 16'hFFFF);
       end
-      set_live(0, 16'hFFFF);
       check_error_counters();
       check_sentinels();
     endtask
