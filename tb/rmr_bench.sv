@@ -47,6 +47,7 @@ package rmr_bench_pkg;
     int qm_gaps [$];
     bit qm_hold_in_reset = 0;
     bit qm_offered = 0;
+    realtime stale_from = 0.0;
     bit qm_stop = 0;
 
     // parsers
@@ -392,7 +393,8 @@ package rmr_bench_pkg;
             PARSER_AT_ONCE:         give = 1;
             PARSER_HOLD:            give = 0;
             PARSER_RANDOM:          give = random_range(0, 99) < parser_percent[p];
-            PARSER_RETURN_IN_RESET: give = !ports.rst_n && low_edges >= 4;
+            PARSER_RETURN_IN_RESET: give = $realtime >= stale_from &&
+                                            (!ports.rst_n && low_edges >= 4 || ports.rst_n && high_edges <= 1);
             default:                give = 0;
           endcase
           if (give && parser_held[p] > 0) begin
@@ -1223,6 +1225,8 @@ package rmr_bench_pkg;
       logic [8:0] third;
       logic [8:0] group100;
       logic [8:0] middle;
+      logic [8:0] empty_node;
+      logic [8:0] port_node;
       logic [63:0] data;
       setup_standard(0, 0);
       set_parsers(PARSER_AT_ONCE);
@@ -1260,7 +1264,15 @@ package rmr_bench_pkg;
         write_entry(s, TABLE_NODE, second, node_entry(16'h0406, 16'h0000, first, s != 3));
       write_all(TABLE_HEAD, 103, head_entry(1'b1, first));
 
-      for (int group = 100; group < 104; group++)
+      // group 104: a loop entered at its empty node in slice 2, so the 512th node sends
+      empty_node = allocate_node();
+      port_node = allocate_node();
+      for (int s = 0; s < SLICES; s++)
+        write_entry(s, TABLE_NODE, empty_node, node_entry(16'h0407, 16'h0000, port_node, s != 2));
+      write_all(TABLE_NODE, port_node, node_entry(16'h0408, 16'h0080, empty_node, 1'b0));
+      write_all(TABLE_HEAD, 104, head_entry(1'b1, empty_node));
+
+      for (int group = 100; group < 105; group++)
         send(make_packet(8'(group), 4'hF));
       wait_drain();
       wait_cycles(20);
@@ -1409,8 +1421,12 @@ package rmr_bench_pkg;
         parser_reset[p] = 0;
         parser_mode[p] = PARSER_RETURN_IN_RESET;
       end
+      // The credits come back over the last cycles before rst_n rises and the
+      // first edge after it, while the synchronizer still holds the block in reset.
       #(random_real(0.0, 3.0));
+      stale_from = $realtime + reset_minimum - 5.5 * clk_period;
       clk_reset(reset_minimum + 2.0 * clk_period);
+      wait_cycles(3);
       for (int p = 0; p < SLICES; p++)
         if (parser_held[p] != 0)
           fail($sformatf("bench: parser %0d kept %0d credits through the reset", p,
