@@ -872,9 +872,28 @@ measured share.
 Size
 ----
 
-These are the plan's estimates. The first synthesis corrects them, and the
-chosen ``SKID_DEPTH`` with the measured counts will be recorded here and in
-the runs table.
+The tables below give the plan's estimates next to the first synthesis of
+each level (ORFS, hierarchical Yosys at the slow corner, scan and clock gate
+cells in, SRAMs counted as one cell each). The slice figures come from the
+synthesis of commit 8fbd704, the top's from commit 42deb61; both are in the
+runs table.
+
+``SKID_DEPTH`` is set to 4. At that depth the slice synthesizes to 22,293
+cells against the planned 22,000 (+1.3%). A depth of 3 saves about 590
+cells (measured on a separate RVT synthesis of the slice alone) and would
+land about 1.4% under, so 4 is the nearest and keeps a spare entry for the
+walker to run ahead while the parser holds credits. The planned slice size
+stands. Note that the synthesized count already reaches the figure that the
+plan expected only after layout, mainly because the input buffer grew to 8
+lines (the protocol model showed that a short one overflows) and the range
+table's 16 comparators and select tree are larger than estimated. The hold
+and repair buffers that layout adds come on top of it.
+
+The top's own logic synthesizes to 7,043 cells against the estimated 9,500.
+The ingress needs fewer lines than planned because its input register is
+the head of the queue. The top's planned 15,000 cells after layout rest on
+the 1,773 port buffers, spine repeaters and hold buffers, which the routed
+top will show.
 
 .. list-table::
    :header-rows: 1
@@ -882,50 +901,74 @@ the runs table.
    * - Slice unit
      - Job
      - Cells (est.)
+     - Cells (synthesized)
    * - ``rmr_slice_in``
      - input buffer, slots, header store write, group head read, packet queue, credit to the top
      - 4,500
+     - 6,727
    * - ``rmr_walker``
-     - node read, parity, exclusion ID, mask, walk limit, class lookup
-     - 3,000
+     - node read, parity, exclusion ID, mask, walk limit
+     - 3,000 (with the range table)
+     - 1,077
+   * - ``rmr_range_table``
+     - 16 entries and the class lookup stage
+     -
+     - 2,987
    * - ``rmr_expander``
      - pick-and-clear, replica counts, release and its holding register
      - 1,500
+     - 2,534
    * - ``rmr_merge``
      - header store read or in-flight line, override read, byte merge
      - 4,500
+     - 3,334
    * - ``rmr_skid``
      - output skid and parser credit link
      - 2,200 at a depth of 4
+     - 4,802 at a depth of 4
    * - ``rmr_slice_tables``
      - table access and arbitration with the datapath
      - 1,800
+     - 821
    * - synthesized total
      -
      - 17,500
+     - 22,293 (5,613 flops, 6 SRAMs)
    * - after layout
      - with hold buffers on the SRAM inputs, clock tree and repair buffers
      - 22,000
+     - not routed yet
 
 .. list-table::
    :header-rows: 1
 
    * - Top unit
      - Cells (est.)
+     - Cells (synthesized)
    * - ``rmr_ingress``
      - 3,500
+     - 2,097
    * - ``rmr_spine``
      - 1,500
+     - 629
    * - ``rmr_release``
      - 700
+     - 249
    * - ``rmr_table_ctrl``
      - 2,000
+     - 2,880
    * - ``rmr_regfile``
      - 1,800
+     - 1,165
+   * - synchronizers and the top's own cells
+     -
+     - 23
    * - synthesized total
      - 9,500
+     - 7,043 (1,975 flops)
    * - after layout, with spine repeaters, 1,773 port buffers and hold buffers
      - 15,000
+     - not routed yet
 
 The block is then about 4 x 22,000 + 15,000 = 103,000 cells, with 24 SRAM
 macros.
