@@ -35,6 +35,12 @@ Layout of the flow
      - the slice's abstract LEF and one Liberty view per corner
    * - ``flow/ci_checks.tcl``, ``flow/check_grid.tcl``
      - checks that stop the flow (below)
+   * - ``flow/connect_supplies.tcl``
+     - supply connections of the cells that placement adds
+   * - ``flow/rmr_top/slice_black_box.tcl``
+     - drops the slice's parameter from its black-box instances
+   * - ``flow/congestion.tcl``, ``flow/picture.tcl``, ``flow/picture.py``
+     - congestion map and layout picture of a placed database, for run records
    * - ``constraints/rmr_slice.sdc``, ``constraints/rmr_top.sdc``
      - constraints, one file per level with the mode as a variable
 
@@ -51,11 +57,13 @@ Targets
    * - ``make slice-place``
      - slice through detailed placement, then the timing report
    * - ``make slice-views``
-     - the slice's LEF and its slow and fast Liberty, from the placed slice
+     - the slice's LEF and its slow, typical and fast Liberty, from the placed slice
    * - ``make top-synth``
      - top netlist, with the slice as a black box
    * - ``make top-place``
      - top through detailed placement on the slice's views, then the timing report
+   * - ``make slice-timing``, ``make top-timing``
+     - the timing report alone, on the placed database
    * - ``make ci-flow``
      - the slice from RTL through global placement, then its CI checks
    * - ``make ci-top-early``
@@ -101,8 +109,9 @@ port is driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF, and every port
 delay counts from the mean clock arrival at the registers
 (``at_mean_arrival``).
 
-The top's budgets are the specification's. The slice's are derived from the
-top's wires:
+The top's budgets are the specification's. Its scan ports have none in the
+functional mode, so they take half a ``clk`` period there (444 ps), which only
+keeps them constrained. The slice's budgets are derived from the top's wires:
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +129,12 @@ top's wires:
      - 4 ns
      - the top's 3 ns shift budget plus its wire to the slice
 
-These are first estimates. They are rebudgeted once from flat timing.
+These are first estimates. They are rebudgeted once from flat timing. Top run
+3 already shows the header reaching the farthest slice at 382 ps, with the
+slice's own path behind the pin short enough to absorb it (``runs/top_3.rst``).
+The slice's timing views are written with ``RMR_ABSTRACT`` set, which leaves
+the clock port's driving cell out, since ``write_timing_model`` would count it
+into every arc.
 
 At the top, ``clk`` and ``pclk`` cross only through the APB table handshake
 and the status synchronizers. Both directions are bounded by a
@@ -136,10 +150,12 @@ Synthesis
 
 Synthesis runs at the slow corner (``CORNER = WC``) with the slang front end.
 The stock adder map is left out (``ADDER_MAP_FILE`` empty) and Yosys's own
-ABC pass is skipped (``SYNTH_ARGS = -noabc``), because the stock adder cells
-and an RVT-first mapping leave large ASAP7 designs far short of timing. The Vt
-list is LVT, RVT and SLVT, with LVT first, so flops and clock buffers are
-LVT. SLVT stays well under the limit of 28% of cells (see ``runs/``).
+ABC pass is skipped (``SYNTH_ARGS = -noabc``). On ASAP7 designs of this size
+these settings are known to give faster logic than the stock ones for more
+area; we have not compared the two on this design. The Vt list is LVT, RVT and
+SLVT, with LVT first, so flops and clock buffers are LVT. The placed slice has
+18.5% SLVT cells and the placed top 10.3%, against the limit of 28%
+(``runs/runs.rst``).
 Hierarchy is kept (``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE =
 0``), so cells keep their unit's name and ``scripts/cell_report.py`` can count
 them per unit.
@@ -241,8 +257,11 @@ Until the chains are stitched, each flop's ``SI`` is tied to its own output.
 Placement
 ~~~~~~~~~
 
-Placement is timing and routability driven at a target density of 0.60
-(slice) and 0.55 (top). After the stock slew and capacitance repair,
+Placement is timing driven at a target density of 0.60 (slice) and 0.55
+(top). The top's placement is routability driven as well. The slice's is not,
+because its SRAMs cover 30% of the core and the placer's congestion estimate
+counts those tiles as overflowed whatever it does (``runs/slice_4.rst``), so
+its congestion is judged by global route. After the stock slew and capacitance repair,
 ``flow/place_repair.tcl`` runs setup repair with placement parasitics,
 because the stock place stage leaves setup unrepaired until the clock tree.
 Hold is repaired after the tree.

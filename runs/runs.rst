@@ -73,6 +73,18 @@ estimate.
      - 52.2%
      - 18.5%
      - ``slice_3.rst``
+   * - slice 4
+     - 6bd62c6
+     - placement
+     - +1.7
+     - 0
+     - -3.5
+     - not routed
+     - not routed
+     - 3,851
+     - 52%
+     - 17.2%
+     - ``slice_4.rst``
    * - top 1
      - 42deb61
      - placement

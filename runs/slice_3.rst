@@ -82,3 +82,27 @@ pass on this run's global placement. Not checked: routing, since the
 congestion seen in run 1 has not been revisited on this outline, and any
 figure after the clock tree. The SRAM timing is the kit's typical-only view
 with a 10% derate, so these slacks are estimates.
+
+For the RTL
+-----------
+
+Three changes would take the remaining risk out of the slice's placed timing.
+They are for the RTL's owners to weigh against the interface.
+
+- ``rep_valid``, ``tbl_done``, ``err_parity``, ``err_walk``, ``pkt_credit``
+  and ``rel_valid`` are masked by ``& ~rst`` after their registers. The
+  reset input then runs straight to the outputs, and ``rep_valid`` has to
+  cross the slice from the spine edge to the pipe edge in what is left of the
+  cycle after both port budgets (164 ps). Taking the mask from a register
+  (for example a reset value that the top sends one cycle ahead, as it does
+  for its own ``qm_ready``) would remove the only failing path.
+- The next path (+1.9 ps) starts at the override table's byte offset
+  (``rd_out[58]``), which is decoded behind the SRAM with fanouts of 16 and 10
+  before the parity correction's XOR chain, and ends in the skid's entry
+  select (about 90 ps). Writing the merged replica into the skid through
+  fewer levels, or shortening the offset decode, would give margin for the
+  clock tree.
+- The header parity computed on arrival needs 444 ps behind ``pkt_hdr``,
+  which leaves the top little room for the spine (see ``top_3.rst``).
+  Computing it one stage after the input buffer register would free that
+  budget, if the cycle count allows.

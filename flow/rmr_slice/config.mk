@@ -23,4 +23,9 @@ export MAX_ROUTING_LAYER = M5
 export MIN_ROUTING_LAYER = M2
 
 # placement
+# The SRAMs cover 30% of the core, and the placer's congestion estimate
+# counts their tiles as overflowed whatever it does (28.6% of tiles, the same
+# after eight rounds of inflation). Routability mode is off, so congestion is
+# judged by global route instead.
 export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
