@@ -1576,8 +1576,6 @@ package rmr_bench_pkg;
       reg_expect(REG_TBL_WDATA1, 32'hFFFF_FFFF, 32'h0);
 
       // read-write registers
-      foreach (unmapped[i])
-        unmapped[i] = '0;
       for (int i = 0; i < 4; i++) begin
         data = random32();
         reg_write(REG_IRQ_ENABLE, data);
