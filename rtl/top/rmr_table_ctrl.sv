@@ -63,6 +63,7 @@ module rmr_table_ctrl (
   logic        range_error;
   logic        control_table;
   logic        live_mask_write;
+  logic [15:0] live_word [4];
   logic        errors_write;
   logic        fence_write;
   logic        command_error;
@@ -230,7 +231,7 @@ module rmr_table_ctrl (
   // Control table reads
   always_comb begin
     case (tbl_index[1:0])
-      2'd0: control_rdata = {48'd0, live_mask[16*slice_select+:16]};
+      2'd0: control_rdata = {48'd0, live_word[slice_select]};
       2'd1: control_rdata = {32'd0, walk_count[slice_select], parity_count[slice_select]};
       default: control_rdata = {62'd0, fence_done, fence_active};
     endcase
@@ -257,13 +258,20 @@ module rmr_table_ctrl (
   assign response_error = hold_error;
 
   // Live mask
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      live_mask <= 64'd0;
-    end else if (state == CHECK && live_mask_write && !range_error) begin
-      live_mask[16*slice_select+:16] <= tbl_wdata[15:0];
+  // One word per slice, selected by comparison. Written as the part select
+  // 16*slice_select+:16, the netlist that Yosys read from it kept only slice
+  // 0's writes, and the testbench failed on it.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_live
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        live_word[slice] <= 16'd0;
+      end else if (state == CHECK && live_mask_write && !range_error && slice_select == 2'(slice)) begin
+        live_word[slice] <= tbl_wdata[15:0];
+      end
     end
   end
+
+  assign live_mask = {live_word[3], live_word[2], live_word[1], live_word[0]};
 
   // Error counters
   assign errors_clear = state == CHECK && errors_write && !range_error;
