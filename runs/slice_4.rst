@@ -35,6 +35,11 @@ The floorplan gave 52% utilization in the outline of run 3, so the outline
 stands. The worst path is again the reset feedthrough to ``rep_valid``, now
 at +1.7 ps, then the override table to the skid's parity bits at +7.0 ps.
 The RTL differs from run 3's, so the change of slack is not the placer
-setting's alone. Global placement still takes most of the CI time, so
-``ci-flow`` is about 11 minutes. Not yet measured: a clean ``ci-flow`` with
-the new setting from end to end, and global route on this outline.
+setting's alone.
+
+A second ``make ci-flow`` from an empty build folder, with the new setting,
+took 11 min 40 s, global placement 238 s of it. Each of the flow's eight
+OpenROAD steps spends 20 to 30 s reading the three Vt flavours at two
+corners. The CI checks, ``signoff run --early`` with ``signoff/rmr_slice.toml``
+and ``scripts/check_floorplan.py`` all passed in it, and ``make ci-top-early``
+took 2 min. Not yet measured: global route on this outline.

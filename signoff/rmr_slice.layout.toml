@@ -5,16 +5,6 @@ synth = "build/flow/rmr_slice/results/asap7/rmr_slice/base/1_2_yosys.v"
 odb = "build/flow/rmr_slice/results/asap7/rmr_slice/base/6_final.odb"
 gds = "build/flow/rmr_slice/results/asap7/rmr_slice/base/6_final.gds"
 
-# SRAMs from the kit, with the kit's models
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram7_256x32"
-
 # one SDC, with the mode as a variable
 [[mode]]
 name = "func"

@@ -5,21 +5,12 @@ synth = "build/flow/rmr_top/results/asap7/rmr_top/base/1_2_yosys.v"
 odb = "build/flow/rmr_top/results/asap7/rmr_top/base/6_final.odb"
 gds = "build/flow/rmr_top/results/asap7/rmr_top/base/6_final.gds"
 
-# the hardened slice and the SRAMs inside it
+# the hardened slice; the SRAMs inside it are named in rmr_top.toml
 [[macro]]
 name = "rmr_slice"
 lef = "build/flow/rmr_slice/views/rmr_slice.lef"
 gds = "build/flow/rmr_slice/results/asap7/rmr_slice/base/6_final.gds"
 lib = { slow = "build/flow/rmr_slice/views/rmr_slice_slow.lib", typical = "build/flow/rmr_slice/views/rmr_slice_typical.lib", fast = "build/flow/rmr_slice/views/rmr_slice_fast.lib" }
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram7_256x32"
 
 # one SDC, with the mode as a variable
 [[mode]]
