@@ -76,9 +76,11 @@ slice-views:
 	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_typical
 
 # top
+# The top's netlist alone: its database needs the slice's LEF, which only a
+# placed slice gives, so the floorplan step makes it.
 top-synth:
 	$(call rtl_stamp,rmr_top)
-	$(call orfs,rmr_top) synth
+	$(call orfs,rmr_top) $(call results,rmr_top)/1_2_yosys.v
 	$(PYTHON_EXE) scripts/cell_report.py $(call results,rmr_top)/1_2_yosys.v \
 	  --out $(call reports,rmr_top)/cells_by_unit.txt
 
