@@ -5,7 +5,9 @@ The plan was reviewed before design work by engineers who had no part in it,
 with the requirements and the plan alone. They worked concrete cases through
 it step by step, recomputed its budgets, and reported only faults they could
 show with a failing case. R1 to R12 came from that review, and R13 and R14
-from a second reading of the plan afterwards. The plan was fixed for every
+from a second reading of the plan afterwards. R15 and R16 were found by the
+protocol models, which changed the architecture, and R17 by reasoning about
+the changed input buffer. The plan was fixed for every
 finding except where a reason is given.
 
 .. list-table::
@@ -163,6 +165,33 @@ finding except where a reason is given.
      - Tables and fence run, as a directed case. A's credits are held, the
        fence starts and B is released first. The fence must stay not done
        until A is released.
+   * - R15
+     - Reads always win the header store port. With a one- or two-line input
+       buffer, a group head table command or a stream of first-replica reads
+       keeps the writes out until a packet arrives with no line free.
+     - serious
+     - The input buffer has 8 lines, and when all are full the write wins the
+       port. A group head command waits while the buffer is full.
+     - The pipeline protocol model (up to 6 slots), and the model traffic and
+       random runs of the testbench.
+   * - R16
+     - The in-flight line tagged by slot and a generation bit. Packet P1 of
+       a one-port group, then P2 that sends nothing in the pipe, then P3 in
+       P1's slot with the same generation: P3's replica takes P1's header.
+     - serious
+     - A packet's first replica always reads the header store, and only its
+       later replicas take the line.
+     - The pipeline protocol model, and the model traffic and random runs.
+   * - R17
+     - Packets that send nothing in a pipe (all its ports down) arrive at
+       full rate after a burst of reads has filled the input buffer. Each
+       cycle one leaves and one arrives, so the buffer stays full and a group
+       head table command for that slice waits for as long as the traffic
+       lasts, with ``apb_pready`` low.
+     - minor
+     - Open. A bound needs the slice to hold back packet credits while a
+       group head command waits.
+     - No test yet.
 
 The review also worked through these and found them sound: the descriptor
 and replica widths, the override address and offset range, the range table's
