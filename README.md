@@ -27,18 +27,19 @@ SRAMs have a typical-only timing view, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice -5.4 ps, top +37.9 ps (placed) | slice 3 (RTL 1a67ccc), top 3 (RTL 42deb61) |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +1.7 ps, top +37.9 ps (placed) | slice 4 (RTL 6bd62c6), top 3 (RTL 42deb61, on slice 3's views) |
 | hold at SS and FF | >= 0 | not measured after a clock tree | none |
 | replica rate | 1000 per mille | 1000 | bench workload, commit feecbc5 |
 | first replica | <= 11 cycles | 9 | bench workload, commit feecbc5 |
-| slice utilization | 52% | 52.2% | slice 3 |
+| slice utilization | 52% | 52.3% (179.01 x 102.06 um) | slice 4 |
 | channels between slices | <= 12 um | 12.00, 11.99, 2.53 um | top 3 |
-| SLVT share of cells | <= 28% | slice 18.5%, top 10.3% | slice 3, top 3 |
+| SLVT share of cells | <= 28% | slice 17.2%, top 10.3% | slice 4, top 3 |
 | slice size, planned 22,000 cells | cells = 44,000 (limit) | 22,293 synthesized | slice synthesis, RTL 8fbd704 |
 | top's own size, planned 15,000 cells | cells = 30,000 (limit) | 7,043 synthesized | top synthesis, RTL 42deb61 |
 | routing layers | slice M1-M5, top M1-M7 | not routed | none |
 | static IR drop | 1% slice, 2% top | not measured | none |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at the top | `signoff run --only lock,design,bench` |
+| mutants | 26 of 30, 14 of 20 in control | pass (survivors 29 and 101) | `signoff run --only mutants`, commit 7df94fa |
+| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; early runs pass | CI steps, commit 49f28d6 |
 
 ## Layout of the repository
 
@@ -85,7 +86,10 @@ is rebuilt from the committed files.
 - Clock trees, routing, GDS, hand-off views, the full `signoff` run at both
   levels, flat timing, scan stitching and the shift simulation, IR drop and
   coverage in CI are not done.
-- Mutants run in CI at the top; the result of the last landing is in the CI log.
+- Two mutants of the head parity flag survive (29 and 101); the testbench
+  has no case yet of a valid group head with bad parity on each of its two
+  paths.
+- The slice flow in CI takes about 12 minutes, over its 10-minute aim.
 - A group head table command waits while the slice's input buffer is full.
   Sustained full-rate traffic of packets that send nothing in that pipe (all
   its ports down) can keep the buffer full and stall such a command. Found by
