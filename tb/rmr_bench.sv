@@ -1279,6 +1279,20 @@ package rmr_bench_pkg;
       check_error_counters();
       check_irq(3'b011);
 
+      // group 105: a bad head in every slice, met by a packet into an idle slice and by
+      // packets queued behind a walk, so both the head read and the stored head are used
+      write_all(TABLE_HEAD, 105, head_entry(1'b1, group100, 21'h0, 1));
+      send(make_packet(8'd105, 4'hF));
+      wait_drain();
+      for (int i = 0; i < 3; i++) begin
+        send(make_packet(8'd8, 4'hF));
+        send(make_packet(8'd105, 4'hF));
+        send(make_packet(8'd105, 4'hF));
+      end
+      wait_drain();
+      wait_cycles(20);
+      check_error_counters();
+
       // counts add up across packets
       for (int i = 0; i < 3; i++)
         send(make_packet(8'd102, 4'hF));
@@ -1293,7 +1307,7 @@ package rmr_bench_pkg;
       write_entry(2, TABLE_CONTROL, CONTROL_ERRORS, 64'hFFFF_FFFF_FFFF_FFFF);
       wait_cycles(20);
       check_error_counters();
-      check_irq(3'b010);
+      check_irq(3'b011);
       write_entry(3, TABLE_CONTROL, CONTROL_ERRORS, 64'h1);
       wait_cycles(20);
       check_error_counters();
