@@ -151,8 +151,12 @@ finding except where a reason is given.
      - serious
      - Reset is ORed only into clock gates whose registers have a reset. The
        handshake's holding registers are gated by their load enable alone.
-     - Resets run, with ``rst_n`` at each phase of a read. The read must
-       return the original word or an error.
+     - Directed run, with ``rst_n`` at each ``pclk`` edge after a finished
+       read. The read must return the original word or an error. Note that
+       the run does not tell the fault apart here: with reset planted into
+       the ``clk`` side's two read-data gates it still passes, because the
+       slice's own read-data register, which feeds them, holds through reset
+       as well.
    * - R14
      - A drain fence that counts releases. Packet A with 16 replicas waits for
        credits and the fence records one outstanding packet. Packet B, sent
