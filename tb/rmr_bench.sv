@@ -1284,7 +1284,8 @@ package rmr_bench_pkg;
       write_all(TABLE_HEAD, 105, head_entry(1'b1, group100, 21'h0, 1));
       send(make_packet(8'd105, 4'hF));
       wait_drain();
-      for (int i = 0; i < 3; i++) begin
+      // groups of three walk the stored head through every one of the 16 queue rows
+      for (int i = 0; i < SLICE_PACKETS; i++) begin
         send(make_packet(8'd8, 4'hF));
         send(make_packet(8'd105, 4'hF));
         send(make_packet(8'd105, 4'hF));
