@@ -38,8 +38,8 @@ SRAMs have a typical-only timing view, so those figures are estimates.
 | top's own size, planned 15,000 cells | cells = 30,000 (limit) | 7,043 synthesized | top synthesis, RTL 42deb61 |
 | routing layers | slice M1-M5, top M1-M7 | not routed | none |
 | static IR drop | 1% slice, 2% top | not measured | none |
-| mutants | 26 of 30, 14 of 20 in control | pass (survivor 101) | `signoff run --only mutants`, commit d02931d |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; early runs pass | CI steps, commit 49f28d6 |
+| mutants | 26 of 30, 14 of 20 in control | pass, no survivor | `signoff run --only mutants`, commit 64c2056 |
+| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; early runs pass | CI steps, commits 49f28d6 and 64c2056 |
 
 ## Layout of the repository
 
@@ -86,10 +86,6 @@ is rebuilt from the committed files.
 - Clock trees, routing, GDS, hand-off views, the full `signoff` run at both
   levels, flat timing, scan stitching and the shift simulation, IR drop and
   coverage in CI are not done.
-- Mutant 101 survives: the parity flag of a group head that waits in the
-  slice's queue (rather than being taken straight from the SRAM) stuck at 0.
-  The errors run meets a bad head queued behind a walk, but the mutant still
-  passes it.
 - The slice flow in CI takes about 12 minutes, over its 10-minute aim.
 - A group head table command waits while the slice's input buffer is full.
   Sustained full-rate traffic of packets that send nothing in that pipe (all
