@@ -105,12 +105,16 @@ finding except where a reason is given.
        could leave after ``rst_n`` fell. A register behind a clock gate with
        its enable low kept a stale valid through a synchronous reset.
      - minor
-     - One registered reset for both levels, outputs held low in reset, and
-       reset ORed into the enable of clock gates whose registers have a
-       reset (narrowed by R13).
-     - Resets run and the four-state simulation. No ``repN_valid`` may
-       follow the fall of ``rst_n``, and every slot and skid valid must be at
-       its reset value.
+     - One registered reset for both levels, and reset ORed into the enable
+       of clock gates whose registers have a reset (narrowed by R13). The
+       top's ``qm_ready`` and release registers clear at the edge where the
+       reset rises. The slice outputs are registers cleared by the reset,
+       with no path from ``rst`` to a port, so a replica can still leave in
+       the first cycle of reset and none leaves after it.
+     - Four-state simulation, in which no ``qm_ready``, ``repN_valid`` or
+       ``rel_valid`` may be high from the second cycle of the internal reset.
+       Resets run, which checks them from the fourth ``clk`` edge after
+       ``rst_n`` falls, and every slot and skid valid at its reset value.
    * - R10
      - The plan offered a register after the node read as a spare stage. On
        the next-pointer loop it reads a node every other cycle, so one-port

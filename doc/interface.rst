@@ -532,10 +532,16 @@ queue, the spine, the four slices' pipelines and credit counters, the release
 lanes, the live mask, the error counters and the drain fence. It clears no
 table. Every packet in flight is dropped with its handle, and the queue
 manager and the parsers are reset with the block. The internal reset is a
-register that follows ``rst_n`` through a two-stage synchronizer. In every
-cycle in which it is high, ``qm_ready`` is low and no replica or release
-leaves, so no transfer happens at an edge where the logic behind the port is
-reset. A packet taken at the last edge before that is dropped with the others.
+register that follows ``rst_n`` through a two-stage synchronizer, and it rises
+at the first ``clk`` edge after ``rst_n`` falls. In every cycle in which it is
+high, ``qm_ready`` is low and no release leaves, so the block takes no packet
+at an edge where the logic behind the port is reset. A packet taken at the
+last edge before that is dropped with the others. Replicas stop one cycle
+later. ``repN_valid`` comes from a slice register that the internal reset
+clears, so it can still be high in the first cycle in which the internal
+reset is high, and it is low from the second cycle until the reset ends. A
+replica in that first cycle belongs to a packet that the reset drops, and the
+parser, which is in reset or entering it, may take it or not.
 ``rst_n`` must be low for at least 8 ``clk`` cycles and 4 ``pclk`` cycles,
 whichever is longer, and ``clk`` must run meanwhile. ``qm_ready`` rises by
 the sixth ``clk`` edge after ``rst_n`` rises. The first replica after a reset
@@ -570,7 +576,14 @@ Slice partition ports
 ``rmr_slice`` is hardened once and placed four times. It takes no
 parameters from the top. Its reset is synchronous and comes from a register
 at the top that also resets the top's own logic, so both levels enter and
-leave reset on the same edge.
+leave reset on the same edge. Every output is driven by a register, and no
+path runs from ``rst`` to an output. The registers behind ``pkt_credit``,
+``tbl_done``, ``err_parity``, ``err_walk``, ``rel_valid`` and ``rep_valid``
+are cleared at every edge at which ``rst`` is high, so these outputs can be
+high in the first cycle in which ``rst`` is high and are low from the second
+cycle until ``rst`` falls. The top takes each of them except ``rep_valid``
+into a register that the same reset clears, so it ignores them in that first
+cycle. ``rep_valid`` goes to ``repN_valid`` as described under Resets.
 
 .. list-table::
    :header-rows: 1

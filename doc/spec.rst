@@ -494,11 +494,20 @@ on the same edge. Inside the slices that reset is synchronous. ``presetn``
 goes through its own two-stage synchronizer for the ``pclk`` logic.
 
 When ``rst_n`` falls, the registered reset rises at the next ``clk`` edge and
-every register with a reset is cleared at the edge after it. ``qm_ready``,
-``repN_valid`` and ``rel_valid`` are forced low by the registered reset, so
-no transfer completes from that second edge on. When ``rst_n`` rises, the two
-synchronizer stages and the register release the logic at the third edge,
-and ``qm_ready`` can rise after it. The interface's limit of the sixth edge
+every register with a reset is cleared at the edge after it. The top's
+``qm_ready`` and ``rel_valid`` registers take the registered reset's input as
+well, so they are already low in the first cycle of reset. The slice drives
+every output from a register and has no path from ``rst`` to a port, because
+such a feedthrough from the spine budget into the replica budget was the
+slice's worst path at placement (slice run 4). Its outputs can therefore
+still be high in the first cycle of reset. The top's registers that take
+``pkt_credit``, ``tbl_done``, ``err_*`` and the release lanes are cleared at
+that edge and ignore them, and ``repN_valid`` can carry one last replica of a
+dropped packet in that cycle, as the interface allows. No packet is taken
+in any cycle of reset, and no replica leaves after its first cycle.
+
+When ``rst_n`` rises, the two synchronizer stages and the register release
+the logic at the third edge, and ``qm_ready`` can rise after it. The interface's limit of the sixth edge
 keeps one edge for a synchronizer stage that resolves late and two spare.
 The first replica after a reset can then reach a parser no earlier than
 edge 13 after ``rst_n`` rises (acceptance at edge 4, plus 9), so the parsers

@@ -221,6 +221,6 @@ module rmr_expander (
     end
   end
 
-  assign rel_valid = rel_out & ~rst;
+  assign rel_valid = rel_out;
 
 endmodule

@@ -121,7 +121,10 @@ module rmr_skid #(
       sending <= (shifted[0] | write_here[0]) & (credits_next != 4'd0);
     end
 
-  assign rep_valid = sending & ~rst;
+  // rep_valid comes straight from its register, so no path runs from rst to
+  // the port. A replica launched at the edge where rst rises still shows in
+  // the first cycle of reset, and the parsers are reset with the block.
+  assign rep_valid = sending;
 
   // reservations
   logic [2:0] reserved;

@@ -153,7 +153,7 @@ module rmr_slice_in (
     else
       credit <= release_valid;
 
-  assign pkt_credit = credit & ~rst;
+  assign pkt_credit = credit;
 
   // header store port
   // The head line and the queue front are read through one-hot selects

@@ -173,6 +173,6 @@ module rmr_slice_tables (
     else
       done <= capture;
 
-  assign tbl_done = done & ~rst;
+  assign tbl_done = done;
 
 endmodule

@@ -247,7 +247,7 @@ module rmr_walker (
       walk_pulse <= consume & at_limit & ~node_end & ~node_error & ~dropped;
     end
 
-  assign err_parity = parity_pulse & ~rst;
-  assign err_walk = walk_pulse & ~rst;
+  assign err_parity = parity_pulse;
+  assign err_walk = walk_pulse;
 
 endmodule

@@ -102,7 +102,10 @@ module rmr_top (
   // Main clock reset
   // rst_q resets the top's own registers and every slice, so both levels
   // enter and leave reset on the same edge. The port registers take rst_next,
-  // its input, so they are already low in the first cycle of rst_q.
+  // its input, so they are already low in the first cycle of rst_q. The slice
+  // outputs are registers that rst_q clears, so they can still be high in that
+  // cycle. The top's registers that take them are cleared at the same edge and
+  // ignore them, so only repN_valid can be high at a port in that cycle.
   rmr_reset_sync u_clk_reset_sync (
     .clk          (clk),
     .reset_n      (rst_n),
