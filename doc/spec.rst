@@ -373,6 +373,14 @@ the new byte flips the parity bit of its third. These corrections are worked
 out beside the byte merge, from the header store output and the override
 output, so the parity path after the merge mux is a single XOR.
 
+The offset comes from the override SRAM like everything else, but it fans
+out to the decode of 30 byte positions, so we keep it off the XOR trees. For
+each value byte i and each header byte it can land on, the flip (parity of
+value byte i XOR parity of the old byte) is formed from the data alone. The
+decoded offset then picks one flip per value byte and third, the mask bit
+gates it, and a 6-input XOR per third sums the picks. The offset decode sees
+only that last AND-OR and XOR.
+
 An example with offset 8, mask 0b000111 and value bytes 0x01, 0x03, 0x07,
 over a header whose bytes 8, 9 and 10 are all 0x00:
 
@@ -432,7 +440,8 @@ the skid.
 With the full parity of each third computed after the merge (7 XOR levels
 for 80 bits) the path came to about 645 ps of logic and wire (the plan's
 estimate), 51 ps over at RVT. With the parity corrections beside the merge,
-the path is offset decode, byte select, merge mux and one XOR. The other long
+the header path is offset decode, byte select and merge mux, and the parity
+path is offset decode, one AND-OR, a 6-input XOR and one XOR. The other long
 path in this cycle is the override entry's own parity check (6 XOR levels
 over 63 bits), which gates every byte select and the "override applied" bit.
 Both are checked by the slice's timing at SS from the SRAM clock to the

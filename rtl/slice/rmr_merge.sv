@@ -106,31 +106,31 @@ module rmr_merge (
   end
 
   // header parity per third
-  // The stored parity is corrected by the replaced old bytes and by the value
-  // bytes that land in the third, two sums formed side by side.
-  logic [2:0]   merged_parity;
-  logic [2:0]   header_parity;
+  // Each value byte's parity is XORed with that of every header byte it could
+  // replace before the offset is known, and the decoded offset then picks one
+  // sum per value byte. This keeps the offset decode, the latest input from
+  // the override table, to a final AND-OR and a 6-input XOR.
+  logic [2:0] merged_parity;
+  logic [2:0] header_parity;
 
   for (genvar k = 0; k < 3; k++) begin : g_third
-    logic [5:0] lands;
-    logic       old_sum;
-    logic       new_sum;
+    logic [5:0] terms;
 
-    for (genvar i = 0; i < 6; i++) begin : g_lands
-      logic [5:0] position;
+    for (genvar i = 0; i < 6; i++) begin : g_term
+      logic [29:0] picked;
 
-      assign position = 6'(offset) + 6'(i);
-
-      if (k == 0) begin : g_first
-        assign lands[i] = byte_mask[i] & (position <= 6'd9);
-      end else begin : g_upper
-        assign lands[i] = byte_mask[i] & (position >= 6'(10*k)) & (position <= 6'(10*k+9));
+      for (genvar o = 0; o < 30; o++) begin : g_offset
+        if (o + i >= 10*k && o + i <= 10*k+9) begin : g_lands
+          assign picked[o] = at_offset[o] & (value_parity[i] ^ old_parity[o+i]);
+        end else begin : g_elsewhere
+          assign picked[o] = 1'b0;
+        end
       end
+
+      assign terms[i] = byte_mask[i] & (|picked);
     end
 
-    assign old_sum = ^(replaced[10*k+9:10*k] & old_parity[10*k+9:10*k]);
-    assign new_sum = ^(lands & value_parity);
-    assign merged_parity[k] = line[240+k] ^ old_sum ^ new_sum;
+    assign merged_parity[k] = line[240+k] ^ (^terms);
   end
 
   assign header_parity = entry_ok ? merged_parity : line[242:240];
