@@ -39,3 +39,25 @@ export MIN_ROUTING_LAYER = M2
 
 # placement
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rmr_top/scan.tcl
+
+# clock tree
+# The tree builder clocks each slice early by the insertion delay of its slow
+# view (the mean of the rising and falling max_clock_tree_path). A view
+# written from the placed slice has no tree behind its clock pin, and its
+# figure (814 ps) is no insertion delay, so with such views
+# (RMR_SLICE_PLACED_VIEWS = 1) the slices are balanced as plain sinks.
+ifeq ($(RMR_SLICE_PLACED_VIEWS),1)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+endif
+
+# finish
+# The slice's GDS is merged in once it is routed. Before that the top's GDS
+# holds an empty slice cell.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rmr_top/final_pre.tcl
+RMR_SLICE_GDS ?= $(RMR_SLICE_VIEWS)/rmr_slice.gds
+ifneq ($(wildcard $(RMR_SLICE_GDS)),)
+export ADDITIONAL_GDS = $(RMR_SLICE_GDS)
+else
+export GDS_ALLOW_EMPTY = fakeram.*|rmr_slice
+endif

@@ -1,0 +1,5 @@
+# Before the final report: resistance of the mesh layers
+# The platform gives M8 and M9 none, and the flow's drop analysis stops on
+# them (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
