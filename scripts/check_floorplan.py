@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the placed slice and top, and the flow's settings, to the floorplan and scan plan.
+"""Hold the placed or final slice and top, and the flow's settings, to the floorplan and scan plan.
 
 Run with plain Python: the script runs itself again under `openroad -python`
 to read the databases. It prints one line per check and exits non-zero when
@@ -24,6 +24,13 @@ KEEPOUT_CLEARANCE_UM = 2.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SLICE_CHAINS = 4
 TOP_CHAINS = 20
+TOP_CHAIN_CLOCKS = {16: "clk", 17: "clk", 18: "clk", 19: "pclk"}
+SLVT_MAX_PCT = 28.0
+DIE_ASPECT = 1.5
+DIE_ASPECT_TOLERANCE = 0.1
+SLICE_SUPPLY_LAYERS = ["M1", "M2", "M5"]
+SLICE_SUPPLY_PIN_LAYER = "M5"
+TOP_SUPPLY_LAYERS = ["M6", "M7", "M8", "M9"]
 SLICE_MACROS = {
     "header_lo": "MY",
     "override": "R0",
@@ -46,6 +53,10 @@ TOP_EDGES = [
 ]
 FIRST_STAGE = re.compile(r"sync/stage1\$")
 EDGE_TOLERANCE_UM = 0.5
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
+TRACE_DEPTH = 12
+CLOCK_DEPTH = 40
 
 
 class Report:
@@ -146,42 +157,224 @@ def synchronizer_stages(block):
     return stages
 
 
-def check_scan(report, block, chains_expected, require_chains):
+def plain(name):
+    return name.replace("\\", "")
+
+
+def port_index(name):
+    match = re.match(r"^scan_(?:in|out)\[(\d+)\]$", name)
+    return int(match.group(1)) if match else None
+
+
+def read_plan(path):
+    chains = {}
+    with open(path) as plan:
+        for number, line in enumerate(plan, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 3:
+                raise ValueError(f"{path}:{number}: expected '<scan_in port> <scan_out port> <flop>'")
+            chain = chains.setdefault(fields[0], (fields[1], []))
+            if chain[0] != fields[1]:
+                raise ValueError(f"{path}:{number}: {fields[0]} planned to both {chain[0]} and {fields[1]}")
+            chain[1].append(plain(fields[2]))
+    return chains
+
+
+def scan_endpoints(net):
+    """Scan inputs, scan_out ports and block scan inputs that net reaches through buffers and inverters."""
+    found = []
+    seen = set()
+    frontier = [net]
+    for _ in range(TRACE_DEPTH):
+        following = []
+        for current in frontier:
+            if current is None or current.getId() in seen:
+                continue
+            seen.add(current.getId())
+            for bterm in current.getBTerms():
+                if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+                    found.append(("port", bterm.getName()))
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster()
+                pin = iterm.getMTerm().getName()
+                if master.isBlock() and pin.startswith("scan_in"):
+                    found.append(("block", (inst.getName(), port_index(pin))))
+                elif master.getName().startswith("SDF") and pin == "SI":
+                    found.append(("flop", inst))
+                elif PASS_CELLS.match(master.getName()) and pin == "A":
+                    output = inst.findITerm("Y")
+                    following.append(output.getNet() if output else None)
+        frontier = following
+        if not frontier:
+            break
+    return found
+
+
+def trace_chain(block, in_port, out_port):
+    """Follows one chain from its scan_in port: flops, blocks passed and an error or None."""
+    flops = []
+    blocks = []
+    net = block.findBTerm(in_port).getNet()
+    visited = set()
+    while True:
+        found = scan_endpoints(net)
+        if len(found) != 1:
+            names = ", ".join(target.getName() if kind == "flop" else str(target) for kind, target in found[:4])
+            return flops, blocks, (f"after {len(flops)} flops, {len(found)} scan inputs reached"
+                                   + (f" ({plain(names)})" if names else ""))
+        kind, target = found[0]
+        if kind == "port":
+            return flops, blocks, None if target == out_port else f"ends at {target}, not {out_port}"
+        key = target.getName() if kind == "flop" else target
+        if key in visited:
+            return flops, blocks, f"loops back to {plain(str(key))}"
+        visited.add(key)
+        if kind == "flop":
+            flops.append(target)
+            output = target.findITerm("QN")
+        else:
+            blocks.append(target)
+            output = block.findInst(target[0]).findITerm(f"scan_out[{target[1]}]")
+        net = output.getNet() if output else None
+        if net is None:
+            return flops, blocks, f"{plain(str(key))} drives no chain"
+
+
+def source_port(iterm, through):
+    """The input port behind a pin, through cells whose master matches through (input pin name by master)."""
+    net = iterm.getNet() if iterm else None
+    for _ in range(CLOCK_DEPTH):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        source = driver(net)
+        if source is None:
+            return None
+        pin = next((pin for pattern, pin in through if re.match(pattern, source.getMaster().getName())), None)
+        if pin is None:
+            return None
+        net = source.findITerm(pin).getNet()
+    return None
+
+
+def clock_root(inst):
+    return source_port(inst.findITerm("CLK"), [(r"^ICG", "CLK"), (PASS_CELLS.pattern, "A")])
+
+
+def check_scan(report, block, level, plan_path, require_chains):
     stages = synchronizer_stages(block)
-    plain = []
+    plain_flops = []
     scanned_stages = []
-    scan = 0
+    scan_flops = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         if not is_flop(master):
             continue
         if master.startswith("SDF"):
-            scan += 1
+            scan_flops.append(inst)
             if inst.getName() in stages:
                 scanned_stages.append(inst.getName())
         elif inst.getName() not in stages:
-            plain.append(inst.getName())
-    report.check("scan flops", not plain and scan > 0,
-                 f"{scan} scan flops, {len(stages)} synchronizer stages, {len(plain)} other plain flops"
-                 + (f" (first: {', '.join(plain[:5])})" if plain else ""))
+            plain_flops.append(inst.getName())
+    report.check("scan flops", bool(scan_flops) and not plain_flops,
+                 f"{len(scan_flops)} scan flops, {len(stages)} synchronizer stages, {len(plain_flops)} other plain flops"
+                 + (f" (first: {', '.join(plain_flops[:5])})" if plain_flops else ""))
     report.check("synchronizer stages", not scanned_stages,
                  f"{len(stages)} stages, all plain" if not scanned_stages
                  else f"{len(scanned_stages)} have scan flops: {', '.join(scanned_stages[:5])}")
 
-    # A chain starts where a scan_in port's net reaches a scan input.
-    chains = 0
-    for bterm in signal_bterms(block):
-        if not bterm.getName().startswith("scan_in"):
-            continue
-        net = bterm.getNet()
-        if net is None:
-            continue
-        if any(iterm.getMTerm().getName() == "SI" for iterm in net.getITerms()):
-            chains += 1
-    if chains == 0 and not require_chains:
-        print(f"NOT CHECKED scan chains: not stitched yet, {chains_expected} expected once they are")
+    # clock gates pass the clock in shift
+    gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
+    unscanned = [inst.getName() for inst in gates
+                 if source_port(inst.findITerm("SE"), [(PASS_CELLS.pattern, "A")]) != "scan_en"]
+    report.check("clock gate test enable", bool(gates) and not unscanned,
+                 f"{len(gates)} clock gates, SE on scan_en" if gates and not unscanned
+                 else f"{len(unscanned)} of {len(gates)} with SE not on scan_en: {unscanned[:5]}")
+
+    # chains, traced from each scan_in port
+    ports = sorted((bterm.getName() for bterm in signal_bterms(block) if port_index(bterm.getName()) is not None
+                    and bterm.getName().startswith("scan_in")), key=port_index)
+    expected = TOP_CHAINS if level == "rmr_top" else SLICE_CHAINS
+    traces = {}
+    for in_port in ports:
+        traces[in_port] = trace_chain(block, in_port, f"scan_out[{port_index(in_port)}]")
+    stitched = [port for port, (flops, blocks, _) in traces.items() if flops or blocks]
+    if not stitched and not require_chains:
+        print(f"NOT CHECKED scan chains: not stitched yet, {expected} expected once they are")
+        return
+    report.check("scan chains", len(ports) == expected and all(error is None for _, _, error in traces.values()),
+                 f"{sum(error is None for _, _, error in traces.values())} of {len(ports)} traced to their "
+                 f"scan_out, {expected} planned")
+
+    # the plan written at stitching
+    plan = None
+    if not os.path.isfile(plan_path):
+        report.check("scan plan", False, f"{plan_path} does not exist")
     else:
-        report.check("scan chains", chains == chains_expected, f"{chains} chains, {chains_expected} planned")
+        plan = read_plan(plan_path)
+        unknown = sorted(set(plan) - set(ports))
+        report.check("scan plan ports", not unknown,
+                     "every planned chain has its port" if not unknown else f"no port for {unknown}")
+
+    on_chains = {}
+    for in_port, (flops, blocks, error) in traces.items():
+        index = port_index(in_port)
+        problems = [error] if error else []
+        if level == "rmr_top" and index < 4 * SLICE_CHAINS:
+            planned_block = (f"u_slice{index // SLICE_CHAINS}", index % SLICE_CHAINS)
+            if blocks != [planned_block]:
+                problems.append(f"passes {blocks}, planned {planned_block}")
+        elif blocks:
+            problems.append(f"passes {blocks}")
+        clocks = {clock_root(inst) for inst in flops}
+        planned_clock = TOP_CHAIN_CLOCKS.get(index, "clk") if level == "rmr_top" else "clk"
+        if flops and clocks != {planned_clock}:
+            problems.append(f"clocks {sorted(map(str, clocks))}, planned {planned_clock}")
+        staged = [inst.getName() for inst in flops if inst.getName() in stages]
+        if staged:
+            problems.append(f"synchronizer stages on it: {staged[:3]}")
+        for inst in flops:
+            on_chains[inst.getName()] = on_chains.get(inst.getName(), 0) + 1
+        names = [plain(inst.getName()) for inst in flops]
+        if plan is not None:
+            planned = plan.get(in_port, (None, []))[1]
+            if names != planned:
+                extra = sorted(set(names) - set(planned))
+                absent = sorted(set(planned) - set(names))
+                problems.append(f"netlist differs from the plan ({len(names)} flops, {len(planned)} planned, "
+                                f"{len(extra)} not planned, {len(absent)} not on the chain)")
+        if blocks and not flops:
+            summary = f"through {blocks[0][0]} chain {blocks[0][1]}, no flop of the top"
+        else:
+            summary = f"{len(flops)} flops on {planned_clock}, ends on {names[-1] if names else 'nothing'}"
+        report.check(f"chain {in_port}", not problems, "; ".join(problems) if problems else summary)
+    missed = [inst.getName() for inst in scan_flops if on_chains.get(inst.getName(), 0) != 1]
+    report.check("every scan flop on one chain", not missed,
+                 f"{len(scan_flops)} scan flops" if not missed else f"{len(missed)} on no chain or on two: {missed[:5]}")
+
+
+def check_cells(report, level, block):
+    """Share of SLVT cells among standard cells, fill, decap and taps left out."""
+    counts = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith(PHYSICAL_ONLY):
+            continue
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", master.getName())
+        threshold = match.group(1) if match else "other"
+        counts[threshold] = counts.get(threshold, 0) + 1
+    cells = sum(counts.values())
+    share = 100.0 * counts.get("SL", 0) / cells if cells else float("inf")
+    report.check(f"{level} SLVT share", cells > 0 and share <= SLVT_MAX_PCT,
+                 f"{counts.get('SL', 0)} of {cells} cells, {share:.1f}%, at most {SLVT_MAX_PCT:.0f}%")
+    return counts.get("SL", 0), cells
 
 
 def check_routing_layers(report, level, block):
@@ -203,8 +396,70 @@ def check_routing_layers(report, level, block):
                  f"no pin above {limit['top_layer']} (supplies {limit.get('top_supply_layer')})"
                  if not high else f"{len(high)} pins too high, {high[:5]}")
 
+    # supply layers of the power plan
+    supply_layers = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    if not box.isVia():
+                        supply_layers.add(box.getTechLayer().getName())
+    planned = SLICE_SUPPLY_LAYERS if level == "rmr_slice" else TOP_SUPPLY_LAYERS
+    absent = [layer for layer in planned if layer not in supply_layers]
+    report.check(f"{level} supply layers", not absent,
+                 f"supply wires on {', '.join(planned)}" if not absent else f"no supply wire on {absent}")
+    if level == "rmr_slice":
+        pin_layers = {box.getTechLayer().getName() for bterm in block.getBTerms()
+                      if bterm.getSigType() in ("POWER", "GROUND")
+                      for pin in bterm.getBPins() for box in pin.getBoxes()}
+        report.check("slice supply pins", pin_layers == {SLICE_SUPPLY_PIN_LAYER},
+                     f"on {sorted(pin_layers)}, planned {SLICE_SUPPLY_PIN_LAYER}")
 
-def check_slice(report, path, require_chains):
+
+def plan_beside(path):
+    return os.path.join(os.path.dirname(os.path.abspath(path)), "scan_chains.txt")
+
+
+def via_layers(box):
+    via = box.getTechVia() or box.getBlockVia()
+    if via is None:
+        return []
+    return [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+
+
+def wire_shapes(block, wire):
+    """(layer, box in um) of each segment and via of a routed net."""
+    shapes = []
+    paths = odb_module().dbWirePathItr()
+    path = odb_module().dbWirePath()
+    shape = odb_module().dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                names = [via.getBottomLayer().getName(), via.getTopLayer().getName()] if via else []
+            else:
+                names = [item.getTechLayer().getName()]
+            box = tuple(microns(block, value) for value in (item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+            shapes += [(name, box) for name in names]
+    return shapes
+
+
+def odb_module():
+    import odb
+
+    return odb
+
+
+def check_routed(report, level, block):
+    """The wire checks need a routed database, which sign-off's routing check judges in full."""
+    routed = sum(1 for net in block.getNets() if net.getWire() is not None)
+    report.check(f"{level} routed database", routed > 0, f"{routed} nets with wires")
+
+
+def check_slice(report, path, options):
     block = load(path)
     core = box_um(block, block.getCoreArea())
     die = box_um(block, block.getDieArea())
@@ -263,13 +518,19 @@ def check_slice(report, path, require_chains):
                  "west to east: " + ", ".join(SLICE_MACRO_ORDER))
 
     check_routing_layers(report, "rmr_slice", block)
-    check_scan(report, block, SLICE_CHAINS, require_chains)
+    if options.routed:
+        check_routed(report, "rmr_slice", block)
+    check_scan(report, block, "rmr_slice", options.slice_plan or plan_beside(path), options.require_chains)
+    return check_cells(report, "rmr_slice", block)
 
 
-def check_top(report, path, require_chains):
+def check_top(report, path, options):
     block = load(path)
     die = box_um(block, block.getDieArea())
     print(f"top {path}: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    report.check("die aspect", abs(aspect - DIE_ASPECT) <= DIE_ASPECT_TOLERANCE,
+                 f"{aspect:.2f} wide to high, about {DIE_ASPECT} (3:2) planned")
     keepout = (die[2] - KEEPOUT_UM, die[3] - KEEPOUT_UM, die[2], die[3])
 
     def overlaps(box, other):
@@ -289,6 +550,23 @@ def check_top(report, path, require_chains):
     inside = [inst.getName() for inst in block.getInsts()
               if inst.isPlaced() and overlaps(box_um(block, inst.getBBox()), keepout)]
     report.check("keep-out clear", not inside, "no instance in it" if not inside else f"{inside[:5]}")
+
+    # Supply straps on M8 and M9 may cross the keep-out, nothing else may.
+    crossing = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layers = via_layers(box) if box.isVia() else [box.getTechLayer().getName()]
+                if any(layer in KEEPOUT_LAYERS for layer in layers) and overlaps(box_um(block, box), keepout):
+                    crossing.append(f"{net.getName()} on {'-'.join(layers)}")
+    report.check("keep-out supply wires", not crossing,
+                 "none on M1 to M7" if not crossing else f"{len(crossing)} shapes, {crossing[:5]}")
+    if options.routed:
+        crossing = [f"{net.getName()} on {layer}" for net in block.getNets() if net.getWire() is not None
+                    for layer, box in wire_shapes(block, net.getWire())
+                    if layer in KEEPOUT_LAYERS and overlaps(box, keepout)]
+        report.check("keep-out signal wires", not crossing,
+                     "none on M1 to M7" if not crossing else f"{len(crossing)} shapes, {crossing[:5]}")
 
     # slices: places, orientations, clearance and channels
     boxes = {}
@@ -329,29 +607,37 @@ def check_top(report, path, require_chains):
                  "north, west and east as planned" if not wrong else f"{len(wrong)} wrong: {wrong[:5]}")
 
     check_routing_layers(report, "rmr_top", block)
-    check_scan(report, block, TOP_CHAINS - 4 * SLICE_CHAINS, require_chains)
+    if options.routed:
+        check_routed(report, "rmr_top", block)
+    check_scan(report, block, "rmr_top", options.top_plan or plan_beside(path), options.require_chains)
+    return check_cells(report, "rmr_top", block)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slice", help="placed slice database")
-    parser.add_argument("--top", help="placed top database")
+    parser.add_argument("--slice", help="slice database")
+    parser.add_argument("--top", help="top database")
+    parser.add_argument("--slice-plan", help="slice chain plan (default: scan_chains.txt beside the database)")
+    parser.add_argument("--top-plan", help="top chain plan (default: scan_chains.txt beside the database)")
     parser.add_argument("--require-chains", action="store_true", help="fail when the chains are not stitched")
+    parser.add_argument("--routed", action="store_true", help="the databases are routed: check the wires too")
     args = parser.parse_args()
     if not args.slice and not args.top:
         parser.error("give --slice, --top or both")
 
     if "odb" not in sys.modules and os.environ.get("CHECK_FLOORPLAN_INNER") != "1":
-        command = ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__)] + sys.argv[1:]
+        command = ["openroad", "-python", "-exit", "-no_splash", "-threads", "2",
+                   os.path.abspath(__file__)] + sys.argv[1:]
         environment = dict(os.environ, CHECK_FLOORPLAN_INNER="1")
         try:
-            result = subprocess.run(command, env=environment, timeout=600)
+            result = subprocess.run(command, env=environment, timeout=1800)
         except (OSError, subprocess.TimeoutExpired) as error:
             print(f"FAIL check_floorplan: openroad did not run ({error})")
             sys.exit(1)
         sys.exit(result.returncode)
 
     report = Report()
+    counts = {}
     for level, path, check in (("slice", args.slice, check_slice), ("top", args.top, check_top)):
         if not path:
             continue
@@ -359,9 +645,17 @@ def main():
             report.check(f"{level} database", False, f"{path} does not exist")
             continue
         try:
-            check(report, path, args.require_chains)
+            counts[level] = check(report, path, args)
         except Exception as error:  # a crash is a failure, never a pass
             report.check(f"{level} checks", False, f"stopped: {error!r}")
+
+    # the whole block: the top's own cells and four slices
+    if "slice" in counts and "top" in counts:
+        slvt = counts["top"][0] + len(SLICES) * counts["slice"][0]
+        cells = counts["top"][1] + len(SLICES) * counts["slice"][1]
+        share = 100.0 * slvt / cells
+        report.check("block SLVT share", share <= SLVT_MAX_PCT,
+                     f"{slvt} of {cells} cells with four slices, {share:.1f}%, at most {SLVT_MAX_PCT:.0f}%")
     print(f"check_floorplan: {report.failures} failed")
     sys.exit(1 if report.failures else 0)
 
