@@ -53,7 +53,6 @@
       "+test=workload",
       "+test=model",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=tables",
       "+test=errors",
       "+test=credits",
@@ -61,6 +60,7 @@
       "+test=apb",
       "+test=resets +seed=3",
       "+test=reset_sweep",
+      "+test=head_wait",
       "+test=directed"
     ],
     "instance": "dut.u_slice0"

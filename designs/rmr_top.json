@@ -65,7 +65,6 @@
       "+test=workload",
       "+test=model",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=tables",
       "+test=errors",
       "+test=credits",
@@ -73,6 +72,7 @@
       "+test=apb",
       "+test=resets +seed=3",
       "+test=reset_sweep",
+      "+test=head_wait",
       "+test=directed"
     ]
   },

@@ -18,6 +18,7 @@ package rmr_bench_pkg;
 
     // test state
     string test_name = "";
+    int run_seed = 1;
     int error_count = 0;
     longint cycle = 0;
     int low_edges = 0;
@@ -88,6 +89,10 @@ package rmr_bench_pkg;
       random_state = random_state ^ (random_state >> 7);
       random_state = random_state ^ (random_state << 17);
       return random_state[63:32];
+    endfunction
+
+    function void reseed(int seed);
+      random_state = 64'h2545_F491_4F6C_DD1D ^ {32'(seed), 32'(seed) * 32'h9E37_79B9};
     endfunction
 
     function int random_range(int low, int high);
@@ -971,42 +976,48 @@ package rmr_bench_pkg;
       setup_overrides(2);
       setup_groups(0, 0);
 
-      // random lists in groups 64-79, with bitmaps of their own in each slice
-      for (group = 64; group < 80; group++) begin
-        length = random_range(1, 5);
-        pointers.delete();
-        for (int k = 0; k < length; k++)
-          pointers.push_back(allocate_node());
-        for (int k = 0; k < length; k++) begin
-          ids[0] = id_pool[random_range(0, 7)];
-          for (int s = 0; s < SLICES; s++) begin
-            slice_ports = 16'(random32()) & 16'(random32());
-            if (random_range(0, 5) == 0)
-              slice_ports = '0;
-            write_entry(s, TABLE_NODE, pointers[k],
-                        node_entry(ids[0], slice_ports, (k + 1 < length) ? pointers[k + 1] : 9'h0,
-                                   k + 1 == length, 21'(random32())));
-          end
-        end
-        write_all(TABLE_HEAD, group, head_entry(group != 79, pointers[0], 21'(random32())));
-      end
+      // two passes, the second on the next seed
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1)
+          reseed(run_seed + 1);
 
-      for (int phase = 0; phase < 3; phase++) begin
-        for (int s = 0; s < SLICES; s++) begin
-          set_live(s, 16'(random32()) | 16'(random32()));
-          parser_mode[s] = random_range(0, 2) == 0 ? PARSER_AT_ONCE : PARSER_RANDOM;
-          parser_percent[s] = random_range(15, 90);
+        // random lists in groups 64-79, with bitmaps of their own in each slice
+        for (group = 64; group < 80; group++) begin
+          length = random_range(1, 5);
+          pointers.delete();
+          for (int k = 0; k < length; k++)
+            pointers.push_back(allocate_node());
+          for (int k = 0; k < length; k++) begin
+            ids[0] = id_pool[random_range(0, 7)];
+            for (int s = 0; s < SLICES; s++) begin
+              slice_ports = 16'(random32()) & 16'(random32());
+              if (random_range(0, 5) == 0)
+                slice_ports = '0;
+              write_entry(s, TABLE_NODE, pointers[k],
+                          node_entry(ids[0], slice_ports, (k + 1 < length) ? pointers[k + 1] : 9'h0,
+                                     k + 1 == length, 21'(random32())));
+            end
+          end
+          write_all(TABLE_HEAD, group, head_entry(group != 79, pointers[0], 21'(random32())));
         end
-        for (int i = 0; i < 150; i++) begin
-          group = random_range(0, 3) == 0 ? random_range(1, 8) : random_range(64, 79);
-          pipes = 4'(random32());
-          if (random_range(0, 3) == 0)
-            pipes = 4'hF;
-          send(make_packet(8'(group), pipes, 6'(random32()), 1'(random32()), 1'(random32()),
-                           id_pool[random_range(0, 7)]),
-               random_range(0, 3) == 0 ? random_range(1, 6) : 0);
+
+        for (int phase = 0; phase < 3; phase++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            set_live(s, 16'(random32()) | 16'(random32()));
+            parser_mode[s] = random_range(0, 2) == 0 ? PARSER_AT_ONCE : PARSER_RANDOM;
+            parser_percent[s] = random_range(15, 90);
+          end
+          for (int i = 0; i < 150; i++) begin
+            group = random_range(0, 3) == 0 ? random_range(1, 8) : random_range(64, 79);
+            pipes = 4'(random32());
+            if (random_range(0, 3) == 0)
+              pipes = 4'hF;
+            send(make_packet(8'(group), pipes, 6'(random32()), 1'(random32()), 1'(random32()),
+                             id_pool[random_range(0, 7)]),
+                 random_range(0, 3) == 0 ? random_range(1, 6) : 0);
+          end
+          wait_drain();
         end
-        wait_drain();
       end
       check_error_counters();
       check_sentinels();
@@ -1067,6 +1078,8 @@ package rmr_bench_pkg;
       bit done;
       int held;
       int next;
+      int seen_active;
+      int seen_done;
       setup_standard(0, 0);
       setup_overrides(2);
       set_parsers(PARSER_AT_ONCE);
@@ -1196,6 +1209,37 @@ package rmr_bench_pkg;
           fail("the fence's done bit cleared before the next fence started");
         set_live(held, 16'hFFFF);
       end
+
+      // FENCE read while its last packet leaves. The credits come back a
+      // little later in each round, so some read lands in the cycle where done
+      // sets, and active must clear in that same cycle.
+      seen_active = 0;
+      seen_done = 0;
+      for (int offset = 0; offset < 32; offset++) begin
+        parser_mode[0] = PARSER_HOLD;
+        send(make_packet(8'd20, 4'h1));
+        wait_cycles(40);
+        write_entry(0, TABLE_CONTROL, CONTROL_FENCE, 64'h0);
+        fork
+          read_fence(active, done);
+          begin
+            @(posedge this.ports.pclk);
+            wait_cycles(offset);
+            parser_mode[0] = PARSER_AT_ONCE;
+          end
+        join
+        if (active == done)
+          fail($sformatf("FENCE reads active %b done %b as its last packet leaves", active, done));
+        seen_active += int'(active);
+        seen_done += int'(done);
+        wait_drain();
+        read_fence(active, done);
+        if (active || !done)
+          fail($sformatf("FENCE reads active %b done %b after its packet left", active, done));
+      end
+      $display("FENCE reads during the release: %0d active, %0d done", seen_active, seen_done);
+      if (seen_active == 0 || seen_done == 0)
+        fail("the FENCE reads did not straddle the release");
       check_error_counters();
       check_sentinels();
     endtask
@@ -1326,6 +1370,29 @@ package rmr_bench_pkg;
       for (int group = 100; group < 103; group++)
         send(make_packet(8'(group), 4'hF));
       wait_drain();
+      check_error_counters();
+      check_irq(3'b000);
+
+      // parity counts saturate at 0xFFFF, then a write clears them
+      for (int i = 0; i < COUNTER_MAX + 6; i++)
+        send(make_packet(8'd105, 4'hF));
+      wait_drain(4 * COUNTER_MAX);
+      wait_cycles(20);
+      for (int s = 0; s < SLICES; s++)
+        if (expected_parity[s] != COUNTER_MAX)
+          fail($sformatf("bench: slice %0d expects %0d parity errors, not the saturated count", s,
+                         expected_parity[s]));
+      check_error_counters();
+      check_irq(3'b001);
+      write_entry(0, TABLE_CONTROL, CONTROL_ERRORS, 64'h0);
+      check_error_counters();
+      send(make_packet(8'd105, 4'hF));
+      wait_drain();
+      wait_cycles(20);
+      check_error_counters();
+      for (int s = 0; s < SLICES; s++)
+        write_entry(s, TABLE_CONTROL, CONTROL_ERRORS, 64'h0);
+      wait_cycles(20);
       check_error_counters();
       check_irq(3'b000);
       check_sentinels();
@@ -1781,20 +1848,31 @@ package rmr_bench_pkg;
       restore_live();
     endtask
 
-    task after_apb_reset();
-      reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h0);
+    task after_apb_reset(logic [2:0] irq_enable = 3'h0);
+      reg_expect(REG_IRQ_ENABLE, 32'h7, 32'(irq_enable));
       reg_expect(REG_TBL_ADDR, 32'h3FFF, 32'h0);
       reg_expect(REG_TBL_WDATA0, 32'hFFFF_FFFF, 32'h0);
       reg_expect(REG_TBL_WDATA1, 32'hFFFF_FFFF, 32'h0);
     endtask
 
-    // The access starts in the first ports.pclk cycle after ports.presetn rises.
-    task first_access_after_apb_reset();
+    // The access starts in the first ports.pclk cycle after ports.presetn rises. Its
+    // access phase meets the reset synchronizer still set, so it must wait, and
+    // then be served: a read with the right data, a write that takes effect.
+    task first_access_after_apb_reset(logic [2:0] irq_enable = 3'h0);
       logic [31:0] data;
       int result;
-      apb_transfer(0, REG_ID, 32'h0, data, result, 1);
-      if (result != APB_OKAY || data != ID_VALUE)
-        fail($sformatf("the first access after presetn read %h with result %0d", data, result));
+      if (irq_enable == 3'h0) begin
+        apb_transfer(0, REG_ID, 32'h0, data, result, 1);
+        if (result != APB_OKAY || data != ID_VALUE)
+          fail($sformatf("the first access after presetn read %h with result %0d", data, result));
+      end else begin
+        apb_transfer(1, REG_IRQ_ENABLE, 32'(irq_enable), data, result, 1);
+        if (result != APB_OKAY)
+          fail($sformatf("the first access after presetn, a write, ended with %0d", result));
+      end
+      if (apb_last_wait < 1 || apb_last_wait > 3)
+        fail($sformatf("the first access after presetn had %0d wait states, expected 1 to 3",
+                       apb_last_wait));
     endtask
 
     task test_resets();
@@ -1843,8 +1921,9 @@ package rmr_bench_pkg;
         ports.presetn = 1'b0;
         #(4.0 * pclk_period + 0.05);
         ports.presetn = 1'b1;
-        first_access_after_apb_reset();
-        after_apb_reset();
+        first_access_after_apb_reset(round % 2 == 1 ? 3'(round) : 3'h0);
+        after_apb_reset(round % 2 == 1 ? 3'(round) : 3'h0);
+        reg_write(REG_IRQ_ENABLE, 32'h0);
         set_parsers(PARSER_AT_ONCE);
         wait_drain();
       end
@@ -2009,6 +2088,90 @@ package rmr_bench_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Run: a group head command against full-rate traffic that sends nothing in its pipe
+
+    // extra clk cycles that a group head command may take over one on an idle slice
+    localparam int HEAD_WAIT_BOUND = 200;
+    localparam int HEAD_STREAM = 1500;
+
+    task timed_head_write(int slice, int group, logic [8:0] pointer, output int cycles);
+      logic [31:0] unused;
+      longint start;
+      int result;
+      load_command(slice, TABLE_HEAD, group, {32'h0, head_entry(1'b1, pointer)}, 1);
+      @(posedge ports.pclk);
+      start = cycle;
+      apb_transfer(1, REG_TBL_CMD, 32'h1, unused, result, 1);
+      cycles = int'(cycle - start);
+      if (result != APB_OKAY)
+        fail($sformatf("group head write to slice %0d ended with %0d", slice, result));
+      else
+        apply_write(slice, TABLE_HEAD, group, {32'h0, head_entry(1'b1, pointer)});
+    endtask
+
+    task test_head_wait();
+      logic [15:0] ports [$];
+      logic [15:0] ids [$];
+      logic [8:0] pointers [$];
+      int idle_cycles;
+      int cycles;
+      int worst;
+      int taken_before;
+      setup_standard(0, 0);
+      set_parsers(PARSER_AT_ONCE);
+
+      // group 50 reaches ports 8 to 15 alone, which are down below
+      ports = '{16'hFF00};
+      ids = '{16'h0650};
+      build_list(50, ports, ids, pointers);
+      timed_head_write(0, 60, pointers[0], idle_cycles);
+      $display("group head write on an idle slice: %0d clk cycles", idle_cycles);
+
+      worst = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        set_live(s, 16'h00FF);
+
+        // A stream that sends nothing in the pipe, one packet a cycle. Each of
+        // the six one-replica packets in it (group 1, port 1) takes one cycle
+        // of the header store for its read, and so leaves one more line of the
+        // input buffer in use for as long as the stream lasts. Three group head
+        // writes follow, each taking another cycle, so the buffer is full by the
+        // last of them at the latest.
+        for (int i = 0; i < HEAD_STREAM; i++)
+          send(make_packet((i % 20 == 19 && i < 120) ? 8'd1 : 8'd50, 4'h1 << s));
+        wait_cycles(150);
+        taken_before = accepted_count;
+        wait_cycles(100);
+        if (accepted_count - taken_before < 95)
+          fail($sformatf("slice %0d: the stream took only %0d packets in 100 cycles", s,
+                         accepted_count - taken_before));
+        for (int command = 0; command < 3; command++) begin
+          timed_head_write(s, 60 + s, pointers[0], cycles);
+          $display("slice %0d: group head write %0d under the stream took %0d clk cycles, %0d packets still queued",
+                   s, command, cycles, qm_queue.size());
+          if (cycles - idle_cycles > worst)
+            worst = cycles - idle_cycles;
+          if (cycles - idle_cycles > HEAD_WAIT_BOUND)
+            fail($sformatf("slice %0d: group head write took %0d clk cycles under the stream, %0d over an idle one, bound %0d",
+                           s, cycles, cycles - idle_cycles, HEAD_WAIT_BOUND));
+        end
+        if (qm_queue.size() == 0)
+          fail($sformatf("slice %0d: the stream ended before the group head writes", s));
+        wait_drain();
+
+        // the new head is in use
+        set_live(s, 16'hFFFF);
+        check_entry(s, TABLE_HEAD, 60 + s);
+        for (int i = 0; i < 4; i++)
+          send(make_packet(8'(60 + s), 4'h1 << s));
+        wait_drain();
+      end
+      $display("FIGURE head_wait_cycles %0d", worst);
+      check_error_counters();
+      check_sentinels();
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Run: directed cases
 
     task test_directed();
@@ -2046,6 +2209,30 @@ package rmr_bench_pkg;
       send(make_packet(8'd31, 4'hF));
       send(make_packet(8'd30, 4'hF));
       wait_drain();
+
+      // A live port, then 0 to 5 nodes that mask to nothing before the end node,
+      // so in one of them the walk ends in the cycle where the replica leaves.
+      // That packet must still be released once, after its replica.
+      for (int empty = 0; empty <= 5; empty++) begin
+        ports = '{16'h0010};
+        ids = '{16'h0580};
+        for (int k = 0; k <= empty; k++) begin
+          ports.push_back(16'h0400 << (k % 6));
+          ids.push_back(16'h0581 + 16'(k));
+        end
+        build_list(32 + empty, ports, ids, pointers);
+      end
+      for (int round = 0; round < 3; round++) begin
+        if (round == 2)
+          set_parsers(PARSER_RANDOM, 60);
+        for (int empty = 0; empty <= 5; empty++) begin
+          send(make_packet(8'(32 + empty), 4'hF));
+          if (round == 0)
+            wait_drain();
+        end
+        wait_drain();
+      end
+      set_parsers(PARSER_AT_ONCE);
       for (int s = 0; s < SLICES; s++)
         set_live(s, 16'hFFFF);
 
@@ -2165,7 +2352,8 @@ package rmr_bench_pkg;
         test_name = "workload";
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
-      random_state = random_state ^ {32'(seed), 32'(seed) * 32'h9E37_79B9};
+      run_seed = seed;
+      reseed(seed);
       if (!$value$plusargs("period_ns=%f", clk_period))
         clk_period = 0.8889;
       reset_minimum = 4.0 * pclk_period + 0.05;
@@ -2196,6 +2384,7 @@ package rmr_bench_pkg;
         "apb":         test_apb();
         "resets":      test_resets();
         "reset_sweep": test_reset_sweep();
+        "head_wait":   test_head_wait();
         "directed":    test_directed();
         default:       fail($sformatf("unknown test %s", test_name));
       endcase
