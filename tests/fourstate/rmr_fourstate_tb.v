@@ -1,4 +1,4 @@
-// Four-state reset check: no control output unknown after reset, none active in reset
+// Four-state reset check: control outputs known after reset and idle in it, also in mid-traffic
 `timescale 1ns/1ps
 module rmr_fourstate_tb;
 
@@ -62,12 +62,102 @@ module rmr_fourstate_tb;
 
   wire [3:0] rep_valid = {rep3_valid, rep2_valid, rep1_valid, rep0_valid};
 
+  // control outputs of the slices
+  wire [3:0] slice_credit = {dut.u_slice3.pkt_credit, dut.u_slice2.pkt_credit,
+                             dut.u_slice1.pkt_credit, dut.u_slice0.pkt_credit};
+  wire [3:0] slice_done = {dut.u_slice3.tbl_done, dut.u_slice2.tbl_done,
+                           dut.u_slice1.tbl_done, dut.u_slice0.tbl_done};
+  wire [3:0] slice_parity = {dut.u_slice3.err_parity, dut.u_slice2.err_parity,
+                             dut.u_slice1.err_parity, dut.u_slice0.err_parity};
+  wire [3:0] slice_walk = {dut.u_slice3.err_walk, dut.u_slice2.err_walk,
+                           dut.u_slice1.err_walk, dut.u_slice0.err_walk};
+  wire [3:0] slice_release = {dut.u_slice3.rel_valid, dut.u_slice2.rel_valid,
+                              dut.u_slice1.rel_valid, dut.u_slice0.rel_valid};
+  wire [19:0] slice_controls = {slice_credit, slice_done, slice_parity, slice_walk, slice_release};
+  wire [28:0] clk_controls = {qm_ready, rel_valid, rep_valid, slice_controls};
+  wire [2:0]  pclk_controls = {apb_pready, apb_pslverr, apb_irq};
+
+  // Edge-exact checks, sampled at the falling edge, which shows what the next
+  // rising edge takes. The internal reset rises at the first clk edge after
+  // rst_n falls: qm_ready and the release lanes are low from that cycle, the
+  // slice outputs and replicas from the second, and every control output is
+  // known from then on. The pclk outputs are known from the second pclk edge
+  // of presetn.
+  integer clk_low_edges = 0;
+  integer pclk_low_edges = 0;
+  reg clk_watch = 1'b0;
+  reg pclk_watch = 1'b0;
+  integer edge_failures = 0;
+
+  // Resets fall between clock edges. An edge in the same time step as a fall
+  // would be counted or not by the order of events.
+  realtime clk_reset_fall = 0.0;
+  realtime pclk_reset_fall = 0.0;
+
+  always @(negedge rst_n) begin
+    clk_reset_fall = $realtime;
+  end
+
+  always @(negedge presetn) begin
+    pclk_reset_fall = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && clk_reset_fall < $realtime) begin
+      clk_low_edges = clk_low_edges + 1;
+    end else begin
+      clk_low_edges = 0;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0 && pclk_reset_fall < $realtime) begin
+      pclk_low_edges = pclk_low_edges + 1;
+    end else begin
+      pclk_low_edges = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (clk_low_edges >= 2) begin
+      clk_watch = 1'b1;
+    end
+    if (clk_watch && ^clk_controls === 1'bx) begin
+      edge_failures = edge_failures + 1;
+      if (edge_failures < 10)
+        $display("FAIL unknown control output at %0t: qm_ready=%b rel_valid=%b rep_valid=%b credit=%b done=%b parity=%b walk=%b release=%b",
+                 $time, qm_ready, rel_valid, rep_valid, slice_credit, slice_done, slice_parity, slice_walk, slice_release);
+    end
+    if (clk_low_edges >= 1 && (qm_ready !== 1'b0 || rel_valid !== 4'b0)) begin
+      edge_failures = edge_failures + 1;
+      if (edge_failures < 10)
+        $display("FAIL edge %0d of rst_n at %0t: qm_ready=%b rel_valid=%b", clk_low_edges, $time, qm_ready, rel_valid);
+    end
+    if (clk_low_edges >= 2 && (rep_valid !== 4'b0 || slice_controls !== 20'b0)) begin
+      edge_failures = edge_failures + 1;
+      if (edge_failures < 10)
+        $display("FAIL edge %0d of rst_n at %0t: rep_valid=%b credit=%b done=%b parity=%b walk=%b release=%b",
+                 clk_low_edges, $time, rep_valid, slice_credit, slice_done, slice_parity, slice_walk, slice_release);
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (pclk_low_edges >= 2) begin
+      pclk_watch = 1'b1;
+    end
+    if (pclk_watch && ^pclk_controls === 1'bx) begin
+      edge_failures = edge_failures + 1;
+      if (edge_failures < 10)
+        $display("FAIL unknown APB output at %0t: pready=%b pslverr=%b irq=%b", $time, apb_pready, apb_pslverr, apb_irq);
+    end
+  end
+
   // Control outputs known after reset
   task check_known;
     input [8*24-1:0] where;
     begin
       checks = checks + 1;
-      if (^{qm_ready, rel_valid, rep_valid, apb_pready, apb_pslverr, apb_irq} === 1'bx) begin
+      if (^{clk_controls, pclk_controls} === 1'bx) begin
         failures = failures + 1;
         $display("FAIL %0s at %0t: qm_ready=%b rel_valid=%b rep_valid=%b pready=%b pslverr=%b irq=%b",
                  where, $time, qm_ready, rel_valid, rep_valid, apb_pready, apb_pslverr, apb_irq);
@@ -143,7 +233,70 @@ module rmr_fourstate_tb;
     end
   endtask
 
+  // APB write that a presetn abandons
+  reg command_outstanding = 1'b0;
+
+  task apb_write_abandon;
+    input [11:0] address;
+    input [31:0] data;
+    begin
+      @(posedge pclk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= 1'b1;
+      apb_paddr <= address;
+      apb_pwdata <= data;
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      @(posedge pclk);
+      while (apb_pready !== 1'b1 && presetn === 1'b1) begin
+        @(posedge pclk);
+      end
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+    end
+  endtask
+
+  task command_in_flight;
+    begin
+      apb_write_abandon(12'h010, {18'd0, 2'd0, 3'd0, 9'd1});
+      apb_write_abandon(12'h014, {21'd0, 1'b1, 1'b0, 9'd0});
+      apb_write_abandon(12'h018, 32'd0);
+      command_outstanding = 1'b1;
+      apb_write_abandon(12'h01C, 32'd1);
+      command_outstanding = 1'b0;
+    end
+  endtask
+
+  // queue manager and pipe 0's parser, both reset with the block
+  reg traffic_on = 1'b0;
+  reg [27:0] next_handle = 28'h200;
+
+  always @(posedge clk) begin
+    if (traffic_on && rst_n === 1'b1) begin
+      if (qm_valid !== 1'b1 || qm_ready === 1'b1) begin
+        qm_valid <= 1'b1;
+        qm_desc <= {4'b0001, 8'd1, 6'd0, 16'd0, 1'b0, 1'b0, next_handle};
+        qm_hdr <= {8{next_handle[1:0], next_handle}};
+        next_handle <= next_handle + 28'd1;
+      end
+    end else if (traffic_on) begin
+      qm_valid <= 1'b0;
+    end
+    if (traffic_on) begin
+      rep_credit <= {3'b0, rep0_valid === 1'b1 && rst_n === 1'b1};
+    end
+  end
+
+  task restore_live;
+    begin
+      table_write(2'd0, 3'd4, 9'd0, 64'h0000_0000_0000_FFFF);
+    end
+  endtask
+
   integer index;
+  integer round;
+  integer replicas_before;
 
   initial begin
     // power-up with every input unknown, then resets at their minimum length
@@ -191,6 +344,7 @@ module rmr_fourstate_tb;
       end
     join
     repeat (3) @(posedge clk);
+    #0.2;
     rst_n = 1'b0;
     repeat (2) @(posedge clk);
     #0.1;
@@ -212,11 +366,50 @@ module rmr_fourstate_tb;
     repeat (4) @(posedge pclk);
     check_known("after presetn");
 
+    // Each reset at its minimum length while packets stream and a group head
+    // write is outstanding, met at a different point of the handshake in each
+    // round. Both resets together in the last round.
+    restore_live;
+    traffic_on = 1'b1;
+    for (round = 0; round < 6; round = round + 1) begin
+      repeat (30) @(posedge clk);
+      replicas_before = replicas_seen;
+      fork
+        command_in_flight;
+        begin
+          wait (command_outstanding === 1'b1);
+          #(1.37 + 4.1 * round);
+          if (replicas_seen == replicas_before || command_outstanding !== 1'b1) begin
+            failures = failures + 1;
+            $display("FAIL round %0d: no replica or no command in flight at the reset", round);
+          end
+          if (round == 3 || round == 5) begin
+            presetn = 1'b0;
+          end
+          if (round != 3) begin
+            rst_n = 1'b0;
+          end
+          #41;
+          rst_n = 1'b1;
+          presetn = 1'b1;
+        end
+      join
+      repeat (4) @(posedge pclk);
+      check_known("after a reset in mid-traffic");
+      restore_live;
+    end
+    repeat (40) @(posedge clk);
+    traffic_on = 1'b0;
+    qm_valid = 1'b0;
+    repeat (40) @(posedge clk);
+    check_known("after the mid-traffic rounds");
+    failures = failures + edge_failures;
+
     if (replicas_seen == 0) begin
       failures = failures + 1;
       $display("FAIL no replica left before the mid-traffic reset");
     end
-    $display("fourstate: %0d replicas, %0d checks", replicas_seen, checks);
+    $display("fourstate: %0d replicas, %0d checks, %0d edge failures", replicas_seen, checks, edge_failures);
     if (failures == 0) begin
       $display("1 passed, 0 failed");
     end else begin
