@@ -594,6 +594,16 @@ def check_top(report, path, options):
             report.check(f"{name} channel", 0 < width <= CHANNEL_MAX_UM + 1e-6,
                          f"{width:.2f} um, at most {CHANNEL_MAX_UM}")
 
+        # clk enters at the north edge on the spine
+        spine = (max(s0[2], s1[2]), min(s2[0], s3[0]))
+        clock = block.findBTerm("clk")
+        boxes = [box_um(block, box) for pin in clock.getBPins() for box in pin.getBoxes()] if clock else []
+        middle = (boxes[0][0] + boxes[0][2]) / 2.0 if boxes else None
+        report.check("top clock pin", middle is not None and pin_edge(block, clock) == "north"
+                     and spine[0] <= middle <= spine[1],
+                     f"north edge at x {middle:.2f} um, spine {spine[0]:.2f} to {spine[1]:.2f}"
+                     if middle is not None else "no clk pin")
+
     # pins on their edges
     wrong = []
     for bterm in signal_bterms(block):
