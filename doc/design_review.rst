@@ -197,9 +197,12 @@ finding except where a reason is given.
        head table command for that slice waits for as long as the traffic
        lasts, with ``apb_pready`` low.
      - minor
-     - Open. A bound needs the slice to hold back packet credits while a
-       group head command waits.
-     - No test yet.
+     - The slice holds back its packet credits while a group head command
+       waits and returns them one per cycle afterwards. The top can then
+       send at most 8 more packets, the buffer drains, and ``tbl_done``
+       comes at most 12 cycles after ``tbl_valid``. Without a waiting
+       command the credits return as before.
+     - Test pending.
 
 The review also worked through these and found them sound: the descriptor
 and replica widths, the override address and offset range, the range table's

@@ -510,7 +510,7 @@ Requests that meet
    * - header store write against read
      - invisible; each packet gets its own header
    * - table command against the datapath's use of the same SRAM
-     - the command takes one SRAM cycle and stalls the stage that uses it. A group head command waits instead while the slice's input buffer is full
+     - the command takes one SRAM cycle and stalls the stage that uses it. A group head command waits instead while the slice's input buffer is full, and the slice holds back its packet credits meanwhile, so the command ends within the bound given for ``tbl_done``
    * - live mask write against a packet in its walk
      - nodes masked before the write completes use the old mask, later nodes the new one
    * - range table or override write against a packet in flight
@@ -635,7 +635,7 @@ cycle. ``rep_valid`` goes to ``repN_valid`` as described under Resets.
    * - ``pkt_credit``
      - out
      - 1
-     - one packet slot freed; the top starts with 16 credits
+     - one packet slot freed; the top starts with 16 credits. Held back while a group head command waits for the input buffer, then returned one per cycle
    * - ``tbl_valid``
      - in
      - 1
@@ -659,7 +659,7 @@ cycle. ``rep_valid`` goes to ``repN_valid`` as described under Resets.
    * - ``tbl_done``
      - out
      - 1
-     - one cycle, 3 cycles after ``tbl_valid``, later for a group head command while the input buffer is full; one command at a time
+     - one cycle, 3 cycles after ``tbl_valid``. A group head command that meets a full input buffer waits, and its ``tbl_done`` comes at most 12 cycles after ``tbl_valid``, whatever the traffic. One command at a time
    * - ``tbl_rdata``
      - out
      - 64

@@ -75,6 +75,7 @@ module rmr_slice #(
   logic [31:0]  gh_wdata;
   logic [31:0]  gh_rdata;
   logic         gh_table_go;
+  logic         gh_table_wait;
   logic         node_table_busy;
   logic         override_table_busy;
   logic         ib_full;
@@ -117,6 +118,7 @@ module rmr_slice #(
     .hs_addr       (hs_addr),
     .hs_wdata      (hs_wdata),
     .gh_table_go   (gh_table_go),
+    .gh_table_wait (gh_table_wait),
     .gh_ce         (gh_dp_ce),
     .gh_addr       (gh_dp_addr),
     .gh_rdata      (gh_rdata),
@@ -341,6 +343,7 @@ module rmr_slice #(
     .tbl_rdata          (tbl_rdata),
     .ib_full            (ib_full),
     .gh_table_go        (gh_table_go),
+    .gh_table_wait      (gh_table_wait),
     .node_table_busy    (node_table_busy),
     .override_table_busy(override_table_busy),
     .gh_dp_ce           (gh_dp_ce),

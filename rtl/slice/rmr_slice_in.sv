@@ -4,6 +4,8 @@
 // is free, because a read for the merge wins the port. When every line is
 // full the write wins instead, so an arriving packet always has a line. The
 // write allocates the lowest free slot, which stays busy until the release.
+// While a group head command waits for a free line, packet credits are held
+// back, so the top runs out of them and the buffer drains.
 module rmr_slice_in (
   input  logic         clk,
   input  logic         rst,
@@ -31,6 +33,7 @@ module rmr_slice_in (
 
   // group head read
   input  logic         gh_table_go,
+  input  logic         gh_table_wait,
   output logic         gh_ce,
   output logic [7:0]   gh_addr,
   input  logic [31:0]  gh_rdata,
@@ -145,13 +148,24 @@ module rmr_slice_in (
     else
       busy <= (busy | alloc_mask) & ~free_mask;
 
-  logic credit;
+  // packet credits
+  // A release while a group head command waits is owed, and the owed credits
+  // go out one per cycle after it. With none owed a release returns its
+  // credit at the next edge, as without a command.
+  logic       credit;
+  logic       credit_send;
+  logic [4:0] credit_owed;
+
+  assign credit_send = ~gh_table_wait & (release_valid | (credit_owed != 5'd0));
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
       credit <= 1'b0;
-    else
-      credit <= release_valid;
+      credit_owed <= 5'd0;
+    end else begin
+      credit <= credit_send;
+      credit_owed <= credit_owed + 5'(release_valid) - 5'(credit_send);
+    end
 
   assign pkt_credit = credit;
 

@@ -2,7 +2,8 @@
 // cycle of its SRAM (or of the range table flops) while the datapath stage
 // that uses the SRAM stalls, and ends two cycles later with tbl_done and, for
 // a read, the data. The group head waits while the input buffer is full,
-// because the buffer's header write needs the group head read in that cycle.
+// because the buffer's header write needs the group head read in that cycle,
+// and the input side holds back packet credits meanwhile so that it drains.
 module rmr_slice_tables (
   input  logic         clk,
   input  logic         rst,
@@ -20,6 +21,7 @@ module rmr_slice_tables (
   // stalls for the datapath
   input  logic         ib_full,
   output logic         gh_table_go,
+  output logic         gh_table_wait,
   output logic         node_table_busy,
   output logic         override_table_busy,
 
@@ -109,6 +111,7 @@ module rmr_slice_tables (
   assign access = gh_go | want_node | want_ovr | want_range;
 
   assign gh_table_go = gh_go;
+  assign gh_table_wait = want_gh & ib_full;
   assign node_table_busy = want_node;
   assign override_table_busy = want_ovr;
 
