@@ -27,6 +27,11 @@ if {$rmr_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$rmr_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow mode leaves scan_en free so that shift paths get hold repair.
+  # Its own setup at the functional period means nothing, since it is static
+  # in both signed-off modes, and the shift mode times it at 10 ns.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # on-chip variation
@@ -42,10 +47,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # port electrical
 # The top drives every slice input from a buffer and loads every output with
 # a buffer and a spine or edge wire. Views for the top are written with
-# RMR_ABSTRACT set, which leaves the clock's driver out of the arcs.
-if {[info exists ::env(RMR_ABSTRACT)] && $::env(RMR_ABSTRACT)} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
+# RMR_ABSTRACT set and no driving cell, since the timing model would count
+# the driver into every arc and the top times its own drivers.
+if {!([info exists ::env(RMR_ABSTRACT)] && $::env(RMR_ABSTRACT))} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]

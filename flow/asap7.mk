@@ -27,7 +27,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # for the typical timing view of the slice only
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export RMR_MODE = flow
-export HOLD_SLACK_MARGIN = 15
+# Flat timing reads hold inside a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan
@@ -39,5 +40,14 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 # placement
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# clock tree
+# Timing is repaired in the tree step's POST hook, once the SDC has been read
+# again with port budgets against the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl

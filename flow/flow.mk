@@ -40,7 +40,9 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-timing slice-views
+.PHONY: slice-cts slice-grt slice-route slice-final
 .PHONY: top-synth top-floorplan top-place top-timing
+.PHONY: top-cts top-grt top-route top-final
 .PHONY: ci-flow ci-slice-checks ci-top-early flow-clean
 
 # slice
@@ -65,15 +67,28 @@ slice-timing:
 	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_REPORT=$(call reports,rmr_slice)/place \
 	  RUN_LOG_NAME_STEM=3_timing
 
-# Each corner's view is written in a session of its own.
+slice-cts: slice-place
+	$(call orfs,rmr_slice) cts
+
+slice-grt: slice-cts
+	$(call orfs,rmr_slice) $(call results,rmr_slice)/5_1_grt.odb
+
+slice-route: slice-grt
+	$(call orfs,rmr_slice) route
+
+slice-final: slice-route
+	$(call orfs,rmr_slice) finish
+
+# Each corner's view is written in a session of its own, from the routed
+# slice and its extracted parasitics once it exists, else from placement.
 SLICE_VIEWS = $(FLOW_BUILD)/rmr_slice/views
+SLICE_VIEW_SOURCE = $(if $(wildcard $(call results,rmr_slice)/6_final.spef),\
+  RMR_ODB=$(call results,rmr_slice)/6_final.odb RMR_SPEF=$(call results,rmr_slice)/6_final.spef,\
+  RMR_ODB=$(call results,rmr_slice)/3_place.odb)
 slice-views:
-	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RMR_CORNER=slow \
-	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_slow
-	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RMR_CORNER=fast \
-	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_fast
-	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RMR_CORNER=typical \
-	  RMR_ODB=$(call results,rmr_slice)/3_place.odb RMR_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_typical
+	$(foreach corner,slow fast typical,$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	  RMR_CORNER=$(corner) $(SLICE_VIEW_SOURCE) RMR_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	if [ -f $(call results,rmr_slice)/6_final.gds ]; then cp $(call results,rmr_slice)/6_final.gds $(SLICE_VIEWS)/rmr_slice.gds; fi
 
 # top
 # The top's netlist alone: its database needs the slice's LEF, which only a
@@ -96,6 +111,18 @@ top-timing:
 	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
 	  RMR_ODB=$(call results,rmr_top)/3_place.odb RMR_REPORT=$(call reports,rmr_top)/place \
 	  RUN_LOG_NAME_STEM=3_timing
+
+top-cts: top-place
+	$(call orfs,rmr_top) cts
+
+top-grt: top-cts
+	$(call orfs,rmr_top) $(call results,rmr_top)/5_1_grt.odb
+
+top-route: top-grt
+	$(call orfs,rmr_top) route
+
+top-final: top-route
+	$(call orfs,rmr_top) finish
 
 # CI: the slice from RTL through global placement, then its checks
 ci-flow: slice-gp

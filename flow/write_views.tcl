@@ -1,7 +1,7 @@
 # Timing view of the slice at one corner, and its abstract LEF
 # Each corner is written in a session of its own: with several corners
 # loaded, every view gets the slow corner's clock to output. The SDC is read
-# with RMR_ABSTRACT set, which leaves out the clock port's driving cell.
+# with RMR_ABSTRACT set, which leaves out the ports' driving cells.
 
 set corner $::env(RMR_CORNER)
 set libraries $::env([string toupper $corner]_LIB_FILES)
@@ -11,9 +11,18 @@ foreach library $libraries {
 read_db $::env(RMR_ODB)
 set ::env(RMR_MODE) func
 set ::env(RMR_ABSTRACT) 1
-read_sdc $::env(RMR_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed slice is timed on its extracted parasitics with its built tree.
+if { [info exists ::env(RMR_SPEF)] && $::env(RMR_SPEF) ne "" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(RMR_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RMR_SPEF)
+} else {
+  read_sdc $::env(RMR_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set views $::env(RMR_VIEWS)
 file mkdir $views

@@ -29,3 +29,4 @@ export MIN_ROUTING_LAYER = M2
 # judged by global route instead.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rmr_slice/scan.tcl
