@@ -2090,8 +2090,11 @@ package rmr_bench_pkg;
     // ---------------------------------------------------------------------------
     // Run: a group head command against full-rate traffic that sends nothing in its pipe
 
-    // extra clk cycles that a group head command may take over one on an idle slice
-    localparam int HEAD_WAIT_BOUND = 200;
+    // A group head command that meets a full input buffer may take 9 clk cycles
+    // more than one on an idle slice (tbl_done at most 12 cycles after
+    // tbl_valid, not 3). The acknowledge reaches APB at a pclk edge, so one
+    // pclk period (12 clk cycles, rounded up) is added for that.
+    localparam int HEAD_WAIT_BOUND = 9 + 12;
     localparam int HEAD_STREAM = 1500;
 
     task timed_head_write(int slice, int group, logic [8:0] pointer, output int cycles);
