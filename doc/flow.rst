@@ -286,6 +286,12 @@ Checks that stop the flow
      - ``signoff run --early`` on the placed slice
    * - floorplan
      - after global placement (``scripts/check_floorplan.py``)
-     - utilization outside 52% +- 3 points, a pin on the wrong edge, a macro or slice out of its planned orientation or order, the keep-out not clear, a channel wider than 12 um, a routing layer above the limits, a flop without scan outside a synchronizer, a wrong chain count once chains exist
+     - utilization outside 52% +- 3 points, a pin on the wrong edge, ``clk`` outside the spine channel, a die far from 3:2, a macro or slice out of its planned orientation or order, anything in the keep-out on M1 to M7, a channel wider than 12 um, a routing layer above the limits, supply wires missing from a planned layer, SLVT above 28% of cells, a flop without scan outside a synchronizer, a clock gate whose ``SE`` is not ``scan_en``, and once chains exist, a chain that cannot be traced from ``scan_in`` to ``scan_out``, differs from ``scan_chains.txt``, mixes clocks or holds a synchronizer stage
 
 The CI checks read the SDC in the functional mode.
+
+The floorplan check also takes the final databases of both levels at once
+(``--slice``, ``--top``, ``--routed --require-chains``), and then looks for
+signal wires in the keep-out and adds the SLVT share of the whole block with
+four slices. ``tests/scan/run.sh`` simulates the chains of each level's
+final netlist (``tests/scan/README.rst``).
