@@ -289,6 +289,7 @@ package rmr_bench_pkg;
     task watch_clk_reset();
       forever begin
         @(negedge ports.rst_n);
+        reset_count++;
         flush_traffic();
       end
     endtask
@@ -296,6 +297,7 @@ package rmr_bench_pkg;
     task watch_apb_reset();
       forever begin
         @(negedge ports.presetn);
+        reset_count++;
         shadow_addr = '0;
         shadow_wdata0 = '0;
         shadow_wdata1 = '0;
@@ -484,9 +486,34 @@ package rmr_bench_pkg;
     // ---------------------------------------------------------------------------
     // APB master
 
+    // A slice table command may take 9 clk cycles more than the fastest one
+    // (tbl_done at most 12 cycles after tbl_valid for a group head command that
+    // waits for the input buffer, 3 otherwise). The acknowledge reaches APB at a
+    // pclk edge, so one pclk period (12 clk cycles, rounded up) is added.
+    localparam int TABLE_WAIT_BOUND = 9 + 12;
+    int reset_count = 0;
+    int table_fastest = -1;
+    int table_slowest = 0;
+    int table_timed = 0;
+
+    // every slice table command that ends OKAY with no reset during it
+    function void time_table_command(int cycles);
+      table_timed++;
+      if (table_fastest < 0 || cycles < table_fastest)
+        table_fastest = cycles;
+      if (cycles - table_fastest > table_slowest)
+        table_slowest = cycles - table_fastest;
+      if (cycles - table_fastest > TABLE_WAIT_BOUND)
+        fail($sformatf("table command on slice %0d table %0d took %0d clk cycles at APB, %0d over the fastest, bound %0d",
+                       shadow_addr[13:12], shadow_addr[11:9], cycles, cycles - table_fastest,
+                       TABLE_WAIT_BOUND));
+    endfunction
+
     task apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata,
                                 output logic [31:0] rdata, output int result, input bit at_once = 0);
       int waited;
+      longint start_cycle;
+      int start_resets;
       rdata = '0;
       result = APB_ABANDONED;
       while (apb_busy)
@@ -499,6 +526,8 @@ package rmr_bench_pkg;
         apb_busy = 0;
         return;
       end
+      start_cycle = cycle;
+      start_resets = reset_count;
       ports.apb_psel <= 1'b1;
       ports.apb_penable <= 1'b0;
       ports.apb_pwrite <= write;
@@ -538,6 +567,9 @@ package rmr_bench_pkg;
       result = ports.apb_pslverr ? APB_ERROR : APB_OKAY;
       ports.apb_psel <= 1'b0;
       ports.apb_penable <= 1'b0;
+      if (write && result == APB_OKAY && (address & 12'hFFC) == REG_TBL_CMD &&
+          shadow_addr[11:9] < TABLE_CONTROL && reset_count == start_resets)
+        time_table_command(int'(cycle - start_cycle));
       if (write && result == APB_OKAY) begin
         case (address & 12'hFFC)
           REG_TBL_ADDR:   shadow_addr = wdata;
@@ -2090,11 +2122,6 @@ package rmr_bench_pkg;
     // ---------------------------------------------------------------------------
     // Run: a group head command against full-rate traffic that sends nothing in its pipe
 
-    // A group head command that meets a full input buffer may take 9 clk cycles
-    // more than one on an idle slice (tbl_done at most 12 cycles after
-    // tbl_valid, not 3). The acknowledge reaches APB at a pclk edge, so one
-    // pclk period (12 clk cycles, rounded up) is added for that.
-    localparam int HEAD_WAIT_BOUND = 9 + 12;
     localparam int HEAD_STREAM = 1500;
 
     task timed_head_write(int slice, int group, logic [8:0] pointer, output int cycles);
@@ -2154,9 +2181,9 @@ package rmr_bench_pkg;
                    s, command, cycles, qm_queue.size());
           if (cycles - idle_cycles > worst)
             worst = cycles - idle_cycles;
-          if (cycles - idle_cycles > HEAD_WAIT_BOUND)
+          if (cycles - idle_cycles > TABLE_WAIT_BOUND)
             fail($sformatf("slice %0d: group head write took %0d clk cycles under the stream, %0d over an idle one, bound %0d",
-                           s, cycles, cycles - idle_cycles, HEAD_WAIT_BOUND));
+                           s, cycles, cycles - idle_cycles, TABLE_WAIT_BOUND));
         end
         if (qm_queue.size() == 0)
           fail($sformatf("slice %0d: the stream ended before the group head writes", s));
@@ -2398,6 +2425,8 @@ package rmr_bench_pkg;
       $display("%s: %0d packets accepted, replicas per pipe %0d %0d %0d %0d, %0d cycles",
                test_name, accepted_count, replica_count[0], replica_count[1], replica_count[2],
                replica_count[3], cycle);
+      $display("%0d slice table commands timed at APB, the slowest %0d clk cycles over the fastest (%0d)",
+               table_timed, table_slowest, table_fastest);
       if (error_count == 0)
         $display("BENCH PASS");
       else
