@@ -105,7 +105,9 @@ set ::clock_tree_built 1
 read_sdc $::env(RMR_SDC)
 estimate_parasitics -placement
 report_clock_skew
-repair_timing_helper
+# Shift paths between branches of the tree need hold buffers beyond the
+# default cap of a fifth of the cells.
+repair_timing_helper -max_buffer_percent 35
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -1,8 +1,8 @@
 # Scan chain stitching by location, after global placement
 # The flops were swapped for SDFH before placement, each shifting its own
-# output. Here each clock domain's flops are ordered along a serpentine
-# through bands of the core and cut into equal chains, which join the scan
-# ports through a buffer at each end. SDFH has QN only, so every stage
+# output. Here each clock domain's flops are ordered by branch and location
+# and cut into equal chains, which join the scan ports through a buffer at
+# each end. SDFH has QN only, so every stage
 # inverts, which the shift simulation allows for.
 
 # the clock port that a register's clock pin comes from, through clock gates
@@ -48,18 +48,44 @@ proc rmr_scan_flops { clock_port } {
   return $flops
 }
 
-# serpentine through horizontal bands, starting at the band nearest y0
+# Flops are kept together by the clock net that reaches them before the tree
+# is built (the port or a clock gate's output), so that neighbours in a chain
+# sit on one branch of the tree and shift paths need little hold repair.
+# Branches follow each other by their centre, and each branch is walked as a
+# serpentine through horizontal bands.
 proc rmr_scan_order { flops band_height y0 } {
-  set keyed {}
+  set branches {}
   foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set band [expr { int(abs($y - $y0) / $band_height) }]
-    set along [expr { $band % 2 ? -$x : $x }]
-    lappend keyed [list $band $along [$inst getName] $inst]
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
   }
+
+  set keyed_branches {}
+  dict for {name members} $branches {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set count [llength $members]
+    set band [expr { int(abs($sum_y / $count - $y0) / (4 * $band_height)) }]
+    set along [expr { $band % 2 ? -$sum_x / $count : $sum_x / $count }]
+    lappend keyed_branches [list $band $along $name]
+  }
+
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
-    lappend ordered [lindex $entry 3]
+  foreach branch [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed_branches]]] {
+    set keyed {}
+    foreach inst [dict get $branches [lindex $branch 2]] {
+      lassign [$inst getLocation] x y
+      set band [expr { int(abs($y - $y0) / $band_height) }]
+      set along [expr { $band % 2 ? -$x : $x }]
+      lappend keyed [list $band $along [$inst getName] $inst]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+      lappend ordered [lindex $entry 3]
+    }
   }
   return $ordered
 }
