@@ -1009,3 +1009,12 @@ top will show.
 
 The block is then about 4 x 22,000 + 15,000 = 103,000 cells, with 24 SRAM
 macros.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit a17a179, after the registered reset of the
+slice's outputs, the shorter offset decode into the merge's header parity and
+the credit hold-back of R17. Both levels are laid out from that commit's RTL.
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test, and its commit names that reason.

@@ -15,9 +15,9 @@ The placed top (run top 3): four slices, the spine channel down the middle
 with the top's logic in the north strip and the spine, and the north-east
 keep-out in pink.
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed on their own floorplans. Clock trees, routing, GDS and the full
-sign-off run are not done yet, so every layout target below is open.
+**Status: not signed off.** RTL freeze: commit a17a179 (see the
+specification, RTL freeze). Both levels are being taken from that RTL to
+GDS; until their runs land, the layout figures below are from placement.
 
 ## Targets and results
 
