@@ -116,3 +116,13 @@ set_input_delay {*}$apb -max 3000 $apb_scan_inputs
 set_input_delay {*}$apb -min 0 $apb_scan_inputs
 set_output_delay {*}$apb -max 3000 $apb_scan_outputs
 set_output_delay {*}$apb -min 0 $apb_scan_outputs
+
+# scan_en into pclk's registers, flow mode only
+# The flow mode leaves scan_en free so that repair sees the shift paths, and
+# its input delay counts from clk. Its paths into pclk's scan flops would
+# then be timed as a clk to pclk crossing, with clk's latency on the launch
+# side alone, which no tester timing has. Both sign-off modes hold scan_en
+# constant, so this exception never reaches sign-off.
+if {$rmr_mode eq "flow"} {
+  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+}
