@@ -1,14 +1,29 @@
 # Timing, area and Vt census of a placed database, in the functional mode
 # Run through the flow's environment (make run), which gives the corners'
-# libraries. Parasitics are estimated from placement.
+# libraries. Parasitics are estimated from placement unless told otherwise.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RMR_ODB)
 set ::env(RMR_MODE) func
+
+# After the clock tree (RMR_TREE = 1) the port budgets count from the built
+# tree, and clock wires take M5's resistance as in the tree step. A routed
+# database can be timed on its global routes (RMR_PARASITICS = global_routing).
+if { [info exists ::env(RMR_TREE)] && $::env(RMR_TREE) } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(RMR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { [info exists ::env(RMR_TREE)] && $::env(RMR_TREE) } {
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+}
+if { [info exists ::env(RMR_PARASITICS)] && $::env(RMR_PARASITICS) eq "global_routing" } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(RMR_REPORT)
 file mkdir [file dirname $report]
