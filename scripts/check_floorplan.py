@@ -333,6 +333,8 @@ def check_scan(report, block, level, plan_path, require_chains):
                 problems.append(f"passes {blocks}, planned {planned_block}")
         elif blocks:
             problems.append(f"passes {blocks}")
+        if not flops and not blocks:
+            problems.append("no flop on it")
         clocks = {clock_root(inst) for inst in flops}
         planned_clock = TOP_CHAIN_CLOCKS.get(index, "clk") if level == "rmr_top" else "clk"
         if flops and clocks != {planned_clock}:
@@ -344,7 +346,9 @@ def check_scan(report, block, level, plan_path, require_chains):
             on_chains[inst.getName()] = on_chains.get(inst.getName(), 0) + 1
         names = [plain(inst.getName()) for inst in flops]
         if plan is not None:
-            planned = plan.get(in_port, (None, []))[1]
+            planned_out, planned = plan.get(in_port, (None, []))
+            if planned and planned_out != f"scan_out[{index}]":
+                problems.append(f"planned to end at {planned_out}")
             if names != planned:
                 extra = sorted(set(names) - set(planned))
                 absent = sorted(set(planned) - set(names))
