@@ -97,9 +97,13 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # scan ports
 # Chains 0 to 18 run on clk and chain 19 on pclk. Shift times them at 3 ns.
-# In the functional modes scan_in never reaches a flop's data, and the
-# budget of half a period only keeps these ports constrained.
-set scan_budget [expr {$shift ? 3000 : 444}]
+# In the functional modes scan_in never reaches a flop's data, and a budget
+# only keeps these ports constrained. It is the slice's own 300 ps, because
+# chains 0 to 15 cross the top between the north edge and a slice's spine
+# pin. With half a clk period here and 300 ps in the slice, only 120 ps was
+# left for up to 250 um of wire, and the far slices missed by up to 49 ps at
+# global route.
+set scan_budget [expr {$shift ? 3000 : 300}]
 set main_scan_inputs [get_ports scan_en]
 set main_scan_outputs {}
 for {set chain 0} {$chain < 19} {incr chain} {

@@ -110,8 +110,12 @@ delay counts from the mean clock arrival at the registers
 (``at_mean_arrival``).
 
 The top's budgets are the specification's. Its scan ports have none in the
-functional mode, so they take half a ``clk`` period there (444 ps), which only
-keeps them constrained. The slice's budgets are derived from the top's wires:
+functional mode, so they take the slice's 300 ps there, which only keeps
+them constrained. Chains 0 to 15 run from the north edge to a slice's spine
+pin, and the two budgets and the wire between them must fit in one period.
+Half a period at the top left 120 ps for up to 250 um of wire, which the far
+slices missed at global route in top run 4. The slice's budgets are derived
+from the top's wires:
 
 .. list-table::
    :header-rows: 1
