@@ -299,3 +299,100 @@ The floorplan check also takes the final databases of both levels at once
 signal wires in the keep-out and adds the SLVT share of the whole block with
 four slices. ``tests/scan/run.sh`` simulates the chains of each level's
 final netlist (``tests/scan/README.rst``).
+
+Flat timing
+-----------
+
+The top's sign-off times each slice by its Liberty view, so it never sees a
+path inside a slice, and the slice's own run times its ports against the
+budgets above. ``scripts/flat_timing.sh`` joins the two levels in OpenSTA. It
+reads both final netlists, the top's SPEF, and the slice's SPEF once for each
+copy (``read_spef -path u_sliceN``), then the top's SDC with
+``::clock_tree_built`` set and every clock propagated. Both modes are timed
+at SS, FF and TT, each in a session of its own, since a generated clock's
+latency mixes corners when several are loaded. Two sessions run at a time,
+one thread each.
+
+.. code-block:: sh
+
+   scripts/flat_timing.sh                 # sign-off outputs of both levels
+   scripts/flat_timing.sh --flow          # the flow's 6_final.v and 6_final.spef
+   scripts/flat_timing.sh --top-spef FILE # any input can be named
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Default
+   * - netlists
+     - ``build/signoff/rmr_slice/layout/final.v``, ``build/signoff/rmr_top/layout/final.v``
+   * - parasitics
+     - ``parasitics/CORNER.spef`` in the same folders, with CORNER replaced by SS, FF or TT
+   * - the top's sign-off figures
+     - ``build/signoff/rmr_top/report.json``
+
+A SPEF path without CORNER in it serves every corner, which is right for
+ASAP7 since it has one RC set. Each SPEF must name its own level's design, so
+a slice SPEF given for the top, or the other way round, stops the run. So
+does any warning while a SPEF is read, because a net or pin that it can't
+find means a SPEF of another netlist. The
+libraries are the kit's NLDM files for LVT, RVT and SLVT at the corner, and the
+three SRAM views. The SRAMs take the 10% derate of the slice's SDC, which the
+top's SDC leaves out because the slices are macros there. Their views are
+typical only, so every figure that depends on them is an estimate.
+
+Everything lands in ``build/sta/flat``: ``summary.txt``, and for each mode and
+corner the raw figures, the worst paths, the unannotated drivers and the log.
+The summary gives setup and hold WNS and TNS, the worst path of each kind (top
+to slice, slice to top, inside a slice, inside the top), the mean ``clk``
+latency of each level, the slice port groups, and the top's own sign-off
+slack beside the flat one. Where the two differ by 1 ps or more, the summary
+names the kind of path that sets the flat figure.
+
+Slice ports
+~~~~~~~~~~~
+
+For every port group of every copy (``pkt_*``, ``tbl_*``, ``live_mask``,
+``rst``, ``rel_*``, ``err_*``, ``rep_*``, ``scan_*``) the summary gives the
+part of the period that the top takes, in the terms of the slice's SDC. Each
+figure counts from that copy's mean ``clk`` latency at its registers (the
+rising edge, midway between early and late, SRAMs left out), as the budgets
+do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Inputs
+     - Outputs
+   * - late, against the ``-max`` budget
+     - latest arrival at the cells the port feeds inside the slice, less the latency
+     - period + latency - 25 ps - earliest required time at the slice's output driver
+   * - early, against the ``-min`` of 0
+     - earliest arrival at those cells, less the latency
+     - latency + 8 ps - hold required time at the driver
+
+A late figure above the budget means the slice was closed against an
+optimistic input or output delay. An early figure below 0 means the top
+gives less hold time than the slice assumed. The input figures include the
+slice's own wire from the pin to its first cell and leave out the
+``BUFx2`` drive that the slice's SDC adds, so they lean to the safe side by
+a few ps. The slice's budgets are rebudgeted once from these figures: the
+worst late figure of each group over the four copies at SS for ``-max``, and
+the lowest early figure at FF for ``-min``.
+
+Note that the flat run's port budgets at the top's own ports count from the
+mean over every register of both levels, while the top's sign-off counts
+only its own registers, so the two can differ by the gap between the means.
+
+Exit status and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The script exits with 0 only when every session finished and all setup and
+hold slack is at least 0. It exits with 1 on negative slack in any mode or
+corner, a netlist, SPEF or Liberty file that is missing or can't be read, a
+SPEF of the wrong level or of another netlist, a cell without a timing model (the kit's tap, fill
+and decap cells aside), a loaded net without parasitics, a missing report or
+figure, or a session that fails or runs past an hour.
+``--no-parasitics`` reads no SPEF, for development before routing, and then
+exits with 2 at best, since such a run is never a pass.
