@@ -78,14 +78,18 @@ for tool in sta python3 timeout; do
   fi
 done
 
-rm -rf "$out"
-mkdir -p "$out"
-
 # sessions
 # One corner per session, since a generated clock's latency mixes corners
 # when several are loaded. Two sessions run at once, one thread each.
 modes="func shift"
 corners="SS FF TT"
+mkdir -p "$out"
+rm -f "$out/summary.txt"
+for corner in $corners; do
+  for mode in $modes; do
+    rm -rf "$out/${mode}_$corner"
+  done
+done
 run_session() {
   local mode=$1 corner=$2
   local dir=$out/${mode}_$corner
