@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench bench-slice model-tests fourstate help
+.PHONY: all ci signoff bench bench-slice model-tests fourstate help
 
 all: help
 
@@ -13,9 +13,13 @@ help:
 	@echo "make model        Murphi protocol models (outside CI)"
 	@echo "make slice-place  slice from RTL to placement"
 	@echo "make top-place    top from RTL to placement"
+	@echo "make signoff      both levels to GDS, sign-off and the own checks (hours)"
 
 ci:
 	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh
 
 bench:
 	signoff run signoff/rmr_top.toml --only lock,design,bench --out build/signoff/bench_top

@@ -112,17 +112,37 @@ top-timing:
 	  RMR_ODB=$(call results,rmr_top)/3_place.odb RMR_REPORT=$(call reports,rmr_top)/place \
 	  RUN_LOG_NAME_STEM=3_timing
 
+# After the tree and after global routing, the timing report is read with
+# the built tree, and on the global routes once they exist.
 top-cts: top-place
 	$(call orfs,rmr_top) cts
+	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RMR_TREE=1 \
+	  RMR_ODB=$(call results,rmr_top)/4_cts.odb RMR_REPORT=$(call reports,rmr_top)/cts \
+	  RUN_LOG_NAME_STEM=4_timing
 
 top-grt: top-cts
 	$(call orfs,rmr_top) $(call results,rmr_top)/5_1_grt.odb
+	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RMR_TREE=1 \
+	  RMR_PARASITICS=global_routing RMR_ODB=$(call results,rmr_top)/5_1_grt.odb \
+	  RMR_REPORT=$(call reports,rmr_top)/grt RUN_LOG_NAME_STEM=5_timing
 
 top-route: top-grt
 	$(call orfs,rmr_top) route
 
 top-final: top-route
 	$(call orfs,rmr_top) finish
+
+# ECO on the routed top: the script writes the eco variant's fill stage from
+# 6_final.odb, and the flow's own final report and GDS steps finish it.
+TOP_ECO = $(FLOW_BUILD)/rmr_top/results/asap7/rmr_top/eco
+.PHONY: top-eco
+top-eco: top-final
+	mkdir -p $(TOP_ECO)
+	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/rmr_top/eco.tcl \
+	  RMR_ODB=$(call results,rmr_top)/6_final.odb RMR_ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=eco
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	cp $(call results,rmr_top)/1_2_yosys.v $(TOP_ECO)/
+	$(call orfs,rmr_top) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI: the slice from RTL through global placement, then its checks
 ci-flow: slice-gp
@@ -141,3 +161,21 @@ ci-top-early: top-synth
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/rmr_slice $(FLOW_BUILD)/rmr_top
+
+# hand-off views of both levels
+TOP_VIEWS = $(FLOW_BUILD)/rmr_top/views
+HANDOFF = $(CURDIR)/build/handoff
+.PHONY: top-views handoff
+top-views:
+	$(foreach corner,slow fast typical,$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	  RMR_CORNER=$(corner) RMR_ODB=$(call results,rmr_top)/6_final.odb RMR_SPEF=$(call results,rmr_top)/6_final.spef \
+	  RMR_VIEWS=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+
+handoff:
+	$(foreach level,rmr_slice rmr_top,mkdir -p $(HANDOFF)/$(level) && \
+	  cp $(call results,$(level))/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(call results,$(level))/6_final.v $(HANDOFF)/$(level)/$(level).v && \
+	  cp $(call results,$(level))/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
+	  cp $(FLOW_BUILD)/$(level)/views/$(level).lef $(FLOW_BUILD)/$(level)/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
+	  cp constraints/$(level).sdc $(HANDOFF)/$(level)/ &&) true
+	ls -l $(HANDOFF)/*

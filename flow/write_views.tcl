@@ -1,4 +1,4 @@
-# Timing view of the slice at one corner, and its abstract LEF
+# Timing view of a level at one corner, and its abstract LEF
 # Each corner is written in a session of its own: with several corners
 # loaded, every view gets the slow corner's clock to output. The SDC is read
 # with RMR_ABSTRACT set, which leaves out the ports' driving cells.
@@ -12,7 +12,7 @@ read_db $::env(RMR_ODB)
 set ::env(RMR_MODE) func
 set ::env(RMR_ABSTRACT) 1
 
-# A routed slice is timed on its extracted parasitics with its built tree.
+# A routed level is timed on its extracted parasitics with its built tree.
 if { [info exists ::env(RMR_SPEF)] && $::env(RMR_SPEF) ne "" } {
   set ::clock_tree_built 1
   read_sdc $::env(RMR_SDC)
@@ -26,7 +26,8 @@ if { [info exists ::env(RMR_SPEF)] && $::env(RMR_SPEF) ne "" } {
 
 set views $::env(RMR_VIEWS)
 file mkdir $views
-write_timing_model -library_name rmr_slice_$corner $views/rmr_slice_$corner.lib
+set design $::env(DESIGN_NAME)
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $views/rmr_slice.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

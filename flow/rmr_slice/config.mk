@@ -14,8 +14,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rmr_slice.sdc
 export RMR_SDC = $(SDC_FILE)
 
 # floorplan
-export DIE_AREA = 0 0 179.01 102.06
-export CORE_AREA = 1.08 1.08 177.93 100.98
+export DIE_AREA = 0 0 179.01 108.0
+export CORE_AREA = 1.08 1.08 177.93 106.92
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rmr_slice/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rmr_slice/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/rmr_slice/pdn.tcl
@@ -30,3 +30,12 @@ export MIN_ROUTING_LAYER = M2
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rmr_slice/scan.tcl
+
+# routing
+# Global route ends with a few thousand overflows over the node bank and
+# header columns (run slice 6). The first full pass routes on regardless, so
+# that every remaining fault is measured, and bounds the detailed router.
+export ALLOW_CONGESTION = 1
+export DETAILED_ROUTE_END_ITERATION = 12
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rmr_slice/final_pre.tcl

@@ -89,3 +89,20 @@ rmr_place $header_high $header_high_x $tall_y R0
 rmr_place $node_bank0 $node_x [expr {$core_middle - $short_height}] MY
 rmr_place $node_bank1 $node_x $core_middle R180
 rmr_place $group_head $group_head_x $short_y R0
+
+# Channels over the columns
+# The SRAMs block M1 to M4, so every east-west net crosses a tall column in
+# the channels above and below it. Those channels take no cells, so that
+# all their tracks serve the crossing buses.
+proc rmr_channel_blockage { x_min x_max y_min y_max } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  odb::dbBlockage_create $block [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
+    [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
+}
+
+foreach column_x [list $header_low_x $header_high_x $node_x] {
+  rmr_channel_blockage $column_x [expr {$column_x + $wide_width}] $core_bottom $tall_y
+  rmr_channel_blockage $column_x [expr {$column_x + $wide_width}] \
+    [expr {$tall_y + $tall_height}] $core_top
+}

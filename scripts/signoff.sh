@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# make signoff: both levels from RTL to GDS, the sign-off command on each, and
+# the project's own checks. Every step runs; the script fails if any failed
+# or if a level's verdict is not SIGNOFF PASS.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_steps
+passed=0
+failed=0
+failures=()
+slice_results=build/flow/rmr_slice/results/asap7/rmr_slice/base
+top_results=build/flow/rmr_top/results/asap7/rmr_top/base
+
+step() {
+    local name=$1
+    shift
+    local log=build/signoff_steps/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED in $((SECONDS - start)) s; last lines of $log:"
+        tail -n 30 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# OPEN and PARTIAL exit 0 but are not signed off.
+signoff_pass() {
+    local log
+    log=$(mktemp)
+    signoff run "$@" 2>&1 | tee "$log"
+    tail -n 1 "$log" | grep -q '^SIGNOFF PASS'
+    local status=$?
+    rm -f "$log"
+    return $status
+}
+
+step slice-layout make slice-final slice-views
+step slice-signoff signoff_pass signoff/rmr_slice.toml --out build/signoff/rmr_slice
+step top-layout make top-final top-views
+step top-signoff signoff_pass signoff/rmr_top.toml --out build/signoff/rmr_top
+step scan-slice tests/scan/run.sh rmr_slice
+step scan-top tests/scan/run.sh rmr_top
+step floorplan python3 scripts/check_floorplan.py --slice $slice_results/6_final.odb \
+    --top $top_results/6_final.odb --routed --require-chains
+step fourstate tests/fourstate/run.sh
+step flat-timing scripts/flat_timing.sh
+step handoff make handoff
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
