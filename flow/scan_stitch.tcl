@@ -99,9 +99,13 @@ proc rmr_port_location { bterm } {
   return [list $x $y]
 }
 
+# The buffer's name takes the port's without brackets, because an escaped
+# instance name is spelled differently in the Verilog and the SPEF that
+# sign-off writes, and its parasitics then fail to load.
 proc rmr_scan_buffer { name location } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  regsub -all {[\[\]]} $name {_} name
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
