@@ -28,8 +28,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(RMR_SLICE_VIEW
 endif
 
 # floorplan
-export DIE_AREA = 0 0 380.808 250.29
-export CORE_AREA = 1.08 1.08 379.728 249.21
+# The east column sets the height: 1.62 um below the south-east slice, two
+# 108 um slices 2 um apart, and the north-east slice 2 um below the 40 um
+# keep-out make 261.62 um, and the core takes whole rows (964 of 0.27 um).
+export DIE_AREA = 0 0 380.808 262.44
+export CORE_AREA = 1.08 1.08 379.728 261.36
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rmr_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rmr_top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/rmr_top/pins.tcl
@@ -55,6 +58,10 @@ endif
 # The slice's GDS is merged in once it is routed. Before that the top's GDS
 # holds an empty slice cell.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rmr_top/final_pre.tcl
+# Filler cells go in after detailed routing, in the flow's own step. Metal
+# density fill stays off, since the platform gives it no rule file
+# (FILL_CONFIG) and the step stops without one.
+export USE_FILL = 0
 RMR_SLICE_GDS ?= $(RMR_SLICE_VIEWS)/rmr_slice.gds
 ifneq ($(wildcard $(RMR_SLICE_GDS)),)
 export ADDITIONAL_GDS = $(RMR_SLICE_GDS)
