@@ -2,11 +2,12 @@ Runs
 ====
 
 Every run is at SS in the functional mode, with placement parasitics and
-ideal clocks, from ``make slice-place`` or ``make top-place``. Hold is the
-worst hold slack at the fast corner before the clock tree, so it only shows
-that nothing is far off. Overflow comes from a separate global route of the
-placement where one was made. No run has been routed, so there is no DRC
-count yet. Utilization is cells, taps and macros over the core. Slack that
+ideal clocks, from ``make slice-place`` or ``make top-place``, unless its
+stage says otherwise. Hold is the worst hold slack at the fast corner before
+the clock tree, so it only shows that nothing is far off. Overflow comes from
+a separate global route of the placement where one was made. A routed run
+gives sign-off's slack on extracted parasitics, and its DRC count is the
+router's. Utilization is cells, taps and macros over the core. Slack that
 rests on the SRAMs' typical-only view or on the slice's timing views is an
 estimate.
 
@@ -121,5 +122,29 @@ estimate.
      - 79%
      - 10.3%
      - ``top_3.rst``
+   * - top 4
+     - 8457e53
+     - routed, GDS, sign-off
+     - +25.8
+     - 0
+     - -24.3
+     - 0
+     - 0 (router)
+     - 1,668
+     - 80%
+     - 8.9%
+     - ``top_4.rst`` (interim slice views from the slice's tree)
+   * - top 5
+     - a17a179
+     - global route
+     - -17.4
+     - -144.5
+     - +6.1
+     - 0
+     - not routed
+     - 1,596
+     - 80%
+     - 7.8%
+     - ``top_5.rst`` (die 262.44 um tall for the 108 um slice)
 
 The top's utilization counts the four slices as macros.
