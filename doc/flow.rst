@@ -39,6 +39,14 @@ Layout of the flow
      - supply connections of the cells that placement adds
    * - ``flow/rmr_top/slice_black_box.tcl``
      - drops the slice's parameter from its black-box instances
+   * - ``flow/scan_stitch.tcl``, ``flow/rmr_slice/scan.tcl``, ``flow/rmr_top/scan.tcl``
+     - scan chains stitched by location after global placement
+   * - ``flow/cts_pre.tcl``, ``flow/cts_post.tcl``, ``flow/grt_pre.tcl``
+     - clock tree hooks and the repair after the tree
+   * - ``flow/rmr_top/final_pre.tcl``
+     - resistance of M8 and M9 for the top's final report
+   * - ``flow/rmr_top/eco.tcl``
+     - repair of the routed top on extracted parasitics (``make top-eco``)
    * - ``flow/congestion.tcl``, ``flow/picture.tcl``, ``flow/picture.py``
      - congestion map and layout picture of a placed database, for run records
    * - ``constraints/rmr_slice.sdc``, ``constraints/rmr_top.sdc``
@@ -64,6 +72,12 @@ Targets
      - top through detailed placement on the slice's views, then the timing report
    * - ``make slice-timing``, ``make top-timing``
      - the timing report alone, on the placed database
+   * - ``make top-cts``, ``make top-grt``
+     - the top's clock tree and global route, each with a timing report on the built tree
+   * - ``make top-route``, ``make top-final``
+     - the top's detailed route and fill cells, then its final report and GDS
+   * - ``make top-eco``
+     - repair of the routed top, written as the ``eco`` variant with its own report and GDS
    * - ``make ci-flow``
      - the slice from RTL through global placement, then its CI checks
    * - ``make ci-top-early``
@@ -269,6 +283,68 @@ its congestion is judged by global route. After the stock slew and capacitance r
 ``flow/place_repair.tcl`` runs setup repair with placement parasitics,
 because the stock place stage leaves setup unrepaired until the clock tree.
 Hold is repaired after the tree.
+
+The top's own chains (``scan_in[19:16]`` to ``scan_out[19:16]``) are
+stitched in its global placement hook, three on ``clk`` (576, 576 and 577
+flops) and one on ``pclk`` (230). They start at the north edge, where their
+ports are, and run south.
+
+Clock tree at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder puts the four slice clock pins on a macro tree of their own
+and clocks them early by the slice's insertion delay, the mean of the rising
+and falling ``max_clock_tree_path`` of its slow view. It then delays the
+register tree to match. In top run 4 the view gave 336 ps, the slice pins
+were clocked at 387 to 394 ps and the top's ``clk`` registers at 694 to
+739 ps (SS, placement parasitics). The view's minimum path can be an SRAM
+clock pin, so the view gives no mean of the slice's registers, and the
+maximum is what the balance goes by.
+
+A view written from the placed slice has no tree behind its clock pin. Its
+pin capacitance is the whole clock net (740 fF), and its clock path is no
+insertion delay, so the tree builder cannot drive it. With such views
+(``RMR_SLICE_PLACED_VIEWS = 1``) the slices are plain sinks, which only
+serves a trial of the flow. ``pclk`` gets its own small tree in the north
+strip.
+
+Repair after the tree runs in the flow mode, where ``scan_en`` is free, so
+shift paths get hold buffers. Most of the top's hold buffers sit on the
+queue manager inputs, whose minimum input delay is 0 at the mean clock
+arrival.
+
+Routing and finish at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, and M8 and M9 carry the mesh alone. The global
+route step repairs once more on global-route parasitics. Filler cells go in
+after detailed routing, and metal density fill is off, since the platform
+has no rule file for it. The final report sets the resistance of M8 and M9,
+which the platform leaves out, so that the flow's drop analysis runs. The
+GDS merges the slice's own GDS from its views folder. Without it the slice
+cell stays empty, and DRC and LVS cannot pass.
+
+Detailed routing of the top took 66 minutes on 6 threads in run 4, two
+thirds of it in the first two passes.
+
+``make top-eco`` repairs the routed database on its own extracted
+parasitics: slew and capacitance, then hold with a 10 ps margin in the flow
+mode. Cells already placed are locked while the new ones are legalized, the
+nets of new and resized cells are routed again, and the result goes through
+the flow's final report and GDS steps as the ``eco`` variant. Sign-off reads
+it with ``-D top_results=build/flow/rmr_top/results/asap7/rmr_top/eco``.
+The routing step does not work yet. On top run 4 the repair itself ran, but
+the detailed route of the changed nets reported over 220,000 markers by a
+third of its first pass, so the target gives no routed result so far.
+
+Power sources at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is fed at the chip's bumps, one feed point per bump on the M9
+straps of its rail. Each rail's bumps stand on a 50 um grid, 40 of them on
+this die, and the VSS grid is offset from the VDD grid by about half a
+pitch. The slices' own drop comes on top of the top's, so the top holds 2%
+and each slice 1% of the specification's 3%.
 
 Checks that stop the flow
 -------------------------

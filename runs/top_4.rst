@@ -188,5 +188,27 @@ input register and clock gate). Clocks pass: skew 72.6 ps, clock pin slew
      - no row in ``runs/signoff.csv``
      - no sign-off has been recorded
 
-The scan buffer names are fixed in ``flow/scan_stitch.tcl``. The slack and
-electrical misses are what ``make top-eco`` is for.
+The scan buffer names are fixed in ``flow/scan_stitch.tcl``.
+
+ECO
+---
+
+The slack and electrical misses are what ``flow/rmr_top/eco.tcl`` is for.
+It was run on a copy of this database with the eight scan port buffers
+renamed as the fixed script names them. On its own extraction, in the flow
+mode, the repair found what sign-off found and mended it::
+
+    worst slack max 30.38
+    worst slack min -32.20
+    [INFO RSZ-0034] Found 27 slew violations.
+    [INFO RSZ-0032] Inserted 344 hold buffers.
+    [INFO FLW-0950] ECO: 351 new or resized cells
+    [INFO FLW-0951] ECO: 684 nets routed again
+
+The detailed route that follows did not converge. Its first pass counted
+329,647 markers at half of the die in the first attempt, and 220,648 at a
+third in the second, after the platform's routing layers were set ahead of
+the incremental global route. The guides it wrote cover every one of the
+14,392 nets on M1 to M7, so the router seems to take every net as open and
+route it again over its old wires. Both attempts were stopped, and the ECO
+has no result yet. Its sign-off figures stay those of the table above.
