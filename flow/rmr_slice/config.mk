@@ -14,8 +14,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rmr_slice.sdc
 export RMR_SDC = $(SDC_FILE)
 
 # floorplan
-export DIE_AREA = 0 0 179.01 108.0
-export CORE_AREA = 1.08 1.08 177.93 106.92
+export DIE_AREA = 0 0 168.48 108.0
+export CORE_AREA = 1.08 1.08 167.4 106.92
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rmr_slice/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rmr_slice/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/rmr_slice/pdn.tcl

@@ -44,11 +44,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # column widths in um
-set skid_width 30.0
-set merge_width 36.0
+set skid_width 28.0
+set merge_width 34.0
 set merge_left_width 11.0
-set walker_width 26.0
-set port_strip_width 18.0
+set walker_width 22.0
+set port_strip_width 14.0
 set wide_width 16.72
 set narrow_width 8.36
 set tall_height 84.0
