@@ -188,7 +188,17 @@ input register and clock gate). Clocks pass: skew 72.6 ps, clock pin slew
      - no row in ``runs/signoff.csv``
      - no sign-off has been recorded
 
-The scan buffer names are fixed in ``flow/scan_stitch.tcl``.
+The scan buffer names are fixed in ``flow/scan_stitch.tcl``. A second run
+of the timing and power checks on a copy of the database with the eight
+buffers renamed that way (``build/signoff/rmr_top_try2``) annotates every
+net. Setup is unchanged, and hold then misses only at the fast and typical
+corners, on ``scan_in[13]`` into ``u_slice3/scan_in[1]`` (-24.3 ps at FF,
+-0.2 ps at TT, +6.5 ps at SS). Power, ir and drc stop there because the
+slice's GDS is missing, so the top's drop against the bumps is not measured.
+The flow's own drop analysis, fed over the whole M9 mesh and without the
+slices' current, read 1.90% on VDD and 3.42% on VSS. That is no sign-off
+figure, but the VSS worst case (21.6 mV against an average of 0.9 mV,
+at 9.3 mW) points to a local weak spot that is not found yet.
 
 ECO
 ---
