@@ -151,7 +151,8 @@ Sign-off
 
 ``signoff run signoff/rmr_top.toml`` read this layout with every check but
 ``drc``, ``coverage`` and ``mutants`` (``build/signoff/rmr_top_try``, the
-slice views above). Layout checks that pass: placement, macros, grid and
+slice views above), and with the committed SDC, whose functional scan budget
+is already 300 ps. Layout checks that pass: placement, macros, grid and
 routing (no router marker, no open or short). Setup passes in both modes at
 every corner, worst +25.8 ps at SS (``qm_hdr[136]`` and ``qm_valid`` into the
 input register and clock gate). Clocks pass: skew 72.6 ps, clock pin slew
