@@ -95,9 +95,9 @@ sources.VDD = [
   ["M9", 5.08, 230.08], ["M9", 55.08, 230.08], ["M9", 105.08, 230.08], ["M9", 155.08, 230.08], ["M9", 205.08, 230.08], ["M9", 255.08, 230.08], ["M9", 305.08, 230.08], ["M9", 355.08, 230.08],
 ]
 sources.VSS = [
-  ["M9", 28.08, 3.08], ["M9", 78.08, 3.08], ["M9", 128.08, 3.08], ["M9", 178.08, 3.08], ["M9", 228.08, 3.08], ["M9", 278.08, 3.08], ["M9", 328.08, 3.08], ["M9", 378.08, 3.08],
-  ["M9", 28.08, 53.08], ["M9", 78.08, 53.08], ["M9", 128.08, 53.08], ["M9", 178.08, 53.08], ["M9", 228.08, 53.08], ["M9", 278.08, 53.08], ["M9", 328.08, 53.08], ["M9", 378.08, 53.08],
-  ["M9", 28.08, 103.08], ["M9", 78.08, 103.08], ["M9", 128.08, 103.08], ["M9", 178.08, 103.08], ["M9", 228.08, 103.08], ["M9", 278.08, 103.08], ["M9", 328.08, 103.08], ["M9", 378.08, 103.08],
-  ["M9", 28.08, 153.08], ["M9", 78.08, 153.08], ["M9", 128.08, 153.08], ["M9", 178.08, 153.08], ["M9", 228.08, 153.08], ["M9", 278.08, 153.08], ["M9", 328.08, 153.08], ["M9", 378.08, 153.08],
-  ["M9", 28.08, 203.08], ["M9", 78.08, 203.08], ["M9", 128.08, 203.08], ["M9", 178.08, 203.08], ["M9", 228.08, 203.08], ["M9", 278.08, 203.08], ["M9", 328.08, 203.08], ["M9", 378.08, 203.08],
+  ["M9", 28.08, 3.08], ["M9", 78.08, 3.08], ["M9", 128.08, 3.08], ["M9", 178.08, 3.08], ["M9", 228.08, 3.08], ["M9", 278.08, 3.08], ["M9", 328.08, 3.08],
+  ["M9", 28.08, 53.08], ["M9", 78.08, 53.08], ["M9", 128.08, 53.08], ["M9", 178.08, 53.08], ["M9", 228.08, 53.08], ["M9", 278.08, 53.08], ["M9", 328.08, 53.08],
+  ["M9", 28.08, 103.08], ["M9", 78.08, 103.08], ["M9", 128.08, 103.08], ["M9", 178.08, 103.08], ["M9", 228.08, 103.08], ["M9", 278.08, 103.08], ["M9", 328.08, 103.08],
+  ["M9", 28.08, 153.08], ["M9", 78.08, 153.08], ["M9", 128.08, 153.08], ["M9", 178.08, 153.08], ["M9", 228.08, 153.08], ["M9", 278.08, 153.08], ["M9", 328.08, 153.08],
+  ["M9", 28.08, 203.08], ["M9", 78.08, 203.08], ["M9", 128.08, 203.08], ["M9", 178.08, 203.08], ["M9", 228.08, 203.08], ["M9", 278.08, 203.08], ["M9", 328.08, 203.08],
 ]

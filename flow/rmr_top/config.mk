@@ -31,8 +31,10 @@ endif
 # The east column sets the height: 1.62 um below the south-east slice, two
 # 108 um slices 2 um apart, and the north-east slice 2 um below the 40 um
 # keep-out make 261.62 um, and the core takes whole rows (964 of 0.27 um).
-export DIE_AREA = 0 0 380.808 262.44
-export CORE_AREA = 1.08 1.08 379.728 261.36
+# A width of 367.47 um keeps the die near 3:2 (1.40) with two 168.48 um
+# slices, the 12 um spine and side strips of 9.2 um.
+export DIE_AREA = 0 0 367.47 262.44
+export CORE_AREA = 1.08 1.08 366.39 261.36
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rmr_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rmr_top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/rmr_top/pins.tcl

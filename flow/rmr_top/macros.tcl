@@ -25,9 +25,11 @@ set master [[dict get $slices u_slice0] getMaster]
 set slice_width [expr {[$master getWidth] / $dbu}]
 set slice_height [expr {[$master getHeight] / $dbu}]
 
-set side_margin 5.4
 set bottom_margin 1.62
 set spine_width 12.0
+# The die is about 3:2, so what the slices and the spine leave of its width
+# goes to the side strips, which hold the replica port buffers.
+set side_margin [expr {($die_right - 2 * $slice_width - $spine_width) / 2.0}]
 set west_channel 12.0
 set keepout_size 40.0
 set keepout_clearance 2.0
