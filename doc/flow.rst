@@ -186,15 +186,21 @@ RTL (``rmr_clock_gate`` around ``ICGx1_ASAP7_75t_R``) and kept as they are.
 Floorplan
 ~~~~~~~~~
 
-The outline comes from synthesis. Utilization here is standard cells, taps
-and macros over the core, as ``report_design_area`` gives it before
-placement. The slice's scan netlist of 1a67ccc has 3,806 um2 of cells, 110 um2
-of taps and 5,267 um2 of SRAM, so 52% needs a core of 17,667 um2. The header
-store macros are 84 um tall and need a bus channel above and below, which
-sets the core height at 99.9 um (370 rows). The core is then 176.85 um wide
-(3,275 sites), and with 1.08 um on each side the slice is 179.01 x 102.06 um.
-The first synthesis (dd29369) had 3,566 um2 of cells and taps and gave
-172.206 um. The outline follows the RTL until it is frozen.
+The outline comes from synthesis and global route. Utilization here is
+standard cells, taps and macros over the core, as ``report_design_area``
+gives it before placement. The header store macros are 84 um tall, and every
+east-west bus crosses them in the channels above and below, because ASAP7
+SRAMs block M1 to M4 and only M5, which runs north-south, crosses them. At a
+core height of 99.9 um those channels were 7.95 um each, and global route of
+the slice stayed at about 12,000 overflows over the SRAM columns
+(``runs/slice_6.rst``): 453, 551 and 661 nets cross the low header, high
+header and node bank columns, against about 556 derated horizontal tracks in
+two such channels. The core is therefore 105.84 um tall (392 rows), which
+gives channels of 10.9 um, and the channels over the three tall columns are
+placement blockages, so that their tracks serve the buses alone. At 52% of
+the frozen RTL's 3,885 um2 of cells and taps and 5,267 um2 of SRAM the core
+is 166.32 um wide (3,080 sites), and with 1.08 um on each side the slice is
+168.48 x 108.0 um.
 
 Data enters on the east (spine) edge and leaves on the west (pipe) edge. The
 SRAMs stand in columns across that flow:
@@ -204,21 +210,21 @@ SRAMs stand in columns across that flow:
 
    * - From the west edge
      - Contents
-   * - 30 um
+   * - 28 um
      - output skid and the replica port
    * - header store, low half (MY)
      - pins face east, into the merge column
-   * - 36 um merge column
+   * - 34 um merge column
      - merge logic, with the override table (R0) in its middle facing the low half
    * - header store, high half (R0)
      - pins face west, into the merge column
    * - node banks (MY, and R180 above)
      - pins face east, into the walker column; the address pins of both meet at the column's middle
-   * - 26 um walker column
+   * - 22 um walker column
      - walker, range table, expander
    * - group head (R0)
      - pins face west, into the walker column
-   * - 18 um port strip
+   * - 14 um port strip
      - input buffer and the spine pins
 
 The node banks stack so that the next pointer reaches both banks' address
@@ -242,14 +248,14 @@ The slice's grid has M1 and M2 rails, and M5 straps (0.12 um, 5.4 um pitch)
 that are also its supply pins. The M5 straps cross the SRAMs and reach their
 M4 supply bars by vias.
 
-The top is 380.808 x 250.29 um. The slices stand 5.4 um from the side edges,
-with a 12 um spine between the west and east pairs and a 12 um channel between
-the west pair. The north-east slice stands 2 um clear of the 40 x 40 um
-keep-out (place_macro puts its pins on tracks, and the script then steps it
-down a track at a time until it clears), which leaves 2.54 um between the
-east pair. The north strip above the west pair is 32.55 um deep and holds the
-top's logic. The keep-out is a placement blockage and a routing obstruction
-on M1 to M7, and the rows stop 1.08 um short of it, so no tap lands there.
+The top is 367.47 x 262.44 um, about 3:2 (1.40). The slices stand 9.2 um
+from the side edges, with a 12 um spine between the west and east pairs and
+a 12 um channel between the west pair. The north-east slice stands 2 um clear
+of the 40 x 40 um keep-out (place_macro puts its pins on tracks, and the
+script then steps it down a track at a time until it clears), which leaves
+2.78 um between the east pair. The strip above the west pair holds the top's
+logic. The keep-out is a placement blockage and a routing obstruction on M1
+to M7, and the rows stop 1.08 um short of it, so no tap lands there.
 North-edge pins keep 2 um clear of it. Each replica port is level with its
 slice's own pin.
 
@@ -272,6 +278,22 @@ first stage feeds, directly or through up to four inverters or buffers. The rese
 synchronizers' flops have an asynchronous reset and no scan twin anyway.
 Until the chains are stitched, each flop's ``SI`` is tied to its own output.
 
+Scan chains
+~~~~~~~~~~~
+
+``flow/scan_stitch.tcl`` stitches the chains in the global placement hook.
+Each clock domain's flops are grouped by the clock net that reaches them
+before the tree (the port, or a clock gate's output), the groups follow each
+other by their centre, and each group is walked as a serpentine through
+5.4 um bands. The sequence is then cut into the domain's chains, each joined
+to its ports by a buffer at either end. Cut by location alone, neighbours in
+a chain sat on different branches of the tree, and hold repair after the tree
+met 5,097 violators and ran out of buffers. Grouped by branch, the same
+placement had 2,166 and needed 947 buffers (``runs/slice_5.rst``). The slice
+has four chains of 1,410 flops on ``clk``. The stitch writes the plan to
+``scan_chains.txt`` beside the databases, which the floorplan check and the
+shift simulation read.
+
 Placement
 ~~~~~~~~~
 
@@ -288,6 +310,36 @@ The top's own chains (``scan_in[19:16]`` to ``scan_out[19:16]``) are
 stitched in its global placement hook, three on ``clk`` (576, 576 and 577
 flops) and one on ``pclk`` (230). They start at the north edge, where their
 ports are, and run south.
+
+Clock tree in the slice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/cts_pre.tcl`` takes the SRAM clock pins off the clock net before the
+tree is built, since the tree builder would otherwise give the SRAMs a tree
+of their own. After the tree, ``flow/cts_post.tcl`` gives each SRAM a buffer
+beside its clock pin, fed from the root net of the ungated register tree.
+On a leaf, the SRAMs were clocked 65 ps after the gated registers that write
+them, and every input missed its 50 ps of hold. From the root they are
+clocked about 100 ps ahead of the registers, which also gives the read data
+(218 ps after the clock, 240 ps with the derate) that much more of the
+cycle. The hook then reads the SDC again with ``::clock_tree_built`` set, so
+that the port budgets count from the tree's mean arrival, and repairs setup
+and hold (``SKIP_CTS_REPAIR_TIMING = 1``). Clock wires are estimated with
+M5's resistance in both the tree and global route steps, in place of the
+platform's thin-layer figure. The hold margin of the repair is 6 ps.
+
+Routing in the slice
+~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M5. Global route of the 108 um slice ended with 34
+overflows on 25,499 nets (run slice 7), so the slice routes with
+``ALLOW_CONGESTION`` and leaves the rest to the detailed router, whose
+iterations are capped at 12 in this first pass. Each incremental global
+route after a repair took about 25 minutes, as the router dropped the clock
+nets' wider rules one round at a time, so the repair at global route is
+skipped (``SKIP_INCREMENTAL_REPAIR = 1``). Before the final report,
+``flow/rmr_slice/final_pre.tcl`` renames scan port buffers stitched with
+brackets in their names, which sign-off's parasitics cannot match.
 
 Clock tree at the top
 ~~~~~~~~~~~~~~~~~~~~~

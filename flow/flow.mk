@@ -80,11 +80,15 @@ slice-final: slice-route
 	$(call orfs,rmr_slice) finish
 
 # Each corner's view is written in a session of its own, from the routed
-# slice and its extracted parasitics once it exists, else from placement.
+# slice and its extracted parasitics once it exists, else from the slice
+# with its tree, else from placement. Views without a tree carry no clock
+# insertion and cannot serve the top's tree.
 SLICE_VIEWS = $(FLOW_BUILD)/rmr_slice/views
 SLICE_VIEW_SOURCE = $(if $(wildcard $(call results,rmr_slice)/6_final.spef),\
   RMR_ODB=$(call results,rmr_slice)/6_final.odb RMR_SPEF=$(call results,rmr_slice)/6_final.spef,\
-  RMR_ODB=$(call results,rmr_slice)/3_place.odb)
+  $(if $(wildcard $(call results,rmr_slice)/4_cts.odb),\
+  RMR_ODB=$(call results,rmr_slice)/4_cts.odb RMR_TREE=1,\
+  RMR_ODB=$(call results,rmr_slice)/3_place.odb))
 slice-views:
 	$(foreach corner,slow fast typical,$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	  RMR_CORNER=$(corner) $(SLICE_VIEW_SOURCE) RMR_VIEWS=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_$(corner) &&) true

@@ -18,6 +18,14 @@ if { [info exists ::env(RMR_SPEF)] && $::env(RMR_SPEF) ne "" } {
   read_sdc $::env(RMR_SDC)
   set_propagated_clock [all_clocks]
   read_spef $::env(RMR_SPEF)
+} elseif { [info exists ::env(RMR_TREE)] && $::env(RMR_TREE) } {
+  # a database with its tree built, before routing: interim views for the top
+  set ::clock_tree_built 1
+  read_sdc $::env(RMR_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
 } else {
   read_sdc $::env(RMR_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
