@@ -49,38 +49,51 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the top's chains 16 to 18 (clk) and 19 (pclk) are stitched after global placement; the slices' chains 0 to 15 are inserted in the slice's layout"
 
 # resets
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while the chains shift"
-
+# Shift is not searched for crossings, and its case analysis holds both
+# resets inactive, so that mode needs no entry.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous resets from outside, each into its own reset synchronizer"
+to = ["u_clk_reset_sync.*", "u_pclk_reset_sync.*"]
+reason = "asynchronous resets from outside, each asserted directly into its own two-stage reset synchronizer and released on its own clock"
 
-# table handshake and status, pclk to clk and back
+# table handshake, pclk to clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["command_request"]
-reason = "four-phase request of a table command, pclk to clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["command_ack", "rst_q", "parity_nonzero", "walk_nonzero", "fence_done"]
-reason = "acknowledge of a table command and the status levels, clk to pclk"
+from = ["u_regfile.command_request"]
+to = ["u_table_ctrl.u_request_sync.stage1"]
+reason = "four-phase request level of a table command, two stages on clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["command_write", "command_address", "command_wdata"]
-reason = "held from the request's rise until the acknowledge is seen, captured after the synchronized request"
+from = ["u_regfile.command_write", "u_regfile.command_address", "u_regfile.command_wdata"]
+to = ["u_table_ctrl.tbl_write", "u_table_ctrl.tbl_index", "u_table_ctrl.tbl_wdata", "u_table_ctrl.table_select", "u_table_ctrl.slice_select", "u_table_ctrl.range_error", "u_table_ctrl.control_table", "u_table_ctrl.live_mask_write", "u_table_ctrl.errors_write", "u_table_ctrl.fence_write"]
+reason = "command holding registers without reset, held from the request's rise until the acknowledge is seen, and taken on clk through a clock gate enabled by the synchronized request"
+
+# table handshake and status, clk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table_ctrl.command_ack"]
+to = ["u_regfile.u_ack_sync.stage1"]
+reason = "four-phase acknowledge level of a table command, two stages on pclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["response_data", "response_error"]
-reason = "held from the acknowledge until the request falls, read after the synchronized acknowledge"
+from = ["u_table_ctrl.response_data", "u_table_ctrl.response_error"]
+to = ["u_regfile.read_data", "u_regfile.done_error"]
+reason = "response holding register without reset, loaded before the acknowledge rises and held until the request falls, and taken on pclk only with the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_q"]
+to = ["u_regfile.u_reset_sync.stage1"]
+reason = "level of the clk domain's registered reset, two stages on pclk, read as STATUS[0] and to end a table command with PSLVERR"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table_ctrl.parity_nonzero", "u_table_ctrl.walk_nonzero", "u_table_ctrl.fence_done"]
+to = ["u_regfile.u_parity_sync.stage1", "u_regfile.u_walk_sync.stage1", "u_regfile.u_fence_sync.stage1"]
+reason = "status levels behind IRQ_STATUS, each through its own two stages on pclk"
 
 [power]
 mode = "func"
