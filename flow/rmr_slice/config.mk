@@ -37,5 +37,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rmr_slice/scan.tcl
 # that every remaining fault is measured, and bounds the detailed router.
 export ALLOW_CONGESTION = 1
 export DETAILED_ROUTE_END_ITERATION = 12
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The global route step is our own (flow/rmr_slice/grt.tcl): it routes once,
+# since each incremental route after a repair took about 25 minutes and the
+# stock step stops on congestion there. The tree is built without wider
+# rules on its nets, which the router dropped one round at a time anyway.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rmr_slice/final_pre.tcl
