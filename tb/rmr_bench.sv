@@ -679,8 +679,16 @@ package rmr_bench_pkg;
                        table_number, index, result));
     endtask
 
+    // No reset clears a table, so only written entries have a value to compare.
+    function void require_written(int slice, int table_number, int index);
+      if (table_number < TABLE_CONTROL && !tables.known(slice, table_number, index))
+        fail($sformatf("bench: slice %0d table %0d entry %0d is checked but was never written",
+                       slice, table_number, index));
+    endfunction
+
     task check_entry(int slice, int table_number, int index);
       logic [63:0] data;
+      require_written(slice, table_number, index);
       read_entry(slice, table_number, index, data);
       if (data != tables.read_value(slice, table_number, index))
         fail($sformatf("slice %0d table %0d entry %0d reads %h, expected %h", slice, table_number,
@@ -1754,6 +1762,10 @@ package rmr_bench_pkg;
       check_entry(2, TABLE_RANGE, 14);
 
       // command errors: bad tables and indices beyond their range
+      for (int s = 0; s < SLICES; s++) begin
+        write_entry(s, TABLE_OVERRIDE, 0, {random32(), random32()});
+        write_entry(s, TABLE_RANGE, 0, {43'h0, 21'(random32())});
+      end
       read_entry(3, TABLE_NODE, 511, entry);
       for (int t = 5; t < 8; t++) begin
         expect_command_error(0, t, 0, 1);
@@ -1771,6 +1783,7 @@ package rmr_bench_pkg;
       check_sentinels();
       check_entry(0, TABLE_RANGE, 0);
       check_entry(2, TABLE_RANGE, 0);
+      check_entry(0, TABLE_OVERRIDE, 0);
       check_entry(1, TABLE_OVERRIDE, 0);
       read_entry(0, TABLE_CONTROL, CONTROL_LIVE, entry);
       reg_expect(REG_TBL_CMD, 32'h3, 32'h0);
@@ -2022,6 +2035,7 @@ package rmr_bench_pkg;
       logic [31:0] high;
       logic [31:0] unused;
       int result;
+      require_written(slice, TABLE_NODE, index);
       old_value = tables.node[slice][index];
       value = {random32(), random32()};
       load_command(slice, TABLE_NODE, index, value, write);
@@ -2071,6 +2085,7 @@ package rmr_bench_pkg;
       logic [31:0] unused;
       int result;
       real start;
+      require_written(0, TABLE_NODE, 200);
       load_command(0, TABLE_NODE, 200, tables.node[0][200], write);
       @(posedge ports.pclk);
       start = $realtime;
@@ -2098,12 +2113,16 @@ package rmr_bench_pkg;
                write ? "write" : "read", iteration, duration + 4.0 * pclk_period);
     endtask
 
-    task setup_sweep();
-      setup_sentinels();
+    task setup_sweep_nodes();
       for (int s = 0; s < SLICES; s++) begin
         write_entry(s, TABLE_NODE, 200, {random32(), random32()});
         write_entry(s, TABLE_NODE, 201, {random32(), random32()});
       end
+    endtask
+
+    task setup_sweep();
+      setup_sentinels();
+      setup_sweep_nodes();
     endtask
 
     task test_reset_sweep();
@@ -2323,6 +2342,7 @@ package rmr_bench_pkg;
       wait_drain();
 
       // a finished read met by ports.rst_n just after ports.pclk's first synchronizer takes the acknowledge
+      setup_sweep_nodes();
       measure_command(0, duration);
       count = int'(duration / pclk_period) + 1;
       for (int round = 0; round < 3; round++)
