@@ -86,6 +86,54 @@ estimate.
      - 52%
      - 17.2%
      - ``slice_4.rst``
+   * - slice 5
+     - a17a179
+     - clock tree
+     - 0.0
+     - 0
+     - +6.0
+     - about 12,000
+     - not routed
+     - 3,889 (placed)
+     - 51.8%
+     - 17.8%
+     - ``slice_5.rst`` (179.01 x 102.06 um; hold buffers ran out until the SRAM clocks and chains changed)
+   * - slice 6
+     - a17a179
+     - global route
+     - not read
+     - not read
+     - not read
+     - 12,167 at round 20
+     - not routed
+     - 3,889 (placed)
+     - 51.8%
+     - 17.8%
+     - ``slice_6.rst`` (stopped: no convergence over the SRAM columns)
+   * - slice 7
+     - a17a179
+     - global route
+     - -0.8 (tree)
+     - -0.8 (tree)
+     - +5.8 (tree)
+     - 34
+     - not routed
+     - 3,889 (placed)
+     - 48.9%
+     - 17.7%
+     - ``slice_6.rst`` (179.01 x 108.0 um, channels cell-free; stopped in the repair's incremental route)
+   * - slice 8
+     - a17a179
+     - SLICE8_STAGE
+     - SLICE8_WNS
+     - SLICE8_TNS
+     - SLICE8_HOLD
+     - 1,457
+     - SLICE8_DRC
+     - SLICE8_AREA
+     - 52.0% (placed)
+     - 17.9% (placed)
+     - ``slice_8.rst`` (168.48 x 108.0 um)
    * - top 1
      - 42deb61
      - placement
