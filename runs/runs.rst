@@ -124,15 +124,15 @@ estimate.
      - ``slice_6.rst`` (179.01 x 108.0 um, channels cell-free; stopped in the repair's incremental route)
    * - slice 8
      - a17a179
-     - SLICE8_STAGE
-     - SLICE8_WNS
-     - SLICE8_TNS
-     - SLICE8_HOLD
+     - routed, GDS, sign-off
+     - -481.5
+     - see record
+     - -257.9
      - 1,457
-     - SLICE8_DRC
-     - SLICE8_AREA
-     - 52.0% (placed)
-     - 17.9% (placed)
+     - 359 (sign-off checker)
+     - 4,243
+     - 54.7%
+     - 17.1%
      - ``slice_8.rst`` (168.48 x 108.0 um)
    * - top 1
      - 42deb61
@@ -194,5 +194,17 @@ estimate.
      - 80%
      - 7.8%
      - ``top_5.rst`` (die 262.44 um tall for the 108 um slice)
+   * - top 6
+     - a17a179
+     - routed, GDS
+     - -20.9 (global route)
+     - -155.0 (global route)
+     - -1.1 (global route, SS)
+     - 0
+     - 0 (router)
+     - 1,572
+     - 78.2%
+     - 7.6%
+     - ``top_6.rst`` (367.47 x 262.44 um, slice views after slice 8's tree)
 
 The top's utilization counts the four slices as macros.

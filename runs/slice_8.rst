@@ -60,3 +60,42 @@ in cells and macros, and the 179.01 um slice of run 7 (48.9%) reached 34
 overflows with the router's wider rules still on. Both the outline and the
 SRAM clock branch need another pass, and the repair after global route,
 skipped here for time, must come back once the route converges.
+
+Detailed route and sign-off
+---------------------------
+
+The detailed router was capped at 3 passes for this first pass. It left 315
+markers (16,638 after the first pass, 2,290 after the second), and
+sign-off's own checker counts 359. ``signoff run signoff/rmr_slice.toml``
+on the result::
+
+    SIGNOFF FAIL rmr_slice: 21 passed; failed: routing, drc, lvs, slack,
+    clocks, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup at SS, func
+     - -481.5 ps, 1,669 of 11,830 endpoints (override table to the skid)
+   * - hold at SS, func
+     - -257.9 ps, 991 endpoints (``pkt_hdr`` into the input buffer)
+   * - clock pin slew at TT
+     - 296.1 ps on the worst of 67 pins (limit 60)
+   * - slew and capacitance
+     - 1,196 pins over slew at SS, 6 over capacitance
+   * - LVS
+     - 4 shorts, among them VDD to VSS through the clock nets
+   * - DRC
+     - 14 of M4.AUX.3 (M4 may not bend)
+   * - power, IR
+     - 38.7 mW; 0.70% on VDD and 0.73% on VSS (limit 1%), both pass
+   * - bench, gatesim, mutants, coverage, equiv, rtl, crossings
+     - pass
+   * - utilization, cells
+     - 54.7% of the core, 24,881 cells, 4,243 um2
+
+The scan shift simulation passed through the four chains of the final
+netlist, and ``scripts/check_floorplan.py --routed --require-chains`` found
+nothing on the final slice and top.
