@@ -45,7 +45,7 @@ views are estimates.
 | static IR drop | 1% slice, 2% top | slice 0.70% (VDD), 0.73% (VSS) at 38.7 mW; top 0.67% and 0.64% from 40 VDD and 35 VSS bumps | sign-off of slice 8 and top 6 |
 | coverage | 90% lines and branches | top 100% (607 lines, 270 branches), slice 100% (358, 158) | CI, commit 69b1729 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20, no survivor | `signoff run --only mutants`, commit 529bf7b |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at the slice (routing, drc, lvs, slack, clocks, electrical, record); the top's run on top 6 did not finish in this pass | slice 8, top 6 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at the slice (routing, drc, lvs, slack, clocks, electrical, record); the top's run on top 6 did not finish in this pass (every check it finished passes, among them bench, gatesim, mutants, coverage, equiv, rtl, crossings, routing, clocks, power and IR; slack, electrical, LVS and DRC were still running) | slice 8, top 6 |
 
 ## Own checks
 
