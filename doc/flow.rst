@@ -171,9 +171,9 @@ The stock adder map is left out (``ADDER_MAP_FILE`` empty) and Yosys's own
 ABC pass is skipped (``SYNTH_ARGS = -noabc``). On ASAP7 designs of this size
 these settings are known to give faster logic than the stock ones for more
 area; we have not compared the two on this design. The Vt list is LVT, RVT and
-SLVT, with LVT first, so flops and clock buffers are LVT. The placed slice has
-18.5% SLVT cells and the placed top 10.3%, against the limit of 28%
-(``runs/runs.rst``).
+SLVT, with LVT first, so flops and clock buffers are LVT. The routed slice has
+17.1% SLVT cells and the routed top 7.6%, against the limit of 28%
+(slice run 8, top run 6).
 Hierarchy is kept (``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE =
 0``), so cells keep their unit's name and ``scripts/cell_report.py`` can count
 them per unit.
@@ -331,10 +331,11 @@ platform's thin-layer figure. The hold margin of the repair is 6 ps.
 Routing in the slice
 ~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M2 to M5. Global route of the 108 um slice ended with 34
-overflows on 25,499 nets (run slice 7), so the slice routes with
+Signals route on M2 to M5. Global route of the 179.01 um wide slice ended
+with 34 overflows on 25,499 nets (run slice 7), and of the 168.48 um slice
+with 1,457 (run slice 8), so the slice routes with
 ``ALLOW_CONGESTION`` and leaves the rest to the detailed router, whose
-iterations are capped at 12 in this first pass. Each incremental global
+iterations are capped at 3 in this first pass. Each incremental global
 route after a repair took about 25 minutes, as the router dropped the clock
 nets' wider rules one round at a time, so the repair at global route is
 skipped (``SKIP_INCREMENTAL_REPAIR = 1``). Before the final report,

@@ -36,7 +36,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rmr_slice/scan.tcl
 # header columns (run slice 6). The first full pass routes on regardless, so
 # that every remaining fault is measured, and bounds the detailed router.
 export ALLOW_CONGESTION = 1
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 3
 # The global route step is our own (flow/rmr_slice/grt.tcl): it routes once,
 # since each incremental route after a repair took about 25 minutes and the
 # stock step stops on congestion there. The tree is built without wider
