@@ -73,8 +73,14 @@ if {$rmr_mode eq "shift"} {
 } else {
   set spine_budget 300
 }
+# The spine registers are clocked with the slices' registers, and their
+# fastest path to a slice pin (clock to output, the spine tree's two
+# buffers and their wire) takes at least 40 ps at FF, so the spine inputs
+# take that as their minimum. The top's hold repair keeps it, and flat
+# timing checks it.
+set spine_min 40
 set_input_delay {*}$outside -max $spine_budget $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min $spine_min $spine_inputs
 set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 

@@ -23,12 +23,13 @@ vars = { RMR_MODE = "shift" }
 
 # Slice port budgets, derived from the top's wires (doc/flow.rst, Constraints
 # and modes). Spine ports take 300 ps, the replica link 400 ps, and every
-# port 4 ns in shift.
+# port 4 ns in shift. Spine inputs arrive at least 40 ps after the slices'
+# mean register clock in every mode.
 
 [[timing.port]]
 name = "pkt_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.04, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -36,7 +37,7 @@ load_ff = 10
 [[timing.port]]
 name = "tbl_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.04, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -44,7 +45,7 @@ load_ff = 10
 [[timing.port]]
 name = "live_mask*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.04, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -52,7 +53,7 @@ load_ff = 10
 [[timing.port]]
 name = "rst"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.04, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -86,6 +87,38 @@ name = "rep_*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pkt_*"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "tbl_*"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "live_mask*"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -38,6 +38,7 @@ module rmr_expander (
 
   // pick register
   output logic         p_valid,
+  output logic         fresh,
   output logic         p_first,
   output logic [3:0]   p_slot,
   output logic         p_epoch,
@@ -66,7 +67,6 @@ module rmr_expander (
   logic [15:0] e_bitmap;
   logic        e_single;
   logic [4:0]  e_left;
-  logic        fresh;
   logic [3:0]  e_class;
   logic [15:0] e_replid;
   logic [3:0]  e_slot;

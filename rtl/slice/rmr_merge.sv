@@ -12,6 +12,7 @@ module rmr_merge (
   // pick register
   input  logic         p_valid,
   input  logic         p_first,
+  input  logic         fresh,
   input  logic [27:0]  p_handle,
   input  logic [15:0]  p_replid,
   input  logic [3:0]   p_egress,
@@ -44,9 +45,19 @@ module rmr_merge (
   always_ff @(posedge flight_clk)
     flight_line <= hs_rdata;
 
+  // line select
+  // The header store halves face opposite sides of the macro column, so the
+  // high half's multiplexers take their select from a copy of p_first kept
+  // in this module, which synthesis does not merge and placement puts on
+  // that side.
+  logic         first_high;
   logic [242:0] line;
 
-  assign line = p_first ? hs_rdata : flight_line;
+  always_ff @(posedge clk)
+    first_high <= fresh;
+
+  assign line[127:0] = p_first ? hs_rdata[127:0] : flight_line[127:0];
+  assign line[242:128] = first_high ? hs_rdata[242:128] : flight_line[242:128];
 
   // override entry
   logic [7:0] value [6];

@@ -226,6 +226,7 @@ module rmr_slice #(
   logic        ovr_dp_ce;
   logic [7:0]  ovr_dp_addr;
   logic        p_valid;
+  logic        fresh;
   logic        p_first;
   logic [3:0]  p_slot;
   logic        p_epoch;
@@ -263,6 +264,7 @@ module rmr_slice #(
     .ovr_ce             (ovr_dp_ce),
     .ovr_addr           (ovr_dp_addr),
     .p_valid            (p_valid),
+    .fresh              (fresh),
     .p_first            (p_first),
     .p_slot             (p_slot),
     .p_epoch            (p_epoch),
@@ -296,6 +298,7 @@ module rmr_slice #(
     .scan_en       (scan_en),
     .p_valid       (p_valid),
     .p_first       (p_first),
+    .fresh         (fresh),
     .p_handle      (p_handle),
     .p_replid      (p_replid),
     .p_egress      (p_egress),
