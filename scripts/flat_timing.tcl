@@ -142,25 +142,44 @@ proc read_level_spef {file args} {
   }
 }
 
+# Sign-off writes its SPEF with a "|" divider, so a "/" in it is part of a
+# flat instance or net name. sta holds such names as the Verilog reader
+# escaped them ("u_header_lo\/u_ram"), which a changed path divider does not
+# match, so these files are read from a copy in "/" notation instead.
+set slash_copies {}
+proc slash_spef {file divider} {
+  global slash_copies out_dir
+  if {$divider eq "/"} { return $file }
+  if {$divider ne "|"} { stop "$file has the divider '$divider', which is neither / nor |" }
+  if {[dict exists $slash_copies $file]} { return [dict get $slash_copies $file] }
+  set copy $out_dir/slash_[dict size $slash_copies].spef
+  set input [open $file r]
+  set text [read $input]
+  close $input
+  set output [open $copy w]
+  puts -nonewline $output [string map [list "\\/" "\\/" "\\|" "|" "|" "/" "/" "\\/"] $text]
+  close $output
+  dict set slash_copies $file $copy
+  return $copy
+}
+
 proc read_parasitics {} {
   global view slice_spef top_spef slice_names
   if {$view ne "slice"} {
     lassign [spef_design $top_spef] design divider
     if {$design ne "rmr_top"} { stop "$top_spef is the SPEF of '$design', not of rmr_top" }
-    sta::set_path_divider $divider
-    read_level_spef $top_spef
+    read_level_spef [slash_spef $top_spef $divider]
   }
   if {$view ne "abstract"} {
     lassign [spef_design $slice_spef] design divider
     if {$design ne "rmr_slice"} { stop "$slice_spef is the SPEF of '$design', not of rmr_slice" }
-    sta::set_path_divider $divider
+    set file [slash_spef $slice_spef $divider]
     if {$view eq "slice"} {
-      read_level_spef $slice_spef
+      read_level_spef $file
     } else {
-      foreach slice $slice_names { read_level_spef $slice_spef -path $slice }
+      foreach slice $slice_names { read_level_spef $file -path $slice }
     }
   }
-  sta::set_path_divider /
 }
 
 if {$with_parasitics} {
@@ -512,6 +531,7 @@ foreach copy $copies {
 }
 close $pin_file
 
+foreach copy [dict values $slash_copies] { file delete $copy }
 fact done
 close $facts
 exit 0
