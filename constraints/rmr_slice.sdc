@@ -58,11 +58,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # spine edge
-# The spine register sits in the top's north strip. The farthest slice pin is
-# about 220 um of buffered M5 and M6 below it: 60 ps clock to output at SS,
-# about 200 ps of repeaters and wire, 40 ps of margin. Outputs go the same
-# way back to the top's registers. Flat timing rebudgets these.
-set spine_inputs [get_ports {rst pkt_valid pkt_handle* pkt_group* pkt_port* pkt_excl pkt_xid* pkt_epoch pkt_hdr*
+# The slice registers every spine input but rst at its pins, so the top's
+# spine register has 600 ps to a slice pin and the slice keeps 289 ps for
+# the input buffer, its wire to the pin register, setup, uncertainty and the
+# register's distance from the mean clock. rst and the outputs keep 300 ps
+# (rst fans out inside the slice). The spine registers are clocked with the
+# slices' registers, and the top holds its earliest arrival at a slice pin
+# 40 ps after that clock at FF, once for all four slices at the spine's
+# drivers. Flat timing checks both.
+set spine_registered [get_ports {pkt_valid pkt_handle* pkt_group* pkt_port* pkt_excl pkt_xid* pkt_epoch pkt_hdr*
   tbl_valid tbl_write tbl_table* tbl_index* tbl_wdata* live_mask*}]
 set spine_outputs [get_ports {pkt_credit tbl_done tbl_rdata* err_* rel_*}]
 set scan_inputs [get_ports {scan_en scan_in*}]
@@ -70,17 +74,16 @@ set scan_outputs [get_ports {scan_out*}]
 if {$rmr_mode eq "shift"} {
   # the top's 3 ns shift budget at its ports, plus its wire to the slice
   set spine_budget 4000
+  set registered_budget 4000
 } else {
   set spine_budget 300
+  set registered_budget 600
 }
-# The spine registers are clocked with the slices' registers, and their
-# fastest path to a slice pin (clock to output, the spine tree's two
-# buffers and their wire) takes at least 40 ps at FF, so the spine inputs
-# take that as their minimum. The top's hold repair keeps it, and flat
-# timing checks it.
 set spine_min 40
-set_input_delay {*}$outside -max $spine_budget $spine_inputs
-set_input_delay {*}$outside -min $spine_min $spine_inputs
+set_input_delay {*}$outside -max $registered_budget $spine_registered
+set_input_delay {*}$outside -min $spine_min $spine_registered
+set_input_delay {*}$outside -max $spine_budget [get_ports rst]
+set_input_delay {*}$outside -min $spine_min [get_ports rst]
 set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 

@@ -22,14 +22,15 @@ sdc = ["constraints/rmr_slice.sdc"]
 vars = { RMR_MODE = "shift" }
 
 # Slice port budgets, derived from the top's wires (doc/flow.rst, Constraints
-# and modes). Spine ports take 300 ps, the replica link 400 ps, and every
-# port 4 ns in shift. Spine inputs arrive at least 40 ps after the slices'
-# mean register clock in every mode.
+# and modes). Spine inputs registered at the pins take 600 ps, rst and the
+# spine outputs 300 ps, the replica link 400 ps, and every port 4 ns in
+# shift. Spine inputs arrive at least 40 ps after the slices' mean register
+# clock in every mode.
 
 [[timing.port]]
 name = "pkt_*"
 modes = ["func"]
-input_ns = [0.04, 0.3]
+input_ns = [0.04, 0.6]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -37,7 +38,7 @@ load_ff = 10
 [[timing.port]]
 name = "tbl_*"
 modes = ["func"]
-input_ns = [0.04, 0.3]
+input_ns = [0.04, 0.6]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -45,7 +46,7 @@ load_ff = 10
 [[timing.port]]
 name = "live_mask*"
 modes = ["func"]
-input_ns = [0.04, 0.3]
+input_ns = [0.04, 0.6]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

@@ -13,6 +13,15 @@ proc rmr_new_buffer { master name x y } {
   return $inst
 }
 
+proc rmr_driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 969 "[$net getName] has no driver"
+}
+
 proc rmr_new_clock_net { name } {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -109,7 +118,9 @@ foreach iterm [$root getITerms] {
 }
 lassign [[lindex $loads 0] getAvgXY] found chain_x chain_y
 set chain_net $root
+set chain_nets {}
 set chain 0
+set unchained_apart [expr { $register_mean - $slice_arrival }]
 while { $register_mean - $slice_arrival < $insertion - 10.0 && $chain < 40 } {
   set delay [rmr_new_buffer $delay_master "rmr_clk_delay_$chain" $chain_x $chain_y]
   # A net named as an instance makes the SPEF's internal nodes read as that
@@ -123,6 +134,7 @@ while { $register_mean - $slice_arrival < $insertion - 10.0 && $chain < 40 } {
   foreach iterm $loads {
     $iterm connect $next_net
   }
+  lappend chain_nets $next_net
   set chain_net $next_net
   incr chain
   estimate_parasitics -placement
@@ -130,6 +142,41 @@ while { $register_mean - $slice_arrival < $insertion - 10.0 && $chain < 40 } {
   set register_mean [rmr_register_mean]
 }
 detailed_placement
+
+# chain trim on a global route
+# Placement parasitics read the register tree about 50 ps early against
+# global routing (top run 7: 449.2 ps apart at the tree, 497 ps on the global
+# route, for 440.3 ps of slice insertion). The design is routed globally
+# once here, and buffers come off the chain's end by the excess over the
+# slice insertion. The routes are cleared again for the global route step.
+estimate_parasitics -placement
+set placed_apart [expr { [rmr_register_mean] - [get_property [get_pins [$first_slice getName]/clk] arrival_max_rise] }]
+global_route -allow_congestion -congestion_iterations 10
+estimate_parasitics -global_routing
+set routed_apart [expr { [rmr_register_mean] - [get_property [get_pins [$first_slice getName]/clk] arrival_max_rise] }]
+grt::clear_route_guides
+set step [expr { $chain > 0 ? ($placed_apart - $unchained_apart) / $chain : 0.0 }]
+set trim 0
+if { $step > 0.0 } {
+  set trim [expr { int(round(($routed_apart - $insertion) / $step)) }]
+  set trim [expr { max(0, min($trim, $chain)) }]
+}
+for { set removed 0 } { $removed < $trim } { incr removed } {
+  set last_net [lindex $chain_nets end]
+  set chain_nets [lrange $chain_nets 0 end-1]
+  set previous_net [expr { [llength $chain_nets] ? [lindex $chain_nets end] : $root }]
+  set last_buffer [rmr_driver_of $last_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous_net
+  }
+  odb::dbInst_destroy $last_buffer
+  odb::dbNet_destroy $last_net
+}
+set chain [expr { $chain - $trim }]
+detailed_placement
+utl::info FLW 968 [format "global route: %.1f ps apart against %.1f at placement, %.1f ps a buffer, %d delay buffers taken off" \
+  $routed_apart $placed_apart $step $trim]
 estimate_parasitics -placement
 set slice_arrival [get_property [get_pins [$first_slice getName]/clk] arrival_max_rise]
 set register_mean [rmr_register_mean]

@@ -1,5 +1,6 @@
 # Spine fan-out tree: one trunk per packet bit down the spine channel, with a
-# buffer at the level of each slice pair's pins
+# buffer at the level of each slice pair's pins and a repeater halfway
+# between the pairs
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -12,8 +13,9 @@ set channel_x [expr {([$west_box xMax] + [$east_box xMin]) / 2.0 / $dbu}]
 
 set pairs {north {u_slice0 u_slice2} south {u_slice1 u_slice3}}
 
-# A buffer is sized by the wire it drives. A pair buffer drives two stubs of
-# about 11 um, and the north one also the 115 um trunk to the south pair.
+# A repeater is sized by the wire it drives. In top run 7 one north buffer
+# drove the whole 115 um trunk, and the south buffer's input took 232 ps at
+# SS on the worst spine path.
 proc rmr_tree_buffer { length } {
   if { $length <= 40.0 } {
     return BUFx4f_ASAP7_75t_L
@@ -135,20 +137,30 @@ foreach entry $spine_nets {
       set level [expr {$level + [lindex $point 1]}]
     }
     set level [expr {$level / [llength $load_points]}]
-    set length 0.0
-    foreach point $load_points {
-      set length [expr {$length + abs([lindex $point 0] - $channel_x) + abs([lindex $point 1] - $level)}]
-    }
     set pins {}
     foreach iterm $loads {
       lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     if { $next_load ne "" } {
       lassign $next_load pin next_level
-      lappend pins $pin
-      set length [expr {$length + abs($next_level - $level)}]
+      set repeater_level [expr {($level + $next_level) / 2.0}]
+      set half [expr {abs($next_level - $level) / 2.0}]
+      insert_buffer -buffer_cell [rmr_tree_buffer $half] -net [get_nets [$net getName]] \
+        -load_pins [get_pins $pin] -location [list $channel_x $repeater_level] \
+        -buffer_name spine_repeater_$index -net_name spine_repeater_net_$index
+      set repeater_net [[[$block findInst [file dirname $pin]] findITerm A] getNet]
+      foreach iterm [$repeater_net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set repeater [$iterm getInst]
+        }
+      }
+      lappend tree_nets [$repeater_net getName]
+      incr tree_buffers
+      lappend pins "[$repeater getName]/A"
     }
-    insert_buffer -buffer_cell [rmr_tree_buffer $length] -net [get_nets [$net getName]] \
+    # A slice pin carries its own wire to the input buffer inside, about
+    # 20 fF, so every pair buffer is a BUFx12f.
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
       -load_pins [get_pins $pins] -location [list $channel_x $level] \
       -buffer_name spine_${pair}_$index -net_name spine_${pair}_net_$index
     set built_net [[lindex $loads 0] getNet]

@@ -59,6 +59,51 @@ module rmr_slice #(
   assign scan_unused = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // spine input register
+  // Every spine input but rst is registered at the pins, so that a spine
+  // path ends at the slice edge and the top's wires get the whole cycle.
+  // This costs the first replica one cycle (10 of the 11 allowed).
+  logic         spine_pkt_valid;
+  logic [27:0]  spine_pkt_handle;
+  logic [7:0]   spine_pkt_group;
+  logic [5:0]   spine_pkt_port;
+  logic         spine_pkt_excl;
+  logic         spine_pkt_xid_en;
+  logic [15:0]  spine_pkt_xid;
+  logic         spine_pkt_epoch;
+  logic [239:0] spine_pkt_hdr;
+  logic         spine_tbl_valid;
+  logic         spine_tbl_write;
+  logic [1:0]   spine_tbl_table;
+  logic [8:0]   spine_tbl_index;
+  logic [63:0]  spine_tbl_wdata;
+  logic [15:0]  spine_live_mask;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      spine_pkt_valid <= 1'b0;
+      spine_tbl_valid <= 1'b0;
+    end else begin
+      spine_pkt_valid <= pkt_valid;
+      spine_tbl_valid <= tbl_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    spine_pkt_handle <= pkt_handle;
+    spine_pkt_group <= pkt_group;
+    spine_pkt_port <= pkt_port;
+    spine_pkt_excl <= pkt_excl;
+    spine_pkt_xid_en <= pkt_xid_en;
+    spine_pkt_xid <= pkt_xid;
+    spine_pkt_epoch <= pkt_epoch;
+    spine_pkt_hdr <= pkt_hdr;
+    spine_tbl_write <= tbl_write;
+    spine_tbl_table <= tbl_table;
+    spine_tbl_index <= tbl_index;
+    spine_tbl_wdata <= tbl_wdata;
+    spine_live_mask <= live_mask;
+  end
+
   // header store, group head and stall signals
   logic         hs_read;
   logic [3:0]   hs_read_slot;
@@ -101,15 +146,15 @@ module rmr_slice #(
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .pkt_valid     (pkt_valid),
-    .pkt_handle    (pkt_handle),
-    .pkt_group     (pkt_group),
-    .pkt_port      (pkt_port),
-    .pkt_excl      (pkt_excl),
-    .pkt_xid_en    (pkt_xid_en),
-    .pkt_xid       (pkt_xid),
-    .pkt_epoch     (pkt_epoch),
-    .pkt_hdr       (pkt_hdr),
+    .pkt_valid     (spine_pkt_valid),
+    .pkt_handle    (spine_pkt_handle),
+    .pkt_group     (spine_pkt_group),
+    .pkt_port      (spine_pkt_port),
+    .pkt_excl      (spine_pkt_excl),
+    .pkt_xid_en    (spine_pkt_xid_en),
+    .pkt_xid       (spine_pkt_xid),
+    .pkt_epoch     (spine_pkt_epoch),
+    .pkt_hdr       (spine_pkt_hdr),
     .pkt_credit    (pkt_credit),
     .hs_read       (hs_read),
     .hs_read_slot  (hs_read_slot),
@@ -187,7 +232,7 @@ module rmr_slice #(
     .node_addr      (node_dp_addr),
     .node_rdata0    (node_rdata0),
     .node_rdata1    (node_rdata1),
-    .live_mask      (live_mask),
+    .live_mask      (spine_live_mask),
     .w_valid        (w_valid),
     .w_bitmap       (w_bitmap),
     .w_count        (w_count),
@@ -337,11 +382,11 @@ module rmr_slice #(
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
-    .tbl_valid          (tbl_valid),
-    .tbl_write          (tbl_write),
-    .tbl_table          (tbl_table),
-    .tbl_index          (tbl_index),
-    .tbl_wdata          (tbl_wdata),
+    .tbl_valid          (spine_tbl_valid),
+    .tbl_write          (spine_tbl_write),
+    .tbl_table          (spine_tbl_table),
+    .tbl_index          (spine_tbl_index),
+    .tbl_wdata          (spine_tbl_wdata),
     .tbl_done           (tbl_done),
     .tbl_rdata          (tbl_rdata),
     .ib_full            (ib_full),
