@@ -137,19 +137,25 @@ from the top's wires:
    * - Slice ports
      - Budget
      - Derivation
-   * - spine edge, in and out (``pkt_*``, ``tbl_*``, ``live_mask``, ``rst``, ``rel_*``, ``err_*``, scan)
-     - 300 ps
+   * - spine inputs registered at the pins (``pkt_*``, ``tbl_*``, ``live_mask``)
+     - 600 ps, at least 40 ps
+     - flat timing of top run 7 on slice run 9f: latest 432 ps at SS, earliest -22 ps at FF; the slice keeps 289 ps for its input buffer, the wire to the pin register, setup, uncertainty and the register's offset from the mean clock, and the top holds the earliest arrival once at the spine's drivers
+   * - ``rst`` and the spine outputs (``pkt_credit``, ``tbl_done``, ``tbl_rdata``, ``rel_*``, ``err_*``), scan
+     - 300 ps, ``rst`` at least 40 ps
      - the spine register in the north strip is up to 220 um of buffered M5 and M6 from a slice pin: 60 ps clock to output, about 200 ps of repeaters and wire, 40 ps margin
    * - pipe edge (``rep_*``)
      - 400 ps
      - the top's 360 ps, plus its port buffer and a few um of wire
    * - every port in shift
-     - 4 ns
+     - 4 ns, spine inputs at least 40 ps
      - the top's 3 ns shift budget plus its wire to the slice
 
-These are first estimates. They are rebudgeted once from flat timing. Top run
-3 already shows the header reaching the farthest slice at 382 ps, with the
-slice's own path behind the pin short enough to absorb it (``runs/top_3.rst``).
+The first estimate gave every spine port 300 ps with a minimum of 0, and
+about 2,000 hold buffers stood behind the slice's spine pins. Flat timing of
+top run 7 on slice run 9f found a window of 454 ps between the spine's
+latest and earliest arrivals, so the slice now registers its spine inputs at
+the pins (specification, Cycle plan). Budgets are rebudgeted once more from
+flat timing on the final data of both levels (``doc/budgets.rst``).
 The slice's timing views are written with ``RMR_ABSTRACT`` set, which leaves
 the clock port's driving cell out, since ``write_timing_model`` would count it
 into every arc.

@@ -200,7 +200,12 @@ that edge. The registers follow the cycle plan (specification, Cycle plan).
      - skid pop against the parser's credit counter
 
 The shortest trace to the first replica at the parser is 9 edges from
-acceptance, as in the cycle plan.
+acceptance. The cycle plan has 10 since the slice's spine input register
+was added. That register delays every spine input, packets, table commands
+and the live mask alike, by one cycle and leaves their order unchanged, so
+the model was not extended with it, and its assumption that the first
+replica after a reset comes no earlier than edge 13 still holds (it comes
+at edge 14).
 
 The group head and node tables appear as the packet's list: an invalid head,
 or one or two nodes, each with its bitmap after the live mask, the ingress

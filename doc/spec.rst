@@ -110,30 +110,43 @@ idle block with credits available.
    * - 1
      - spine register, after dispatch
    * - 2
-     - slice input buffer
+     - slice spine input register, at the slice's pins
    * - 3
-     - header store write and group head read, context into the packet queue
+     - slice input buffer
    * - 4
-     - first node read, with the head pointer
+     - header store write and group head read, context into the packet queue
    * - 5
-     - node checked and masked, replication ID registered
+     - first node read, with the head pointer
    * - 6
-     - class looked up, expander loaded
+     - node checked and masked, replication ID registered
    * - 7
-     - pick-and-clear, override and header store reads, skid entry reserved
+     - class looked up, expander loaded
    * - 8
-     - merged replica into the skid head, ``repN_valid`` high
+     - pick-and-clear, override and header store reads, skid entry reserved
    * - 9
+     - merged replica into the skid head, ``repN_valid`` high
+   * - 10
      - the parser samples the first replica
 
-The first replica therefore reaches the parser 9 cycles (8.0 ns) after
+The first replica therefore reaches the parser 10 cycles (8.9 ns) after
 acceptance, against the specification's limit of 11. The class lookup has a
 stage of its own because the compare, priority and class mux do not fit
-behind the node SRAM read at SS (see the class lookup below). The two spare
-cycles are kept for stages that placed timing may ask for away from the
-node pointer loop, the first candidate being a second register on the
-spine. Any stage added is entered in this table, and the testbench's
-workload run reports the final count as ``first_replica_cycles``.
+behind the node SRAM read at SS (see the class lookup below).
+
+The slice's spine input register was added after flat timing of the first
+routed pass (top run 7 on slice run 9f). The spine register's data reached
+the farthest slice pin 432 ps after the slices' mean clock at SS and the
+nearest 22 ps before it at FF, a window of 454 ps. With the input buffer's
+parity trees behind the pins, the slice needed the data by about 300 ps and
+no earlier than its hold margin, and no buffering of the spine could meet
+both ends. With every spine input but ``rst`` registered at the pins, the
+top has 600 ps to the pins and holds its earliest arrival 40 ps after the
+slices' clock at FF once, at the spine's drivers, in place of hold buffers
+behind each of the four slices' pins. Table commands and the live mask pass
+the same register, so their order against packets is unchanged. One spare
+cycle is left. Any stage added is entered in this table, and the
+testbench's workload run reports the final count as
+``first_replica_cycles``.
 
 Next-pointer loop
 ~~~~~~~~~~~~~~~~~
@@ -538,7 +551,7 @@ When ``rst_n`` rises, the two synchronizer stages and the register release
 the logic at the third edge, and ``qm_ready`` can rise after it. The interface's limit of the sixth edge
 keeps one edge for a synchronizer stage that resolves late and two spare.
 The first replica after a reset can then reach a parser no earlier than
-edge 13 after ``rst_n`` rises (acceptance at edge 4, plus 9), so the parsers
+edge 14 after ``rst_n`` rises (acceptance at edge 4, plus 10), so the parsers
 must leave their own reset by then.
 
 Holding registers and datapath registers have no reset. A register behind a
