@@ -39,11 +39,45 @@ signoff_pass() {
     return $status
 }
 
+# A step in the background leaves its result in a file, read by collect.
+step_background() {
+    local name=$1
+    shift
+    (
+        local before=$failed
+        step "$name" "$@" >"build/signoff_steps/$name.step" 2>&1
+        if [ "$failed" -eq "$before" ]; then
+            echo passed >"build/signoff_steps/$name.status"
+        else
+            echo failed >"build/signoff_steps/$name.status"
+        fi
+    ) &
+}
+
+collect() {
+    wait
+    local name
+    for name in "$@"; do
+        cat "build/signoff_steps/$name.step"
+        if [ "$(cat "build/signoff_steps/$name.status" 2>/dev/null)" = passed ]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
+    done
+}
+
 step slice-layout make slice-eco slice-views
-step slice-signoff signoff_pass signoff/rmr_slice.toml --out build/signoff/rmr_slice -D slice_results=$slice_results
+
+# The slice's sign-off and scan run beside the top's layout, which needs
+# only the slice's views.
+step_background slice-signoff signoff_pass signoff/rmr_slice.toml --out build/signoff/rmr_slice -D slice_results=$slice_results
+step_background scan-slice tests/scan/run.sh rmr_slice
 step top-layout make top-final top-views
+collect slice-signoff scan-slice
+
 step top-signoff signoff_pass signoff/rmr_top.toml --out build/signoff/rmr_top
-step scan-slice tests/scan/run.sh rmr_slice
 step scan-top tests/scan/run.sh rmr_top
 step floorplan python3 scripts/check_floorplan.py --slice $slice_results/6_final.odb \
     --top $top_results/6_final.odb --routed --require-chains
