@@ -769,11 +769,11 @@ from the spine edge passes under them.
      - east, the walker pocket
    * - ``u_node_bank1``
      - MX
-     - 124.038, 64.80
+     - 126.198, 64.80
      - west, the walker pocket
    * - ``u_group_head``
      - MY
-     - 140.778, 64.80
+     - 142.938, 64.80
      - east, the port strip
 
 ASAP7 SRAM pins run along one 84 or 42 um edge on M4, read data at one end,
@@ -798,15 +798,20 @@ the macros are:
      - 12.0
      - the input buffer's write to the high half, the mouth of both channels
    * - walker pocket
-     - 16.0
+     - 18.16
      - walker, between the node banks' pin edges, address pins at its mouth
    * - port strip
-     - 18.3
-     - spine port cells, the turn of the upper spine pins under the shelf
+     - 16.1
+     - the cells of ``rst``, the error flags and scan, the only spine pins
+       above the shelf
 
 The shelf leaves 63.8 um of the core's height open under it, and the east
 region between the write pocket and the port strip carries the packet bus
-(about 300 nets) and table access (about 140) on that height.
+(about 300 nets) and table access (about 140) on that height. Every spine
+data pin lies on that height too (see Pin plan). The walker pocket was 16 um
+wide until the spine inputs were registered at the pins, when its mouth
+overflowed by one track in ten tiles (slice run 13); it then took 2.16 um
+from the port strip.
 
 Channel capacity
 ^^^^^^^^^^^^^^^^
@@ -1020,18 +1025,18 @@ run 8 and top run 6).
      - pipe edge, bit 0 southernmost, with ``rep_valid`` and ``rep_credit``
        between bits 151 and 152
      - The output skid faces its pipe's parser.
-   * - slice ``pkt_hdr[119:0]``
-     - spine edge, south end
-     - The header store's write data reach the macros through the channels
-       below and above them, one half in each.
-   * - slice ``pkt_hdr[239:120]`` and the other ``pkt_*`` inputs
-     - spine edge, north of ``clk``
-     - As above, the upper half goes through the north channel.
-   * - slice ``tbl_*``, ``err_*``, ``live_mask``, ``rel_*``, ``pkt_credit``,
-       ``rst``, ``scan_*``
-     - spine edge, between ``pkt_hdr[119:0]`` and ``clk``
-     - They fill the south half up to ``clk``, which leaves the north half to
-       the packet fields and the upper header half.
+   * - slice ``pkt_*`` inputs, ``tbl_*`` inputs, ``live_mask``
+     - spine edge, below the SRAM shelf (up to 1 um under its foot), split
+       around ``clk``
+     - The slice registers them at its pins, and the registers feed the
+       input buffer, which lies below the shelf. Above the shelf the edge
+       reaches the rest of the slice only through the 16 um strip east of
+       the group head, which overflowed in global routing when these inputs
+       stood there too (slice run 10).
+   * - slice ``tbl_done``, ``tbl_rdata``, ``err_*``, ``rel_*``,
+       ``pkt_credit``, ``rst``, ``scan_*``
+     - spine edge, above the shelf's foot
+     - Outputs, the reset and scan carry fewer nets down the strip.
    * - slice ``clk``
      - spine edge, at the middle of the core height (within 1 um)
      - The slice's own tree starts from its middle, and the top's tree meets

@@ -46,7 +46,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # sizes in um
 set west_width 28.0
 set write_pocket_width 12.0
-set walker_pocket_width 16.0
+# The walker pocket's 16 um mouth overflowed by one track in ten tiles once
+# the spine inputs were registered at the pins (slice run 13). It takes
+# 2.16 um from the east strip, which then keeps only rst, the error flags
+# and scan above the shelf.
+set walker_pocket_width 18.16
 set wide_width 16.72
 set narrow_width 8.36
 set tall_height 84.0

@@ -70,3 +70,16 @@ while { [[$north_east getBBox] yMax] > $limit } {
   $north_east setPlacementStatus LOCKED
 }
 utl::info FLW 944 "u_slice2 stands [expr {($limit - [[$north_east getBBox] yMax]) / $dbu}] um below its clearance line"
+
+# spine channel mouth
+# Every spine trunk passes where the west gap opens into the spine channel,
+# and in top run 8 the table controller's cells filled that corner, where
+# global routing overflowed. A soft blockage keeps global placement out of
+# it. The spine tree's buffers, placed after it, may still stand there.
+set margin [expr {round(6.0 * $dbu)}]
+set mouth [odb::dbBlockage_create $block \
+  [[[dict get $slices u_slice1] getBBox] xMax] \
+  [expr {[[[dict get $slices u_slice1] getBBox] yMax] - $margin}] \
+  [[[dict get $slices u_slice3] getBBox] xMin] \
+  [expr {[[[dict get $slices u_slice0] getBBox] yMin] + $margin}]]
+$mouth setSoft

@@ -13,6 +13,12 @@ set channel_x [expr {([$west_box xMax] + [$east_box xMin]) / 2.0 / $dbu}]
 
 set pairs {north {u_slice0 u_slice2} south {u_slice1 u_slice3}}
 
+# The gap between the west pair holds the table controller, whose cells
+# fill the channel's mouth there. Repeaters stay 4 um clear of it (top run 8
+# overflowed at the mouth with 42 repeaters and 599 controller cells in it).
+set gap_low [expr {[[[$block findInst u_slice1] getBBox] yMax] / $dbu - 4.0}]
+set gap_high [expr {[[[$block findInst u_slice0] getBBox] yMin] / $dbu + 4.0}]
+
 # A repeater is sized by the wire it drives. In top run 7 one north buffer
 # drove the whole 115 um trunk, and the south buffer's input took 232 ps at
 # SS on the worst spine path.
@@ -144,6 +150,13 @@ foreach entry $spine_nets {
     if { $next_load ne "" } {
       lassign $next_load pin next_level
       set repeater_level [expr {($level + $next_level) / 2.0}]
+      if { $repeater_level > $gap_low && $repeater_level < $gap_high } {
+        if { $repeater_level - $gap_low < $gap_high - $repeater_level } {
+          set repeater_level $gap_low
+        } else {
+          set repeater_level $gap_high
+        }
+      }
       set half [expr {abs($next_level - $level) / 2.0}]
       insert_buffer -buffer_cell [rmr_tree_buffer $half] -net [get_nets [$net getName]] \
         -load_pins [get_pins $pin] -location [list $channel_x $repeater_level] \

@@ -1,0 +1,77 @@
+Slice runs 10 to 14: spine inputs registered at the pins
+========================================================
+
+Flat timing of top run 7 on slice run 9f (``scripts/flat_timing.sh``, after
+the fix that reads sign-off's SPEF with its ``|`` divider, commit 9653f06)
+failed setup by 103.8 ps at SS on the spine, from ``u_spine/pkt_hdr[41]``
+into a parity bit of the south-east slice's input buffer, and hold by 7.2 ps
+at FF. Measured from the slices' mean register clock, the spine's data
+reached the slice pins between -22 ps (FF) and 432 ps (SS), a window of 454
+ps. The slice asked for its data by 300 ps, with the input buffer's parity
+trees behind the pins, and no earlier than its own hold margin. The top can
+move its data later or earlier but not narrow the window much, so the slice
+now registers every spine input but ``rst`` at its pins (commit 919a80f).
+The first replica takes 10 cycles (limit 11), the bench passes, and the
+spine inputs take 600 ps with a minimum of 40 ps.
+
+The same commits copy ``p_first`` into the merge for the header store's high
+half, whose line select crossed the macro column on slice run 9f's worst path
+(-87.9 ps).
+
+Runs 10 to 14 took the new RTL to global routing at 10 to 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold buffers at the tree
+     - Global route
+   * - 9d
+     - first pass of the floorplan, spine inputs unregistered, minimum 0
+     - 1,403
+     - 0 overflows after 20 extra rounds
+   * - 10
+     - pin registers, pin plan of run 9 (clean checkout of d4f47bc)
+     - 2,449
+     - failed, 173 overflows (M2 103, M3 31, M4 14, M5 25)
+   * - 11
+     - registered inputs below the shelf, outputs, ``rst`` and scan above it
+     - 1,882
+     - diverged (3,398 overflowed tiles after 5 rounds, 2,792 after 25), stopped
+   * - 12
+     - fallback: no pin registers, minimum 40 ps, pin plan of run 9 (RTL 5baef65)
+     - 952
+     - 0 overflows after 11 extra rounds
+   * - 13
+     - pin registers, every spine data pin below the shelf
+     - 1,131
+     - failed, 10 overflows, all at the walker pocket's mouth
+   * - 14
+     - as 13, walker pocket 18.16 um wide in place of 16
+     - see below
+     - see below
+
+Run 10 overflowed at the foot of the SRAM shelf, where only the walker
+pocket's 16 um mouth and the 19 um strip east of the group head lead in. 88
+of its 173 overflows came from one net of the range table that the router
+took over node bank 1 and the group head, where no horizontal track is
+free::
+
+    violation type: Horizontal congestion
+        srcs: net:net3649
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (129.9600, 98.6100) - (130.5300, 99.1800)
+
+Run 11 moved the registered inputs below the shelf but put the table read
+data and the release lane above it. That pulled the table and expander
+logic towards the strip, and overflow spread around the whole shelf. Run 13
+keeps only ``rst``, the error flags and scan above the shelf. Its ten
+remaining overflows all lie on the walker pocket's mouth at y = 64.41 um,
+each one track over (table write data, range table, override read data)::
+
+    V 119.1300 64.4100 capacity:21 usage:22 overflow:1 net:w_replid\[3\] ...
+    V 110.5800 64.4100 capacity:21 usage:22 overflow:1 net:ovr_rdata\[52\] ...
+
+Run 14 widens the pocket by 2.16 um, taken from the east strip, which now
+carries only 11 pins' nets.
