@@ -17,10 +17,14 @@ from 410.1 to 306.5 ps.
 
 Run 8 used top run 7's RTL and the slice views of run 9, at 4 threads.
 
-The tree step now measures the register tree against the slice insertion on
-a global route as well as on placement parasitics, and corrects the delay
-chain by the difference. The two reads differed by 35.6 ps in run 8a and by
-6.0 ps in run 8b, so the correction added no buffer in either.
+For these runs the tree step also measured the register tree against the
+slice insertion on a quick global route of the whole design, and corrected
+the delay chain by the difference to the placement parasitics' read. The two
+reads differed by 35.6 ps in run 8a and by 6.0 ps in run 8b, and no buffer
+was added. In top run 9 they differed by 158.6 ps, and the correction added
+six buffers, which left the top's registers 128 ps later than the slices'
+insertion asks. A global route with its congestion left in is no measure of
+a clock tree, so the correction was taken out again.
 
 .. list-table::
    :header-rows: 1

@@ -13,15 +13,6 @@ proc rmr_new_buffer { master name x y } {
   return $inst
 }
 
-proc rmr_driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  utl::error FLW 969 "[$net getName] has no driver"
-}
-
 proc rmr_new_clock_net { name } {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -118,9 +109,7 @@ foreach iterm [$root getITerms] {
 }
 lassign [[lindex $loads 0] getAvgXY] found chain_x chain_y
 set chain_net $root
-set chain_nets {}
 set chain 0
-set unchained_apart [expr { $register_mean - $slice_arrival }]
 while { $register_mean - $slice_arrival < $insertion - 10.0 && $chain < 40 } {
   set delay [rmr_new_buffer $delay_master "rmr_clk_delay_$chain" $chain_x $chain_y]
   # A net named as an instance makes the SPEF's internal nodes read as that
@@ -134,7 +123,6 @@ while { $register_mean - $slice_arrival < $insertion - 10.0 && $chain < 40 } {
   foreach iterm $loads {
     $iterm connect $next_net
   }
-  lappend chain_nets $next_net
   set chain_net $next_net
   incr chain
   estimate_parasitics -placement
@@ -142,56 +130,6 @@ while { $register_mean - $slice_arrival < $insertion - 10.0 && $chain < 40 } {
   set register_mean [rmr_register_mean]
 }
 detailed_placement
-
-# chain length on a global route
-# Placement parasitics and a global route read the register tree apart by
-# tens of picoseconds (top run 8: 445.3 ps at placement, 409.7 ps on
-# the global route, for 440.3 ps of slice insertion). The design is routed
-# globally once here, and the chain is lengthened or shortened at its end by
-# the difference. The routes are cleared again for the global route step.
-estimate_parasitics -placement
-set placed_apart [expr { [rmr_register_mean] - [get_property [get_pins [$first_slice getName]/clk] arrival_max_rise] }]
-global_route -allow_congestion -congestion_iterations 10
-estimate_parasitics -global_routing
-set routed_apart [expr { [rmr_register_mean] - [get_property [get_pins [$first_slice getName]/clk] arrival_max_rise] }]
-grt::clear_route_guides
-set step [expr { $chain > 0 ? ($placed_apart - $unchained_apart) / $chain : 0.0 }]
-set change 0
-if { $step > 0.0 } {
-  set change [expr { int(round(($insertion - $routed_apart) / $step)) }]
-  set change [expr { max(-$chain, min($change, 40 - $chain)) }]
-}
-for { set added 0 } { $added < $change } { incr added } {
-  set delay [rmr_new_buffer $delay_master "rmr_clk_delay_$chain" $chain_x $chain_y]
-  set next_net [rmr_new_clock_net "rmr_clk_delay_net_$chain"]
-  foreach iterm $loads {
-    $iterm disconnect
-  }
-  [$delay findITerm A] connect $chain_net
-  [$delay findITerm Y] connect $next_net
-  foreach iterm $loads {
-    $iterm connect $next_net
-  }
-  lappend chain_nets $next_net
-  set chain_net $next_net
-  incr chain
-}
-for { set removed 0 } { $removed < -$change } { incr removed } {
-  set last_net [lindex $chain_nets end]
-  set chain_nets [lrange $chain_nets 0 end-1]
-  set chain_net [expr { [llength $chain_nets] ? [lindex $chain_nets end] : $root }]
-  set last_buffer [rmr_driver_of $last_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $chain_net
-  }
-  odb::dbInst_destroy $last_buffer
-  odb::dbNet_destroy $last_net
-  incr chain -1
-}
-detailed_placement
-utl::info FLW 968 [format "global route: %.1f ps apart against %.1f at placement, %.1f ps a buffer, %+d delay buffers" \
-  $routed_apart $placed_apart $step $change]
 estimate_parasitics -placement
 set slice_arrival [get_property [get_pins [$first_slice getName]/clk] arrival_max_rise]
 set register_mean [rmr_register_mean]
