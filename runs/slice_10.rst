@@ -47,10 +47,14 @@ Runs 10 to 14 took the new RTL to global routing at 10 to 12 threads.
      - pin registers, every spine data pin below the shelf
      - 1,131
      - failed, 10 overflows, all at the walker pocket's mouth
-   * - 14
+   * - 14a
      - as 13, walker pocket 18.16 um wide in place of 16
-     - see below
-     - see below
+     - 1,278
+     - 0 overflows after 11 extra rounds; setup -149.0 ps after repair, 815 endpoints
+   * - 14b
+     - as 14a, clock gates fed from across the column moved to a gate beside them
+     - 1,521
+     - 0 overflows after 10 extra rounds; setup -71.3 ps after repair, 10 endpoints
 
 Run 10 overflowed at the foot of the SRAM shelf, where only the walker
 pocket's 16 um mouth and the 19 um strip east of the group head lead in. 88
@@ -73,5 +77,20 @@ each one track over (table write data, range table, override read data)::
     V 119.1300 64.4100 capacity:21 usage:22 overflow:1 net:w_replid\[3\] ...
     V 110.5800 64.4100 capacity:21 usage:22 overflow:1 net:ovr_rdata\[52\] ...
 
-Run 14 widens the pocket by 2.16 um, taken from the east strip, which now
-carries only 11 pins' nets.
+Run 14a widens the pocket by 2.16 um, taken from the east strip, which now
+carries only 12 pins' nets, and global routing ends without overflow. Its
+timing on the global route was far off from the tree's: setup -149.0 ps
+after repair with 815 failing endpoints, and hold -135.4 ps, all in the
+skid. The tree builder had fed the clock gates of the skid's fourth entry
+and of the merge's in-flight line from a leaf buffer at x = 101.2 um, 75 um
+east of the gates and beyond the header store column, since it clusters
+sinks by straight-line distance. Routed around the column, those clocks
+came late. The tree step now moves a gate whose clock driver stands more
+than 25 um away onto the clock net of the nearest gate fed from close by::
+
+    [INFO FLW-0946] u_skid/g_entry\[3\].u_gate/u_icg clocked from
+        clknet_leaf_7_clk, beside u_skid/g_entry\[2\].u_gate/u_icg,
+        in place of clknet_leaf_0_clk
+
+With that (run 14b), setup after the global route's repair is -71.3 ps on
+10 endpoints, all parity bits of the skid's entries.

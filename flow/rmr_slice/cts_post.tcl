@@ -119,6 +119,59 @@ proc rmr_partner_arrival { name } {
   return [expr { $sum / $count }]
 }
 
+# clock gates across the column
+# The tree builder clusters clock gates with the sinks nearest in a straight
+# line, and so fed the skid's fourth entry and the merge's line gate from a
+# leaf buffer 75 um east of them, beyond the header store column (slice run
+# 14). Routed around the column, that clock came about 140 ps later on the
+# global route than placement parasitics had read it. A gate whose clock
+# driver stands more than 25 um away takes the clock net of the nearest gate
+# that is fed from close by.
+set gate_reach [expr { 25.0 * [$block getDbUnitsPerMicron] }]
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  }
+}
+proc rmr_feed_distance { gate } {
+  set driver [rmr_driver [[$gate findITerm CLK] getNet]]
+  if { $driver == "NULL" } {
+    return 1e18
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$driver getLocation] driver_x driver_y
+  return [expr { abs($gate_x - $driver_x) + abs($gate_y - $driver_y) }]
+}
+foreach gate $gates {
+  if { [rmr_feed_distance $gate] <= $gate_reach } {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest NULL
+  set nearest_distance 1e18
+  foreach other $gates {
+    if { $other == $gate || [rmr_feed_distance $other] > $gate_reach } {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr { abs($gate_x - $other_x) + abs($gate_y - $other_y) }]
+    if { $distance < $nearest_distance } {
+      set nearest_distance $distance
+      set nearest $other
+    }
+  }
+  if { $nearest == "NULL" } {
+    utl::warn FLW 945 "[$gate getName]: no clock gate fed from close by"
+    continue
+  }
+  set pin [$gate findITerm CLK]
+  set old_net [$pin getNet]
+  $pin disconnect
+  $pin connect [[$nearest findITerm CLK] getNet]
+  utl::info FLW 946 "[$gate getName] clocked from [[$pin getNet] getName], beside [$nearest getName], in place of [$old_net getName]"
+}
+
 # SRAM clock pins
 # Each SRAM is a sink of the register tree at the leaf level: a buffer of the
 # leaf buffers' type beside its clock pin, fed from the net that feeds the
