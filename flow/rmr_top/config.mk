@@ -56,6 +56,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/rmr_top/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/rmr_top/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rmr_top/grt_pre.tcl
+
 # finish
 # The slice's GDS is merged in once it is routed. Before that the top's GDS
 # holds an empty slice cell.
