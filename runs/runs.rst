@@ -194,6 +194,78 @@ estimate.
      - 55.7%
      - 17.1%
      - ``slice_9.rst`` (ECO with a 40 ps setup margin and stronger skid clock gates)
+   * - slice 10
+     - 919a80f
+     - global route (clean checkout of d4f47bc)
+     - not read
+     - not read
+     - not read
+     - 173 (failed)
+     - not routed
+     - not read
+     - 53.0%
+     - 18.4%
+     - ``slice_10.rst`` (spine inputs registered at the pins, run 9's pin plan)
+   * - slice 11
+     - 919a80f
+     - global route
+     - +3.9 (placement)
+     - 0
+     - -2.5 (FF, placement)
+     - diverged, stopped
+     - not routed
+     - 4,057
+     - 53.0%
+     - 18.4%
+     - ``slice_10.rst`` (registered inputs below the shelf, outputs above)
+   * - slice 12
+     - 5baef65
+     - global route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - not read
+     - not read
+     - ``slice_10.rst`` (fallback without pin registers)
+   * - slice 13
+     - 919a80f
+     - global route
+     - not read
+     - not read
+     - not read
+     - 10 (failed)
+     - not routed
+     - not read
+     - not read
+     - not read
+     - ``slice_10.rst`` (every spine data pin below the shelf)
+   * - slice 14a
+     - 919a80f
+     - global route
+     - -149.0 (after repair)
+     - see record
+     - -135.4 (before repair)
+     - 0
+     - not routed
+     - 4,059
+     - 53.0%
+     - 18.5%
+     - ``slice_10.rst`` (walker pocket 18.16 um)
+   * - slice 14b
+     - 919a80f
+     - routed, GDS, sign-off before the ECO
+     - -121.2
+     - -6,276
+     - -6.0 (FF)
+     - 0
+     - 0 (router)
+     - not read
+     - 53.0% placed
+     - 18.5%
+     - ``slice_10.rst`` (clock gates fed from across the column moved)
    * - top 1
      - 42deb61
      - placement
@@ -278,5 +350,65 @@ estimate.
      - 78.3%
      - 12.7%
      - ``top_7.rst`` (on slice run 9d's views, the top's own tree, spine tree, packed queue manager pins)
+   * - top 8a
+     - a17a179
+     - global route
+     - -32.0 (tree)
+     - -257.0 (tree)
+     - +6.2 (tree, FF)
+     - 3 (failed)
+     - not routed
+     - not read
+     - 78.4%
+     - 9.4%
+     - ``top_8.rst`` (spine trunk repeaters, slice run 9's views)
+   * - top 8b
+     - a17a179
+     - global route
+     - not read
+     - not read
+     - not read
+     - 48 after 15 rounds, stopped
+     - not routed
+     - not read
+     - not read
+     - not read
+     - ``top_8.rst`` (repeaters clear of the west gap)
+   * - top 9
+     - a17a179
+     - global route
+     - -22.8 (tree)
+     - -42.7 (tree)
+     - +2.5 (tree, FF)
+     - 1 (failed)
+     - not routed
+     - not read
+     - not read
+     - not read
+     - ``top_9.rst`` (interim views of slice 14a)
+   * - top 10
+     - a17a179
+     - global route
+     - +26.9 (tree)
+     - 0 (tree)
+     - +2.9 (tree, FF)
+     - 1 (failed)
+     - not routed
+     - 1,736
+     - 78.4%
+     - not read
+     - ``top_9.rst`` (interim views of slice 14b)
+   * - top 10b
+     - a17a179
+     - global route
+     - -2.4
+     - -2.4
+     - -106.9 (FF, repair stopped)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - not read
+     - ``top_9.rst`` (M6 and M7 at 15% reserve)
 
 The top's utilization counts the four slices as macros.

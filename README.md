@@ -14,59 +14,62 @@ macros in all.
 The routed top of the first full pass (run top 6): four slices with the
 spine channel between the west and east pairs, the top's logic in the north
 strip, the replica port buffers in the side strips, and the keep-out at the
-north-east corner. The routed slice of this pass (run slice 9e) is in
+north-east corner. The routed slice of the second pass (run slice 9e) is in
 `runs/slice_route.png`: the header store as the one full-height column with
 its cell-free channels in pink, the other SRAMs on a shelf along the north
 edge, flops in green and filler in blue.
 
-**Status: not signed off.** RTL freeze: commit a17a179 (see the
-specification, RTL freeze). The second pass redrew the slice's floorplan
-from its data flow, built its own clock trees at both levels, and added an
-ECO stage. The slice now routes clean and passes routing, DRC, LVS, IR,
-power and the rest of the sign-off command's checks; after its ECO it still
-misses setup by 87.9 ps, port skew at FF by 2.6 ps and slew on 27 pins (run
-slice 9f, the committed ECO). The top was laid out again on the routed
-slice and routed to 0 violations (run top 7), but it has no sign-off or flat
-timing yet. No level gives SIGNOFF PASS, and no `make signoff` run from a
-clean checkout has been made. The figures below come from development
-runs of the flow as committed in this pass (commit f46b759 and after);
-the run records name where a run's scripts differed, such as the first ECO
-form of slice run 9e and the delay chain's net names of top run 7.
-The open items are listed below and in `signoff/pending`.
+**Status: not signed off.** No level gives SIGNOFF PASS, and no `make
+signoff` run from a clean checkout has completed, so there is no release.
+The RTL is the freeze (a17a179) with two timing changes of this pass: the
+slice registers every spine input but `rst` at its pins (commit 919a80f,
+first replica 10 cycles of 11), and the merge keeps its own copy of the line
+select for the header store's high half (5baef65). Flat timing of the second
+pass (top run 7 on slice run 9f) had shown that the spine's data reached the
+slices over a window of 454 ps, wider than any unregistered input could
+hold. With the pin registers, the top after its tree meets setup by 26.9 ps
+with 309 hold buffers in place of 2,075 (top run 10), and its global route
+ends without overflow (10b). The slice with the pin registers routes to 0
+violations and passes LVS and routing (slice run 14b), but misses setup by
+121.2 ps before its ECO, in the skid's parity bits. The figures below come
+from development runs of the committed flow (commit 800ca19 and the records
+named); the open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (table and records in
 `runs/`); they come from development builds of the committed flow, not from
 one `make signoff` run. Figures that rest on the SRAMs' typical-only timing
-view or on the slice's timing views are estimates.
+view or on the slice's timing views are estimates. Slice run 14b is the
+routed database before its ECO; its ECO was still running when this table
+was written.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice -87.9 ps after the ECO (-61.7 ps after its first form, -18.9 ps before it); top -119.5 ps at global route, spine register into the south-east slice | sign-off of slice 9f, 9e and 9d (RTL a17a179); top 7 |
-| hold at SS and FF | >= 0 | slice +7.4 ps after the ECO (-16.7 ps before it); top +6.7 ps at global route | slice 9f, 9d; top 7 |
-| clock pin slew at TT | <= 60 ps | slice 25.0 ps | slice 9e |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice: passes at SS and TT, 47.0 ps at FF on the skid's first entry | slice 9f |
-| replica rate | 1000 per mille | 1000 | bench workload in the slice's sign-off, slice 9e (RTL a17a179) |
-| first replica | <= 11 cycles | 9 | bench workload, slice 9e |
-| slice utilization | 52% | 52.0% placed, 55.7% routed (168.48 x 108.0 um) | slice 9a (placed), 9e |
-| slice die area | <= 18,200 um2 | 18,195.8 um2 | slice 9e (goal check passes) |
-| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | top 6 and top 7 (same floorplan) |
-| SLVT share of cells | <= 28% | slice 17.1% of 27,540 cells | slice 9f |
-| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5, 0 global-route overflows, 0 router and sign-off markers | slice 9d, 9e |
-| static IR drop | 1% slice, 2% top | slice 0.84% at 38.3 mW | sign-off of slice 9f |
-| coverage | 90% lines and branches | slice 100% | sign-off of slice 9e |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 after four tests added for the survivors of slice 9d's run | `signoff run --only mutants` on commit ea382cb |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 25 passed, open on slack, clocks (port skew at FF), electrical (27 slew pins) and record, with routing, DRC and LVS clean; top routed to 0 violations on the routed slice (run top 7) but not yet signed off | slice 9f; top 7 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice -121.2 ps before the ECO, override read data into the skid's parity bits, 504 endpoints (-87.9 ps after the ECO of run 9f); top +26.9 ps after the tree, -2.4 ps at global route after repair, on interim slice views | sign-off of slice 14b and 9f; top 10 and 10b |
+| hold at SS and FF | >= 0 | slice -6.0 ps at FF on 16 skid endpoints before the ECO; top +2.9 ps after the tree, and at global route its repair stopped at -106.9 ps on a slice's `live_mask` pin, where the slices ask for the top's data 40 ps after their clock | slice 14b; top 10, 10b |
+| clock pin slew at TT | <= 60 ps | slice 105.1 ps on one skid flop, every other pin within | slice 14b |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 71.0 ps at SS (70.5 TT, 69.6 FF), the skid's first entry, 28 of 997 | slice 14b |
+| replica rate | 1000 per mille | 1000 | bench workload, CI of 3f13da5 |
+| first replica | <= 11 cycles | 10 | bench workload, CI of 3f13da5 |
+| slice utilization | 52% | 53.0% placed, 56.2% routed | slice 14b |
+| slice die area | <= 18,200 um2 | 18,195.8 um2 | slice 9e (outline unchanged) |
+| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | top 6 to top 10 (same floorplan) |
+| SLVT share of cells | <= 28% | slice 18.7% of 27,265 cells, routed | slice 14b |
+| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5, 0 global-route overflows and 0 router markers; top 0 global-route overflows | slice 14b; top 10b |
+| static IR drop | 1% slice, 2% top | slice 2.13% (VDD) and 1.28% (VSS), worst at the shelf's foot under the group head; 0.84% at 38.3 mW in run 9f | sign-off of slice 14b and 9f |
+| coverage | 90% lines and branches | passes at both levels | CI of 3f13da5 |
+| mutants | 85% of 30, 70% of 20 in control | 50 of 51 caught at the top, one equivalent | `signoff run --only mutants` at the top on the RTL of 919a80f |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN before its ECO: slack, clocks and electrical fail, with LVS, routing, equivalence and the rest passing; top not routed on the current slice | slice 14b; top 10b |
 
 ## Own checks
 
 | Check | Command | Last result |
 |---|---|---|
-| four-state reset, in mid-traffic too (R9) | `make fourstate` | passes on the RTL of a17a179 (CI) |
-| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | passes on the slice after its ECO: 4 chains of 1,410 flops, 200 of 200 bits each (slice 9e); the top was not rerun on this pass |
-| floorplan, scan and layer targets | `scripts/check_floorplan.py` | slice after its ECO: 1 failed, utilization 55.7% against 52 +- 3, every other check passes (slice 9e and 9f); top placement of run 7: 0 failed |
-| flat timing across both levels | `scripts/flat_timing.sh` | fails: on slice 9f and top 7 it stopped reading the top's SPEF, whose clock delay chain named its nets like its buffers (fixed in the script, top to be run again); the first pass failed on timing (setup -480.8 ps, hold -336.2 ps at SS, inside the slice) |
+| four-state reset, in mid-traffic too (R9) | `make fourstate` | passes on the RTL of 919a80f (CI of 3f13da5) |
+| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | passed on the slice after its ECO in slice run 9e (4 chains of 1,410 flops, 200 of 200 bits each); not rerun on slice run 14b, whose pin registers lengthen the chains, nor on any top since run 6 |
+| floorplan, scan and layer targets | `scripts/check_floorplan.py` | routed slice 14b before its ECO: 1 failed, utilization 56.2% against 52 +- 3; every other check passes, with 4 chains of 1,509 flops traced and SLVT at 18.7% of cells; top placement of run 7: 0 failed |
+| flat timing across both levels | `scripts/flat_timing.sh` | fails on top run 7 and slice run 9f, with the top's SPEF extracted again under new net names: setup -103.8 ps at SS on the spine into the input buffer's parity, hold -7.2 ps at FF; this led to the pin registers, and it has not been run on a routed top since |
 
 ## Layout of the repository
 
@@ -118,32 +121,39 @@ is rebuilt from the committed files.
 This pass leaves these open. Each failing sign-off item stands in
 `signoff/pending` with its figure and cause.
 
-- The slice misses setup after its ECO, on the parity paths from the merge's
-  line select (`u_expander/p_first`) into the skid: -61.7 ps with a 5 ps
-  setup margin (run slice 9e), -87.9 ps with a 40 ps margin and stronger
-  clock gates on the skid (9f), whose earlier clock fixed port skew at SS and
-  TT but took the same time from these paths. The select's fan-out to the
-  whole line needs rebuilding before the ECO.
-- Port skew still misses at FF (47.0 ps against 44.4, the skid's first
-  entry) and 27 pins miss the slew limit (run slice 9f).
-- The slice's routed utilization is 55.7% against 52 +- 3%. About 2,200
-  hold buffers sit mostly on the spine inputs, whose minimum input delay is
-  still 0 at the tree's mean arrival. The one rebudget from flat timing sets
-  it from the top's earliest arrival.
-- The top on the routed slice (run top 7) misses setup by 119.5 ps at global
-  route, from the spine register into the south-east slice's `pkt_hdr`
-  pins: the spine's planned tree drives its 115 um trunk from one buffer,
-  and the spine register is clocked 80 ps later than the slices' insertion
-  delay asks (`runs/top_7.rst`). If a trunk with repeaters and a balanced
-  spine clock gate do not close it, the register stage on the spine near the
-  slices is the fix, as an RTL change.
-- Top run 7 routed to 0 violations, but its SPEF cannot be read for flat
-  timing (its clock delay chain named its nets like its buffers, now fixed
-  in the script), its GDS holds the slice from before the ECO, and it has
-  no sign-off yet. The top's sign-off (levels, LVS, DRC, slack,
-  electrical), flat timing and the rebudget of the slice's ports wait for
-  the next top run.
-- No `make signoff` run from a clean checkout has been made, so there is no
-  release yet.
+- The slice misses setup by 121.2 ps before its ECO (slice run 14b), from
+  the override's read data into the skid entries' parity bits, on 504
+  endpoints; the worst path no longer starts at the merge's line select as
+  in run 9f. Moving the skid's far-fed clock gates next to their registers
+  (run 14b) also took away the late clock that these paths had been
+  borrowing. The ECO of run 14b was still in detailed routing when this was
+  written.
+- The slice's clocks miss port skew at every corner (71.0 ps at SS on the
+  skid's first entry, against 44.4) and clock pin slew on one skid flop
+  (105.1 ps at TT), and 51 pins miss the slew limit at SS (run 14b).
+- The slice's static IR drop rose to 2.13% on VDD (1% allowed) in run 14b,
+  from 0.84% in run 9f. The worst point is a clock buffer at the shelf's
+  foot under the group head, which the wider walker pocket moved 2.16 um
+  east; the grid there has not yet been checked against the new macro
+  position.
+- Global placement at a density of 0.60 leaves the south fifth of the slice
+  nearly empty (about 300 of 24,000 cells below y = 20 um), so the cells and
+  hold buffers crowd the shelf's foot, where global routing is tightest
+  (runs 10 to 14). A placement at 0.45 was started (slice run 15) to spread
+  them.
+- Hold buffers: 1,521 at the tree and 625 more at global route in slice
+  run 14b. In slice run 10 most of them sat on the inputs of the spine pin
+  registers, on scan shift paths between skewed clock branches and on the
+  header store's write data. The routed slice of run 14b fills 56.2% of its
+  core against 52 +- 3, the one failure of the floorplan check.
+- The top on the current slice was taken only to global routing (top run
+  10b, 0 overflows), on interim views from the slice's tree stage. Its hold
+  repair stopped at -106.9 ps at FF on a slice's `live_mask` pin: the slices
+  ask for spine data 40 ps after their clock, and the top's drivers must be
+  delayed to give it. The top's routing, sign-off, flat timing on the new
+  slice and the rebudget from it are open.
+- No `make signoff` run from a clean checkout has completed. One was started
+  on d4f47bc; its slice failed global routing (slice run 10) and the run was
+  stopped. There is no release yet.
 - The tbl_done bound of 12 cycles is checked at APB, exact only to one
   `pclk` period.
