@@ -266,6 +266,30 @@ estimate.
      - 53.0% placed
      - 18.5%
      - ``slice_10.rst`` (clock gates fed from across the column moved)
+   * - slice 14c
+     - 919a80f
+     - ECO on 14b, GDS, timing sign-off
+     - -102.1
+     - -2,107
+     - passes
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - not read
+     - ``slice_10.rst`` (ECO with a 40 ps setup margin)
+   * - slice 15
+     - 919a80f
+     - global route
+     - -357.4 (after repair)
+     - see record
+     - not read
+     - 0
+     - not routed
+     - not read
+     - not read
+     - 18.8% placed
+     - ``slice_10.rst`` (placement density 0.45, stopped)
    * - top 1
      - 42deb61
      - placement

@@ -94,3 +94,69 @@ than 25 um away onto the clock net of the nearest gate fed from close by::
 
 With that (run 14b), setup after the global route's repair is -71.3 ps on
 10 endpoints, all parity bits of the skid's entries.
+
+Run 14b, routed
+---------------
+
+Detailed routing ended with 0 violations. The sign-off of the routed
+database, before the ECO, gave SIGNOFF FAIL with 24 checks passing (LVS,
+DRC, routing, equivalence, crossings, power, gate-level simulation, bench
+and coverage among them)::
+
+    OPEN  slack        setup/func/SS: -0.12121 ns, u_override/u_ram/rd_out[57] to
+                       u_skid/g_entry[1].data[303]; 504 of 12622 endpoints miss
+                       hold/func/FF: -0.006024 ns, 16 skid endpoints
+    OPEN  clocks       port_skew/func/SS/clk: 0.070952 ns (at most 0.044445),
+                       u_skid/g_entry[0].data[254]; 28 of 997 port registers over
+                       slew/func/TT: 105.13 ps (at most 60), one skid flop
+    OPEN  electrical   slew/func/SS: 51 pins over, worst u_merge/_4155_/A2 0.4517 ns
+    FAIL  ir           drop/VDD: 2.126 % (at most 1) at clkbuf_3_7__f_clk_regs
+                       (143.91, 63.99); drop/VSS: 1.281 %
+
+The setup misses are the skid entries' parity bits again, now from the
+override's read data; the line select no longer leads the list. The IR drop
+is more than twice run 9f's (0.84%), at the shelf's foot under the group
+head, which the wider walker pocket moved 2.16 um east, and where the cells
+crowd. ``scripts/check_floorplan.py`` on the routed database fails only on
+utilization (56.2% against 52 +- 3) and traces the four chains of 1,509
+flops.
+
+Run 14c, the ECO of 14b
+-----------------------
+
+``make slice-eco`` on run 14b (40 ps setup margin, clock gates of late
+skid branches swapped to ICGx4) routed again to 0 violations. A sign-off of
+its timing alone (``--only parasitics,slack,clocks,electrical``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 14b
+     - 14c (ECO)
+   * - setup WNS at SS (ps)
+     - -121.2, 504 endpoints
+     - -102.1, 225 endpoints
+   * - hold WNS at FF (ps)
+     - -6.0, 16 endpoints
+     - passes
+   * - port registers from the mean (ps)
+     - 71.0 (SS)
+     - 69.1 (SS), 71.5 (TT), 71.9 (FF)
+   * - pins over the slew limit at SS
+     - 51
+     - 28
+
+The worst path is still ``u_override/u_ram/rd_out[57]`` into the skid's
+parity bit ``g_entry[1].data[303]``. The skid's first entry sits about 70 ps
+after the port registers' mean at every corner.
+
+Run 15, placement density 0.45
+------------------------------
+
+Run 15 repeated run 14b with ``PLACE_DENSITY = 0.45`` in place of 0.60, to
+spread the cells into the empty south fifth of the slice. Global routing
+ended without overflow, but the tree took 1,949 hold buffers (1,521) and
+setup on the global route after repair was -357.4 ps on 991 endpoints, all
+in the skid, against -71.3 ps. Spreading lengthened the skid's paths across
+the west region, so the run was stopped there and the density stays 0.60.

@@ -30,10 +30,12 @@ slices over a window of 454 ps, wider than any unregistered input could
 hold. With the pin registers, the top after its tree meets setup by 26.9 ps
 with 309 hold buffers in place of 2,075 (top run 10), and its global route
 ends without overflow (10b). The slice with the pin registers routes to 0
-violations and passes LVS and routing (slice run 14b), but misses setup by
-121.2 ps before its ECO, in the skid's parity bits. The figures below come
-from development runs of the committed flow (commit 800ca19 and the records
-named); the open items are listed below and in `signoff/pending`.
+violations and passes LVS, DRC and routing (slice run 14b), but misses setup by
+121.2 ps before its ECO and by 102.1 ps after it (runs 14b and 14c), in the
+skid's parity bits. The figures below come
+from development runs of the flow as committed in this pass (slice runs 14b
+and 14c on commit 3f13da5, top run 10b on 800ca19; the records name each
+run's changes); the open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,15 +43,14 @@ Figures are from the runs named in the last column (table and records in
 `runs/`); they come from development builds of the committed flow, not from
 one `make signoff` run. Figures that rest on the SRAMs' typical-only timing
 view or on the slice's timing views are estimates. Slice run 14b is the
-routed database before its ECO; its ECO was still running when this table
-was written.
+routed database before its ECO and 14c its ECO, signed off for timing only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice -121.2 ps before the ECO, override read data into the skid's parity bits, 504 endpoints (-87.9 ps after the ECO of run 9f); top +26.9 ps after the tree, -2.4 ps at global route after repair, on interim slice views | sign-off of slice 14b and 9f; top 10 and 10b |
-| hold at SS and FF | >= 0 | slice -6.0 ps at FF on 16 skid endpoints before the ECO; top +2.9 ps after the tree, and at global route its repair stopped at -106.9 ps on a slice's `live_mask` pin, where the slices ask for the top's data 40 ps after their clock | slice 14b; top 10, 10b |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice -102.1 ps after the ECO (-121.2 ps before it), override read data into the skid's parity bits, 225 endpoints; top +26.9 ps after the tree, -2.4 ps at global route after repair, on interim slice views | sign-off of slice 14c and 14b; top 10 and 10b |
+| hold at SS and FF | >= 0 | slice passes after the ECO (-6.0 ps at FF before it); top +2.9 ps after the tree, and at global route its repair stopped at -106.9 ps on a slice's `live_mask` pin, where the slices ask for the top's data 40 ps after their clock | slice 14c, 14b; top 10, 10b |
 | clock pin slew at TT | <= 60 ps | slice 105.1 ps on one skid flop, every other pin within | slice 14b |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice 71.0 ps at SS (70.5 TT, 69.6 FF), the skid's first entry, 28 of 997 | slice 14b |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 69.1 ps at SS (71.5 TT, 71.9 FF) after the ECO, the skid's first entry, 28 of 997 | slice 14c |
 | replica rate | 1000 per mille | 1000 | bench workload, CI of 3f13da5 |
 | first replica | <= 11 cycles | 10 | bench workload, CI of 3f13da5 |
 | slice utilization | 52% | 53.0% placed, 56.2% routed | slice 14b |
@@ -60,7 +61,7 @@ was written.
 | static IR drop | 1% slice, 2% top | slice 2.13% (VDD) and 1.28% (VSS), worst at the shelf's foot under the group head; 0.84% at 38.3 mW in run 9f | sign-off of slice 14b and 9f |
 | coverage | 90% lines and branches | passes at both levels | CI of 3f13da5 |
 | mutants | 85% of 30, 70% of 20 in control | 50 of 51 caught at the top, one equivalent | `signoff run --only mutants` at the top on the RTL of 919a80f |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN before its ECO: slack, clocks and electrical fail, with LVS, routing, equivalence and the rest passing; top not routed on the current slice | slice 14b; top 10b |
+| sign-off | SIGNOFF PASS at both levels | slice FAIL before its ECO (24 passed; IR fails, slack, clocks, electrical and record open, with LVS, DRC, routing and equivalence passing); after the ECO slack, clocks and electrical stay open (timing-only run); top not routed on the current slice | slice 14b, 14c; top 10b |
 
 ## Own checks
 
@@ -121,16 +122,16 @@ is rebuilt from the committed files.
 This pass leaves these open. Each failing sign-off item stands in
 `signoff/pending` with its figure and cause.
 
-- The slice misses setup by 121.2 ps before its ECO (slice run 14b), from
-  the override's read data into the skid entries' parity bits, on 504
-  endpoints; the worst path no longer starts at the merge's line select as
-  in run 9f. Moving the skid's far-fed clock gates next to their registers
-  (run 14b) also took away the late clock that these paths had been
-  borrowing. The ECO of run 14b was still in detailed routing when this was
-  written.
-- The slice's clocks miss port skew at every corner (71.0 ps at SS on the
-  skid's first entry, against 44.4) and clock pin slew on one skid flop
-  (105.1 ps at TT), and 51 pins miss the slew limit at SS (run 14b).
+- The slice misses setup by 102.1 ps after its ECO (slice run 14c; 121.2 ps
+  and 504 endpoints before it), from the override's read data into the skid
+  entries' parity bits, on 225 endpoints; the worst path no longer starts at
+  the merge's line select as in run 9f. Moving the skid's far-fed clock
+  gates next to their registers (run 14b) also took away the late clock
+  that these paths had been borrowing.
+- The slice's clocks miss port skew at every corner (69.1 to 71.9 ps on the
+  skid's first entry, against 44.4, after the ECO), clock pin slew on one
+  skid flop (105.1 ps at TT before the ECO), and 28 pins miss the slew limit
+  at SS after the ECO (runs 14b, 14c).
 - The slice's static IR drop rose to 2.13% on VDD (1% allowed) in run 14b,
   from 0.84% in run 9f. The worst point is a clock buffer at the shelf's
   foot under the group head, which the wider walker pocket moved 2.16 um
@@ -139,8 +140,10 @@ This pass leaves these open. Each failing sign-off item stands in
 - Global placement at a density of 0.60 leaves the south fifth of the slice
   nearly empty (about 300 of 24,000 cells below y = 20 um), so the cells and
   hold buffers crowd the shelf's foot, where global routing is tightest
-  (runs 10 to 14). A placement at 0.45 was started (slice run 15) to spread
-  them.
+  (runs 10 to 14). A placement at 0.45 (slice run 15) spread them and
+  routed globally without overflow, but setup on the global route fell to
+  -357.4 ps in the skid, so the density stays 0.60 and the crowding needs a
+  floorplan answer.
 - Hold buffers: 1,521 at the tree and 625 more at global route in slice
   run 14b. In slice run 10 most of them sat on the inputs of the spine pin
   registers, on scan shift paths between skewed clock branches and on the
