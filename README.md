@@ -158,5 +158,8 @@ This pass leaves these open. Each failing sign-off item stands in
 - No `make signoff` run from a clean checkout has completed. One was started
   on d4f47bc; its slice failed global routing (slice run 10) and the run was
   stopped. There is no release yet.
+- `doc/pin_plan.rst` still shows the pin plan of slice run 9f and top run
+  7; it is regenerated (`make pin-plan`) from the next final databases of
+  both levels.
 - The tbl_done bound of 12 cycles is checked at APB, exact only to one
   `pclk` period.
