@@ -14,10 +14,11 @@ macros in all.
 The routed top of the first full pass (run top 6): four slices with the
 spine channel between the west and east pairs, the top's logic in the north
 strip, the replica port buffers in the side strips, and the keep-out at the
-north-east corner. The routed slice of the second pass (run slice 9e) is in
-`runs/slice_route.png`: the header store as the one full-height column with
-its cell-free channels in pink, the other SRAMs on a shelf along the north
-edge, flops in green and filler in blue.
+north-east corner. The routed slice of this pass (run slice 14c, drawn by
+`flow/picture.py`) is in `runs/slice_route.png`: the header store as the one
+full-height column with its cell-free channels in pink, the other SRAMs on a
+shelf along the north edge, flops in green and filler in blue. The south
+fifth of the slice holds little but filler (see Open).
 
 **Status: not signed off.** No level gives SIGNOFF PASS, and no `make
 signoff` run from a clean checkout has completed, so there is no release.
