@@ -86,9 +86,11 @@ slice-final: slice-route
 SLICE_VIEWS = $(FLOW_BUILD)/rmr_slice/views
 # The top reads the views beside the slice it was built with.
 RMR_SLICE_VIEWS ?= $(SLICE_VIEWS)
-# The slice's final database is the ECO's once it has run.
-SLICE_FINAL = $(if $(wildcard $(FLOW_BUILD)/rmr_slice/results/asap7/rmr_slice/eco/6_final.spef),\
-  $(FLOW_BUILD)/rmr_slice/results/asap7/rmr_slice/eco,$(call results,rmr_slice))
+# The slice's final database is the ECO's once it has run. The line break
+# inside the condition leaves a space, which made RMR_ODB empty for the
+# views once the ECO existed (slice run 14c), so the result is stripped.
+SLICE_FINAL = $(strip $(if $(wildcard $(FLOW_BUILD)/rmr_slice/results/asap7/rmr_slice/eco/6_final.spef),\
+  $(FLOW_BUILD)/rmr_slice/results/asap7/rmr_slice/eco,$(call results,rmr_slice)))
 SLICE_VIEW_SOURCE = $(if $(wildcard $(SLICE_FINAL)/6_final.spef),\
   RMR_ODB=$(SLICE_FINAL)/6_final.odb RMR_SPEF=$(SLICE_FINAL)/6_final.spef,\
   $(if $(wildcard $(call results,rmr_slice)/4_cts.odb),\

@@ -68,13 +68,15 @@ collect() {
     done
 }
 
-step slice-layout make slice-eco slice-views
+# The views come from a make run of their own, which looks for the ECO's
+# database afresh.
+step slice-layout bash -c 'make slice-eco && make slice-views'
 
 # The slice's sign-off and scan run beside the top's layout, which needs
 # only the slice's views.
 step_background slice-signoff signoff_pass signoff/rmr_slice.toml --out build/signoff/rmr_slice -D slice_results=$slice_results
 step_background scan-slice tests/scan/run.sh rmr_slice
-step top-layout make top-final top-views
+step top-layout bash -c 'make top-final && make top-views'
 collect slice-signoff scan-slice
 
 step top-signoff signoff_pass signoff/rmr_top.toml --out build/signoff/rmr_top
