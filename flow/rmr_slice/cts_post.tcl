@@ -178,12 +178,31 @@ foreach gate $gates {
 # leaf buffer nearest to that pin. Where the SRAM then arrives later than
 # its lead allows, its buffer moves up the tree one level at a time, and the
 # level nearest the lead is kept.
-# The SRAMs are clocked 45 ps ahead of the registers that launch into or
-# capture from them, at the slow corner. The lead goes to the read paths into
-# the merge and the skid, and it takes most of the SRAMs' 50 ps input hold
-# off the hold buffers. The node banks' address inputs lose the same 45 ps.
-# RMR_SRAM_CLOCK_LEAD (ps) overrides it.
-set sram_lead [expr { [info exists ::env(RMR_SRAM_CLOCK_LEAD)] ? $::env(RMR_SRAM_CLOCK_LEAD) : 45 }]
+# The SRAMs are clocked ahead of the registers that launch into or capture
+# from them (their lead), at the slow corner. The lead goes to the read paths
+# into the merge and the skid, and it takes most of the SRAMs' 50 ps input
+# hold off the hold buffers; the SRAM's own input paths lose it.
+# - 45 ps for most SRAMs.
+# - 150 ps for the override table, whose read data runs through the merge's
+#   byte select and the parity tree into the skid's parity bits: on slice run
+#   14c (after its ECO, SS, extracted) that path missed by 102.1 ps with a
+#   lead of 26 ps, while the table's own inputs had 148.3 ps of setup slack
+#   and 174.4 ps of hold slack at SS (65.4 ps at FF), and its read data
+#   185.3 ps of hold slack at FF.
+# - 90 ps for the two header store halves, whose read data into the skid
+#   missed by 22.4 ps (high half) and passed by 15.5 ps (low half) on run
+#   14c, with 139.8 and 127.7 ps of setup slack on their inputs.
+# RMR_SRAM_CLOCK_LEAD (ps) sets every SRAM's lead instead.
+set ::sram_leads [dict create u_override/u_ram 150 u_header_hi/u_ram 90 u_header_lo/u_ram 90]
+proc rmr_sram_lead { name } {
+  if { [info exists ::env(RMR_SRAM_CLOCK_LEAD)] } {
+    return $::env(RMR_SRAM_CLOCK_LEAD)
+  }
+  if { [dict exists $::sram_leads $name] } {
+    return [dict get $::sram_leads $name]
+  }
+  return 45
+}
 set sram_tolerance 15
 set sram_buffers {}
 foreach entry $::rmr_sram_clocks {
@@ -226,6 +245,7 @@ estimate_parasitics -placement
 foreach entry $sram_buffers {
   lassign $entry inst buffer root
   set name [$inst getName]
+  set sram_lead [rmr_sram_lead $name]
   set target [expr { [rmr_partner_arrival $name] - $sram_lead }]
   set input [$buffer findITerm A]
   set best_feed [$input getNet]

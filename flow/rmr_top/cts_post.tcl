@@ -53,10 +53,20 @@ foreach entry $::rmr_slice_clocks {
 detailed_placement
 
 # register tree delay
-# The slices' registers are clocked their insertion delay after their clock
-# pin. The top's register tree is delayed by a chain of buffers at its root
-# until its mean arrival is that much later than the slice pins, so that
-# paths between the levels see the two trees balanced.
+# The slices' port registers are clocked some way after their clock pin, so
+# the top's register tree is delayed by a chain of buffers at its root. The
+# chain is as long as balances the hold slack of the paths between the levels
+# without hold buffers: the worst of the top's paths into the slices (which a
+# later top clock helps) against the worst of the slices' paths into the top
+# (which it hurts), each the worse of the slow and the fast corner, as the
+# slices' Liberty views give them. Setup across the levels has hundreds of
+# picoseconds to spare either way (top run 11: 474 ps into the slices and
+# 604 ps out of them at SS), while hold has a window of about 70 ps at FF.
+# Aiming the chain at the slices' mean insertion (their latest registers,
+# from max_clock_tree_path) had put the top's registers 456 ps after the
+# slice pins at SS but only 161 ps after them at FF, since a chain of small
+# buffers slows with the corner far more than the slices' tree of wide
+# buffers and wires, and 2,971 hold buffers followed (top run 11).
 proc rmr_slice_insertion { } {
   foreach library $::env(SLOW_LIB_FILES) {
     if { ![string match *rmr_slice* $library] } {
@@ -90,17 +100,49 @@ proc rmr_register_mean { } {
   return [expr { $sum / $count }]
 }
 
+# worst hold slack (ps) of the paths through pins, at either corner
+proc rmr_hold_worst { pins } {
+  set worst 1e9
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -through $pins] {
+      set slack [get_property $path slack]
+      if { $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  if { $worst == 1e9 } {
+    utl::error FLW 968 "no hold path through the slices' pins"
+  }
+  return $worst
+}
+set slice_inputs {}
+set slice_outputs {}
+foreach entry $::rmr_slice_clocks {
+  set name [[lindex $entry 0] getName]
+  foreach pin [get_pins $name/*] {
+    if { [get_property $pin direction] eq "input" && ![string match */clk [get_full_name $pin]] } {
+      lappend slice_inputs $pin
+    } elseif { [get_property $pin direction] eq "output" } {
+      lappend slice_outputs $pin
+    }
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(RMR_SDC)
 estimate_parasitics -placement
 set slice_arrival [get_property [get_pins [$first_slice getName]/clk] arrival_max_rise]
 set register_mean [rmr_register_mean]
-utl::info FLW 965 [format "slice pins %.1f ps, top registers %.1f ps, slice insertion %.1f ps" \
-  $slice_arrival $register_mean $insertion]
+set into [rmr_hold_worst $slice_inputs]
+set out_of [rmr_hold_worst $slice_outputs]
+utl::info FLW 965 [format "slice pins %.1f ps, top registers %.1f ps, slice insertion %.1f ps; hold into the slices %.1f ps, out of them %.1f ps" \
+  $slice_arrival $register_mean $insertion $into $out_of]
 
 # The chain goes between the root net and every load on it but the slice
-# trunk's head buffer. The slice pins come earlier as the chain takes the
-# root's loads off the port's net, so both ends are measured each round.
+# trunk's head buffer. Buffers are added while the paths into the slices are
+# the worse side; the last one is taken off again if it made the balance
+# worse.
 set loads {}
 foreach iterm [$root getITerms] {
   if { ![$iterm isOutputSignal] && [$iterm getInst] != $head } {
@@ -110,7 +152,8 @@ foreach iterm [$root getITerms] {
 lassign [[lindex $loads 0] getAvgXY] found chain_x chain_y
 set chain_net $root
 set chain 0
-while { $register_mean - $slice_arrival < $insertion - 10.0 && $chain < 40 } {
+set chain_buffers {}
+while { $into < $out_of && $chain < 40 } {
   set delay [rmr_new_buffer $delay_master "rmr_clk_delay_$chain" $chain_x $chain_y]
   # A net named as an instance makes the SPEF's internal nodes read as that
   # instance's pins.
@@ -123,18 +166,39 @@ while { $register_mean - $slice_arrival < $insertion - 10.0 && $chain < 40 } {
   foreach iterm $loads {
     $iterm connect $next_net
   }
+  lappend chain_buffers [list $delay $chain_net $next_net]
   set chain_net $next_net
   incr chain
   estimate_parasitics -placement
-  set slice_arrival [get_property [get_pins [$first_slice getName]/clk] arrival_max_rise]
-  set register_mean [rmr_register_mean]
+  set previous [expr { min($into, $out_of) }]
+  set into [rmr_hold_worst $slice_inputs]
+  set out_of [rmr_hold_worst $slice_outputs]
+  utl::info FLW 969 [format "%d delay buffers: hold into the slices %.1f ps, out of them %.1f ps" $chain $into $out_of]
+  if { min($into, $out_of) < $previous } {
+    # the last buffer overshot: take it off again
+    lassign [lindex $chain_buffers end] delay before after
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $after
+    foreach iterm $loads {
+      $iterm connect $before
+    }
+    set chain_net $before
+    incr chain -1
+    estimate_parasitics -placement
+    set into [rmr_hold_worst $slice_inputs]
+    set out_of [rmr_hold_worst $slice_outputs]
+    break
+  }
 }
 detailed_placement
 estimate_parasitics -placement
 set slice_arrival [get_property [get_pins [$first_slice getName]/clk] arrival_max_rise]
 set register_mean [rmr_register_mean]
-utl::info FLW 966 [format "%d delay buffers: slice pins %.1f ps, top registers %.1f ps, apart %.1f ps for %.1f" \
-  $chain $slice_arrival $register_mean [expr { $register_mean - $slice_arrival }] $insertion]
+utl::info FLW 966 [format "%d delay buffers: slice pins %.1f ps, top registers %.1f ps, apart %.1f ps (slice insertion %.1f); hold into the slices %.1f ps, out of them %.1f ps" \
+  $chain $slice_arrival $register_mean [expr { $register_mean - $slice_arrival }] $insertion $into $out_of]
 
 # constraints again, with port budgets against the built tree
 read_sdc $::env(RMR_SDC)
