@@ -312,12 +312,24 @@ before the tree is built, since the tree builder would otherwise give the
 SRAMs a tree of their own. After the tree, ``flow/rmr_slice/cts_post.tcl``
 gives each SRAM a buffer beside its clock pin. It starts from the net that
 feeds the nearest ungated leaf buffer and steps up the tree until the SRAM
-is clocked 45 ps ahead of the mean of the registers that write it and read
-it. That lead gives the read data (218 ps after the clock, 240 ps with the
-derate) more of the cycle and covers most of the SRAM's 50 ps of input
-hold. In trials on slice run 8's placement, no lead needed 2,659 hold
-buffers, and a 90 ps lead, which taps the tree near its root as the first
-pass did, put the port registers' skew at 49 ps against the 44 ps limit. The hook then reads the SDC again with
+is clocked ahead of the mean of the registers that write it and read it by
+its lead: 45 ps for the group head and the node banks, 90 ps for the two
+halves of the header store and 150 ps for the override table. The lead gives
+the read data (218 ps after the clock, 240 ps with the derate) more of the
+cycle and covers most of the SRAM's 50 ps of input hold, while the SRAM's
+own input paths lose it. In trials on slice run 8's placement, no lead
+needed 2,659 hold buffers, and a 90 ps lead for every SRAM, which taps the
+tree near its root as the first pass did, put the port registers' skew at
+49 ps against the 44 ps limit. The longer leads are given only where the
+read path needs them. On slice run 14c (routed, after its ECO) the
+override table's read data into the skid's parity bits, through the merge's
+byte select and the parity tree, missed by 102.1 ps with a lead of 26 ps,
+while the table's inputs had 148.3 ps of setup slack at SS and 65.4 ps of
+hold slack at FF; the header store's high half missed by 22.4 ps with
+139.8 ps to spare on its inputs. With those leads (slice run 16, on run
+14's placement) setup at global route was -83.4 ps on 54 endpoints before
+repair and +0.1 ps after it, against -137.9 ps on 609 and -71.3 ps in run
+14b. ``RMR_SRAM_CLOCK_LEAD`` sets one lead for every SRAM in trials. The hook then reads the SDC again with
 ``::clock_tree_built`` set, so that the port budgets count from the tree's
 mean arrival, and repairs setup and hold (``SKIP_CTS_REPAIR_TIMING = 1``).
 Clock wires are estimated with M5's resistance in both the tree and global
@@ -354,15 +366,35 @@ The top therefore builds its slices' clock itself. ``flow/rmr_top/cts_pre.tcl``
 takes the slice clock pins off the clock net, so the tree builder makes a
 register tree alone. ``flow/rmr_top/cts_post.tcl`` then feeds the four slice
 pins from the clock port's net through two BUFx24, one beside the port and
-one at the middle of the four pins, which all face the spine. It reads the
-slices' insertion delay from their slow view (the mean of the rising and
-falling ``max_clock_tree_path``, 440.3 ps for slice run 9) and puts a chain
-of BUFx2 between the port's net and the register tree until the top's
-registers are that much later than the slice pins. Both ends are measured
-after each buffer, since the slice pins get earlier as the chain takes the
-root's loads off the port's net. In top run 7 the chain took 18 buffers: the
-slice pins are clocked at 270.9 ps and the top's registers at 720.0 ps on
-average, 449.2 ps apart. ``pclk`` gets its own small tree in the north
+one at the middle of the four pins, which all face the spine. It then
+puts a chain of BUFx2 between the port's net and the register tree, so that
+the top's registers are clocked some way after the slice pins, as the
+slices' port registers are. Up to top run 11 the chain was as long as made
+the top's registers as much later than the slice pins as the slices'
+insertion delay from their slow view (the mean of the rising and falling
+``max_clock_tree_path``, 440.3 ps for slice run 9, 438.7 ps for run 14c).
+That figure is the slices' latest registers, not their port registers, and
+a chain of small buffers slows with the corner far more than the slices'
+tree of wide buffers and wires: on run 14c's views the top's registers
+stood 456 ps after the slice pins at SS but only 161 ps after them at FF,
+2,971 hold buffers went in after the tree, and the hold repair at global
+route stopped at -191.5 ps (top run 11). The chain is now as long as
+balances the hold slack of the two directions without hold buffers: after
+each buffer the hook reads the worst hold slack of the paths into the
+slices, which a later top clock helps, and of the paths out of them, which
+it hurts, each at the worse of SS and FF on the slices' Liberty views, and
+it stops where the worse of the two is best. Setup across the levels has
+hundreds of picoseconds to spare (474 ps into the slices and 604 ps out of
+them at SS in top run 11). In top run 11b the chain took 14 buffers, with
+-53.0 ps into the slices and -37.9 ps out of them before repair; setup
+after the tree was -5.6 ps (-64.4 ps in run 11), and the hold repair at
+global route ended at -17.3 ps on one scan input where run 11's stopped at
+-191.5 ps. The two directions still have less than no common window at the
+chain's best length: the slices' port registers lie up to 69.1 ps from
+their mean (slice run 14c, port skew in ``signoff/pending``), and the
+top's registers on the two sides were clocked at 347.7 ps (ungated) and
+406.6 ps (behind a clock gate) at FF in top run 11, the pair of paths
+looked at. Both spreads are open. ``pclk`` gets its own small tree in the north
 strip.
 
 Repair after the tree runs in the flow mode, where ``scan_en`` is free, so

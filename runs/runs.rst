@@ -290,6 +290,18 @@ estimate.
      - not read
      - 18.8% placed
      - ``slice_10.rst`` (placement density 0.45, stopped)
+   * - slice 16
+     - 919a80f
+     - global route
+     - +0.1 (after repair)
+     - 0
+     - +6.1 (after repair)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - not read
+     - ``slice_16.rst`` (SRAM leads of 150 and 90 ps)
    * - top 1
      - 42deb61
      - placement
@@ -434,5 +446,29 @@ estimate.
      - not read
      - not read
      - ``top_9.rst`` (M6 and M7 at 15% reserve)
+   * - top 11
+     - a17a179
+     - global route
+     - -64.4 (tree)
+     - -119.5 (tree)
+     - stopped at -191.5 (global route)
+     - 0
+     - not routed
+     - 1,783
+     - 78.4%
+     - 6.4%
+     - ``top_11.rst`` (slice run 14c's views, ended by hand)
+   * - top 11b
+     - a17a179
+     - global route
+     - +0.2
+     - 0
+     - +6.0
+     - 0
+     - not routed
+     - 1,767 (tree)
+     - 78.4%
+     - 6.5% (tree)
+     - ``top_11.rst`` (delay chain balancing hold across the levels)
 
 The top's utilization counts the four slices as macros.
