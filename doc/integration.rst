@@ -12,10 +12,10 @@ signals on M2 to M7 and carries its power mesh on M8 and M9. Every pin
 position is in the pin plan (``doc/pin_plan.rst``), and the behaviour at the
 ports is in *Embroidery-RMR interface*.
 
-The block is not signed off. Figures below come from the first full pass
-(slice run 8 and top run 6, records in ``runs/``) unless a row says
-otherwise, and every one of them will be replaced by the closing sign-off
-run. The open items are listed at the end.
+The block is not signed off: neither level gives SIGNOFF PASS. Figures
+below come from release 1.0, the ``make signoff`` run of commit c32b227
+(slice run 18 and top run 12, record in ``runs/release_1.rst``), unless a
+row says otherwise. The open items are listed at the end.
 
 Clocks
 ------
@@ -52,24 +52,26 @@ Those crossings are bounded at 888.9 ps by ``set_max_delay
 -ignore_clock_latency`` with hold cut, so the chip needs no clock group or
 false path between ``clk`` and ``pclk``.
 
-Insertion delay of the slice, as its hand-off Liberty gives it
-(``max_clock_tree_path`` of ``clk``, rising and falling, from slice run 8):
+Insertion delay of the slice, as its timing views give it (``clk``,
+rising and falling, from slice run 18 of release 1.0). The latest path is
+the slice's latest registers; the earliest is the SRAM clock pins, which
+are clocked ahead of their registers (see *Implementation flow*, Clock tree in the slice).
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Rise (ps)
-     - Fall (ps)
+     - ``max_clock_tree_path`` rise, fall (ps)
+     - ``min_clock_tree_path`` rise, fall (ps)
    * - SS
-     - 703.6
-     - 753.3
+     - 408.6, 446.4
+     - 163.1, 184.5
    * - TT
-     - 608.8
-     - 672.4
+     - 338.1, 368.1
+     - 129.9, 139.9
    * - FF
-     - 553.0
-     - 621.9
+     - 299.9, 327.3
+     - 110.5, 115.8
 
 Resets
 ------
@@ -131,7 +133,7 @@ There are 20 chains. Chains 0 to 15 pass straight through the slices
 (chain ``i`` is chain ``i % 4`` of slice ``i / 4``), and the top adds chains
 16 to 18 on ``clk`` and chain 19 on ``pclk``. Synchronizer stages are on no
 chain. Lengths are counted from the chain plans that the stitch wrote
-(``scan_chains.txt`` of slice run 8 and of top run 6):
+(``scan_chains.txt`` of slice run 18 and of top run 12, release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -145,22 +147,22 @@ chain. Lengths are counted from the chain plans that the stitch wrote
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``u_slice0``, its chains 0 to 3
      - ``clk``
-     - 1,410
+     - 1,509
    * - 4 to 7
      - ``scan_in[7:4]``, ``scan_out[7:4]``
      - ``u_slice1``
      - ``clk``
-     - 1,410
+     - 1,509
    * - 8 to 11
      - ``scan_in[11:8]``, ``scan_out[11:8]``
      - ``u_slice2``
      - ``clk``
-     - 1,410
+     - 1,509
    * - 12 to 15
      - ``scan_in[15:12]``, ``scan_out[15:12]``
      - ``u_slice3``
      - ``clk``
-     - 1,410
+     - 1,509
    * - 16, 17, 18
      - ``scan_in[18:16]``, ``scan_out[18:16]``
      - top
@@ -172,9 +174,10 @@ chain. Lengths are counted from the chain plans that the stitch wrote
      - ``pclk``
      - 230
 
-The longest chain is 1,410 flops, 14.1 us of shift at 100 MHz. The scan
-shift simulation (``tests/scan/run.sh``) passes through all 20 chains of the
-final netlists of slice run 8 and top run 6.
+The longest chain is 1,509 flops, 15.1 us of shift at 100 MHz (the slice
+registers its spine inputs at its pins, 99 flops a chain more than before).
+The scan shift simulation (``tests/scan/run.sh``) passes through all 20 chains
+of the final netlists of slice run 18 and top run 12.
 
 Power
 -----
@@ -218,24 +221,26 @@ drops add: 1% inside a slice and 2% at the top. At the typical corner's
      - Run
    * - slice
      - 1%
-     - 0.70%
-     - 0.73%
-     - 38.7 mW
-     - sign-off of slice run 8
+     - 2.16%
+     - 1.34%
+     - 39.6 mW (SRAMs 33.5 mW, clock 3.4 mW, leakage 0.9 mW)
+     - sign-off of slice run 18 (release 1.0)
    * - top
      - 2%
-     - 0.67%
-     - 0.64%
-     - 2.71 mW, the top's own cells only
-     - sign-off of top run 6
+     - 2.23%
+     - 2.40%
+     - 160.5 mW for the block: the four slices 158.3 mW, the top's own cells 2.2 mW
+     - sign-off of top run 12 (release 1.0)
 
 Sign-off takes the power at 0.7 V from the activity of the testbench's
 workload run, and the slice's limits fix the SRAMs at 1.5 mW per 256x32,
-2 mW per 256x64 and 3.5 mW per 256x128. Note that the top's run counts the
-four slices at 0 W, because their Liberty views carry no power, so the top's
-drop does not yet include the slices' current through its mesh. The block's
-power has therefore not been measured as a whole. Four slices and the top's
-own cells add up to about 158 mW.
+2 mW per 256x64 and 3.5 mW per 256x128. The top's sign-off counts each
+slice at its own run's power, so the top's drop carries the slices' current
+through its mesh. Both levels miss their share, and the sums (4.39% on VDD
+and 3.74% on VSS, taken as if the worst points coincided) miss the 3% too. Inside the
+slice the cause is the cell grid's 1 um SRAM halo, which leaves the rows
+along the SRAM shelf's foot without vias to M5; a narrower halo is
+committed after release 1.0 and not yet routed (``runs/slice_16.rst``).
 
 Keep-out
 --------
@@ -288,7 +293,9 @@ database stops it with the name of the file and the target that builds it
 ``build/handoff/MANIFEST.txt`` lists every file with its size, its SHA-256,
 its target and the databases it was made from, and it is written only when
 every view is there and the top's GDS holds the same slice layout as the
-slice's GDS. The views below were made so from slice run 8 and top run 6.
+slice's GDS. For release 1.0 the views were made so by the last step of
+the ``make signoff`` run of c32b227, from the databases of slice run 18
+(its ECO) and top run 12.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +353,7 @@ ASAP7 in this kit has one RC extraction set. ``6_final.spef`` is OpenRCX's
 extraction with the platform's rules (``rcx_patterns.rules``, one process
 corner), so the three SPEF files of a level are the same extraction under
 each corner's name, with the same SHA-256 in the manifest. Sign-off's own
-extraction of slice run 8 gives 62.51 pF of wire capacitance at SS, TT and
+extraction of slice run 18 gives 48.58 pF of wire capacitance at SS, TT and
 FF alike. The top's SPEF covers the top's nets only. To time the block flat,
 read both netlists, the top's SPEF, and the slice's SPEF once for each copy
 (``read_spef -path u_sliceN``), as ``scripts/flat_timing.sh`` does.
@@ -364,19 +371,20 @@ capacitance in fF, the units of the ASAP7 Liberty, and the file sets no
 units. The written reason of every exception is beside it in
 ``constraints/rmr_top.sdc`` and ``constraints/rmr_slice.sdc``. Read back in
 OpenSTA with only the hand-off files and the kit's libraries, the slice's
-``func`` SDC gives setup -481.5 ps and hold -257.9 ps at SS, the figures of
-slice run 8's sign-off.
+``func`` SDC of slice run 8 gave setup -481.5 ps and hold -257.9 ps at SS,
+the figures of that run's sign-off; this read-back was not repeated on
+release 1.0.
 
 Port delays and loads are the block's own budgets, with a BUFx2 driver and
 10 fF on every port. The chip's timing replaces them with the real
 neighbours, the queue manager, the parsers and the APB master.
 
-First pass figures
-------------------
+Release 1.0 figures
+-------------------
 
-These will all be replaced by the closing sign-off run. Figures on the
-SRAMs' typical view, on global-route parasitics or on interim slice views
-are estimates.
+From the ``make signoff`` run of c32b227 (slice run 18, top run 12).
+Figures on the SRAMs' typical view and the top's timing through the
+slices' Liberty views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -386,31 +394,33 @@ are estimates.
      - Top
      - Flat
    * - setup WNS at SS, ``func``
-     - -481.5 ps (sign-off, slice run 8)
-     - -20.9 ps at global route (top run 6); +25.8 ps at sign-off of top run 4
-     - -480.8 ps, inside the slice
+     - -30.1 ps, 15 endpoints, the override table's read data into the skid
+     - -35.3 ps, 2 endpoints, ``scan_in[14]`` into a slice's scan input
+     - -51.2 ps, a path from the top into a slice
    * - hold WNS
-     - -257.9 ps at SS (sign-off, slice run 8)
-     - -1.1 ps at SS at global route (top run 6); -24.3 ps at FF at sign-off of top run 4
-     - -336.2 ps at SS
+     - +8.6 ps (FF)
+     - -15.6 ps (SS), 1 endpoint, ``scan_in[17]``
+     - -55.6 ps at SS (``scan_in[17]``, inside the top), -0.3 ps at FF (top into a slice)
+   * - sign-off verdict
+     - SIGNOFF OPEN (ir, slack, clocks, electrical, record)
+     - SIGNOFF FAIL (ir, clocks; drc and lvs marked failed by stale pending rows, 0 DRC violations and LVS clean; slack, electrical, levels, record open)
+     -
    * - DRC, LVS
-     - 14 DRC errors, 4 shorts (slice run 8)
-     - not yet judged with the routed slice merged (top run 6)
+     - 0 violations, LVS clean
+     - 0 violations, LVS clean, the slice's GDS merged
      -
    * - utilization, routed
-     - 54.7% (slice run 8)
-     - 78.2%, slices as macros (top run 6)
+     - 56.3%
+     - 78.6%, slices as macros
      -
    * - cells
-     - 24,881 (slice run 8)
-     - 11,051 of its own at global route, 110,575 in the block (top run 6)
+     - 27,749 placed
+     - 12,659 placed of its own, 123,655 in the block
      -
    * - SLVT share
-     - 17.1%
-     - 7.6% of the top's own cells, 16.2% of the block
+     - 17.0%
+     - 6.5% of the top's own cells, 15.9% of the block
      -
-
-Flat timing ran on the final netlists and SPEF of slice run 8 and top run 6.
 
 Open items
 ----------
@@ -418,29 +428,33 @@ Open items
 Every failing sign-off item stands in ``signoff/pending`` with its figure.
 For integration the following matter:
 
-- Slice run 9 redrew the macro plan and routes clean (0 router and sign-off
-  markers, DRC and LVS clean). After its ECO (run 9e) it still misses setup
-  by 61.7 ps at SS, port skew by 5.7 ps and slew on 18 pins. The figures in
-  this document are from the first full pass until the closing run replaces
-  them.
-- Top run 7 was laid out again on slice run 9's views with the top's own
-  clock tree. At global route it misses setup by 119.5 ps from the spine
-  register into the south-east slice's ``pkt_hdr`` pins
-  (``runs/top_7.rst``). Its sign-off has not been run yet.
-- The top's IR figure counts the slices at 0 W, so the 2% share at the top
-  is not yet shown with the slices' current.
-- The top's Liberty gives ``clk`` a ``max_clock_tree_path`` of 210.3 ps
-  (rise, SS) below its ``min_clock_tree_path`` of 447.5 ps (hand-off of top
-  run 6). This is not understood yet, so the chip's tree should not be
-  balanced on the top's view until it is.
-- In ``shift``, an OpenSTA session on the hand-off files leaves 5,067
-  endpoints of the slice unconstrained, mostly the scan inputs of gated
-  datapath registers, and its figures change with the order in which the
-  Liberty files are read. The source SDC in the same session gives the same
-  figures as the hand-off SDC. Sign-off's own ``shift`` session constrains
-  every endpoint (slice run 8). Until this is settled, the ``shift``
-  figures are sign-off's.
-- The slice's port budgets have not yet been rebudgeted from flat timing.
-- ``make top-eco`` now removes every signal wire and routes again from the
-  kept global routes, as the slice's ECO does, but it has not been run on
-  the top since.
+- Neither level is signed off (see the table above and the README's
+  release section).
+- The static drop misses at both levels (slice 2.16%, top 2.40%), so the
+  chip's supply plan should not count on the 3% split until a slice with
+  the narrower SRAM halo in its cell grid is signed off.
+- The top's clock pins on the spine registers reach 125.6 ps of slew at TT
+  (5 pins), and the slice's port registers on the skid's first entry lie
+  up to 60.4 ps from the mean; the slices' Liberty views carry that spread.
+- Two scan inputs miss at the top in ``func`` (setup -35.3 ps on
+  ``scan_in[14]``, hold -15.6 ps on ``scan_in[17]``); in ``shift`` at
+  100 MHz the same hold miss stands.
+- The slice's port budgets have not been changed from flat timing; the
+  tables in ``doc/budgets.rst`` give the flat arrivals against them.
+- The top's Liberty of release 1.0 gives ``clk`` a ``min_clock_tree_path``
+  of 174.6 ps and a ``max_clock_tree_path`` of 652.1 ps (rising, SS): the
+  slice clock pins and the top's registers behind the delay chain. (Top
+  run 6's hand-off had the two the wrong way round; that no longer shows.)
+- Flat timing and the top's own sign-off on the slices' Liberty views
+  differ by more than a few picoseconds: at SS setup -51.2 ps flat against
+  -35.3 ps, hold -55.6 ps flat against -15.6 ps on the same scan input path
+  inside the top, and by up to 25 ps elsewhere (``doc/budgets.rst`` gives
+  them per interface). The reason has not yet been traced, so the abstract
+  should not be trusted closer than that.
+- In ``shift``, an OpenSTA session on the hand-off files of slice run 8 left
+  5,067 endpoints of the slice unconstrained, mostly the scan inputs of
+  gated datapath registers; sign-off's own ``shift`` session constrains
+  every endpoint. This was not looked at again on release 1.0, so the
+  ``shift`` figures are sign-off's.
+- ``make top-eco`` has not been run on the top since top run 6; release
+  1.0's top has no ECO.

@@ -302,6 +302,30 @@ estimate.
      - not read
      - not read
      - ``slice_16.rst`` (SRAM leads of 150 and 90 ps)
+   * - slice 17
+     - 919a80f
+     - global route, stopped in detailed routing
+     - -25.0 (after repair)
+     - see record
+     - -25.9 (after repair)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - not read
+     - ``slice_16.rst`` (cell grid with a 0.2 um SRAM halo)
+   * - slice 18
+     - 919a80f
+     - routed, ECO, GDS, sign-off (release 1.0)
+     - -30.1
+     - -289.3
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,567
+     - 56.3% routed
+     - 17.0%
+     - ``release_1.rst`` (make signoff of c32b227)
    * - top 1
      - 42deb61
      - placement
@@ -470,5 +494,17 @@ estimate.
      - 78.4%
      - 6.5% (tree)
      - ``top_11.rst`` (delay chain balancing hold across the levels)
+   * - top 12
+     - a17a179
+     - routed, GDS, sign-off (release 1.0)
+     - -35.3
+     - -39.5
+     - -15.6 (SS)
+     - 0
+     - 0
+     - 1,801
+     - 78.6%
+     - 6.5%
+     - ``release_1.rst`` (make signoff of c32b227)
 
 The top's utilization counts the four slices as macros.

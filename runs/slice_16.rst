@@ -63,8 +63,9 @@ Results
      - 513 (hold +6.1 ps after repair)
 
 The global route step took 67 minutes at 4 threads, most of it in hold
-repair. Run 16 was not routed on its own: the same change is routed in the
-closing ``make signoff`` run.
+repair. Run 16 was not routed on its own. The closing ``make signoff`` run
+(slice run 18, ``release_1.rst``) repeats it to the same figures up to
+global route and takes it on to sign-off.
 
 The grid at the shelf's foot (run 17)
 -------------------------------------
@@ -101,4 +102,20 @@ flow's own drop analysis run at SS on the extracted parasitics:
 The worst point moved to a cell of the expander at (91.7, 62.4), under the
 joint of the override table and node bank 0. This analysis is the flow's,
 at SS; sign-off reads the drop at TT and read 2.13% where this read 3.49%,
-so the new figures are estimates until run 17 is routed and signed off.
+so the new figures are estimates until a slice with the new grid is routed
+and signed off.
+
+Run 17 built the slice from its floorplan with the new grid, at 4 threads.
+Its placement differs from run 16's in detail. Global route: 0 overflows;
+setup -104.5 ps on 65 endpoints before repair (``rep_data[244]``) and
+-25.0 ps after it; hold repair left -25.9 ps on one scan input
+(``u_expander/p_replid[14]``). The run was stopped in detailed routing to
+give its cores to the closing ``make signoff`` run, so the new grid is not
+yet routed, and its DRC and sign-off drop are not known.
+
+A trial of the tree step on run 16's placement moved clock gates whose port
+registers arrived more than 20 ps after the mean, one buffer up the tree at
+a time, to answer the port skew of the skid's first entry. On placement
+parasitics the skid's first entry was not among them (seven input buffer
+rows were), although routed it stands 56 to 69 ps after the mean, so the
+trial was dropped.

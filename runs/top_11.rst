@@ -71,3 +71,9 @@ Open from these runs: the top's interface registers need one balanced
 branch (the tree builder balances gated against ungated branches only
 coarsely), and the slices' port registers their 44.4 ps; together they
 would give the hold window back and take most of the 2,758 buffers out.
+
+Run 11b was then routed (``make top-final``, 4 threads): detailed routing
+ended with 0 violations after 1 hour 42 minutes, and the flow's own drop
+analysis read 1.22% and 1.25% (the slices count at 0 W there). It was not
+signed off; the closing run (top run 12) lays the top out again on the
+closing slice's views.

@@ -271,7 +271,7 @@ def document(rows, inputs, out, label, command):
         "with both netlists and both levels' SPEF, as the chip will see it; alone,",
         "on the slice's own SDC and port budgets, as its sign-off sees it; and from",
         "the top, with the slice replaced by its Liberty view. The figures come",
-        f"from {label}. They are first-pass figures, not sign-off.",
+        f"from {label}. No level is signed off, so they are not sign-off figures.",
         "",
         "A slice port is measured at the leaf pins right behind it, that is, at the",
         "cells that an input feeds and at the cell that drives an output, because",

@@ -9,69 +9,87 @@ built in ASAP7 at 1.125 GHz as a top level (`rmr_top`) that holds four copies
 of a hardened slice partition (`rmr_slice`, two of them mirrored), 24 SRAM
 macros in all.
 
-![Routed top level, run top 6](runs/top_route.png)
+![Routed top level, top run 12](runs/top_route.png)
 
-The routed top of the first full pass (run top 6): four slices with the
-spine channel between the west and east pairs, the top's logic in the north
-strip, the replica port buffers in the side strips, and the keep-out at the
-north-east corner. The routed slice of this pass (run slice 14c, drawn by
-`flow/picture.py`) is in `runs/slice_route.png`: the header store as the one
-full-height column with its cell-free channels in pink, the other SRAMs on a
-shelf along the north edge, flops in green and filler in blue. The south
-fifth of the slice holds little but filler (see Open).
+The routed top of release 1.0 (top run 12, drawn by `flow/picture.py`):
+four slices (orange) with the spine channel between the west and east
+pairs, the top's registers (green) in the north strip and along the spine,
+filler and the rest of the cells in blue, and the keep-out at the
+north-east corner (pink). The routed slice of the same run is in
+`runs/slice_route.png`.
 
-**Status: not signed off.** No level gives SIGNOFF PASS, and no `make
-signoff` run from a clean checkout has completed, so there is no release.
-The RTL is the freeze (a17a179) with two timing changes of this pass: the
-slice registers every spine input but `rst` at its pins (commit 919a80f,
-first replica 10 cycles of 11), and the merge keeps its own copy of the line
-select for the header store's high half (5baef65). Flat timing of the second
-pass (top run 7 on slice run 9f) had shown that the spine's data reached the
-slices over a window of 454 ps, wider than any unregistered input could
-hold. With the pin registers, the top after its tree meets setup by 26.9 ps
-with 309 hold buffers in place of 2,075 (top run 10), and its global route
-ends without overflow (10b). The slice with the pin registers routes to 0
-violations and passes LVS, DRC and routing (slice run 14b), but misses setup by
-121.2 ps before its ECO and by 102.1 ps after it (runs 14b and 14c), in the
-skid's parity bits. The figures below come
-from development runs of the flow as committed in this pass (slice runs 14b
-and 14c on commit 3f13da5, top run 10b on 800ca19; the records name each
-run's changes); the open items are listed below and in `signoff/pending`.
+**Status: not signed off.** Only SIGNOFF PASS is signed off, and neither
+level has it. Release 1.0 is the design as the `make signoff` run of
+commit c32b227 left it, with every miss listed below and in
+`signoff/pending`. The slice gives SIGNOFF OPEN: it routes clean and passes
+LVS, DRC, equivalence, bench, gate simulation, coverage and mutants, and
+misses setup by 30.1 ps on 15 endpoints, port skew (55.8 to 60.4 ps against
+44.4), the slew limit on 22 pins and the static drop (2.16% against 1%).
+The top gives SIGNOFF FAIL: it routes clean and passes DRC, LVS, equivalence,
+bench, gate simulation, coverage and mutants (DRC and LVS are marked failed
+in the run only because `signoff/pending` still held rows for them, under
+which nothing failed), and it fails the static drop (2.23% on VDD and 2.40%
+on VSS against 2%, with the slices' 158.3 mW now flowing through its mesh)
+and clock pin slew (125.6 ps on 5 spine register clock pins against 60 ps).
+Its setup misses by 35.3 ps on two scan inputs into a slice, hold by
+15.6 ps on one scan input, 19 pins miss the slew limit at SS, and `levels`
+stays open while the slice is not signed off.
+
+## Release 1.0
+
+| Item | Result |
+|---|---|
+| commit of the run | c32b227, cloned afresh; `make signoff` with `FLOW_CORES=10`, 19:16 to 23:46 UTC on 2026-12-25 |
+| `make signoff` | `signoff: 6 passed, 4 failed`: the layout of both levels, both scan shift tests, the four-state check and `make handoff` passed; the two sign-offs, the floorplan check and flat timing failed |
+| `rmr_slice` | SIGNOFF OPEN (23 passed; open: ir, slack, clocks, electrical, record). `lock` read not applicable, since the clone had no specification lock beside it while the slice was signed off; the lock was there for the top |
+| `rmr_top` | SIGNOFF FAIL (22 passed; failed: ir, drc, lvs, clocks; open: slack, electrical, levels, record). DRC (0 violations) and LVS pass on the layout; they are marked failed because the pending rows `rmr_top:drc` and `rmr_top:lvs`, written before the top was routed on the current slice, had nothing under them. The rows are removed after the release |
+| flat timing | fails: setup -51.2 ps at SS (top into a slice), hold -55.6 ps at SS (`scan_in[17]` inside the top) and -0.3 ps at FF (top into a slice). In the run the step also failed because its comparison with the top's abstract could not start: the script looked for the slice's Liberty views in the top's sign-off folder, where sign-off does not write them (the default is corrected after the release). Run again from the same checkout with `--slice-views build/flow/rmr_slice/views`, it gives the same flat figures and the comparison; the slice budget tables in `doc/budgets.rst` come from that run |
+| scan shift | slice: 4 chains of 1,509 flops, 200 of 200 bits each; top: passes, 16 chains through the slices (1,509 flops) and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`) |
+| floorplan check | 1 failed: slice utilization 56.3% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 15.9% of the block pass |
+| four-state reset | passes |
+| `make handoff` | passed as the run's last step (273 s): `build/handoff/` holds both levels' GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF and the SDC of each mode, and `MANIFEST.txt` names commit c32b227 and the databases behind every file |
+
+The run's record, with each step's time and figure, is `runs/release_1.rst`.
+The commits after c32b227 up to this release change documents, run
+records, the texts of `signoff/pending` and one sentence that the budget
+table generator writes; the flow and the checks are those of c32b227. The cell grid with the narrower SRAM halo (`runs/slice_16.rst`)
+was committed during the run and is taken back out of this release, since
+the run did not build it; it is committed again after the release.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (table and records in
-`runs/`); they come from development builds of the committed flow, not from
-one `make signoff` run. Figures that rest on the SRAMs' typical-only timing
-view or on the slice's timing views are estimates. Slice run 14b is the
-routed database before its ECO and 14c its ECO, signed off for timing only.
+Figures are from the release run (slice run 18 and top run 12 of commit
+c32b227) unless the last column names another run. Figures that rest on
+the SRAMs' typical-only timing view or on the slice's timing views are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice -102.1 ps after the ECO (-121.2 ps before it), override read data into the skid's parity bits, 225 endpoints; top +26.9 ps after the tree, -2.4 ps at global route after repair, on interim slice views | sign-off of slice 14c and 14b; top 10 and 10b |
-| hold at SS and FF | >= 0 | slice passes after the ECO (-6.0 ps at FF before it); top +2.9 ps after the tree, and at global route its repair stopped at -106.9 ps on a slice's `live_mask` pin, where the slices ask for the top's data 40 ps after their clock | slice 14c, 14b; top 10, 10b |
-| clock pin slew at TT | <= 60 ps | slice 105.1 ps on one skid flop, every other pin within | slice 14b |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice 69.1 ps at SS (71.5 TT, 71.9 FF) after the ECO, the skid's first entry, 28 of 997 | slice 14c |
-| replica rate | 1000 per mille | 1000 | bench workload, CI of 3f13da5 |
-| first replica | <= 11 cycles | 10 | bench workload, CI of 3f13da5 |
-| slice utilization | 52% | 53.0% placed, 56.2% routed | slice 14b |
-| slice die area | <= 18,200 um2 | 18,195.8 um2 | slice 9e (outline unchanged) |
-| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | top 6 to top 10 (same floorplan) |
-| SLVT share of cells | <= 28% | slice 18.7% of 27,265 cells, routed | slice 14b |
-| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5, 0 global-route overflows and 0 router markers; top 0 global-route overflows | slice 14b; top 10b |
-| static IR drop | 1% slice, 2% top | slice 2.13% (VDD) and 1.28% (VSS), worst at the shelf's foot under the group head; 0.84% at 38.3 mW in run 9f | sign-off of slice 14b and 9f |
-| coverage | 90% lines and branches | passes at both levels | CI of 3f13da5 |
-| mutants | 85% of 30, 70% of 20 in control | 50 of 51 caught at the top, one equivalent | `signoff run --only mutants` at the top on the RTL of 919a80f |
-| sign-off | SIGNOFF PASS at both levels | slice FAIL before its ECO (24 passed; IR fails, slack, clocks, electrical and record open, with LVS, DRC, routing and equivalence passing); after the ECO slack, clocks and electrical stay open (timing-only run); top not routed on the current slice | slice 14b, 14c; top 10b |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice -30.1 ps, 15 endpoints, the override table's read data into the skid; top -35.3 ps, 2 endpoints, `scan_in[14]` into a slice's scan input (func mode); every other path meets | sign-off of slice 18, top 12 |
+| hold at SS and FF | >= 0 | slice +8.6 ps (FF); top -15.6 ps (SS), -4.6 ps (FF), 1 endpoint, `scan_in[17]` into the ingress's first scan flop | sign-off of slice 18, top 12 |
+| clock pin slew at TT | <= 60 ps | slice 34.5 ps; top 125.6 ps on `u_spine/pkt_valid[3]`, 5 of 1,975 pins over | sign-off of slice 18, top 12 |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 55.8 ps at SS, 59.3 at TT, 60.4 at FF, the skid's first entry, 28 of 997; top 19.9 ps | sign-off of slice 18, top 12 |
+| slew at SS, TT, FF | <= 320 ps | slice 22, 3 and 2 pins over, worst 511.0 ps on a scan input of the expander; top 19 pins over at SS, worst 386.2 ps in the table control | sign-off of slice 18, top 12 |
+| replica rate | 1000 per mille | 1000 | bench workload in the slice's sign-off, release run |
+| first replica | <= 11 cycles | 10 | bench workload in the slice's sign-off, release run |
+| slice utilization | 52% | 56.3% routed | sign-off of slice 18 |
+| slice die area | <= 18,200 um2 | 18,195.8 um2 | sign-off of slice 18 |
+| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check of the release run |
+| SLVT share of cells | <= 28% | slice 17.0% of 27,749 cells; top 6.5% of 12,659; block 15.9% of 123,655 | floorplan check of the release run |
+| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5, 0 router markers; top on M2-M7, 0 router markers | slice 18, top 12 |
+| static IR drop | 1% slice, 2% top | slice 2.16% (VDD) and 1.34% (VSS) at 39.6 mW, worst at the shelf's foot under the group head; top 2.23% (VDD) and 2.40% (VSS) at 160.5 mW for the whole block, worst over the slices | sign-off of slice 18, top 12 |
+| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 18, top 12 |
+| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 18, top 12 |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN; top FAIL | release run |
 
 ## Own checks
 
 | Check | Command | Last result |
 |---|---|---|
-| four-state reset, in mid-traffic too (R9) | `make fourstate` | passes on the RTL of 919a80f (CI of 3f13da5) |
-| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | passed on the slice after its ECO in slice run 9e (4 chains of 1,410 flops, 200 of 200 bits each); not rerun on slice run 14b, whose pin registers lengthen the chains, nor on any top since run 6 |
-| floorplan, scan and layer targets | `scripts/check_floorplan.py` | routed slice 14b before its ECO: 1 failed, utilization 56.2% against 52 +- 3; every other check passes, with 4 chains of 1,509 flops traced and SLVT at 18.7% of cells; top placement of run 7: 0 failed |
-| flat timing across both levels | `scripts/flat_timing.sh` | fails on top run 7 and slice run 9f, with the top's SPEF extracted again under new net names: setup -103.8 ps at SS on the spine into the input buffer's parity, hold -7.2 ps at FF; this led to the pin registers, and it has not been run on a routed top since |
+| four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (release run) |
+| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,509 flops, 200 of 200 bits each; top: passes, 16 chains through the slices (1,509 flops) and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`) (release run) |
+| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.3% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 15.9% of the block pass (release run) |
+| flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -51.2 ps at SS, hold -55.6 ps at SS and -0.3 ps at FF; the abstract comparison needed the slice's views given by hand (release run, see above) |
 
 ## Layout of the repository
 
@@ -120,47 +138,44 @@ is rebuilt from the committed files.
 
 ## Open
 
-This pass leaves these open. Each failing sign-off item stands in
+Release 1.0 is not signed off. Each failing sign-off item stands in
 `signoff/pending` with its figure and cause.
 
-- The slice misses setup by 102.1 ps after its ECO (slice run 14c; 121.2 ps
-  and 504 endpoints before it), from the override's read data into the skid
-  entries' parity bits, on 225 endpoints; the worst path no longer starts at
-  the merge's line select as in run 9f. Moving the skid's far-fed clock
-  gates next to their registers (run 14b) also took away the late clock
-  that these paths had been borrowing.
-- The slice's clocks miss port skew at every corner (69.1 to 71.9 ps on the
-  skid's first entry, against 44.4, after the ECO), clock pin slew on one
-  skid flop (105.1 ps at TT before the ECO), and 28 pins miss the slew limit
-  at SS after the ECO (runs 14b, 14c).
-- The slice's static IR drop rose to 2.13% on VDD (1% allowed) in run 14b,
-  from 0.84% in run 9f. The worst point is a clock buffer at the shelf's
-  foot under the group head, which the wider walker pocket moved 2.16 um
-  east; the grid there has not yet been checked against the new macro
-  position.
-- Global placement at a density of 0.60 leaves the south fifth of the slice
-  nearly empty (about 300 of 24,000 cells below y = 20 um), so the cells and
-  hold buffers crowd the shelf's foot, where global routing is tightest
-  (runs 10 to 14). A placement at 0.45 (slice run 15) spread them and
-  routed globally without overflow, but setup on the global route fell to
-  -357.4 ps in the skid, so the density stays 0.60 and the crowding needs a
-  floorplan answer.
-- Hold buffers: 1,521 at the tree and 625 more at global route in slice
-  run 14b. In slice run 10 most of them sat on the inputs of the spine pin
-  registers, on scan shift paths between skewed clock branches and on the
-  header store's write data. The routed slice of run 14b fills 56.2% of its
-  core against 52 +- 3, the one failure of the floorplan check.
-- The top on the current slice was taken only to global routing (top run
-  10b, 0 overflows), on interim views from the slice's tree stage. Its hold
-  repair stopped at -106.9 ps at FF on a slice's `live_mask` pin: the slices
-  ask for spine data 40 ps after their clock, and the top's drivers must be
-  delayed to give it. The top's routing, sign-off, flat timing on the new
-  slice and the rebudget from it are open.
-- No `make signoff` run from a clean checkout has completed. One was started
-  on d4f47bc; its slice failed global routing (slice run 10) and the run was
-  stopped. There is no release yet.
-- `doc/pin_plan.rst` still shows the pin plan of slice run 9f and top run
-  7; it is regenerated (`make pin-plan`) from the next final databases of
-  both levels.
+- Slice setup: -30.1 ps at SS on 15 endpoints, from the override table's
+  read data into the skid (slice run 18). Clocking the override table
+  150 ps and the header store 90 ps ahead of their registers took it from
+  -102.1 ps (run 14c); the table's inputs have little left to give.
+- Slice port skew: the skid's first entry, which drives `rep_data`, is
+  clocked 55.8 to 60.4 ps after the mean arrival against 44.4 ps (28
+  registers). The tree step sees it only after routing; a trial that moved
+  late clock gates up the tree on placement parasitics did not catch it
+  (`runs/slice_16.rst`).
+- Slice slew: 22 pins over 320 ps at SS, worst on the expander's scan
+  inputs.
+- Slice IR: 2.16% on VDD and 1.34% on VSS against 1%. The cause is the cell
+  grid's 1 um SRAM halo, which leaves the rows along the shelf's foot
+  without vias to M5 under each pair of shelf macros. A grid with a 0.2 um
+  halo (1 um on the pin side) read 0.88% and 0.95% in the flow's analysis
+  on run 14c's database; it is committed after this release and has not
+  yet been routed (slice run 17 was stopped in detailed routing).
+- Slice utilization 56.3% against 52 +- 3, from about 2,700 hold buffers
+  (1,600 at the tree, 513 at global route, 559 in the ECO).
+- Top IR: 2.23% on VDD and 2.40% on VSS against 2%, worst over the slices,
+  now that the top's sign-off counts the slices' 158.3 mW. The 3% shared
+  between the levels is also missed, since the slice alone drops 2.16%.
+- Top clock pin slew: 125.6 ps at TT on 5 of the spine's register clock
+  pins against 60 ps.
+- Top setup and hold on scan inputs: `scan_in[14]` reaches a slice with a
+  231 ps slew and misses setup by 35.3 ps in func mode; `scan_in[17]`
+  misses hold by 15.6 ps into the ingress's first scan flop.
+- Top slew: 19 pins over 320 ps at SS, in the table control.
+- The top's hold across the levels: its delay chain now balances the two
+  directions (top runs 11 and 11b), but the slices' port registers and the
+  top's interface registers still spread too far for a common window, so
+  2,512 hold buffers go in at the tree.
+- `levels` at the top waits for the slice's pass, and `record` for a
+  passing run of each level.
+- The slice's port budgets have not been changed from flat timing; the
+  budget tables (`doc/budgets.rst`) show the flat arrivals against them.
 - The tbl_done bound of 12 cycles is checked at APB, exact only to one
   `pclk` period.
