@@ -10,8 +10,8 @@ usage: scripts/flat_timing.sh [options]
   --flow                take 6_final.v and 6_final.spef from build/flow instead
   --slice-netlist FILE  --top-netlist FILE
   --slice-spef FILE     --top-spef FILE    CORNER in the name becomes SS, FF or TT
-  --slice-views DIR     rmr_slice_{slow,fast,typical}.lib (default DIR of --top, or
-                        build/flow/rmr_slice/views with --flow)
+  --slice-views DIR     rmr_slice_{slow,fast,typical}.lib, the views the top was
+                        built on (default build/flow/rmr_slice/views)
   --top-report FILE     the top's report.json (default DIR/report.json of --top)
   --out DIR             results (build/sta/flat)
   --budgets FILE        also write the slice budget tables (doc/budgets.rst)
@@ -79,7 +79,7 @@ fi
 : "${slice_netlist:=$slice_dir/layout/final.v}" "${slice_spef:=$slice_dir/parasitics/CORNER.spef}"
 : "${top_netlist:=$top_dir/layout/final.v}" "${top_spef:=$top_dir/parasitics/CORNER.spef}"
 : "${top_report:=$top_dir/report.json}"
-: "${slice_views:=$top_dir}"
+: "${slice_views:=$root/build/flow/rmr_slice/views}"
 
 for tool in sta python3 timeout; do
   if ! command -v $tool >/dev/null; then

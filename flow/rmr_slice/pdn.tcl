@@ -16,7 +16,35 @@ add_pdn_connect -grid slice -layers {M2 M5}
 
 # SRAMs
 # Their supply pins are M4 bars across the whole macro, which the M5 straps
-# cross and reach by vias.
-define_pdn_grid -name sram -voltage_domains CORE -macro -default \
-  -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+# cross and reach by vias. The cell grid leaves out its vias within a macro's
+# halo. A halo of 1 um all round left the rails of the rows along the
+# shelf's foot without a via to M5 under each pair of shelf macros, 25 to
+# 34 um, and the static drop there reached 2.13% (slice run 14b). The halo
+# is now 0.2 um, except 1 um on the side where the macro's signal pins are
+# (the west edge of the macro as drawn, so the east edge when mirrored in x
+# or turned by 180 degrees), which keeps the via stacks off the router's
+# way to the pins. On run 14c's database, with the grid built again so, the
+# flow's drop analysis at SS read 0.88% on VDD and 0.95% on VSS against
+# 3.49% and 1.57% with the 1 um halo.
+set pins_west {}
+set pins_east {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { [$inst getOrient] in {R0 MX} } {
+    lappend pins_west [$inst getName]
+  } else {
+    lappend pins_east [$inst getName]
+  }
+}
+if { [llength $pins_west] > 0 } {
+  define_pdn_grid -name sram_west -voltage_domains CORE -macro -instances $pins_west \
+    -halo {1.0 0.2 0.2 0.2}
+  add_pdn_connect -grid sram_west -layers {M4 M5}
+}
+if { [llength $pins_east] > 0 } {
+  define_pdn_grid -name sram_east -voltage_domains CORE -macro -instances $pins_east \
+    -halo {0.2 0.2 1.0 0.2}
+  add_pdn_connect -grid sram_east -layers {M4 M5}
+}

@@ -56,6 +56,14 @@ table generator writes; the flow and the checks are those of c32b227. The cell g
 was committed during the run and is taken back out of this release, since
 the run did not build it; it is committed again after the release.
 
+Since release 1.0 (tag `release-1.0`), main also carries: the slice's cell
+grid with the 0.2 um SRAM halo (not yet routed); `scripts/flat_timing.sh`
+taking the slice's views from `build/flow/rmr_slice/views` by default, as
+the release's flat timing needed by hand; and `signoff/pending` without
+the two top rows that had nothing under them, with rows for the top's IR
+and clock slew in their place. None of these has been through a `make
+signoff` run yet.
+
 ## Targets and results
 
 Figures are from the release run (slice run 18 and top run 12 of commit
