@@ -98,8 +98,8 @@ and APB stays served through a ``rst_n``, with table commands ending in
 PSLVERR while the ``clk`` domain is in reset. The queue manager and the
 four egress parsers must be reset with ``rst_n``. ``qm_ready`` rises by the
 sixth ``clk`` edge after ``rst_n`` rises, and the first replica can reach a
-parser at the 14th edge, so each parser must have left its own reset by the
-13th. The outcome of a table command met by either reset is in *Embroidery-RMR
+parser at the 15th edge, so each parser must have left its own reset by the
+14th. The outcome of a table command met by either reset is in *Embroidery-RMR
 interface*, section Resets. During shift both resets are held inactive (high).
 
 Modes and scan

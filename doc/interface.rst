@@ -364,8 +364,8 @@ the parsers are reset with the block, so none crosses the link around a
 reset. At most one replica leaves per cycle per pipe.
 
 Latency. Into an idle block with credits available, a packet taken at edge 0
-sets ``repN_valid`` after edge 9, and the parser samples its first replica
-at edge 10. A packet with two or more replicas in a pipe sends one per cycle
+sets ``repN_valid`` after edge 10, and the parser samples its first replica
+at edge 11. A packet with two or more replicas in a pipe sends one per cycle
 while credits last.
 
 APB registers
@@ -545,8 +545,8 @@ parser, which is in reset or entering it, may take it or not.
 ``rst_n`` must be low for at least 8 ``clk`` cycles and 4 ``pclk`` cycles,
 whichever is longer, and ``clk`` must run meanwhile. ``qm_ready`` rises by
 the sixth ``clk`` edge after ``rst_n`` rises. The first replica after a reset
-leaves no earlier than the 14th ``clk`` edge after ``rst_n`` rises, so a
-parser must have left its own reset by the 13th.
+leaves no earlier than the 15th ``clk`` edge after ``rst_n`` rises, so a
+parser must have left its own reset by the 14th.
 
 ``presetn`` resets the ``pclk`` domain: the APB slave, IRQ_ENABLE, TBL_ADDR,
 the write data and the ``pclk`` side of the table handshake. It must be low

@@ -124,12 +124,15 @@ idle block with credits available.
    * - 8
      - pick-and-clear, override and header store reads, skid entry reserved
    * - 9
-     - merged replica into the skid head, ``repN_valid`` high
+     - merge register: header store line into the in-flight line, override
+       entry and the replica's fields beside it
    * - 10
+     - merged replica into the skid head, ``repN_valid`` high
+   * - 11
      - the parser samples the first replica
 
-The first replica therefore reaches the parser 10 cycles (8.9 ns) after
-acceptance, against the specification's limit of 11. The class lookup has a
+The first replica therefore reaches the parser 11 cycles (9.8 ns) after
+acceptance, the specification's limit of 11. The class lookup has a
 stage of its own because the compare, priority and class mux do not fit
 behind the node SRAM read at SS (see the class lookup below).
 
@@ -143,8 +146,18 @@ both ends. With every spine input but ``rst`` registered at the pins, the
 top has 600 ps to the pins and holds its earliest arrival 40 ps after the
 slices' clock at FF once, at the spine's drivers, in place of hold buffers
 behind each of the four slices' pins. Table commands and the live mask pass
-the same register, so their order against packets is unchanged. One spare
-cycle is left. Any stage added is entered in this table, and the
+the same register, so their order against packets is unchanged.
+
+The merge register (edge 9) was added after slice run 20, whose setup at SS
+missed by 114.0 ps after its ECO on the path from the override table's read
+data through the offset decode, the byte select and the parity corrections
+into all four skid entries (30.1 ps in slice run 18). The SRAM's clock to
+output takes 240 ps of the cycle with the derate, and the merge's fan-out
+to four entries spread over the skid adds wire that no placement removed.
+With the read data registered, the merge starts from flops and the read
+data only has to reach the register beside the SRAMs (see the merge cycle
+budget below). This takes the last spare cycle: no further stage fits in
+the first replica's path. Any stage added is entered in this table, and the
 testbench's workload run reports the final count as
 ``first_replica_cycles``.
 
@@ -241,9 +254,13 @@ In-flight line
 The in-flight line is a register in ``rmr_merge`` that holds the header of
 the packet being expanded, with its three parity bits. The first pick of
 every packet reads the header store, and that read reloads the line. Every
-later replica of the packet takes the line. The choice is made by the pick's
-first-replica bit, which comes from the walker with the packet's first node,
-so the line is tagged with the packet itself and never looked up by slot.
+later replica of the packet takes the line. The line is loaded at the edge
+that fills the merge register with the packet's first replica, so in the
+merge cycle it always holds the header of the replica in the merge
+register, and the merge takes it without a select. Loading is enabled by
+the pick's first-replica bit, which comes from the walker with the packet's
+first node, so the line is tagged with the packet itself and never looked
+up by slot.
 Replicas of one pipe never interleave between packets, so the line always
 holds the header of the packet that is being picked, and a freed and reused
 slot can never be served from it.
@@ -281,12 +298,24 @@ Output skid
 ~~~~~~~~~~~
 
 ``SKID_DEPTH`` is the slice's sizing parameter. A pick reserves a skid entry
-at edge 7, and the entry comes back through the same term that pops the
-skid, at the edge where the parser samples the replica (edge 9). The next
-pick that can use it is at edge 10, so each entry serves one replica every 3
-cycles and a depth of 3 sustains one replica per cycle. A depth of 2 gives
-two replicas every three cycles (667 per mille), so the usable range is 3 to
-6 of the 2 to 6 that the customer accepts. A deeper skid lets the walker and
+at edge 8, and the entry comes back through the same term that pops the
+skid, at the edge where the parser samples the replica (edge 11, after the
+merge register at 9 and the skid head at 10). The next pick that can use it
+is at edge 12, so each entry serves one replica every 4 cycles and a depth
+of 4 sustains one replica per cycle. A depth of 3 gives three replicas every
+four cycles (750 per mille) and a depth of 2 two (500 per mille), so the
+usable range is 4 to 6 of the 2 to 6 that the customer accepts. Before the
+merge register the loop was 3 cycles and a depth of 3 sufficed; the depth
+of 4 set after the first synthesis (below) still sustains the rate.
+
+Entry 0 drives the replica port, so its 309 registers are the slice's port
+registers, from whose clock arrival the port budgets are counted. It runs
+on the free clock with a hold mux; the entries behind it each have a clock
+gate. Behind a gate of its own, entry 0 formed a branch that the tree
+builder balanced only coarsely against the free tree: its farthest leaves
+arrived 54 to 61 ps after the port registers' mean (slice runs 18 and 20),
+against the 44.4 ps that the port budgets allow. On the free clock its
+leaves are balanced with every other register's. A deeper skid lets the walker and
 expander run further ahead while the parser holds back credits.
 
 The depth is set once, after the first synthesis of the slice. It is the
@@ -333,7 +362,7 @@ credit once more. Credits are ignored while the slice is in reset, and the
 parsers are reset with the block.
 
 Note that the credit link and the skid cover different loops. The 8
-credits cover the round trip to the parser, and the skid covers the 3-cycle
+credits cover the round trip to the parser, and the skid covers the 4-cycle
 loop from pick to leave inside the slice.
 
 The top's 16 packet credits per slice cover the loop from dispatch to slot
@@ -450,35 +479,49 @@ other three.
 Merge cycle budget
 ~~~~~~~~~~~~~~~~~~
 
-The merge has one cycle from the header store and override SRAM outputs to
-the skid.
+The merge has one cycle from the merge register and the in-flight line to
+the skid, and the read data has one cycle from the SRAMs' clock to those
+registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ps
+     - Read cycle, ps
+     - Merge cycle, ps
    * - clock period
+     - 888.9
      - 888.9
    * - setup uncertainty
      - -25
-   * - SRAM clock to output, 218 in the typical model, +10% derate
+     - -25
+   * - launch: SRAM clock to output, 218 in the typical model, +10% derate; or register clock to output
      - -240
-   * - skid register setup and clock skew (estimate)
+     - about -60
+   * - capture: register setup and clock skew (estimate)
+     - -30
      - -30
    * - left for logic and wire
-     - about 594
+     - about 594, of which the path uses only the wire to the register
+     - about 774
 
 With the full parity of each third computed after the merge (7 XOR levels
 for 80 bits) the path came to about 645 ps of logic and wire (the plan's
-estimate), 51 ps over at RVT. With the parity corrections beside the merge,
-the header path is offset decode, byte select and merge mux, and the parity
-path is offset decode, one AND-OR, a 6-input XOR and one XOR. The other long
-path in this cycle is the override entry's own parity check (6 XOR levels
-over 63 bits), which gates every byte select and the "override applied" bit.
-Both are checked by the slice's timing at SS from the SRAM clock to the
-skid, and faster cells on them stay within the SLVT limit. The SRAM model is
-typical-only, so every figure that rests on its 218 ps is an estimate.
+estimate). With the parity corrections beside the merge, the header path is
+offset decode, byte select and merge mux, and the parity path is offset
+decode, one AND-OR, a 6-input XOR and one XOR. The other long path in this
+cycle is the override entry's own parity check (6 XOR levels over 63 bits),
+which gates every byte select and the "override applied" bit.
+
+Before the merge register the SRAMs' outputs fed the merge directly, with
+about 594 ps for logic and wire. Placed and routed, that path missed at SS by
+30.1 ps in slice run 18 and by 114.0 ps in slice run 20, although the
+override table was clocked 145 ps ahead of the registers: the merge output
+fans out to all four skid entries, 309 bits each, and the wire across the
+skid took what the logic left. The merge register gives the merge a cycle
+that starts at a flop, and the SRAMs' read data only a wire to the register.
+The SRAM model is typical-only, so every figure that rests on its 218 ps is
+an estimate.
 
 Crossings and resets
 --------------------
@@ -551,7 +594,7 @@ When ``rst_n`` rises, the two synchronizer stages and the register release
 the logic at the third edge, and ``qm_ready`` can rise after it. The interface's limit of the sixth edge
 keeps one edge for a synchronizer stage that resolves late and two spare.
 The first replica after a reset can then reach a parser no earlier than
-edge 14 after ``rst_n`` rises (acceptance at edge 4, plus 10), so the parsers
+edge 15 after ``rst_n`` rises (acceptance at edge 4, plus 11), so the parsers
 must leave their own reset by then.
 
 Holding registers and datapath registers have no reset. A register behind a

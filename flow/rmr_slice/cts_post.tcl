@@ -183,17 +183,17 @@ foreach gate $gates {
 # into the merge and the skid, and it takes most of the SRAMs' 50 ps input
 # hold off the hold buffers; the SRAM's own input paths lose it.
 # - 45 ps for most SRAMs.
-# - 150 ps for the override table, whose read data runs through the merge's
-#   byte select and the parity tree into the skid's parity bits: on slice run
-#   14c (after its ECO, SS, extracted) that path missed by 102.1 ps with a
-#   lead of 26 ps, while the table's own inputs had 148.3 ps of setup slack
-#   and 174.4 ps of hold slack at SS (65.4 ps at FF), and its read data
-#   185.3 ps of hold slack at FF.
-# - 90 ps for the two header store halves, whose read data into the skid
-#   missed by 22.4 ps (high half) and passed by 15.5 ps (low half) on run
-#   14c, with 139.8 and 127.7 ps of setup slack on their inputs.
+# - 90 ps for the override table and the two header store halves. Until the
+#   merge register, their read data ran through the merge into the skid,
+#   and the override table had 150 ps: on slice run 14c (after its ECO, SS,
+#   extracted) that path missed by 102.1 ps with a lead of 26 ps, while the
+#   table's own inputs had 148.3 ps of setup slack and 174.4 ps of hold slack
+#   at SS (65.4 ps at FF). The read data now ends at the merge register and
+#   the in-flight line beside the macros, and the lead is kept for the hold
+#   it takes off the tables' inputs (about 530 of them with the header store's
+#   write data), while their setup keeps about 50 ps more than at 150.
 # RMR_SRAM_CLOCK_LEAD (ps) sets every SRAM's lead instead.
-set ::sram_leads [dict create u_override/u_ram 150 u_header_hi/u_ram 90 u_header_lo/u_ram 90]
+set ::sram_leads [dict create u_override/u_ram 90 u_header_hi/u_ram 90 u_header_lo/u_ram 90]
 proc rmr_sram_lead { name } {
   if { [info exists ::env(RMR_SRAM_CLOCK_LEAD)] } {
     return $::env(RMR_SRAM_CLOCK_LEAD)

@@ -38,7 +38,6 @@ module rmr_expander (
 
   // pick register
   output logic         p_valid,
-  output logic         fresh,
   output logic         p_first,
   output logic [3:0]   p_slot,
   output logic         p_epoch,
@@ -64,6 +63,7 @@ module rmr_expander (
 
   // bitmap under expansion
   logic        e_valid;
+  logic        fresh;
   logic [15:0] e_bitmap;
   logic        e_single;
   logic [4:0]  e_left;

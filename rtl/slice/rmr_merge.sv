@@ -1,9 +1,18 @@
-// Builds the replica in the cycle after the pick, from the header store line
-// (first replica of a packet) or the in-flight line (every later one), and
-// the override entry. Each value byte lands on header byte offset + i when
-// its mask bit is set. The three header parity bits are the stored ones,
-// corrected by the old and new parity of each replaced byte only, because a
-// full parity tree behind the SRAM does not fit the cycle.
+// Builds the replica from the header store line (first replica of a packet)
+// or the in-flight line (every later one), and the override entry, in the
+// cycle after the read data is registered. Each value byte lands on header
+// byte offset + i when its mask bit is set. The three header parity bits
+// are the stored ones, corrected by the old and new parity of each replaced
+// byte only, because a full parity tree over the header does not fit the
+// cycle.
+//
+// Merge register
+// The read data of both tables is registered before the merge: the header
+// store line in the in-flight line itself, which every first replica reloads
+// from the header store, and the override entry with the replica's fields in
+// the merge register. The merge then starts from flops, not from the SRAMs'
+// outputs (218 ps at SS), at the cost of one cycle of the first replica
+// (11 of the 11 allowed).
 module rmr_merge (
   input  logic         clk,
   input  logic         rst,
@@ -12,7 +21,8 @@ module rmr_merge (
   // pick register
   input  logic         p_valid,
   input  logic         p_first,
-  input  logic         fresh,
+  input  logic [3:0]   p_slot,
+  input  logic         p_epoch,
   input  logic [27:0]  p_handle,
   input  logic [15:0]  p_replid,
   input  logic [3:0]   p_egress,
@@ -24,6 +34,10 @@ module rmr_merge (
   input  logic [242:0] hs_rdata,
   input  logic [63:0]  ovr_rdata,
 
+  // merged replica, to the skid
+  output logic         m_valid,
+  output logic [3:0]   m_slot,
+  output logic         m_epoch,
   output logic [303:0] replica,
   output logic         override_error
 );
@@ -31,7 +45,8 @@ module rmr_merge (
   // in-flight line
   // Every first replica reads the header store and reloads this line, and a
   // packet's replicas are contiguous, so a slot that is freed and reused can
-  // never be served from here.
+  // never be served from here. The line is loaded at the edge that fills the
+  // merge register, so it always holds the line of the replica there.
   logic [242:0] flight_line;
   logic         flight_clk;
 
@@ -45,19 +60,38 @@ module rmr_merge (
   always_ff @(posedge flight_clk)
     flight_line <= hs_rdata;
 
-  // line select
-  // The header store halves face opposite sides of the macro column, so the
-  // high half's multiplexers take their select from a copy of p_first kept
-  // in this module, which synthesis does not merge and placement puts on
-  // that side.
-  logic         first_high;
-  logic [242:0] line;
+  // merge register
+  logic         m_first;
+  logic [27:0]  m_handle;
+  logic [15:0]  m_replid;
+  logic [3:0]   m_egress;
+  logic [3:0]   m_class;
+  logic [5:0]   m_ingress;
+  logic         m_meta_parity;
+  logic [63:0]  m_ovr;
 
   always_ff @(posedge clk)
-    first_high <= fresh;
+    if (rst)
+      m_valid <= 1'b0;
+    else
+      m_valid <= p_valid;
 
-  assign line[127:0] = p_first ? hs_rdata[127:0] : flight_line[127:0];
-  assign line[242:128] = first_high ? hs_rdata[242:128] : flight_line[242:128];
+  always_ff @(posedge clk) begin
+    m_first <= p_first;
+    m_slot <= p_slot;
+    m_epoch <= p_epoch;
+    m_handle <= p_handle;
+    m_replid <= p_replid;
+    m_egress <= p_egress;
+    m_class <= p_class;
+    m_ingress <= p_ingress;
+    m_meta_parity <= p_meta_parity;
+    m_ovr <= ovr_rdata;
+  end
+
+  logic [242:0] line;
+
+  assign line = flight_line;
 
   // override entry
   logic [7:0] value [6];
@@ -68,13 +102,13 @@ module rmr_merge (
   logic       applied;
 
   for (genvar i = 0; i < 6; i++) begin : g_value
-    assign value[i] = ovr_rdata[8*i+7:8*i];
+    assign value[i] = m_ovr[8*i+7:8*i];
     assign value_parity[i] = ^value[i];
   end
 
-  assign byte_mask = ovr_rdata[53:48];
-  assign offset = ovr_rdata[58:54];
-  assign entry_ok = ~^ovr_rdata;
+  assign byte_mask = m_ovr[53:48];
+  assign offset = m_ovr[58:54];
+  assign entry_ok = ~^m_ovr;
   assign applied = entry_ok & (|byte_mask);
 
   // offset decode
@@ -146,12 +180,12 @@ module rmr_merge (
 
   assign header_parity = entry_ok ? merged_parity : line[242:240];
 
-  assign replica = {header_parity, p_meta_parity ^ applied, applied, p_first, p_ingress, p_class, p_egress, p_replid, p_handle, header};
+  assign replica = {header_parity, m_meta_parity ^ applied, applied, m_first, m_ingress, m_class, m_egress, m_replid, m_handle, header};
 
   always_ff @(posedge clk)
     if (rst)
       override_error <= 1'b0;
     else
-      override_error <= p_valid & ~entry_ok;
+      override_error <= m_valid & ~entry_ok;
 
 endmodule

@@ -1,7 +1,7 @@
 // Output skid and parser credit link. Entry 0 drives the replica port, and
-// the entries shift down when it leaves. A pick reserves an entry two cycles
+// the entries shift down when it leaves. A pick reserves an entry three cycles
 // ahead of its merge, and the same term that pops entry 0 returns the
-// reservation, so a pick can reuse an entry three cycles after taking it.
+// reservation, so a pick can reuse an entry four cycles after taking it.
 module rmr_skid #(
   parameter int SKID_DEPTH = 4
 ) (
@@ -68,8 +68,13 @@ module rmr_skid #(
 
   assign merge_entry = {merge_epoch, merge_slot, merge_data};
 
+  // Entry 0 drives the replica port, so its registers are the slice's port
+  // registers, whose clock arrival the port budgets count from. It runs on
+  // the free clock with a hold mux, so that the tree builder balances it with
+  // every other register; behind a gate of its own it arrived 54 to 61 ps
+  // after the mean (slice runs 18 and 20). The entries behind it keep their
+  // clock gates.
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_entry
-    logic             entry_clk;
     logic             shift_in;
     logic [WIDTH-1:0] data;
 
@@ -79,19 +84,29 @@ module rmr_skid #(
       assign shift_in = sending & entry_valid[i+1];
     end
 
-    rmr_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (write_here[i] | shift_in),
-      .test_enable(scan_en),
-      .gclk       (entry_clk)
-    );
+    if (i == 0) begin : g_head
+      always_ff @(posedge clk)
+        if (write_here[i])
+          data <= merge_entry;
+        else if (shift_in)
+          data <= entry[i+1];
+    end else begin : g_gated
+      logic entry_clk;
 
-    if (i == SKID_DEPTH - 1) begin : g_last_data
-      always_ff @(posedge entry_clk)
-        data <= merge_entry;
-    end else begin : g_inner_data
-      always_ff @(posedge entry_clk)
-        data <= write_here[i] ? merge_entry : entry[i+1];
+      rmr_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (write_here[i] | shift_in),
+        .test_enable(scan_en),
+        .gclk       (entry_clk)
+      );
+
+      if (i == SKID_DEPTH - 1) begin : g_last_data
+        always_ff @(posedge entry_clk)
+          data <= merge_entry;
+      end else begin : g_inner_data
+        always_ff @(posedge entry_clk)
+          data <= write_here[i] ? merge_entry : entry[i+1];
+      end
     end
 
     assign entry[i] = data;

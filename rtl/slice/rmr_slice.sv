@@ -271,7 +271,6 @@ module rmr_slice #(
   logic        ovr_dp_ce;
   logic [7:0]  ovr_dp_addr;
   logic        p_valid;
-  logic        fresh;
   logic        p_first;
   logic [3:0]  p_slot;
   logic        p_epoch;
@@ -309,7 +308,6 @@ module rmr_slice #(
     .ovr_ce             (ovr_dp_ce),
     .ovr_addr           (ovr_dp_addr),
     .p_valid            (p_valid),
-    .fresh              (fresh),
     .p_first            (p_first),
     .p_slot             (p_slot),
     .p_epoch            (p_epoch),
@@ -335,6 +333,9 @@ module rmr_slice #(
   logic [7:0]   ovr_addr;
   logic [63:0]  ovr_wdata;
   logic [63:0]  ovr_rdata;
+  logic         m_valid;
+  logic [3:0]   m_slot;
+  logic         m_epoch;
   logic [303:0] replica;
 
   rmr_merge u_merge (
@@ -343,7 +344,8 @@ module rmr_slice #(
     .scan_en       (scan_en),
     .p_valid       (p_valid),
     .p_first       (p_first),
-    .fresh         (fresh),
+    .p_slot        (p_slot),
+    .p_epoch       (p_epoch),
     .p_handle      (p_handle),
     .p_replid      (p_replid),
     .p_egress      (p_egress),
@@ -352,6 +354,9 @@ module rmr_slice #(
     .p_meta_parity (p_meta_parity),
     .hs_rdata      (hs_rdata[242:0]),
     .ovr_rdata     (ovr_rdata),
+    .m_valid       (m_valid),
+    .m_slot        (m_slot),
+    .m_epoch       (m_epoch),
     .replica       (replica),
     .override_error(override_error)
   );
@@ -365,10 +370,10 @@ module rmr_slice #(
     .scan_en    (scan_en),
     .pick       (pick),
     .room       (skid_room),
-    .merge_valid(p_valid),
+    .merge_valid(m_valid),
     .merge_data (replica),
-    .merge_slot (p_slot),
-    .merge_epoch(p_epoch),
+    .merge_slot (m_slot),
+    .merge_epoch(m_epoch),
     .rep_valid  (rep_valid),
     .rep_data   (rep_data),
     .rep_credit (rep_credit),
