@@ -68,7 +68,10 @@ finding except where a reason is given.
        per mille.
      - serious
      - The entry is returned by the term that pops the skid, at the leaving
-       edge. The loop is 3 cycles.
+       edge. The loop was then 3 cycles. The merge register added after
+       slice run 20 lengthened it to 4, so a depth of 3 would again give 750
+       per mille, and the depth of 4 is what sustains one replica per
+       cycle (specification, Output skid).
      - Workload run at the chosen depth, which must read 1000, and again
        with a one-cycle bubble forced into one slice's expander, which must
        read below 1000.
@@ -130,7 +133,9 @@ finding except where a reason is given.
      - minor
      - Software keeps the entries sorted, with an exact result stated for
        unsorted ones, and the lookup has its own stage. The first replica
-       comes at edge 9 of 11.
+       came at edge 9 of 11. With the slice's spine input register and the
+       merge register it now comes at edge 11, the limit (specification,
+       Cycle plan).
      - Slice timing on the lookup path in the slice placement run.
        Directed cases run, with unsorted boundaries and an ID below all of
        them.

@@ -7,9 +7,9 @@ and the drain fence between the top and the slices, replica credits between a
 slice and its parser, and the four-phase table handshake between ``pclk`` and
 ``clk``. ``model/murphi/pipeline.m`` models one slice cycle by cycle, from its
 input buffer to the parser, with the slot table, header store, in-flight line,
-skid reservation and release holding register. Both run at the smallest sizes
-at which requests collide, and a message that a state does not expect is an
-error.
+merge register, skid reservation and release holding register. Both run at
+the smallest sizes at which requests collide, and a message that a state
+does not expect is an error.
 
 ``make model`` runs them outside CI. Each model is translated by rumur with
 one thread, compiled with ``-O2 -mcx16`` and run under a limit of 300 s. The
@@ -42,35 +42,42 @@ These are the runs of ``make model`` on the committed models.
      - 2 slices of 2 packet credits, parser depth 2, one table entry
      - 38,036
      - 108,996
-     - 2 s
+     - 1 s
    * - pipeline
      - 2 slots, input buffer 2, skid 3, parser credits 2, lists of up to 2 nodes of 2 ports
-     - 173,269
-     - 1,758,831
-     - 26 s
+     - 257,431
+     - 2,515,631
+     - 31 s
    * - pipeline_skid2
      - as pipeline, skid 2
-     - 159,633
-     - 1,635,559
-     - 21 s
+     - 229,345
+     - 2,271,263
+     - 27 s
    * - pipeline_slots4
      - as pipeline, 4 slots, lists cut to an invalid head or one node of at most one port
-     - 224,805
-     - 2,752,163
-     - 36 s
+     - 269,705
+     - 3,315,407
+     - 46 s
+
+Before the merge register was added, the three pipeline runs took 173,269,
+159,633 and 224,805 states.
 
 Of the links run, the packet link takes 648 states, the replica link 106 and
 the table handshake 37,282.
 
-We also ran configurations that do not fit the limit, once each by hand.
+We also ran configurations that do not fit the limit or the target, once
+each by hand. The last two ran on the model before the merge register was
+added, the first two on the current model.
 
 .. list-table::
    :header-rows: 1
 
    * - Configuration
      - Result
+   * - pipeline, skid 4 (the slice's ``SKID_DEPTH``)
+     - no error, 266,947 states, 33 s
    * - pipeline, 6 slots, lists cut as for 4 slots, no table access
-     - no error, 2,746,974 states, 321 s
+     - no error, 3,132,651 states, 375 s (2,746,974 states, 321 s before the merge register)
    * - pipeline, 6 slots, lists cut, with table accesses
      - stopped at 600 s after 8,120,000 states without an error, 3.4 million states still queued
    * - pipeline, 4 slots, one-node lists of up to 2 ports, skid 2
@@ -123,7 +130,7 @@ The model assumes two timing facts from the specification (sections Reset
 structure and Minimum reset lengths). A credit that the parser sent before its own reset reaches the
 slice before the slice leaves reset, because ``rst_n`` lasts 8 ``clk``
 cycles. The first replica after a reset reaches the parser no earlier than
-edge 13 after ``rst_n`` rises, and the parser has left its reset by then.
+edge 15 after ``rst_n`` rises, and the parser has left its reset by edge 14.
 
 Table handshake
 ~~~~~~~~~~~~~~~
@@ -175,37 +182,62 @@ Pipeline model
 One rule firing is one ``clk`` edge. Its parameters are the edge's inputs: a
 packet from the spine with its list, or none, a credit from the parser, and
 a table access that takes one of the group head, node or override SRAMs for
-that edge. The registers follow the cycle plan (specification, Cycle plan).
+that edge. The registers follow the cycle plan (specification, Cycle plan),
+without the slice's spine input register, so each model edge is one earlier
+than the plan's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Model edge
+     - Plan edge
      - Model register or table
    * - 2
+     - 3
      - input buffer, a FIFO of 2 packets
    * - 3
+     - 4
      - slot allocation (lowest free slot), header store write, packet queue
    * - 4
+     - 5
      - node read, with the slot and node number
    * - 5
+     - 6
      - masked node, replica count and walk end updated
    * - 6
+     - 7
      - expander, loaded through the class lookup
    * - 7
-     - pick-and-clear, skid reservation, header store read or line
+     - 8
+     - pick register: pick-and-clear, skid reservation, header store read
    * - 8
-     - merged replica into the skid
+     - 9
+     - merge register, and the in-flight line loaded for a first replica
    * - 9
+     - 10
+     - merged replica into the skid, its header taken from the in-flight line
+   * - 10
+     - 11
      - skid pop against the parser's credit counter
 
-The shortest trace to the first replica at the parser is 9 edges from
-acceptance. The cycle plan has 10 since the slice's spine input register
-was added. That register delays every spine input, packets, table commands
-and the live mask alike, by one cycle and leaves their order unchanged, so
-the model was not extended with it, and its assumption that the first
-replica after a reset comes no earlier than edge 13 still holds (it comes
-at edge 14).
+The shortest trace to the first replica at the parser is 10 edges from
+acceptance (9 rule firings after the start state, against 8 before the
+merge register). The cycle plan has 11 because of the slice's spine input
+register, which delays every spine input, packets, table commands and the
+live mask alike, by one cycle and leaves their order unchanged. The model
+therefore leaves that register out. The links model's assumption that the
+parser has left its reset before the first replica arrives rests on the
+plan's count, in which the first replica after a reset comes at edge 15
+(acceptance at edge 4, plus 11).
+
+As in the RTL, every replica takes its header from the in-flight line, with
+no select. A packet's first replica loads the line at the edge where it
+enters the merge register, which is also the edge where the previous
+packet's last replica leaves the merge register for the skid. The line
+therefore changes at the same edge at which the skid takes the last replica
+built from the old header. A pick reserves a skid entry at model edge 7 and
+the pop returns it at edge 10, so the reservation covers the replica through
+the pick register, the merge register and the skid.
 
 The group head and node tables appear as the packet's list: an invalid head,
 or one or two nodes, each with its bitmap after the live mask, the ingress
@@ -228,8 +260,8 @@ order. The checks are:
   list order and ascending port, and has the right first-replica bit
 * a release comes only after every replica of the packet has left, and none
   is lost (at most two in a cycle with the holding register)
-* the skid reservations equal the replicas in the merge stage and the skid,
-  which keeps the skid within its depth
+* the skid reservations equal the replicas in the pick register, the merge
+  register and the skid, and no replica is merged into a full skid
 * packet and parser credits are conserved, which keeps the slots and the
   parser's buffer from overflowing, and no packet reaches a full input buffer
 * from every state the slice can drain
@@ -238,7 +270,9 @@ What the pipeline model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Resets are left to the links model. Throughput is not measured, so a loop that
-is one cycle too long (R5 in *Embroidery-RMR design review*) passes. Override
+is one cycle too long (R5 in *Embroidery-RMR design review*) passes. The
+4-cycle loop from pick to leave, and the skid depth of 4 that it needs for
+one replica per cycle, are left to the testbench's workload run. Override
 and range table contents, header parity, parity errors and the walk limit are
 not modelled. A walk ended by a parity error has no case of its own, and we
 take it to release like an end node that masks to nothing. Live mask and table changes under traffic are
@@ -254,7 +288,9 @@ Planted bugs
 Every check was seen to fail. We planted each bug below in a copy of the
 committed model, ran it, and left the committed model unchanged. The trace
 length counts edges and events after the start state. A failed liveness
-check shows either as a deadlock or as the property itself.
+check shows either as a deadlock or as the property itself. The plants in
+the first pipeline table were made in the model before the merge register
+was added, and those in the second in the current model.
 
 .. list-table:: Links model
    :header-rows: 1
@@ -375,10 +411,6 @@ check shows either as a deadlock or as the property itself.
      - release lost
      - 14
      - 17,203
-   * - skid reservation returned when the replica enters the skid
-     - skid entries are reserved by their replicas
-     - 7
-     - 13,683
    * - a replica leaves without taking a parser credit
      - parser credits are conserved
      - 8
@@ -408,11 +440,41 @@ check shows either as a deadlock or as the property itself.
      - 13
      - 175,298
 
+.. list-table:: Pipeline model with the merge register
+   :header-rows: 1
+
+   * - Planted bug
+     - Reported
+     - Trace
+     - States
+   * - pick's room counted from the skid and the pick register, not the merge register
+     - write of an out-of-range value into ``reserved``
+     - 11
+     - 102,190
+   * - as above, with the reservation counter widened to 5
+     - replica into a full skid
+     - 13
+     - 167,772
+   * - in-flight line loaded at the pick, one edge before the merge register
+     - replica carries another packet's header
+     - 9
+     - 36,200
+   * - skid reservation returned when the replica enters the skid
+     - skid entries are reserved by their replicas
+     - 8
+     - 22,312
+
+In the full skid trace, a packet of two replicas and one of four arrive and
+the parser returns no credit. Two replicas leave on the parser's two
+credits, the skid then fills with three while picks go on, and the replica
+in the merge register finds it full.
+
 Two plants were not caught, and both results are what the models should
 give. A skid reservation returned one edge after the pop (R5 before its fix)
 only costs throughput, which the pipeline model does not measure (219,885
-states). A request synchronizer held at 0 through ``rst_n`` is harmless once
-the ``pclk`` side has dropped its request inside the reset (31,778 states).
+states, before the merge register). A request synchronizer held at 0 through
+``rst_n`` is harmless once the ``pclk`` side has dropped its request inside
+the reset (31,778 states).
 
 Counterexamples
 ---------------
@@ -466,7 +528,7 @@ in the specification (In-flight line) and in the RTL.
 
 Test: send P1 of group A at cycle 0, P2 of group B at cycle 7 and P3 of group
 A with a different header at cycle 10. Expect P3's replica (at about cycle
-17) to carry P3's header and header parity. To cover other slot allocation
+19) to carry P3's header and header parity. To cover other slot allocation
 orders, repeat with k packets of group B between P1 and P3 for k from 1 to
 32, each sent after the previous one's release.
 
@@ -476,11 +538,12 @@ Parser still in reset
 With the parser free to leave reset at any time, the model found a lost
 credit in 7 steps. The slice leaves reset, sends a replica, the parser is
 still in reset and drops it, and the counter never gets its credit back. The
-interface now requires the parser to leave reset by edge 12 after ``rst_n``
-rises, and the model takes that as given.
+interface now requires the parser to leave reset by edge 14 after ``rst_n``
+rises, one edge before the earliest first replica, and the model takes that
+as given.
 
 Test: hold ``rst_n`` low for 8 cycles and release the testbench parser's
-reset at each edge from 3 before to 12 after ``rst_n`` rises, offering a
+reset at each edge from 3 before to 14 after ``rst_n`` rises, offering a
 packet of two replicas at the first ``qm_ready``. Expect both replicas at the
 parser and the credit counter back at 8, shown by a workload run that still
 reads 1000.
@@ -565,4 +628,6 @@ while the input buffer is full, so that wait needs a bound in the
 specification, and the ``presetn`` test above covers it. The slice
 partition's ``tbl_done`` is specified only as coming some cycles after
 ``tbl_valid``, and the ``presetn`` minimum depends on a bound for it.
-Throughput (R5 and R6) is left to the testbench's workload run.
+Throughput (R5 and R6) is left to the testbench's workload run. ``make
+model`` runs the pipeline with skids of 3 and 2, and the slice's depth of 4
+only by hand (see Runs).

@@ -1341,6 +1341,7 @@ package rmr_bench_pkg;
       logic [8:0] middle;
       logic [8:0] empty_node;
       logic [8:0] port_node;
+      logic [8:0] lone_node;
       logic [63:0] data;
       setup_standard(0, 0);
       set_parsers(PARSER_AT_ONCE);
@@ -1413,6 +1414,21 @@ package rmr_bench_pkg;
         send(make_packet(8'd102, 4'hF));
       send(make_packet(8'd101, 4'h2));
       wait_drain();
+      check_error_counters();
+
+      // The bad override as the only replica of an idle slice's packet, so no pick
+      // follows it through the merge register. The next packet is then picked while
+      // the merge register still holds the bad entry, and must count nothing.
+      lone_node = allocate_node();
+      write_all(TABLE_NODE, lone_node, node_entry(16'h0404, 16'h0020, 9'h0, 1'b1));
+      write_all(TABLE_HEAD, 106, head_entry(1'b1, lone_node));
+      send(make_packet(8'd106, 4'h4));
+      wait_drain();
+      wait_cycles(20);
+      check_error_counters();
+      send(make_packet(8'd8, 4'h4));
+      wait_drain();
+      wait_cycles(20);
       check_error_counters();
 
       // any write clears both counts of its own slice

@@ -76,6 +76,7 @@ var
   read: NodeStage;
   masked: NodeStage;
   expander: NodeStage;
+  picked: Replica;
   merge: Replica;
   line_header: Header;
   skid: array [SkidIndex] of Replica;
@@ -364,18 +365,29 @@ ruleset arrival: Arrival; credit: boolean; steal: Steal do
     end;
 
     -- merge into the skid
+    -- Every replica takes the in-flight line, with no select, so the line
+    -- must still hold this replica's header although the next packet's first
+    -- replica may be entering the merge register at the same edge.
     if merge.valid then
-      if merge.source = FROM_LINE then
-        merge.header := line_header;
-      else
-        line_header := merge.header;
-      end;
+      assert skid_count < SKID_DEPTH "replica into a full skid";
+      merge.header := line_header;
       skid[skid_count] := merge;
       skid_count := skid_count + 1;
     end;
 
-    -- the in-flight line takes its data at the merge
-    merge := picked_replica;
+    -- merge register, and the in-flight line loaded beside it
+    if picked.valid then
+      if picked.source = FROM_SRAM then
+        line_header := picked.header;
+      end;
+    end;
+    merge := picked;
+    if merge.valid then
+      undefine merge.header;
+    end;
+
+    -- pick register
+    picked := picked_replica;
     if pick then
       slots[picked_replica.slot].picked := true;
       reserved := reserved + 1;
@@ -470,6 +482,7 @@ begin
   clear_stage(read);
   clear_stage(masked);
   clear_stage(expander);
+  clear_replica(picked);
   clear_replica(merge);
   line_header := STALE;
   for i: SkidIndex do
@@ -495,7 +508,7 @@ begin
 end;
 
 invariant "skid entries are reserved by their replicas"
-  reserved = skid_count + (merge.valid ? 1 : 0);
+  reserved = skid_count + (picked.valid ? 1 : 0) + (merge.valid ? 1 : 0);
 
 invariant "parser credits are conserved"
   credits + parser_held = PARSER_CREDITS;
