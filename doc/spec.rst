@@ -481,7 +481,10 @@ Merge cycle budget
 
 The merge has one cycle from the merge register and the in-flight line to
 the skid, and the read data has one cycle from the SRAMs' clock to those
-registers.
+registers. The override entry's parity check (6 XOR levels over 63 bits),
+the parity of each value byte and the offset decode into 30 byte positions
+are done in the read cycle, and the merge register holds their results with
+the value bytes and the mask (91 bits in place of the entry's 64).
 
 .. list-table::
    :header-rows: 1
@@ -502,16 +505,16 @@ registers.
      - -30
      - -30
    * - left for logic and wire
-     - about 594, of which the path uses only the wire to the register
-     - about 774
+     - about 594, for the entry check and the offset decode
+     - about 774, for the byte select, the parity picks and the skid's mux
 
 With the full parity of each third computed after the merge (7 XOR levels
 for 80 bits) the path came to about 645 ps of logic and wire (the plan's
-estimate). With the parity corrections beside the merge, the header path is
-offset decode, byte select and merge mux, and the parity path is offset
-decode, one AND-OR, a 6-input XOR and one XOR. The other long path in this
-cycle is the override entry's own parity check (6 XOR levels over 63 bits),
-which gates every byte select and the "override applied" bit.
+estimate). With the parity corrections beside the merge and the entry
+decoded in the read cycle, the header path is the byte select and the merge
+mux, and the parity path one AND-OR, a 6-input XOR and one XOR. The entry
+check gates every byte select and the "override applied" bit, so its
+register has a fan-out of about 270, which repair buffers.
 
 Before the merge register the SRAMs' outputs fed the merge directly, with
 about 594 ps for logic and wire. Placed and routed, that path missed at SS by
@@ -519,7 +522,12 @@ about 594 ps for logic and wire. Placed and routed, that path missed at SS by
 override table was clocked 145 ps ahead of the registers: the merge output
 fans out to all four skid entries, 309 bits each, and the wire across the
 skid took what the logic left. The merge register gives the merge a cycle
-that starts at a flop, and the SRAMs' read data only a wire to the register.
+that starts at a flop. With the entry still undecoded in the merge register,
+the path from its offset bits through the decode, the entry check and the
+byte select into skid entry 1 read +12.4 ps after the tree and -109.1 ps on
+the global routes of slice run 21, before repair, with the decode's long
+wires across the header's width. Decoded in the read cycle, the decode and
+the check leave the merge cycle.
 The SRAM model is typical-only, so every figure that rests on its 218 ps is
 an estimate.
 

@@ -179,21 +179,18 @@ foreach gate $gates {
 # its lead allows, its buffer moves up the tree one level at a time, and the
 # level nearest the lead is kept.
 # The SRAMs are clocked ahead of the registers that launch into or capture
-# from them (their lead), at the slow corner. The lead goes to the read paths
-# into the merge and the skid, and it takes most of the SRAMs' 50 ps input
-# hold off the hold buffers; the SRAM's own input paths lose it.
-# - 45 ps for most SRAMs.
-# - 90 ps for the override table and the two header store halves. Until the
-#   merge register, their read data ran through the merge into the skid,
-#   and the override table had 150 ps: on slice run 14c (after its ECO, SS,
-#   extracted) that path missed by 102.1 ps with a lead of 26 ps, while the
-#   table's own inputs had 148.3 ps of setup slack and 174.4 ps of hold slack
-#   at SS (65.4 ps at FF). The read data now ends at the merge register and
-#   the in-flight line beside the macros, and the lead is kept for the hold
-#   it takes off the tables' inputs (about 530 of them with the header store's
-#   write data), while their setup keeps about 50 ps more than at 150.
+# from them (their lead), at the slow corner. The lead keeps the read data
+# ahead, and it takes most of the SRAMs' 50 ps input hold off the hold buffers;
+# the SRAM's own input paths lose it.
+# - 45 ps for every SRAM. The override table had 150 ps and the header store
+#   90 ps while their read data ran through the merge into the skid. That
+#   data now ends at the merge register and the in-flight line, and on slice
+#   run 21 the header store's clock came about 205 ps ahead of the line's at
+#   FF on the global routes (hold -23.0 ps at FF before repair, against the
+#   SRAM's 196 ps clock to output), because the SRAM's clock runs through
+#   buffers and the line's through long leaf wires.
 # RMR_SRAM_CLOCK_LEAD (ps) sets every SRAM's lead instead.
-set ::sram_leads [dict create u_override/u_ram 90 u_header_hi/u_ram 90 u_header_lo/u_ram 90]
+set ::sram_leads [dict create]
 proc rmr_sram_lead { name } {
   if { [info exists ::env(RMR_SRAM_CLOCK_LEAD)] } {
     return $::env(RMR_SRAM_CLOCK_LEAD)

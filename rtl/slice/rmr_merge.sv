@@ -1,18 +1,14 @@
 // Builds the replica from the header store line (first replica of a packet)
-// or the in-flight line (every later one), and the override entry, in the
-// cycle after the read data is registered. Each value byte lands on header
-// byte offset + i when its mask bit is set. The three header parity bits
-// are the stored ones, corrected by the old and new parity of each replaced
-// byte only, because a full parity tree over the header does not fit the
-// cycle.
+// or the in-flight line (every later one), and the override entry. Each value
+// byte lands on header byte offset + i when its mask bit is set, and the
+// three header parity bits are the stored ones, corrected by the old and new
+// parity of each replaced byte only.
 //
-// Merge register
-// The read data of both tables is registered before the merge: the header
-// store line in the in-flight line itself, which every first replica reloads
-// from the header store, and the override entry with the replica's fields in
-// the merge register. The merge then starts from flops, not from the SRAMs'
-// outputs (218 ps at SS), at the cost of one cycle of the first replica
-// (11 of the 11 allowed).
+// The read data of both tables is registered first: the header store line in
+// the in-flight line itself, which every first replica reloads, and the
+// override entry, checked and with its offset decoded, in the merge register
+// beside the replica's fields. This costs the first replica one cycle (11 of
+// the 11 allowed).
 module rmr_merge (
   input  logic         clk,
   input  logic         rst,
@@ -68,7 +64,26 @@ module rmr_merge (
   logic [3:0]   m_class;
   logic [5:0]   m_ingress;
   logic         m_meta_parity;
-  logic [63:0]  m_ovr;
+  logic [47:0]  m_value;
+  logic [5:0]   m_mask;
+  logic [29:0]  m_at_offset;
+  logic [5:0]   m_value_parity;
+  logic         m_entry_ok;
+
+  // override entry, decoded in the read cycle
+  // The entry's parity check and the offset decode fan out to every header
+  // byte, and from the merge register they left the merge 109 ps short on
+  // global routes (slice run 21). The read cycle has the time for them.
+  logic [29:0] read_at_offset;
+  logic [5:0]  read_value_parity;
+
+  for (genvar k = 0; k < 30; k++) begin : g_offset
+    assign read_at_offset[k] = ovr_rdata[58:54] == 5'(k);
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_value_parity
+    assign read_value_parity[i] = ^ovr_rdata[8*i+7:8*i];
+  end
 
   always_ff @(posedge clk)
     if (rst)
@@ -86,7 +101,11 @@ module rmr_merge (
     m_class <= p_class;
     m_ingress <= p_ingress;
     m_meta_parity <= p_meta_parity;
-    m_ovr <= ovr_rdata;
+    m_value <= ovr_rdata[47:0];
+    m_mask <= ovr_rdata[53:48];
+    m_at_offset <= read_at_offset;
+    m_value_parity <= read_value_parity;
+    m_entry_ok <= ~^ovr_rdata;
   end
 
   logic [242:0] line;
@@ -94,33 +113,24 @@ module rmr_merge (
   assign line = flight_line;
 
   // override entry
-  logic [7:0] value [6];
-  logic [5:0] value_parity;
-  logic [5:0] byte_mask;
-  logic [4:0] offset;
-  logic       entry_ok;
-  logic       applied;
+  logic [7:0]  value [6];
+  logic [5:0]  value_parity;
+  logic [5:0]  byte_mask;
+  logic [29:0] at_offset;
+  logic        entry_ok;
+  logic        applied;
 
   for (genvar i = 0; i < 6; i++) begin : g_value
-    assign value[i] = m_ovr[8*i+7:8*i];
-    assign value_parity[i] = ^value[i];
+    assign value[i] = m_value[8*i+7:8*i];
   end
 
-  assign byte_mask = m_ovr[53:48];
-  assign offset = m_ovr[58:54];
-  assign entry_ok = ~^m_ovr;
+  assign value_parity = m_value_parity;
+  assign byte_mask = m_mask;
+  assign at_offset = m_at_offset;
+  assign entry_ok = m_entry_ok;
   assign applied = entry_ok & (|byte_mask);
 
-  // offset decode
-  logic [29:0] at_offset;
-
-  for (genvar k = 0; k < 30; k++) begin : g_offset
-    assign at_offset[k] = offset == 5'(k);
-  end
-
   // byte merge
-  // The 64-bit entry check is the deepest cone behind the SRAM, so it joins
-  // each byte's select last and picks the header parity only at the end.
   logic [239:0] header;
   logic [29:0]  replaced;
   logic [29:0]  old_parity;
