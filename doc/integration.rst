@@ -380,6 +380,419 @@ Port delays and loads are the block's own budgets, with a BUFx2 driver and
 10 fF on every port. The chip's timing replaces them with the real
 neighbours, the queue manager, the parsers and the APB master.
 
+Flat timing against the timing abstract
+---------------------------------------
+
+The top's sign-off times each slice on its Liberty view, and the top's own
+view is written on top of those. Flat timing reads the same paths on both
+netlists with both levels' SPEF, so the two differ by what the view leaves
+out and by how each session measures. All figures in this section are from
+release 1.0 (slice run 18, top run 12), ``func`` mode, on the worst path of
+each interface. We ran the flat sessions of *Slice port budgets from flat
+timing* again from c32b227 and got the same figures to the last digit.
+
+How the views are written
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner's view is written in a session of its own, from an SDC without
+driving cells. We wrote the three views of slice run 18 again in OpenSTA from
+its netlist and SPEF, one corner per session, and every arc came out equal
+to the released ones. With a BUFx2 on every input, as the slice's own SDC
+has it, the clock arcs would have been 85 ps later at SS and 29 ps later at
+FF. The SPEF that sign-off extracts and the flow's SPEF behind the views
+hold the same parasitics (48.58 pF of wire), so extraction is no cause
+either, and flat timing reads the slice's SPEF once for each copy with no
+loaded net left without parasitics.
+
+The top's views from ``make top-views`` of top run 12 were written from the
+top's SDC with its driving cell, which put 29 ps on the top's ``clk`` arcs
+at SS (``max_clock_tree_path`` 681.1 ps against 652.1 ps in the hand-off).
+The hand-off views of the top were not affected, since ``make handoff``
+already read a copy without it. ``make top-views`` now reads such a copy
+too; it has not been run since.
+
+Causes
+~~~~~~
+
+Every difference over a few picoseconds comes from four things the view
+leaves out and from two ways in which the sessions measure differently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - What happens
+     - Flat against the view
+   * - clock slew at ``clk``
+     - The view is written for an ideal edge at ``clk``. At the top,
+       ``slice_clkbuf_middle`` drives the four slice clock pins over long
+       wires, and the edge arrives with 220 to 244 ps of slew at SS (205 to
+       232 ps at FF), so the slice's tree runs 37 ps later than the view says
+       at SS and 18 ps at FF (28 ps and 12 ps on the gated registers of the
+       skid entries and the input buffers).
+     - input setup better, input hold worse, output setup worse, output hold better
+   * - slew at an input pin
+     - Setup and hold arcs are single numbers for an ideal input edge. The top
+       delivers 6 to 868 ps of slew at the pins. The largest are on
+       ``tbl_index`` and ``tbl_wdata`` of ``u_slice1`` and ``u_slice3``
+       (up to 868 ps at SS), which the table control drives over long
+       unbuffered wires. The hold buffer right behind such a pin then takes
+       148 ps, where the buffers after it take 21 to 37 ps.
+     - input setup worse, input hold better
+   * - derate
+     - ``write_timing_model`` sets the SDC's derates aside, and the top's 5%
+       on cells and nets never reaches a setup or hold arc. So the slice's
+       own capture clock and the data path behind an input pin go without
+       derate. On outputs the top derates the whole clock-to-output arc, as
+       flat timing derates its parts, and nothing is lost.
+     - input setup and hold worse
+   * - latest output arcs
+     - For each output the view keeps the latest of the slice's
+       clock-to-output delays. Hold at the top's registers is timed on it,
+       while flat timing takes the earliest, which is 11 to 22 ps earlier
+       without derate.
+     - output hold worse
+   * - reference register (flat session)
+     - The top's port budgets count from the register nearest the mean
+       clock arrival. In the flat session that mean takes in the slices'
+       registers (582.6 ps at SS, 396.8 ps at FF), with the views only the
+       top's (625.5 ps and 360.9 ps), as in the top's hand-off SDC. Paths
+       from and to the top's ports (``repN_*``, ``scan_in``, ``scan_out``)
+       therefore see budgets 47 ps (late) and 39 ps (early) sooner at SS
+       and 37 ps and 35 ps later at FF.
+     - nothing in the chip
+   * - pin slack (budget tables)
+     - The budget tables take the timer's slack at the pin behind each port,
+       and that pin slack does not always follow the worst path through the
+       pin. Behind ``rst`` it is 60 to 73 ps above the worst hold path at SS.
+       The earliest arrival at such a register comes from another path (at
+       ``u_in/front_valid`` of ``u_slice1`` at FF, 431 ps against 567 ps
+       through ``rst``), and we did not trace the timer's reason further.
+       On the worst paths, hold on ``rst`` is 35 to 38 ps worse flat, like
+       every other input, not 23 to 38 ps better. The same happens to
+       ``err_*`` setup of ``u_slice1`` at FF on the view's side (-56 ps in
+       the table, -20 ps on the paths).
+     - nothing in the chip
+
+The split of each worst path follows. For the slews we wrote the view of
+each copy again with the slews that the top delivers at that copy's pins
+and timed the top on it. The derate share is read from the flat path, and
+the latest-arc share from the slice timed alone without derate. What is left
+stays within 5 ps and was not split further. Slacks and their split are in
+ps, the split as flat less the view, negative where the view is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface, copy
+     - Check
+     - Flat
+     - View
+     - Difference
+     - Clock slew
+     - Input slew
+     - Derate
+     - Latest arcs
+     - Reference
+     - Rest
+   * - ``pkt_*``, u_slice0
+     - hold SS
+     - 155.2
+     - 208.0
+     - -52.8
+     - -36.7
+     - +7.6
+     - -21.0
+     -
+     -
+     - -2.7
+   * - ``pkt_*``, u_slice0
+     - setup SS
+     - 269.0
+     - 272.9
+     - -3.9
+     - +36.8
+     - -9.2
+     - -26.6
+     -
+     -
+     - -4.9
+   * - ``tbl_*``, u_slice1
+     - setup SS
+     - 20.1
+     - 153.2
+     - -133.1
+     - +34.7
+     - -131.4
+     - -31.8
+     -
+     -
+     - -4.6
+   * - ``tbl_*``, u_slice0
+     - hold SS
+     - 175.0
+     - 232.3
+     - -57.3
+     - -36.7
+     - +5.6
+     - -26.3
+     -
+     -
+     - +0.1
+   * - ``rst``, u_slice0
+     - setup SS
+     - 31.7
+     - 79.1
+     - -47.4
+     - +36.9
+     - -38.1
+     - -41.4
+     -
+     -
+     - -4.8
+   * - ``rst``, u_slice0
+     - hold SS
+     - 221.7
+     - 256.7
+     - -35.0
+     - -36.7
+     - +29.2
+     - -27.8
+     -
+     -
+     - +0.3
+   * - ``rep_credit``, u_slice0
+     - hold SS
+     - 166.1
+     - 270.6
+     - -104.5
+     - -36.7
+     - +4.0
+     - -33.0
+     -
+     - -39.2
+     - +0.4
+   * - ``scan_in``, u_slice3
+     - setup SS
+     - -51.2
+     - -34.3
+     - -16.9
+     - +28.1
+     - -49.7
+     - -37.4
+     -
+     - +46.6
+     - -4.5
+   * - ``err_*``, u_slice0
+     - setup SS
+     - 560.0
+     - 598.6
+     - -38.6
+     - -38.5
+     -
+     -
+     -
+     -
+     - -0.1
+   * - ``err_*``, u_slice0
+     - hold SS
+     - 56.6
+     - 43.4
+     - +13.2
+     - +34.8
+     -
+     -
+     - -18.0
+     -
+     - -3.6
+   * - ``rep_data``, u_slice0
+     - setup SS
+     - 61.0
+     - 137.7
+     - -76.7
+     - -29.8
+     -
+     -
+     -
+     - -46.6
+     - -0.3
+   * - ``scan_out``, u_slice0
+     - hold SS
+     - 285.6
+     - 242.5
+     - +43.1
+     - +27.1
+     -
+     -
+     - -20.9
+     - +39.2
+     - -2.3
+   * - ``pkt_*``, u_slice2
+     - hold FF
+     - 4.6
+     - 35.8
+     - -31.2
+     - -17.9
+     - +3.0
+     - -16.3
+     -
+     -
+     - +0.0
+   * - ``tbl_*``, u_slice1
+     - setup FF
+     - 366.2
+     - 449.5
+     - -83.3
+     - +17.5
+     - -77.9
+     - -19.6
+     -
+     -
+     - -3.3
+   * - ``rst``, u_slice2
+     - hold FF
+     - 5.3
+     - 30.0
+     - -24.7
+     - -17.9
+     - +10.4
+     - -17.4
+     -
+     -
+     - +0.2
+   * - ``scan_in``, u_slice3
+     - setup FF
+     - 226.7
+     - 309.5
+     - -82.8
+     - +12.6
+     - -38.0
+     - -17.0
+     -
+     - -36.8
+     - -3.6
+   * - ``err_*``, u_slice1
+     - setup FF
+     - 639.5
+     - 659.0
+     - -19.5
+     - -18.2
+     -
+     -
+     -
+     -
+     - -1.3
+   * - ``rep_data``, u_slice0
+     - hold FF
+     - 73.5
+     - 109.0
+     - -35.5
+     - +11.7
+     -
+     -
+     - -10.4
+     - -34.8
+     - -1.9
+
+The setup of ``scan_in[14]`` into ``u_slice3`` is the top's worst setup
+path in release 1.0 (-51.2 ps flat, -35.3 ps in the top's sign-off). The
+hold miss on ``scan_in[17]`` inside the top (-55.6 ps flat, -16.5 ps with the
+views, -15.6 ps in sign-off) is the reference register alone, since the
+budget counts from 541.9 ps flat and from 581.0 ps with the views.
+
+How far the view can be trusted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives, for each interface, the worst of the four copies on the
+worst paths, flat less the view, with the flat session's reference register
+taken out. A negative figure is a slack that the view overstates. The margin
+is that shortfall plus 5 ps for the part we did not split, rounded up to
+5 ps. It applies to the top's own timing on the slice views, and, through
+the top's view, to the block's ports ``repN_*``, ``scan_in`` and
+``scan_out``, the only slice interfaces that the chip sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Margin setup, SS and FF
+     - Margin hold, SS and FF
+   * - ``pkt_*``
+     - -6 to +1
+     - -53 to -31
+     - -8 to -1
+     - -31 to -17
+     - 15, 15
+     - 60, 40
+   * - ``tbl_*``, ``live_mask``
+     - -123 to -57
+     - -56 to -37
+     - -83 to -23
+     - -31 to -21
+     - 130, 90
+     - 65, 40
+   * - ``rst``
+     - -47 to -35
+     - -38 to -35
+     - -28 to -22
+     - -25 to -22
+     - 55, 35
+     - 45, 30
+   * - ``rep_credit``
+     - -8 to -6
+     - -65 to -63
+     - -8 to -7
+     - -36 to -35
+     - 15, 15
+     - 75, 45
+   * - ``scan_in``
+     - -64 to -45
+     - -18 to -4
+     - -46 to -28
+     - -19 to -4
+     - 70, 55
+     - 25, 25
+   * - ``pkt_credit``, ``tbl_done``, ``tbl_rdata``, ``err_*``, ``rel_*``
+     - -39 to -30
+     - +3 to +14
+     - -21 to -14
+     - -2 to +5
+     - 45, 30
+     - 5, 10
+   * - ``rep_valid``, ``rep_data``
+     - -30 to -28
+     - +3 to +5
+     - -13
+     - -1
+     - 40, 20
+     - 5, 10
+   * - ``scan_out``
+     - -30 to -29
+     - -2 to +12
+     - -14 to -13
+     - -6 to 0
+     - 40, 20
+     - 10, 15
+
+The -123 ps on ``tbl_*`` setup is ``u_slice1`` and ``u_slice3``, whose
+``tbl_index`` and ``tbl_wdata`` pins see up to 868 ps of slew. On
+``u_slice0`` and ``u_slice2`` (at most 398 ps) the figure is -58 ps at SS and
+-23 ps at FF, and 65 ps and 30 ps of margin will do.
+
+The top's own view is written by the same command, one corner per session
+without driving cells, so its setup and hold arcs at the block's inputs also
+go without derate and its output arcs keep only the latest delay. We have
+not measured that part at the block's ports.
+
+Most of the clock term can be written into the view. A view of slice run 18
+written with 244 ps of slew at ``clk`` (``u_slice0`` at SS) matched flat
+setup on every output to the top's registers within 1.2 ps. The released
+views are written with an ideal edge.
+
 Release 1.0 figures
 -------------------
 
@@ -446,12 +859,11 @@ For integration the following matter:
   of 174.6 ps and a ``max_clock_tree_path`` of 652.1 ps (rising, SS): the
   slice clock pins and the top's registers behind the delay chain. (Top
   run 6's hand-off had the two the wrong way round; that no longer shows.)
-- Flat timing and the top's own sign-off on the slices' Liberty views
-  differ by more than a few picoseconds: at SS setup -51.2 ps flat against
-  -35.3 ps, hold -55.6 ps flat against -15.6 ps on the same scan input path
-  inside the top, and by up to 25 ps elsewhere (``doc/budgets.rst`` gives
-  them per interface). The reason has not yet been traced, so the abstract
-  should not be trusted closer than that.
+- The slices' Liberty views overstate slack against flat timing, by up to
+  123 ps on setup of ``tbl_*`` into ``u_slice1`` and ``u_slice3`` and by
+  38 to 65 ps on hold of ``pkt_*``, ``tbl_*``, ``rst`` and ``rep_credit``
+  at SS. Section Flat timing against the timing abstract gives the causes
+  and the margin to keep per interface.
 - In ``shift``, an OpenSTA session on the hand-off files of slice run 8 left
   5,067 endpoints of the slice unconstrained, mostly the scan inputs of
   gated datapath registers; sign-off's own ``shift`` session constrains

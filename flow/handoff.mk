@@ -6,14 +6,28 @@ HANDOFF_MODES = func shift
 
 .PHONY: top-views handoff handoff-inputs handoff-slice handoff-top pin-plan
 
+# The top's SDC sets a driving cell on every input in each of its modes.
+# A timing view must go without it, or the chip would count its own
+# drivers twice, so every view session of the top reads a copy without
+# that line. $(1) is the copy.
+TOP_SDC ?= constraints/rmr_top.sdc
+define top_abstract_sdc
+mkdir -p $(dir $(1))
+@test "$$(grep -c '^set_driving_cell' $(TOP_SDC))" = 1 || \
+  { echo "views: expected one line starting set_driving_cell in $(TOP_SDC)"; exit 1; }
+grep -v '^set_driving_cell' $(TOP_SDC) > $(1)
+endef
+
 # top views for the flow, one corner a session
 # The top's own typical list holds no slice view, so the slice's is added.
 TOP_VIEWS = $(FLOW_BUILD)/rmr_top/views
+TOP_VIEWS_SDC = $(FLOW_BUILD)/rmr_top/rmr_top_abstract.sdc
 top_typical_libs = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(1)/rmr_slice_typical.lib'
 top-views:
+	$(call top_abstract_sdc,$(TOP_VIEWS_SDC))
 	$(foreach corner,slow fast typical,$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	  RMR_CORNER=$(corner) RMR_ODB=$(call results,rmr_top)/6_final.odb RMR_SPEF=$(call results,rmr_top)/6_final.spef \
-	  $(call top_typical_libs,$(SLICE_VIEWS)) RMR_VIEWS=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	  RMR_SDC=$(TOP_VIEWS_SDC) $(call top_typical_libs,$(SLICE_VIEWS)) RMR_VIEWS=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$(corner) &&) true
 
 # final databases
 # The hand-off never builds a level. A missing database stops it with the
@@ -54,16 +68,9 @@ endef
 handoff-slice: handoff-inputs
 	$(call handoff_level,rmr_slice)
 
-# The top's SDC sets a driving cell on every input in each of its modes.
-# The timing abstract must go without it, or the chip would count its own
-# drivers twice, so its sessions read a copy without that line.
-TOP_SDC ?= constraints/rmr_top.sdc
 TOP_ABSTRACT_SDC = $(HANDOFF)/logs/rmr_top_abstract.sdc
 handoff-top: handoff-slice
-	mkdir -p $(HANDOFF)/logs
-	@test "$$(grep -c '^set_driving_cell' $(TOP_SDC))" = 1 || \
-	  { echo "handoff: expected one line starting set_driving_cell in $(TOP_SDC)"; exit 1; }
-	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_ABSTRACT_SDC)
+	$(call top_abstract_sdc,$(TOP_ABSTRACT_SDC))
 	$(call handoff_level,rmr_top,RMR_SDC=$(TOP_ABSTRACT_SDC) $(call top_typical_libs,$(HANDOFF)/rmr_slice) \
 	  RMR_SLICE_VIEWS=$(HANDOFF)/rmr_slice,RMR_SLICE_VIEWS=$(HANDOFF)/rmr_slice)
 

@@ -1,7 +1,9 @@
 # Timing view of a level at one corner, and its abstract LEF
 # Each corner is written in a session of its own: with several corners
-# loaded, every view gets the slow corner's clock to output. The SDC is read
-# with RMR_ABSTRACT set, which leaves out the ports' driving cells.
+# loaded, every view gets the slow corner's clock to output. The SDC must set
+# no driving cell, or write_timing_model counts it into every arc: the
+# slice's leaves them out with RMR_ABSTRACT set, and the top's sessions read
+# a copy without them (flow/handoff.mk).
 
 set corner $::env(RMR_CORNER)
 set libraries $::env([string toupper $corner]_LIB_FILES)

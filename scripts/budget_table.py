@@ -178,12 +178,18 @@ def compute(out, corners=CORNERS):
             alone_latency = alone["latency"].get("slice")
             if alone_latency is None:
                 raise InputError(f"slice_{mode}_{corner}: no slice latency")
+            means = {}
+            for view, facts in (("flat", flat), ("abstract", abstract)):
+                if "session_mean" not in facts["latency"]:
+                    raise InputError(f"{view} session of {mode} at {corner}: no mean clock arrival")
+                means[view] = facts["latency"]["session_mean"]
             for copy in COPIES:
                 flat_latency = flat["latency"].get(copy)
                 if flat_latency is None:
                     raise InputError(f"{mode}_{corner}: no latency of {copy}")
                 for name, direction, _ in INTERFACES:
                     row = {"latency": flat_latency, "alone_latency": alone_latency,
+                           "flat_mean": means["flat"], "abstract_mean": means["abstract"],
                            "reference_early": alone["reference"]["min"], "reference_late": alone["reference"]["max"],
                            "late": None, "early": None, "late_pin": "", "early_pin": "",
                            "outside_setup": None, "outside_hold": None, "budget_max": set(), "budget_min": set()}
@@ -234,6 +240,27 @@ def budget_text(values):
 def difference(row, check):
     flat, abstract = slack(row[f"flat_{check}"]), slack(row[f"abstract_{check}"])
     return None if flat is None or abstract is None else flat - abstract
+
+
+def causes(direction, check, row):
+    """Short causes of a flagged difference, the measured ones first"""
+    found = []
+    flat, abstract = row[f"flat_{check}"], row[f"abstract_{check}"]
+    if flat["path_slack"] is not None and abstract["path_slack"] is not None:
+        above = [entry["slack"] - entry["path_slack"] for entry in (flat, abstract)]
+        if abs(above[0] - above[1]) > FLAG_PS:
+            found.append(f"pin slack over its path by {above[0]:.0f} ps flat, {above[1]:.0f} ps with the view")
+    port = flat["start"] if direction == "input" else flat["end"]
+    if "/" not in port:
+        found.append(f"reference register (mean {row['flat_mean']:.1f} ps flat, {row['abstract_mean']:.1f} ps with the view)")
+    # what the view leaves out, by the kind of arc it replaces
+    if direction == "input":
+        found.append("clk slew, input slew, derate")
+    elif check == "setup":
+        found.append("clk slew")
+    else:
+        found.append("clk slew, latest arcs")
+    return "; ".join(found)
 
 
 def table(header, body, widths=None):
@@ -367,7 +394,17 @@ def document(rows, inputs, out, label, command):
             lines += [title, "-" * len(title), "",
                       "Worst slack (ps) of the paths through each interface, flat and with the",
                       f"slice's Liberty view. Differences over {FLAG_PS:.0f} ps are flagged, and the",
-                      "table after this one gives their paths, each with its own slack.", ""]
+                      "table after this one gives their paths, each with its own slack, and their",
+                      "causes. Two causes lie in the measurement and are found from the sessions:",
+                      "a pin slack that stands above the slack of the worst path through the pin",
+                      "by more in one session than in the other, and a path from or to a port of",
+                      "the top, whose budgets count from the register nearest the session's mean",
+                      "clock arrival, a mean that takes in the slices' registers only in the flat",
+                      "session. The others are what the view leaves out, by the kind of arc: the",
+                      "slew at ``clk`` and at the input pin (it is written for ideal edges), the",
+                      "derate on the slice's own cells and wires (for its setup and hold arcs), and",
+                      "every clock-to-output delay but the latest. Their size is measured in",
+                      "*Integration notes*, section Flat timing against the timing abstract.", ""]
             body = []
             flagged = []
             for name, direction, ports in INTERFACES:
@@ -381,15 +418,17 @@ def document(rows, inputs, out, label, command):
                                   "" if change is None else f"{change:+.0f}"]
                         if change is not None and abs(change) > FLAG_PS:
                             marks.append(check)
-                            flagged.append((ports, copy, check, change, row))
+                            flagged.append((ports, direction, copy, check, change, row))
                     cells.append(", ".join(marks))
                     body.append(cells)
             lines += table(["Ports", "Copy", "Setup flat", "Setup abstract", "Flat less abstract",
                             "Hold flat", "Hold abstract", "Flat less abstract", "Flag"], body)
             if flagged:
                 body = [[ports, copy, check, f"{change:+.0f}", path_text(row[f"flat_{check}"]),
-                         path_text(row[f"abstract_{check}"])] for ports, copy, check, change, row in flagged]
-                lines += table(["Ports", "Copy", "Check", "Flat less abstract", "Flat path", "Abstract path"], body)
+                         path_text(row[f"abstract_{check}"]), causes(direction, check, row)]
+                        for ports, direction, copy, check, change, row in flagged]
+                lines += table(["Ports", "Copy", "Check", "Flat less abstract", "Flat path", "Abstract path", "Cause"],
+                               body)
 
     title = "Shift"
     lines += [title, "-" * len(title), "",
