@@ -283,7 +283,7 @@ replica that leaves in the same cycle as the walk ends gives exactly one
 release.
 
 Two packets can qualify in the same cycle. Packet P0's last replica leaves at
-edge 9, and packet P1, whose only port in the pipe is down and whose header
+edge E, and packet P1, whose only port in the pipe is down and whose header
 write waited behind P0's read, ends its walk with a count of zero at the same
 edge. The release lane has a one-entry holding register for this case. A
 release from a leaving replica goes out at once, a release from the walker
@@ -1222,9 +1222,9 @@ runs table.
 ``SKID_DEPTH`` is set to 4. At that depth the slice synthesizes to 22,293
 cells against the planned 22,000 (+1.3%). A depth of 3 saves about 590
 cells (measured on a separate RVT synthesis of the slice alone) and would
-land about 1.4% under, so 4 is the nearest and keeps a spare entry for the
-walker to run ahead while the parser holds credits. The planned slice size
-stands. Note that the synthesized count already reaches the figure that the
+land about 1.4% under, so 4 is the nearest. Since the merge register made
+the pick-to-leave loop 4 cycles, 4 is also the least depth that sustains one
+replica per cycle, so no entry is spare. The planned slice size stands. Note that the synthesized count already reaches the figure that the
 plan expected only after layout, mainly because the input buffer grew to 8
 lines (the protocol model showed that a short one overflows) and the range
 table's 16 comparators and select tree are larger than estimated. The hold
