@@ -338,6 +338,18 @@ estimate.
      - 56.2% routed
      - 19.7%
      - ``slice_20.rst`` (the 0.2 um halo routed: drop 0.66% and 0.78%; delay cells for hold repair, dropped; second ECO pass -114.0 ps, 20 slew pins)
+   * - slice 21
+     - 9ac8349
+     - global route (stopped in detailed routing)
+     - +2.0
+     - 0
+     - -30.6 (FF, global route)
+     - 0
+     - not routed
+     - not measured
+     - 52.7% placed
+     - 20.4% placed
+     - ``slice_21.rst`` (merge register; the undecoded entry missed by 109.1 ps before repair, and the SRAM lead left hold at -30.6 ps after repair)
    * - top 1
      - 42deb61
      - placement
