@@ -20,9 +20,13 @@ proc rmr_new_clock_net { name } {
 }
 
 # slice trunk
-# One buffer beside the clock port and one at the middle of the four slice
-# clock pins, which all face the spine, so every slice is clocked as early
-# as the die allows.
+# One buffer beside the clock port, one at the middle of the four slice clock
+# pins, which all face the spine, and one beside each pin, so every slice is
+# clocked as early as the die allows and with a sharp edge. With the middle
+# buffer driving the four pins, the edge reached them with 220 to 244 ps of
+# slew at SS (release 1.0), which the slice's timing view takes as ideal:
+# flat timing then read the slices' registers about 37 ps later than the
+# view at SS.
 lassign [lindex $::rmr_slice_clocks 0] first_slice root_name
 set root [$block findNet $root_name]
 set port [$block findBTerm clk]
@@ -48,7 +52,14 @@ set slice_net [rmr_new_clock_net slice_clk]
 [$middle findITerm A] connect $trunk_net
 [$middle findITerm Y] connect $slice_net
 foreach entry $::rmr_slice_clocks {
-  [[lindex $entry 0] findITerm clk] connect $slice_net
+  set slice [lindex $entry 0]
+  set pin [$slice findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set buffer [rmr_new_buffer $trunk_master slice_clkbuf_[$slice getName] $x $y]
+  set pin_net [rmr_new_clock_net slice_clk_[$slice getName]]
+  [$buffer findITerm A] connect $slice_net
+  [$buffer findITerm Y] connect $pin_net
+  $pin connect $pin_net
 }
 detailed_placement
 
