@@ -374,8 +374,13 @@ slice run 9's views.
 The top therefore builds its slices' clock itself. ``flow/rmr_top/cts_pre.tcl``
 takes the slice clock pins off the clock net, so the tree builder makes a
 register tree alone. ``flow/rmr_top/cts_post.tcl`` then feeds the four slice
-pins from the clock port's net through two BUFx24, one beside the port and
-one at the middle of the four pins, which all face the spine. It then
+pins from the clock port's net through BUFx24 buffers, one beside the port,
+one at the middle of the four pins, which all face the spine, and one
+beside each pin. The middle buffer drove the four pins itself up to top run
+12, and the edge reached them with 220 to 244 ps of slew at SS, which the
+slice's timing view takes as ideal, so flat timing read the slices' registers
+about 37 ps later than the view. With a buffer beside each pin the slew is
+about 26 ps after the tree (top run 13's placement, placement parasitics). It then
 puts a chain of BUFx2 between the port's net and the register tree, so that
 the top's registers are clocked some way after the slice pins, as the
 slices' port registers are. Up to top run 11 the chain was as long as made
