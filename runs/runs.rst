@@ -350,6 +350,18 @@ estimate.
      - 52.7% placed
      - 20.4% placed
      - ``slice_21.rst`` (merge register; the undecoded entry missed by 109.1 ps before repair, and the SRAM lead left hold at -30.6 ps after repair)
+   * - slice 22
+     - ab5970e
+     - routed, two ECO passes, GDS, sign-off
+     - +15.5
+     - 0
+     - +3.6
+     - 0
+     - 2
+     - 4,598
+     - 56.5% routed
+     - 15.4%
+     - ``slice_22.rst`` (decoded merge register: setup and hold met in both modes; port skew 55.9 to 61.7 ps, 21 slew pins, 2 router markers)
    * - top 1
      - 42deb61
      - placement
@@ -530,5 +542,17 @@ estimate.
      - 78.6%
      - 6.5%
      - ``release_1.rst`` (make signoff of c32b227)
+   * - top 13
+     - 9ac8349
+     - routed, GDS, sign-off; ECO stopped in its global route
+     - -35.6
+     - -42.6
+     - -15.2 (SS)
+     - 0
+     - 0
+     - 1,801
+     - 78.4% (global route)
+     - 6.5%
+     - ``top_13.rst`` (M8 and M9 mesh in a full run: drop 1.42% and 1.52%; 30 slew pins; release slice views)
 
 The top's utilization counts the four slices as macros.

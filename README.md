@@ -20,20 +20,19 @@ north-east corner (pink). The routed slice of the same run is in
 
 **Status: not signed off.** Only SIGNOFF PASS is signed off, and neither
 level has it. Release 1.0 is the design as the `make signoff` run of
-commit c32b227 left it, with every miss listed below and in
-`signoff/pending`. The slice gives SIGNOFF OPEN: it routes clean and passes
-LVS, DRC, equivalence, bench, gate simulation, coverage and mutants, and
-misses setup by 30.1 ps on 15 endpoints, port skew (55.8 to 60.4 ps against
-44.4), the slew limit on 22 pins and the static drop (2.16% against 1%).
-The top gives SIGNOFF FAIL: it routes clean and passes DRC, LVS, equivalence,
-bench, gate simulation, coverage and mutants (DRC and LVS are marked failed
-in the run only because `signoff/pending` still held rows for them, under
-which nothing failed), and it fails the static drop (2.23% on VDD and 2.40%
-on VSS against 2%, with the slices' 158.3 mW now flowing through its mesh)
-and clock pin slew (125.6 ps on 5 spine register clock pins against 60 ps).
-Its setup misses by 35.3 ps on two scan inputs into a slice, hold by
-15.6 ps on one scan input, 19 pins miss the slew limit at SS, and `levels`
-stays open while the slice is not signed off.
+commit c32b227 left it (section Release 1.0). Main has moved on since, and
+its latest runs, which are development runs and not a `make signoff` run,
+stand as follows. The slice (slice run 22, commit ab5970e) meets setup and
+hold in both modes at every corner, the static drop, DRC, LVS, equivalence,
+bench, gate simulation, coverage and mutants. It gives SIGNOFF FAIL on two
+router markers at one SRAM pin, and misses port skew (55.9 to 61.7 ps
+against 44.4) and the slew limit (21 pins at SS). The top (top run 13,
+commit 9ac8349, on release 1.0's slice views) gives SIGNOFF OPEN: it meets
+the static drop with its new mesh and passes DRC, LVS and the rest, and
+misses setup by 35.6 ps and hold by 15.2 ps on two scan inputs, clock pin
+slew (129.5 ps on 6 spine register clock pins against 60 ps) and the slew
+limit (30 pins at SS); `levels` stays open while the slice is not signed
+off. Every miss is listed below and in `signoff/pending`.
 
 ## Release 1.0
 
@@ -57,64 +56,79 @@ was committed during the run and is taken back out of this release, since
 the run did not build it; it is committed again after the release.
 
 Since release 1.0 (tag `release-1.0`), main also carries the following.
-None of it has been through a `make signoff` run yet.
+None of it has been through a `make signoff` run yet; the figures come from
+the development runs named.
 
-- The slice's cell grid with the 0.2 um SRAM halo. Routed in slice run 20
-  (`runs/slice_20.rst`), it reads 0.66% on VDD and 0.78% on VSS against 1%,
-  with DRC, LVS and the grid check passing, so the slice's IR row is gone
-  from `signoff/pending`. Run 20 after two ECO passes gives SIGNOFF OPEN
-  (25 passed; open: slack -114.0 ps, port skew, 20 slew pins at SS, record).
+- A merge register in the slice (`doc/spec.rst`, Cycle plan and Merge cycle
+  budget): the header store's line and the override entry, checked and with
+  its offset decoded, are registered before the merge, and the skid's first
+  entry runs on the free clock. The first replica takes 11 cycles, the
+  limit. Slice run 22 (commit ab5970e, `runs/slice_22.rst`) meets setup
+  (+15.5 ps at SS) and hold (+3.6 ps at FF) in both modes at every corner,
+  where release 1.0 missed setup by 30.1 ps and slice run 20 by 114.0 ps.
+  Its verdict is SIGNOFF FAIL on two router markers at one SRAM pin, with
+  port skew, slew and record open. Slice run 21 (`runs/slice_21.rst`), the
+  register without the decode, showed why the decode had to move.
+- The slice's cell grid with the 0.2 um SRAM halo: 0.72% on VDD and 0.76%
+  on VSS in slice run 22 against 1% (2.16% and 1.34% in release 1.0).
 - The top's M8 and M9 mesh at 2 um straps, one VDD and one VSS pair every
-  6.25 um (`flow/rmr_top/pdn.tcl`). With the mesh rebuilt on top run 12's
-  routed database, the top's sign-off read 1.42% on VDD and 1.52% on VSS
-  against 2% (slices at 158.3 mW), with routing, LVS and DRC passing (DRC
-  on 200 of the die's 999 windows, as sign-off draws them); the top's IR
-  row is gone from `signoff/pending`. A full top run with it has not been
-  made (`runs/top_12_mesh.rst`).
-- The ECO runs twice on each level, and registers with no leaf clock buffer
-  within 25 um get a leaf of their own (the top's spine registers), and
-  nets over 150 um get repeaters (`doc/flow.rst`, ECO). The second pass was
-  run on slice run 20 by hand; the top's ECO was not routed this time.
+  6.25 um (`flow/rmr_top/pdn.tcl`). Top run 13 (`runs/top_13.rst`), a full
+  top run with it on release 1.0's slice views, reads 1.42% on VDD and
+  1.52% on VSS against 2%, and SIGNOFF OPEN (25 passed; open: slack,
+  clocks, electrical, levels, record).
+- The top's clock reaches each slice pin through a buffer of its own
+  (`flow/rmr_top/cts_post.tcl`): about 26 ps of slew at the pins after the
+  tree, against 220 to 244 ps at sign-off in release 1.0. Only the tree
+  step has run with it (top run 13b).
+- The ECO runs twice on each level (run through `make slice-eco` for the
+  first time in slice run 22), gives registers far from any leaf a leaf of
+  their own, buffers nets over 150 um, and now routes the nets named in the
+  router's markers again.
+- `doc/integration.rst`, section Flat timing against the timing abstract,
+  explains every difference over 5 ps between flat timing and the slice's
+  timing view on release 1.0, with margins per interface, and `make
+  top-views` writes the top's view without a driving cell.
 - `scripts/flat_timing.sh` takes the slice's views from
   `build/flow/rmr_slice/views` by default, as the release's flat timing
   needed by hand.
-- `signoff/pending` without the top's DRC and LVS rows, which had nothing
-  under them.
 
 ## Targets and results
 
-Figures are from the release run (slice run 18 and top run 12 of commit
-c32b227) unless the last column names another run. Figures that rest on
-the SRAMs' typical-only timing view or on the slice's timing views are
+Figures are from the latest runs of each level: slice run 22 (commit
+ab5970e) and top run 13 (commit 9ac8349, on release 1.0's slice views).
+Neither is a `make signoff` run; the release run's figures are in the
+release section above and in `runs/release_1.rst`. Figures that rest on the
+SRAMs' typical-only timing view or on the slice's timing views are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice -30.1 ps, 15 endpoints, the override table's read data into the skid; top -35.3 ps, 2 endpoints, `scan_in[14]` into a slice's scan input (func mode); every other path meets | sign-off of slice 18, top 12 |
-| hold at SS and FF | >= 0 | slice +8.6 ps (FF); top -15.6 ps (SS), -4.6 ps (FF), 1 endpoint, `scan_in[17]` into the ingress's first scan flop | sign-off of slice 18, top 12 |
-| clock pin slew at TT | <= 60 ps | slice 34.5 ps; top 125.6 ps on `u_spine/pkt_valid[3]`, 5 of 1,975 pins over | sign-off of slice 18, top 12 |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice 55.8 ps at SS, 59.3 at TT, 60.4 at FF, the skid's first entry, 28 of 997; top 19.9 ps | sign-off of slice 18, top 12 |
-| slew at SS, TT, FF | <= 320 ps | slice 22, 3 and 2 pins over, worst 511.0 ps on a scan input of the expander; top 19 pins over at SS, worst 386.2 ps in the table control | sign-off of slice 18, top 12 |
-| replica rate | 1000 per mille | 1000 | bench workload in the slice's sign-off, release run |
-| first replica | <= 11 cycles | 10 | bench workload in the slice's sign-off, release run |
-| slice utilization | 52% | 56.3% routed | sign-off of slice 18 |
-| slice die area | <= 18,200 um2 | 18,195.8 um2 | sign-off of slice 18 |
-| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check of the release run |
-| SLVT share of cells | <= 28% | slice 17.0% of 27,749 cells; top 6.5% of 12,659; block 15.9% of 123,655 | floorplan check of the release run |
-| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5, 0 router markers; top on M2-M7, 0 router markers | slice 18, top 12 |
-| static IR drop | 1% slice, 2% top | slice 2.16% (VDD) and 1.34% (VSS) at 39.6 mW, worst at the shelf's foot under the group head; top 2.23% (VDD) and 2.40% (VSS) at 160.5 mW for the whole block, worst over the slices. On main: slice 0.66% and 0.78% (passes); top 1.42% and 1.52% (passes) with the new mesh on top run 12's database | sign-off of slice 18, top 12; slice run 20; `--only grid,ir` on top run 12 with the mesh rebuilt |
-| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 18, top 12 |
-| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 18, top 12 |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN; top FAIL | release run |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +15.5 ps (passes); top -35.6 ps, 2 endpoints, `scan_in[14]` into a slice's scan input (func mode) | sign-off of slice 22, top 13 |
+| hold at SS and FF | >= 0 | slice +3.6 ps at FF (passes); top -15.2 ps (SS), -4.1 ps (FF), 1 endpoint, `scan_in[17]` into the ingress's first scan flop | sign-off of slice 22, top 13 |
+| clock pin slew at TT | <= 60 ps | slice passes; top 129.5 ps on `u_spine/pkt_valid[3]`, 6 of 1,975 pins over | sign-off of slice 22, top 13 |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 55.9 ps at SS, 60.2 at TT, 61.7 at FF, 161 of 1,000 (the skid and the in-flight line's chain end); top passes | sign-off of slice 22, top 13 |
+| slew at SS, TT, FF | <= 320 ps | slice 21, 10 and 11 pins over, worst 373.4 ps in the skid; top 30 pins over at SS, worst 419.5 ps in the table control | sign-off of slice 22, top 13 |
+| routing | 0 markers | slice 2 markers at one SRAM pin; top 0 | sign-off of slice 22, top 13 |
+| replica rate | 1000 per mille | 1000 | bench workload in both sign-offs |
+| first replica | <= 11 cycles | 11 | bench workload in both sign-offs |
+| slice utilization | 52% | 56.5% routed | floorplan check on slice 22 |
+| slice die area | <= 18,200 um2 | 18,196 um2 | sign-off of slice 22 |
+| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on top 13 |
+| SLVT share of cells | <= 28% | slice 15.4% of 27,445 cells; top 6.5% of 12,659; block 14.5% of 122,439 | floorplan check on slice 22 and top 13 |
+| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | slice 22, top 13 |
+| static IR drop | 1% slice, 2% top | slice 0.72% (VDD) and 0.76% (VSS) at 40.9 mW; top 1.42% and 1.52% at 160.5 mW for the whole block | sign-off of slice 22, top 13 |
+| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 22, top 13 |
+| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 22, top 13 |
+| sign-off | SIGNOFF PASS at both levels | slice FAIL (routing); top OPEN | slice 22, top 13 |
 
 ## Own checks
 
 | Check | Command | Last result |
 |---|---|---|
-| four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (release run) |
-| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,509 flops, 200 of 200 bits each; top: passes, 16 chains through the slices (1,509 flops) and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`) (release run) |
-| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.3% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 15.9% of the block pass (release run) |
-| flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -51.2 ps at SS, hold -55.6 ps at SS and -0.3 ps at FF; the abstract comparison needed the slice's views given by hand (release run, see above) |
+| four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in `make ci` on commit 5eee67b, and in the release run) |
+| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each (slice run 22); top: passes, 16 chains through the slices (1,509 flops) and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`) (release run; not run on top run 13) |
+| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.5% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.5% of the block pass (slice run 22 with top run 13) |
+| flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -51.2 ps at SS, hold -55.6 ps at SS and -0.3 ps at FF; the abstract comparison needed the slice's views given by hand (release run, see above; not run on slice run 22, whose views were not written) |
 
 ## Layout of the repository
 
@@ -163,42 +177,49 @@ is rebuilt from the committed files.
 
 ## Open
 
-Release 1.0 is not signed off. Each failing sign-off item stands in
+Nothing is signed off. Each failing sign-off item stands in
 `signoff/pending` with its figure and cause.
 
-- Slice setup: -30.1 ps at SS on 15 endpoints, from the override table's
-  read data into the skid (slice run 18). Clocking the override table
-  150 ps and the header store 90 ps ahead of their registers took it from
-  -102.1 ps (run 14c); the table's inputs have little left to give. The
-  path ends in the parity bit of all four skid entries, which stand on
-  both sides of the merge, and placement and repair decide by how much it
-  misses (-114.0 ps in slice run 20 after two ECO passes). A register
-  stage after the table's read would take it out; the first replica has
-  one cycle in hand (10 of 11).
-- Slice port skew: the skid's first entry, which drives `rep_data`, is
-  clocked 55.8 to 60.4 ps after the mean arrival against 44.4 ps (28
-  registers, 54.0 to 60.2 ps in slice run 20). Three of its leaf buffers
-  sit 50 um east of the branch's level-1 buffer, at the end of an 80 um net
-  with a 149 ps slew. A repeater in place of that level did not help on
-  global routes (`runs/slice_20.rst`); a copy of the entry's clock gate
-  near those leaves, fed from the ungated tree, is the next step.
-- Slice slew: 22 pins over 320 ps at SS, worst on the expander's scan
-  inputs (hold buffers on long wires, which the ECO's first pass cannot
-  see). On slice run 20 the second ECO pass took the misses from 43 pins
-  (worst 605.5 ps) to 20 (worst 357.5 ps), and TT, FF and capacitance to
-  none.
-- Slice utilization 56.3% against 52 +- 3, from about 2,700 hold buffers
-  (1,600 at the tree, 513 at global route, 559 in the ECO). The kit's delay
-  cells cut the tree's share by a third in area but cost the override path
-  about 50 ps (slice run 20), so they stay barred.
-- Top IR: 2.23% on VDD and 2.40% on VSS against 2% in release 1.0, worst
-  over the slices. The denser M8 and M9 mesh on main reads 1.42% and 1.52%
-  on top run 12's database; it waits for a full top run. On the same
-  routing it adds capacitance to the M7 signal wires below (44.02 to
-  44.92 pF in all at TT), and sign-off's slew misses at SS rose from 19 to
-  30 pins (worst 419.5 ps) and the clock pin slew from 125.6 to 129.5 ps.
-  A mesh with M8 at 12.5 um read 1.53% and 1.65% with 23 slew pins, and is
-  the fallback if the next top run cannot repair them.
+- Slice port skew: 55.9 ps (SS) to 61.7 ps (FF) against 44.4 ps on 161 of
+  1,000 port registers (slice run 22). The skid's first entry now runs on
+  the free clock, but the whole skid, at the pipe edge and farthest from
+  the clock pin, arrives about 35 ps after the mean on routed wires, and
+  the end of the in-flight line's scan chain drives `scan_out[3]` from its
+  gated branch. Next step: an ECO step, on the extracted database, that
+  moves late port registers to an earlier leaf or feeds their leaf buffers
+  from one level up. Balancing the clock gates at the global route step
+  was tried on slice run 21 and dropped: the gated branches are wire-bound
+  and the free tree buffer-bound, so a balance at SS came apart at FF
+  (`runs/slice_21.rst`).
+- Slice routing: two markers between `u_tables/read_word[7]` and an SRAM
+  pin on M4 after the ECO (slice run 22). The ECO now routes such nets
+  again; it has not run since that change.
+- Slice slew: 21 pins over 320 ps at SS, 10 at TT and 11 at FF, worst
+  373.4 ps in the skid (slice run 22, after both ECO passes).
+- Slice utilization 56.5% against 52 +- 3 (slice run 22). About 2,361 hold
+  buffers go in at the tree step on placement parasitics, on which the
+  gated branches read early; on global routes they read late at FF, so many
+  of those buffers answer a skew that routing reverses. The clock tree is
+  built of BUFx24 (263 um2 of 4,598). Hold repair after global routing
+  only, and a tree of smaller buffers, are the two measures to try.
+- Top clock pin slew: 129.5 ps at TT on 6 of the spine's register clock
+  pins against 60 ps (top run 13).
+- Top setup and hold on scan inputs: `scan_in[14]` reaches a slice with a
+  231 ps slew and misses setup by 35.6 ps in func mode; `scan_in[17]`
+  misses hold by 15.2 ps into the ingress's first scan flop (top run 13).
+- Top slew: 30 pins over 320 ps at SS, worst 419.5 ps in the table
+  control; the M8 straps couple onto the M7 wires below (19 pins without
+  the mesh). A mesh with M8 at 12.5 um read 1.53% and 1.65% of drop with
+  23 slew pins on top run 12's routing, the fallback if repair cannot
+  close them.
+- The top's ECO is meant for the last three items. On top run 13 its
+  first pass repaired them on placement estimates (two new leaves, nine
+  stronger clock gates, 75 buffers for slew and long wires, setup +23.7 ps
+  and hold +10.0 ps with 420 hold buffers), but its incremental global
+  route ran on one thread for over 110 minutes and was stopped. A fresh
+  global route after legalization is the next thing to try, since the ECO
+  removes every signal wire anyway. `make signoff` takes the top without
+  its ECO.
 - The release's M8 and M9 straps stood 0.4 um apart, under the kit's 1 um
   spacing for wide metal (M8.S.8, M9.S.8); sign-off does not judge that
   rule. The new mesh keeps 1 um.
@@ -206,26 +227,16 @@ Release 1.0 is not signed off. Each failing sign-off item stands in
   sign-off report in the folder beside its own `--out`. A top run with its
   `--out` elsewhere counts the slices at 0 W and says nothing (0.77% read
   so, against 1.42%). `make signoff` keeps both reports side by side.
-- Top clock pin slew: 125.6 ps at TT on 5 of the spine's register clock
-  pins against 60 ps.
-- Top setup and hold on scan inputs: `scan_in[14]` reaches a slice with a
-  231 ps slew and misses setup by 35.3 ps in func mode; `scan_in[17]`
-  misses hold by 15.6 ps into the ingress's first scan flop.
-- Top slew: 19 pins over 320 ps at SS, in the table control.
-- The top's ECO (`make top-eco`) is meant for the last four items but is not
-  part of `make signoff`. A first pass on top run 12's routed database, in
-  its own view, gave the far spine registers 2 leaves of their own, repaired
-  the 19 slew pins and took hold to +10.0 ps with 415 buffers, but left
-  setup at -24.1 ps on `scan_in[14]` (the 150 um repeater rule came after
-  it). Its detailed route had not ended after about 70 minutes at 4 threads
-  and was stopped, so nothing of it is routed or signed off.
-- The top's hold across the levels: its delay chain now balances the two
-  directions (top runs 11 and 11b), but the slices' port registers and the
-  top's interface registers still spread too far for a common window, so
-  2,512 hold buffers go in at the tree.
+- The top's hold across the levels: its delay chain balances the two
+  directions, but the slices' port registers and the top's interface
+  registers still spread too far for a common window, so 2,512 hold
+  buffers go in at the tree (top run 13).
+- Flat timing has not been run on the merge register's slice; on release
+  1.0 it failed (above). The slice's port budgets have not been changed
+  from flat timing; the budget tables (`doc/budgets.rst`) show the flat
+  arrivals against them, and `doc/integration.rst` gives the causes of the
+  differences between flat timing and the timing view.
 - `levels` at the top waits for the slice's pass, and `record` for a
   passing run of each level.
-- The slice's port budgets have not been changed from flat timing; the
-  budget tables (`doc/budgets.rst`) show the flat arrivals against them.
 - The tbl_done bound of 12 cycles is checked at APB, exact only to one
   `pclk` period.
