@@ -298,45 +298,6 @@ foreach net [$block getNets] {
 }
 detailed_route -output_drc $eco_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Markers the router left: the nets named in them lose their wires and are
-# routed again, up to three times. Slice run 22's second pass ended with two
-# markers between one net and an SRAM's pin on M4.
-proc rmr_marker_nets { report } {
-  set names {}
-  if { ![file exists $report] } {
-    return $names
-  }
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend names $name
-    }
-  }
-  close $file
-  return [lsort -unique $names]
-}
-
-for { set round 1 } { $round <= 3 } { incr round } {
-  set marker_nets [rmr_marker_nets $eco_dir/eco_route_drc.rpt]
-  if { [llength $marker_nets] == 0 } {
-    break
-  }
-  utl::info FLW 957 "ECO: round $round, routing [llength $marker_nets] nets with markers again: [join $marker_nets {, }]"
-  foreach name $marker_nets {
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-      set net [$block findNet [string map {"\\" ""} $name]]
-    }
-    if { $net eq "NULL" } {
-      utl::error FLW 958 "ECO: no net $name, named in a router marker"
-    }
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $eco_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-}
-
 # filler cells, supplies, result
 filler_placement $::env(FILL_CELLS)
 global_connect

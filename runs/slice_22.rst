@@ -95,6 +95,11 @@ Markers
 -------
 
 The flow's own detailed route ended with one marker and the ECO's second
-pass with two, at the same SRAM pin. ``flow/eco.tcl`` now routes the nets
-named in the router's markers again, up to three times, once the full
-route has ended.
+pass with two, at the same SRAM pin. Routing the marked net again on the
+routed database, in a session of its own, stopped with ``DRT-1231`` on a
+scan enable pin of the input buffer (``u_in/row_head[6][1]``) that the
+wires around it left without an access point, as a second detailed route
+of a routed block can. A retry loop in ``flow/eco.tcl`` was written and
+taken out again for that reason: in ``make signoff`` it could stop the
+ECO. The nets to route again, and those of pins left without access, must
+be found before the router runs, which is the next step.

@@ -82,8 +82,7 @@ the development runs named.
   step has run with it (top run 13b).
 - The ECO runs twice on each level (run through `make slice-eco` for the
   first time in slice run 22), gives registers far from any leaf a leaf of
-  their own, buffers nets over 150 um, and now routes the nets named in the
-  router's markers again.
+  their own, and buffers nets over 150 um.
 - `doc/integration.rst`, section Flat timing against the timing abstract,
   explains every difference over 5 ps between flat timing and the slice's
   timing view on release 1.0, with margins per interface, and `make
@@ -192,8 +191,9 @@ Nothing is signed off. Each failing sign-off item stands in
   and the free tree buffer-bound, so a balance at SS came apart at FF
   (`runs/slice_21.rst`).
 - Slice routing: two markers between `u_tables/read_word[7]` and an SRAM
-  pin on M4 after the ECO (slice run 22). The ECO now routes such nets
-  again; it has not run since that change.
+  pin on M4 after the ECO (slice run 22). Routing that net again on the
+  routed database stopped with `DRT-1231` on a pin that the wires around
+  it left without access (`runs/slice_22.rst`).
 - Slice slew: 21 pins over 320 ps at SS, 10 at TT and 11 at FF, worst
   373.4 ps in the skid (slice run 22, after both ECO passes).
 - Slice utilization 56.5% against 52 +- 3 (slice run 22). About 2,361 hold
