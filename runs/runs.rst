@@ -362,6 +362,18 @@ estimate.
      - 56.5% routed
      - 15.4%
      - ``slice_22.rst`` (decoded merge register: setup and hold met in both modes; port skew 55.9 to 61.7 ps, 21 slew pins, 2 router markers)
+   * - slice 22b
+     - ab5970e
+     - run 22's ECO result, one net and one scan enable net routed again by hand, GDS, sign-off
+     - +15.5
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 4,598
+     - 56.5% routed
+     - 15.4%
+     - ``slice_22.rst`` (SIGNOFF OPEN, 26 passed; open: port skew, slew, record)
    * - top 1
      - 42deb61
      - placement

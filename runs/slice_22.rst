@@ -103,3 +103,12 @@ of a routed block can. A retry loop in ``flow/eco.tcl`` was written and
 taken out again for that reason: in ``make signoff`` it could stop the
 ECO. The nets to route again, and those of pins left without access, must
 be found before the router runs, which is the next step.
+
+By hand, with the wires of that scan enable net (``net4456``) removed too,
+the fillers taken out and put back, the router ended with 0 markers after
+five iterations, and the flow's own final report and GDS steps ran on the
+result as variant ``eco_fix`` (run 22b). Its sign-off reads SIGNOFF OPEN,
+26 passed, open only on clocks (port skew, as above), electrical (slew, as
+above) and record; slack and routing pass, with the same slack figures.
+This reroute is not part of the flow, so ``make`` does not rebuild run
+22b.

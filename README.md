@@ -15,8 +15,10 @@ The routed top of release 1.0 (top run 12, drawn by `flow/picture.py`):
 four slices (orange) with the spine channel between the west and east
 pairs, the top's registers (green) in the north strip and along the spine,
 filler and the rest of the cells in blue, and the keep-out at the
-north-east corner (pink). The routed slice of the same run is in
-`runs/slice_route.png`.
+north-east corner (pink). `runs/slice_route.png` shows the routed slice
+of slice run 22 (its ECO result with the marked net routed again): the
+SRAMs in orange, the registers in green, the spine edge on the west and
+the pipe edge on the east.
 
 **Status: not signed off.** Only SIGNOFF PASS is signed off, and neither
 level has it. Release 1.0 is the design as the `make signoff` run of
@@ -25,8 +27,9 @@ its latest runs, which are development runs and not a `make signoff` run,
 stand as follows. The slice (slice run 22, commit ab5970e) meets setup and
 hold in both modes at every corner, the static drop, DRC, LVS, equivalence,
 bench, gate simulation, coverage and mutants. It gives SIGNOFF FAIL on two
-router markers at one SRAM pin, and misses port skew (55.9 to 61.7 ps
-against 44.4) and the slew limit (21 pins at SS). The top (top run 13,
+router markers at one SRAM pin, and SIGNOFF OPEN (26 passed) once that net
+is routed again by hand (run 22b, not rebuilt by `make`); it misses port
+skew (55.9 to 61.7 ps against 44.4) and the slew limit (21 pins at SS). The top (top run 13,
 commit 9ac8349, on release 1.0's slice views) gives SIGNOFF OPEN: it meets
 the static drop with its new mesh and passes DRC, LVS and the rest, and
 misses setup by 35.6 ps and hold by 15.2 ps on two scan inputs, clock pin
@@ -107,7 +110,7 @@ estimates.
 | clock pin slew at TT | <= 60 ps | slice passes; top 129.5 ps on `u_spine/pkt_valid[3]`, 6 of 1,975 pins over | sign-off of slice 22, top 13 |
 | port registers from the mean arrival | <= 44.4 ps (5%) | slice 55.9 ps at SS, 60.2 at TT, 61.7 at FF, 161 of 1,000 (the skid and the in-flight line's chain end); top passes | sign-off of slice 22, top 13 |
 | slew at SS, TT, FF | <= 320 ps | slice 21, 10 and 11 pins over, worst 373.4 ps in the skid; top 30 pins over at SS, worst 419.5 ps in the table control | sign-off of slice 22, top 13 |
-| routing | 0 markers | slice 2 markers at one SRAM pin; top 0 | sign-off of slice 22, top 13 |
+| routing | 0 markers | slice 2 markers at one SRAM pin (0 in run 22b, routed again by hand); top 0 | sign-off of slice 22 and 22b, top 13 |
 | replica rate | 1000 per mille | 1000 | bench workload in both sign-offs |
 | first replica | <= 11 cycles | 11 | bench workload in both sign-offs |
 | slice utilization | 52% | 56.5% routed | floorplan check on slice 22 |
@@ -118,7 +121,7 @@ estimates.
 | static IR drop | 1% slice, 2% top | slice 0.72% (VDD) and 0.76% (VSS) at 40.9 mW; top 1.42% and 1.52% at 160.5 mW for the whole block | sign-off of slice 22, top 13 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 22, top 13 |
 | mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 22, top 13 |
-| sign-off | SIGNOFF PASS at both levels | slice FAIL (routing); top OPEN | slice 22, top 13 |
+| sign-off | SIGNOFF PASS at both levels | slice FAIL (routing), OPEN in run 22b (clocks, electrical, record); top OPEN | slice 22 and 22b, top 13 |
 
 ## Own checks
 
@@ -193,7 +196,9 @@ Nothing is signed off. Each failing sign-off item stands in
 - Slice routing: two markers between `u_tables/read_word[7]` and an SRAM
   pin on M4 after the ECO (slice run 22). Routing that net again on the
   routed database stopped with `DRT-1231` on a pin that the wires around
-  it left without access (`runs/slice_22.rst`).
+  it left without access; with that pin's net routed again as well, the
+  slice routes clean and signs off OPEN (run 22b, by hand,
+  `runs/slice_22.rst`). The ECO does not do this yet.
 - Slice slew: 21 pins over 320 ps at SS, 10 at TT and 11 at FF, worst
   373.4 ps in the skid (slice run 22, after both ECO passes).
 - Slice utilization 56.5% against 52 +- 3 (slice run 22). About 2,361 hold
