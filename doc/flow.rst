@@ -445,16 +445,60 @@ repaired too.
 * Registers more than 25 um from their leaf clock buffer move to the
   nearest leaf of the same tree. Those with no leaf within 25 um get a copy
   of their leaf at their centroid, fed from the leaf's own input.
+* Scan chain ends clocked late are replaced (slice only,
+  ``RMR_ECO_CHAIN_END`` = 30 ps). A chain's last flop drives its
+  ``scan_out`` port and so counts as a port register, and stitching by
+  location leaves whatever flop comes last there: on slice run 22 one chain
+  ended on the in-flight line's gated branch (``flight_line[128]``, 56 ps
+  after the mean at sign-off, the worst port register) and another on the
+  skid's fourth entry. Where the last flop arrives more than 30 ps after the
+  mean, the nearest flop of the same chain that is no port register and
+  whose clock lies from 15 ps before to 5 ps after the mean moves to the end
+  of the chain, and the chain plan ``scan_chains.txt`` is written again
+  beside the result.
+* Late subtrees of the clock tree skip their parent buffer (slice only,
+  ``RMR_ECO_LATE_SUBTREE`` = 36 ps). Each highest subtree (below a buffer or
+  a clock gate) whose latest port register arrives more than 36 ps after the
+  mean of all registers is fed from its parent buffer's input, and so gains
+  that buffer's delay, provided that at least half its registers are port
+  registers and that its earliest register stays within 18 ps of the mean
+  after the move. On slice run 22 the leaves of the skid's first entry, west
+  of the header store column, hung on level-4 buffers east of it: their nets
+  ran round the column's end, about 150 um for 60 um across, 71 ps of wire
+  that the tree builder had estimated as a straight line, and 160 of its
+  309 registers arrived more than the limit of 44.4 ps after the mean at SS
+  (up to 55.2 ps). Delay buffers (the tree builder's ``delaybuf_*`` and the top's
+  ``rmr_clk_delay_*``) are never skipped, and a buffer left without loads is
+  removed. The top leaves the step out: the mean of all its clock pins
+  mixes ``clk`` with ``pclk``, and its registers are balanced against the
+  slices' internal clock, which that mean does not show.
 * Clock gates whose latest register runs more than 38 ps after the mean take
   the stronger gate of the same family.
-* Slew and capacitance are repaired, and nets longer than 150 um get
-  repeaters, then setup is repaired with a 40 ps margin and hold with a
-  10 ps margin.
+* Slew and capacitance are repaired with a 20% margin
+  (``RMR_ECO_SLEW_MARGIN``), and nets longer than 150 um get repeaters, then
+  setup is repaired with a 40 ps margin and hold with a 10 ps margin. Without
+  the margin the repair read the global-route estimates below the limit on
+  nets that sign-off's extraction put at up to 366 ps against 320 (slice
+  run 22: 21 pins).
 * Cells already placed are locked while the new ones are legalized.
 * Every signal wire is removed and the router starts again from the global
   routes, which keep all but the changed nets as they were. With the other
   wires left in place, the router's first pass reported about 500,000
-  markers on both levels.
+  markers on both levels. On the slice the global routes come from the
+  incremental global route of the edits. On the top that step ran single
+  threaded for over 110 minutes on 1,044 changed nets (top run 13), so
+  ``make top-eco`` writes the placed result and routes it globally afresh
+  in a second session (``flow/eco_groute.tcl``, ``RMR_ECO_GLOBAL_ROUTE =
+  fresh``); every wire goes before that global route, which otherwise
+  routes only the nets without wires.
+* Where the detailed route leaves markers, the marked nets lose their wires
+  and the router runs again, up to four attempts
+  (``RMR_ECO_ROUTE_ATTEMPTS``, ``flow/eco_droute.tcl``). A second route of
+  a routed level can stop with ``DRT-1231`` on a pin that the wires around
+  it leave without an access point, on a net that was not touched (slice
+  run 22: a scan enable pin of the input buffer). The router's error names
+  only its code, so the pin is read from the attempt's log, its net loses
+  its wires, and the router runs again.
 
 The result goes through the flow's final report and GDS steps as the
 ``eco`` variant, which the slice's views, sign-off and hand-off then take

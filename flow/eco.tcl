@@ -5,6 +5,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/eco_droute.tcl
 read_db $::env(RMR_ODB)
 set eco_dir $::env(RMR_ECO_RESULTS)
 file mkdir $eco_dir
@@ -168,6 +169,355 @@ dict for {root buffers} $leaves {
 }
 utl::info FLW 962 "ECO: $new_leaves leaves added"
 
+# Helpers for the clock tree and the port registers
+proc rmr_eco_clock_node { inst } {
+  set name [[$inst getMaster] getName]
+  if { [string match ICG* $name] } {
+    return [list CLK GCLK]
+  }
+  if { [regexp {^(BUF|CKINV|INV|HB)} $name] } {
+    return [list A Y]
+  }
+  return {}
+}
+proc rmr_eco_node_net { inst side } {
+  set pins [rmr_eco_clock_node $inst]
+  set iterm [$inst findITerm [lindex $pins [expr { $side eq "in" ? 0 : 1 }]]]
+  return [expr { $iterm eq "NULL" ? "NULL" : [$iterm getNet] }]
+}
+# earliest and latest register clock arrival below a net, through buffers and
+# gates, the latest of its port registers (-1e9 without one), and the counts
+# of registers and port registers
+proc rmr_eco_subtree_span { net } {
+  if { [info exists ::rmr_span($net)] } {
+    return $::rmr_span($net)
+  }
+  set early 1e9
+  set late -1e9
+  set late_port -1e9
+  set registers 0
+  set ports 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [llength [rmr_eco_clock_node $inst]] > 0 } {
+      set out [rmr_eco_node_net $inst out]
+      if { $out ne "NULL" } {
+        lassign [rmr_eco_subtree_span $out] e l p r n
+        set early [expr { min($early, $e) }]
+        set late [expr { max($late, $l) }]
+        set late_port [expr { max($late_port, $p) }]
+        incr registers $r
+        incr ports $n
+      }
+    } elseif { [[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock] } {
+      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      set early [expr { min($early, $arrival) }]
+      set late [expr { max($late, $arrival) }]
+      incr registers
+      if { [dict exists $::rmr_port_registers [$inst getName]] } {
+        set late_port [expr { max($late_port, $arrival) }]
+        incr ports
+      }
+    }
+  }
+  set ::rmr_span($net) [list $early $late $late_port $registers $ports]
+  return $::rmr_span($net)
+}
+# Registers on port paths, as the port skew limit counts them: those that
+# inputs reach and those that reach outputs. Clock ports and scan_en, which
+# reaches every scan flop in this mode and is held by case analysis in the
+# sign-off modes, are left out.
+proc rmr_eco_port_registers { } {
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if { $name ni $clock_sources && $name ne "scan_en" } {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if { [llength $cell] > 0 } {
+      dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if { [llength $cell] > 0 } {
+      dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+  }
+  return $registers
+}
+# Scan chain ends clocked late
+# A chain's last flop drives its scan_out port, so it counts as a port
+# register, and stitching by location leaves whatever flop comes last
+# there: on slice run 22 one chain ended on the in-flight line's gated
+# branch (flight_line[128], 56 ps after the mean at sign-off, the worst port
+# register) and another on the skid's fourth entry. Where the last flop
+# arrives more than RMR_ECO_CHAIN_END ps after the mean, the flop of the
+# same chain nearest to it that is no port register and whose clock lies
+# from 15 ps before to 5 ps after the mean moves to the end of the chain: its
+# neighbours are joined, it takes the last flop's scan output, and its own
+# goes to the port's buffer. The chain plan (RMR_SCAN_PLAN) is written again
+# beside the result. The step comes before the late subtrees' below, so that
+# they see the new chain ends, and the window keeps the new end out of a
+# subtree that moves.
+if { [info exists ::env(RMR_ECO_CHAIN_END)] && $::env(RMR_ECO_CHAIN_END) ne "" } {
+  set chain_end_limit $::env(RMR_ECO_CHAIN_END)
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  set chain_mean [expr { $sum / max($count, 1) }]
+  set port_registers [rmr_eco_port_registers]
+  set stream [open $::env(RMR_SCAN_PLAN)]
+  set plan_lines [split [string trimright [read $stream] "\n"] "\n"]
+  close $stream
+  set chains [dict create]
+  # split, not list parsing, which would take the names' backslashes
+  foreach line $plan_lines {
+    lassign [split $line " "] in_port out_port name
+    dict lappend chains "$in_port $out_port" $name
+  }
+  proc rmr_eco_clock_arrival { inst } {
+    return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  }
+  set moved_ends 0
+  dict for {ports members} $chains {
+    lassign $ports in_port out_port
+    set last [$block findInst [lindex $members end]]
+    if { $last eq "NULL" } {
+      utl::error FLW 981 "ECO: chain plan names [lindex $members end], which the database does not have"
+    }
+    set last_arrival [rmr_eco_clock_arrival $last]
+    if { $last_arrival <= $chain_mean + $chain_end_limit } {
+      continue
+    }
+    lassign [$last getLocation] lx ly
+    set best -1
+    set best_distance 1e18
+    for { set index 1 } { $index < [llength $members] - 1 } { incr index } {
+      set inst [$block findInst [lindex $members $index]]
+      if { [dict exists $port_registers [$inst getName]] } {
+        continue
+      }
+      set arrival [rmr_eco_clock_arrival $inst]
+      if { $arrival < $chain_mean - 15.0 || $arrival > $chain_mean + 5.0 } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr { abs($x - $lx) + abs($y - $ly) }]
+      if { $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if { $best < 0 } {
+      utl::warn FLW 982 "ECO: chain to $out_port ends on [$last getName] at [format %.1f $last_arrival] ps, and no flop of it qualifies"
+      continue
+    }
+    set chosen [$block findInst [lindex $members $best]]
+    set next [$block findInst [lindex $members $best+1]]
+    # the port's buffer and the net that feeds it
+    set out_term [$block findBTerm $out_port]
+    set out_buffer NULL
+    foreach iterm [[$out_term getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set out_buffer [$iterm getInst]
+      }
+    }
+    if { $out_buffer eq "NULL" } {
+      utl::error FLW 983 "ECO: no buffer drives $out_port"
+    }
+    set end_net [[$out_buffer findITerm A] getNet]
+    set chosen_in [[$chosen findITerm SI] getNet]
+    set next_in [[$next findITerm SI] getNet]
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $chosen_in
+    [$chosen findITerm SI] disconnect
+    [$chosen findITerm SI] connect $end_net
+    [$out_buffer findITerm A] disconnect
+    [$out_buffer findITerm A] connect $next_in
+    foreach changed_net [list $chosen_in $next_in $end_net] {
+      rmr_eco_destroy_wire $changed_net
+    }
+    set members [concat [lreplace $members $best $best] [list [lindex $members $best]]]
+    dict set chains $ports $members
+    utl::info FLW 984 [format "ECO: chain to %s ended on %s at %.1f ps; %s (%.1f ps, %.1f um away) moves to its end" \
+      $out_port [$last getName] $last_arrival [$chosen getName] [rmr_eco_clock_arrival $chosen] [expr { $best_distance / 1000.0 }]]
+    incr moved_ends
+  }
+  set stream [open $eco_dir/scan_chains.txt w]
+  dict for {ports members} $chains {
+    foreach name $members {
+      puts $stream "$ports $name"
+    }
+  }
+  close $stream
+  utl::info FLW 985 "ECO: $moved_ends scan chain ends moved, mean [format %.1f $chain_mean] ps"
+} elseif { [info exists ::env(RMR_SCAN_PLAN)] && $::env(RMR_SCAN_PLAN) ne "" } {
+  file copy -force $::env(RMR_SCAN_PLAN) $eco_dir/scan_chains.txt
+}
+
+# Late subtrees of the clock tree skip their parent buffer
+# On slice run 22 the leaves of the skid's first entry and of the in-flight
+# line, west of the header store column, were fed from level-4 buffers east
+# of it: their nets ran round the column's end, about 150 um for 60 um
+# across, and the registers arrived 55 to 61 ps after the mean against the
+# port skew limit of 44.4 ps. The tree builder timed them on straight-line
+# estimates. On the extracted parasitics, each highest subtree whose latest
+# port register arrives more than RMR_ECO_LATE_SUBTREE ps after the mean of
+# all registers is fed from its parent buffer's input, and so gains that
+# buffer's delay (about 30 ps), provided that at least half its registers
+# are port registers and that its earliest register stays within half that
+# limit of the mean after the move. Clock gates count as buffers here.
+# Without those two conditions, on slice run 22's routed database, a skid
+# entry with 2 port registers among 309 (a scan chain's end) was fed 60 ps
+# earlier, and hold repair took 2,008 buffers against 583.
+# The step runs where RMR_ECO_LATE_SUBTREE is set (the slice, one clock).
+# At the top the mean of all clock pins mixes clk's registers with pclk's,
+# and clk's registers are balanced against the slices' internal clock, which
+# that mean does not show: on top run 13 the step fed clk's whole register
+# tree from two levels up.
+if { [info exists ::env(RMR_ECO_LATE_SUBTREE)] && $::env(RMR_ECO_LATE_SUBTREE) ne "" } {
+  set late_subtree $::env(RMR_ECO_LATE_SUBTREE)
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  set tree_mean [expr { $sum / max($count, 1) }]
+  set ::rmr_port_registers [rmr_eco_port_registers]
+  utl::info FLW 966 "ECO: [dict size $::rmr_port_registers] port registers"
+  array unset ::rmr_span
+  set skipped 0
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "CLOCK" } {
+      lappend nets $net
+    }
+  }
+  # top down: roots are clock nets that no buffer or gate drives
+  set queue {}
+  foreach net $nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" || [llength [rmr_eco_clock_node $driver]] == 0 } {
+      lappend queue $net
+    }
+  }
+  set moves {}
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    set parent NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set parent [$iterm getInst]
+      }
+    }
+    set above NULL
+    # Delay buffers are the tree's own insertion delay (delaybuf_*, from the
+    # tree builder) or the top's balance against the slices (rmr_clk_delay_*):
+    # they are never skipped.
+    if { $parent ne "NULL" && [regexp {^(BUF|HB)} [[$parent getMaster] getName]]
+         && ![regexp {^(delaybuf_|rmr_clk_delay_)} [$parent getName]] } {
+      set above [rmr_eco_node_net $parent in]
+      set above_driver NULL
+      if { $above ne "NULL" } {
+        foreach iterm [$above getITerms] {
+          if { [$iterm isOutputSignal] } {
+            set above_driver [$iterm getInst]
+          }
+        }
+      }
+      if { $above_driver eq "NULL" || [llength [rmr_eco_clock_node $above_driver]] == 0 } {
+        set above NULL
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [llength [rmr_eco_clock_node $inst]] == 0 } {
+        continue
+      }
+      set out [rmr_eco_node_net $inst out]
+      if { $out eq "NULL" } {
+        continue
+      }
+      lassign [rmr_eco_subtree_span $out] early late late_port registers ports
+      set shift 0.0
+      if { $above ne "NULL" } {
+        set shift [expr { [get_property [get_pins "[$parent getName]/Y"] arrival_max_rise]
+                          - [get_property [get_pins "[$parent getName]/A"] arrival_max_rise] }]
+      }
+      if { $above ne "NULL" && $late_port > $tree_mean + $late_subtree
+           && $ports >= 0.5 * $registers && $early - $shift > $tree_mean - 0.5 * $late_subtree } {
+        lappend moves [list $iterm $net $above $early $late]
+      } else {
+        lappend queue $out
+      }
+    }
+  }
+  foreach move $moves {
+    lassign $move iterm net above early late
+    $iterm disconnect
+    $iterm connect $above
+    foreach changed_net [list $net $above] {
+      set wire [$changed_net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    utl::info FLW 963 [format "ECO: %s fed from %s in place of %s, its registers %.1f to %.1f ps against a mean of %.1f ps" \
+      [[$iterm getInst] getName] [$above getName] [$net getName] $early $late $tree_mean]
+    incr skipped
+  }
+  # A buffer whose loads have all moved up goes, with its net.
+  set emptied [dict create]
+  foreach move $moves {
+    lassign $move iterm net above early late
+    if { [dict exists $emptied [$net getName]] } {
+      continue
+    }
+    set driver NULL
+    set loads 0
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads == 0 && [llength [$net getBTerms]] == 0 && $driver ne "NULL" } {
+      utl::info FLW 965 "ECO: [$driver getName] left without loads, removed with [$net getName]"
+      dict set emptied [$net getName] 1
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  utl::info FLW 964 "ECO: $skipped late clock subtrees fed from one level up"
+}
+
 # Clock gates with a register clocked late against the mean of all
 # registers take a stronger gate of the same family. The skid's ICGx1 gates
 # drive a BUFx24 and left the first entry's registers 46 to 50 ps after the
@@ -226,12 +576,45 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 955 "ECO: $gates clock gates strengthened"
 
+# Parasitics for the repair
+# The nets edited above have lost their wires, and the repair's new cells
+# bring nets of their own. Without an estimate for them, the repair timed
+# them as bare pins: on slice run 22's database a first pass put a BUFx2 on
+# a wire of 52 fF, which the next extraction read at 399 ps through the gate
+# it drove (-273.0 ps of setup). Every net is therefore estimated from the
+# global routes, which the repair then updates for each net it changes, and
+# the extracted parasitics are read again for every net that was not edited.
+set edited [dict create]
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [$net getWire] eq "NULL" } {
+    dict set edited [string map {\\ {}} [$net getName]] 1
+  }
+}
+estimate_parasitics -global_routing
+set dropped [rmr_eco_spef_without $eco_dir/eco_start.spef $eco_dir/eco_kept.spef $edited]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $eco_dir/eco_kept.spef
+}
+file delete $eco_dir/eco_kept.spef
+utl::info FLW 967 "ECO: [dict size $edited] edited nets on global-route estimates, $dropped of them left out of the extracted parasitics"
+report_worst_slack -max
+report_worst_slack -min
+
 # A net that the routed parasitics read within the slew limit can still be
 # too long for setup: the top's scan_in[14] crossed 250 um to the far slice
 # with one repeater (231 ps at the pin, top run 12). Wires beyond the limit
 # get repeaters as well.
 set wire_limit [expr { [info exists ::env(RMR_ECO_WIRE_LENGTH)] ? $::env(RMR_ECO_WIRE_LENGTH) : 150 }]
-repair_design -max_wire_length $wire_limit
+# Slew and capacitance are repaired with a margin: the ECO's global-route
+# estimates read slews below the limit where sign-off's extraction then read
+# up to 366 ps against 320 (slice run 22: 21 pins, on a skid select net of 24
+# loads and on single-drive scan flop outputs), though this session's own
+# extraction had reported them before the repair.
+set slew_margin [expr { [info exists ::env(RMR_ECO_SLEW_MARGIN)] ? $::env(RMR_ECO_SLEW_MARGIN) : 20 }]
+repair_design -max_wire_length $wire_limit -slew_margin $slew_margin -cap_margin $slew_margin
 # Setup is repaired with a wide margin, because the detailed route that
 # follows moved it by 50 ps on slice run 9 (-10.2 ps in this session's view,
 # -61.7 ps at sign-off after a 5 ps margin).
@@ -280,27 +663,31 @@ dict for {name net} $nets {
   }
 }
 utl::info FLW 951 "ECO: [dict size $nets] nets with new or moved pins"
-global_route -end_incremental
-write_guides $eco_dir/eco.guide
+# With RMR_ECO_GLOBAL_ROUTE = fresh, the placed result goes to a second
+# session (flow/eco_groute.tcl) that routes it globally afresh.
+if { [info exists ::env(RMR_ECO_GLOBAL_ROUTE)] && $::env(RMR_ECO_GLOBAL_ROUTE) eq "fresh" } {
+  write_db $eco_dir/eco_placed.odb
+  write_sdc $eco_dir/6_1_fill.sdc
+} else {
+  global_route -end_incremental
+  write_guides $eco_dir/eco.guide
 
-# With the other wires left in place, the detailed router's first pass
-# reported about 500,000 markers on both levels (top run 4, slice run 9).
-# Every signal wire is therefore removed, and the router starts again from
-# the global routes, which keep all but the changed nets as they were.
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
+  # With the other wires left in place, the detailed router's first pass
+  # reported about 500,000 markers on both levels (top run 4, slice run 9).
+  # Every signal wire is therefore removed, and the router starts again from
+  # the global routes, which keep all but the changed nets as they were.
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    rmr_eco_destroy_wire $net
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
+  rmr_eco_detailed_route $eco_dir
+
+  # filler cells, supplies, result
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $eco_dir/6_1_fill.odb
+  write_sdc $eco_dir/6_1_fill.sdc
 }
-detailed_route -output_drc $eco_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# filler cells, supplies, result
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $eco_dir/6_1_fill.odb
-write_sdc $eco_dir/6_1_fill.sdc

@@ -152,24 +152,32 @@ SLICE_ECO_FIRST = $(FLOW_BUILD)/rmr_slice/results/asap7/rmr_slice/eco_first
 slice-eco: slice-final
 	mkdir -p $(SLICE_ECO_FIRST) $(SLICE_ECO)
 	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RMR_ODB=$(call results,rmr_slice)/6_final.odb RMR_ECO_RESULTS=$(SLICE_ECO_FIRST) RUN_LOG_NAME_STEM=eco_first
+	  RMR_ODB=$(call results,rmr_slice)/6_final.odb RMR_ECO_RESULTS=$(SLICE_ECO_FIRST) \
+	  RMR_SCAN_PLAN=$(call results,rmr_slice)/scan_chains.txt RUN_LOG_NAME_STEM=eco_first
 	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RMR_ODB=$(SLICE_ECO_FIRST)/6_1_fill.odb RMR_ECO_RESULTS=$(SLICE_ECO) RUN_LOG_NAME_STEM=eco
+	  RMR_ODB=$(SLICE_ECO_FIRST)/6_1_fill.odb RMR_ECO_RESULTS=$(SLICE_ECO) \
+	  RMR_SCAN_PLAN=$(SLICE_ECO_FIRST)/scan_chains.txt RUN_LOG_NAME_STEM=eco
 	cp $(SLICE_ECO)/6_1_fill.sdc $(SLICE_ECO)/6_final.sdc
-	cp $(call results,rmr_slice)/1_2_yosys.v $(call results,rmr_slice)/scan_chains.txt $(SLICE_ECO)/
+	cp $(call results,rmr_slice)/1_2_yosys.v $(SLICE_ECO)/
 	$(call orfs,rmr_slice) FLOW_VARIANT=eco do-6_report do-gds
 
 # ECO on the routed top: the script writes the eco variant's fill stage from
-# 6_final.odb, and the flow's own final report and GDS steps finish it.
+# 6_final.odb, and the flow's own final report and GDS steps finish it. The
+# top is routed globally afresh in a second session of each pass
+# (flow/eco_groute.tcl), since its incremental global route did not end.
 TOP_ECO = $(FLOW_BUILD)/rmr_top/results/asap7/rmr_top/eco
 TOP_ECO_FIRST = $(FLOW_BUILD)/rmr_top/results/asap7/rmr_top/eco_first
 .PHONY: top-eco
 top-eco: top-final
 	mkdir -p $(TOP_ECO_FIRST) $(TOP_ECO)
-	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RMR_ECO_GLOBAL_ROUTE=fresh \
 	  RMR_ODB=$(call results,rmr_top)/6_final.odb RMR_ECO_RESULTS=$(TOP_ECO_FIRST) RUN_LOG_NAME_STEM=eco_first
-	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco_groute.tcl \
+	  RMR_ECO_RESULTS=$(TOP_ECO_FIRST) RUN_LOG_NAME_STEM=eco_first_route
+	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RMR_ECO_GLOBAL_ROUTE=fresh \
 	  RMR_ODB=$(TOP_ECO_FIRST)/6_1_fill.odb RMR_ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=eco
+	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco_groute.tcl \
+	  RMR_ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=eco_route
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	cp $(call results,rmr_top)/1_2_yosys.v $(TOP_ECO)/
 	$(call orfs,rmr_top) FLOW_VARIANT=eco do-6_report do-gds

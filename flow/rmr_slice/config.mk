@@ -38,3 +38,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # routing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rmr_slice/final_pre.tcl
+
+# ECO (flow/eco.tcl): a clock subtree whose registers all arrive after the
+# mean, the latest more than this many ps after it, is fed from one level up
+export RMR_ECO_LATE_SUBTREE = 36
+# A scan chain whose last flop arrives more than this many ps after the mean
+# takes a flop near the mean as its end (flow/eco.tcl)
+export RMR_ECO_CHAIN_END = 30

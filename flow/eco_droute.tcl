@@ -1,0 +1,151 @@
+# Detailed route of an ECO, with the nets that it leaves marked routed again
+# Sourced by flow/eco.tcl and flow/eco_groute.tcl.
+#
+# A detailed route of a routed database can end with a few markers, and a
+# second route of the marked nets can stop with DRT-1231 on a pin of a net
+# that was not touched, whose neighbours' wires leave it without an access
+# point (slice run 22: two markers at one SRAM pin, then DRT-1231 on a scan
+# enable pin of the input buffer). Each such net loses its wires too, and the
+# router runs again; routing the marked net and that scan enable net again
+# cleared both markers (slice run 22b).
+
+proc rmr_eco_destroy_wire { net } {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# the nets named in a router marker report
+proc rmr_eco_marked_nets { report } {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net eq "NULL" } {
+      utl::error FLW 971 "ECO: marker report names net $name, which the database does not have"
+    }
+    if { ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc rmr_eco_marker_count { report } {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  return [regexp -all {violation type:} $text]
+}
+
+# Routes until the router leaves no marker, or the attempts run out; the
+# last report is copied to eco_route_drc.rpt. Markers left after the last
+# attempt stay in that report, and sign-off's routing check fails on them.
+proc rmr_eco_detailed_route { eco_dir } {
+  set block [ord::get_db_block]
+  set attempts [expr { [info exists ::env(RMR_ECO_ROUTE_ATTEMPTS)] ? $::env(RMR_ECO_ROUTE_ATTEMPTS) : 4 }]
+  for { set attempt 1 } { $attempt <= $attempts } { incr attempt } {
+    set report $eco_dir/eco_route_drc_$attempt.rpt
+    file delete $report
+    # The router's error carries only its code; the pin is read from the
+    # session's log of this attempt.
+    set log $eco_dir/eco_route_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch { detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 } message]
+    utl::teeFileEnd
+    if { $failed } {
+      if { ![regexp {DRT-1231} $message] } {
+        error $message
+      }
+      set stream [open $log]
+      set text [read $stream]
+      close $stream
+      if { ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name] } {
+        utl::error FLW 972 "ECO: cannot read the pin of DRT-1231 from $log"
+      }
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" } {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if { $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL" } {
+        utl::error FLW 973 "ECO: no net on $inst_name/$pin_name, named by the router: $message"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      rmr_eco_destroy_wire $net
+      utl::warn FLW 974 "ECO: route attempt $attempt stopped on $inst_name/$pin_name without access; [$net getName] loses its wires"
+      continue
+    }
+    if { ![file exists $report] } {
+      utl::error FLW 975 "ECO: the router wrote no marker report $report"
+    }
+    file copy -force $report $eco_dir/eco_route_drc.rpt
+    set count [rmr_eco_marker_count $report]
+    utl::info FLW 976 "ECO: route attempt $attempt left $count markers"
+    if { $count == 0 } {
+      return
+    }
+    if { $attempt == $attempts } {
+      break
+    }
+    foreach net [rmr_eco_marked_nets $report] {
+      rmr_eco_destroy_wire $net
+      utl::info FLW 977 "ECO: [$net getName] routed again after a marker"
+    }
+  }
+  if { $failed } {
+    utl::error FLW 979 "ECO: the last of $attempts route attempts stopped: $message"
+  }
+  utl::warn FLW 978 "ECO: markers left after $attempts route attempts (eco_route_drc.rpt)"
+}
+
+# A copy of a SPEF file without the nets named in the dict 'skip' (names
+# compared without backslashes). The nets that an ECO edits keep the global
+# route's estimates, and every other net its extracted parasitics.
+proc rmr_eco_spef_without { spef copy skip } {
+  set in [open $spef]
+  set out [open $copy w]
+  set indices [dict create]
+  set section header
+  set skipping 0
+  set dropped 0
+  while { [gets $in line] >= 0 } {
+    if { $section eq "header" && [string match {\*NAME_MAP*} $line] } {
+      set section map
+    } elseif { $section eq "map" && [string match {\*D_NET*} $line] } {
+      set section nets
+    } elseif { $section eq "map" && [string match {\*PORTS*} $line] } {
+      set section ports
+    } elseif { $section eq "ports" && [string match {\*D_NET*} $line] } {
+      set section nets
+    }
+    if { $section eq "map" && [regexp {^(\*[0-9]+)\s+(\S+)$} $line -> index name] } {
+      if { [dict exists $skip [string map {\\ {}} $name]] } {
+        dict set indices $index 1
+      }
+    } elseif { $section eq "nets" } {
+      if { [regexp {^\*D_NET\s+(\S+)} $line -> index] } {
+        set skipping [dict exists $indices $index]
+        if { $skipping } {
+          incr dropped
+        }
+      }
+      if { $skipping } {
+        if { [string match {\*END*} $line] } {
+          set skipping 0
+        }
+        continue
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return $dropped
+}
