@@ -259,20 +259,20 @@ proc rmr_eco_port_registers { } {
   }
   return $registers
 }
-# Scan chain ends clocked late
-# A chain's last flop drives its scan_out port, so it counts as a port
-# register, and stitching by location leaves whatever flop comes last
-# there: on slice run 22 one chain ended on the in-flight line's gated
-# branch (flight_line[128], 56 ps after the mean at sign-off, the worst port
-# register) and another on the skid's fourth entry. Where the last flop
-# arrives more than RMR_ECO_CHAIN_END ps after the mean, the flop of the
+# Scan chain ends clocked late or early
+# A chain's first flop takes scan_in at its SI and its last drives its
+# scan_out port, so both count as port registers, and stitching by location
+# leaves whatever flop comes first or last there: on slice run 22 one chain
+# ended on the in-flight line's gated branch (flight_line[128], 56 ps after
+# the mean at sign-off, the worst port register), another on the skid's
+# fourth entry, and a third started there. Where a chain's first or last
+# flop arrives more than RMR_ECO_CHAIN_END ps from the mean, the flop of the
 # same chain nearest to it that is no port register and whose clock lies
-# from 15 ps before to 5 ps after the mean moves to the end of the chain: its
-# neighbours are joined, it takes the last flop's scan output, and its own
-# goes to the port's buffer. The chain plan (RMR_SCAN_PLAN) is written again
-# beside the result. The step comes before the late subtrees' below, so that
-# they see the new chain ends, and the window keeps the new end out of a
-# subtree that moves.
+# from 15 ps before to 5 ps after the mean moves to that end of the chain,
+# and its neighbours are joined. The chain plan (RMR_SCAN_PLAN) is written
+# again beside the result. The step comes before the late subtrees' below,
+# so that they see the new chain ends, and the window keeps the new end out
+# of a subtree that moves.
 if { [info exists ::env(RMR_ECO_CHAIN_END)] && $::env(RMR_ECO_CHAIN_END) ne "" } {
   set chain_end_limit $::env(RMR_ECO_CHAIN_END)
   set sum 0.0
@@ -295,70 +295,107 @@ if { [info exists ::env(RMR_ECO_CHAIN_END)] && $::env(RMR_ECO_CHAIN_END) ne "" }
   proc rmr_eco_clock_arrival { inst } {
     return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
   }
-  set moved_ends 0
-  dict for {ports members} $chains {
-    lassign $ports in_port out_port
-    set last [$block findInst [lindex $members end]]
-    if { $last eq "NULL" } {
-      utl::error FLW 981 "ECO: chain plan names [lindex $members end], which the database does not have"
-    }
-    set last_arrival [rmr_eco_clock_arrival $last]
-    if { $last_arrival <= $chain_mean + $chain_end_limit } {
-      continue
-    }
-    lassign [$last getLocation] lx ly
+  # the flop of a chain nearest to ref that may stand at one of its ends
+  proc rmr_eco_chain_pick { block members first last ref port_registers mean } {
+    lassign [$ref getLocation] rx ry
     set best -1
     set best_distance 1e18
-    for { set index 1 } { $index < [llength $members] - 1 } { incr index } {
+    for { set index $first } { $index <= $last } { incr index } {
       set inst [$block findInst [lindex $members $index]]
       if { [dict exists $port_registers [$inst getName]] } {
         continue
       }
       set arrival [rmr_eco_clock_arrival $inst]
-      if { $arrival < $chain_mean - 15.0 || $arrival > $chain_mean + 5.0 } {
+      if { $arrival < $mean - 15.0 || $arrival > $mean + 5.0 } {
         continue
       }
       lassign [$inst getLocation] x y
-      set distance [expr { abs($x - $lx) + abs($y - $ly) }]
+      set distance [expr { abs($x - $rx) + abs($y - $ry) }]
       if { $distance < $best_distance } {
         set best $index
         set best_distance $distance
       }
     }
-    if { $best < 0 } {
-      utl::warn FLW 982 "ECO: chain to $out_port ends on [$last getName] at [format %.1f $last_arrival] ps, and no flop of it qualifies"
-      continue
-    }
-    set chosen [$block findInst [lindex $members $best]]
-    set next [$block findInst [lindex $members $best+1]]
-    # the port's buffer and the net that feeds it
-    set out_term [$block findBTerm $out_port]
-    set out_buffer NULL
-    foreach iterm [[$out_term getNet] getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set out_buffer [$iterm getInst]
+    return [list $best [expr { $best_distance / 1000.0 }]]
+  }
+  set moved_ends 0
+  dict for {ports members} $chains {
+    lassign $ports in_port out_port
+    foreach name [list [lindex $members 0] [lindex $members end]] {
+      if { [$block findInst $name] eq "NULL" } {
+        utl::error FLW 981 "ECO: chain plan names $name, which the database does not have"
       }
     }
-    if { $out_buffer eq "NULL" } {
-      utl::error FLW 983 "ECO: no buffer drives $out_port"
+    # The head: scan_in reaches its SI, so it counts as a port register too.
+    set head [$block findInst [lindex $members 0]]
+    set head_arrival [rmr_eco_clock_arrival $head]
+    if { abs($head_arrival - $chain_mean) > $chain_end_limit } {
+      lassign [rmr_eco_chain_pick $block $members 2 [expr { [llength $members] - 2 }] $head \
+        $port_registers $chain_mean] best distance
+      if { $best < 0 } {
+        utl::warn FLW 986 "ECO: chain from $in_port starts on [$head getName] at [format %.1f $head_arrival] ps, and no flop of it qualifies"
+      } else {
+        set chosen [$block findInst [lindex $members $best]]
+        set next [$block findInst [lindex $members $best+1]]
+        set head_in [[$head findITerm SI] getNet]
+        set chosen_in [[$chosen findITerm SI] getNet]
+        set next_in [[$next findITerm SI] getNet]
+        [$chosen findITerm SI] disconnect
+        [$chosen findITerm SI] connect $head_in
+        [$head findITerm SI] disconnect
+        [$head findITerm SI] connect $next_in
+        [$next findITerm SI] disconnect
+        [$next findITerm SI] connect $chosen_in
+        foreach changed_net [list $head_in $chosen_in $next_in] {
+          rmr_eco_destroy_wire $changed_net
+        }
+        set members [concat [list [lindex $members $best]] [lreplace $members $best $best]]
+        utl::info FLW 987 [format "ECO: chain from %s started on %s at %.1f ps; %s (%.1f ps, %.1f um away) moves to its head" \
+          $in_port [$head getName] $head_arrival [$chosen getName] [rmr_eco_clock_arrival $chosen] $distance]
+        incr moved_ends
+      }
     }
-    set end_net [[$out_buffer findITerm A] getNet]
-    set chosen_in [[$chosen findITerm SI] getNet]
-    set next_in [[$next findITerm SI] getNet]
-    [$next findITerm SI] disconnect
-    [$next findITerm SI] connect $chosen_in
-    [$chosen findITerm SI] disconnect
-    [$chosen findITerm SI] connect $end_net
-    [$out_buffer findITerm A] disconnect
-    [$out_buffer findITerm A] connect $next_in
-    foreach changed_net [list $chosen_in $next_in $end_net] {
-      rmr_eco_destroy_wire $changed_net
+    # The end drives scan_out.
+    set last [$block findInst [lindex $members end]]
+    set last_arrival [rmr_eco_clock_arrival $last]
+    if { abs($last_arrival - $chain_mean) > $chain_end_limit } {
+      lassign [rmr_eco_chain_pick $block $members 1 [expr { [llength $members] - 2 }] $last \
+        $port_registers $chain_mean] best distance
+      if { $best < 0 } {
+        utl::warn FLW 982 "ECO: chain to $out_port ends on [$last getName] at [format %.1f $last_arrival] ps, and no flop of it qualifies"
+      } else {
+        set chosen [$block findInst [lindex $members $best]]
+        set next [$block findInst [lindex $members $best+1]]
+        # the port's buffer and the net that feeds it
+        set out_term [$block findBTerm $out_port]
+        set out_buffer NULL
+        foreach iterm [[$out_term getNet] getITerms] {
+          if { [$iterm isOutputSignal] } {
+            set out_buffer [$iterm getInst]
+          }
+        }
+        if { $out_buffer eq "NULL" } {
+          utl::error FLW 983 "ECO: no buffer drives $out_port"
+        }
+        set end_net [[$out_buffer findITerm A] getNet]
+        set chosen_in [[$chosen findITerm SI] getNet]
+        set next_in [[$next findITerm SI] getNet]
+        [$next findITerm SI] disconnect
+        [$next findITerm SI] connect $chosen_in
+        [$chosen findITerm SI] disconnect
+        [$chosen findITerm SI] connect $end_net
+        [$out_buffer findITerm A] disconnect
+        [$out_buffer findITerm A] connect $next_in
+        foreach changed_net [list $chosen_in $next_in $end_net] {
+          rmr_eco_destroy_wire $changed_net
+        }
+        set members [concat [lreplace $members $best $best] [list [lindex $members $best]]]
+        utl::info FLW 984 [format "ECO: chain to %s ended on %s at %.1f ps; %s (%.1f ps, %.1f um away) moves to its end" \
+          $out_port [$last getName] $last_arrival [$chosen getName] [rmr_eco_clock_arrival $chosen] $distance]
+        incr moved_ends
+      }
     }
-    set members [concat [lreplace $members $best $best] [list [lindex $members $best]]]
     dict set chains $ports $members
-    utl::info FLW 984 [format "ECO: chain to %s ended on %s at %.1f ps; %s (%.1f ps, %.1f um away) moves to its end" \
-      $out_port [$last getName] $last_arrival [$chosen getName] [rmr_eco_clock_arrival $chosen] [expr { $best_distance / 1000.0 }]]
-    incr moved_ends
   }
   set stream [open $eco_dir/scan_chains.txt w]
   dict for {ports members} $chains {
@@ -367,7 +404,7 @@ if { [info exists ::env(RMR_ECO_CHAIN_END)] && $::env(RMR_ECO_CHAIN_END) ne "" }
     }
   }
   close $stream
-  utl::info FLW 985 "ECO: $moved_ends scan chain ends moved, mean [format %.1f $chain_mean] ps"
+  utl::info FLW 985 "ECO: $moved_ends scan chain heads and ends moved, mean [format %.1f $chain_mean] ps"
 } elseif { [info exists ::env(RMR_SCAN_PLAN)] && $::env(RMR_SCAN_PLAN) ne "" } {
   file copy -force $::env(RMR_SCAN_PLAN) $eco_dir/scan_chains.txt
 }
@@ -669,7 +706,11 @@ if { [info exists ::env(RMR_ECO_GLOBAL_ROUTE)] && $::env(RMR_ECO_GLOBAL_ROUTE) e
   write_db $eco_dir/eco_placed.odb
   write_sdc $eco_dir/6_1_fill.sdc
 } else {
-  global_route -end_incremental
+  # A few overflows are left to the detailed router, as in the fresh global
+  # route (flow/eco_groute.tcl): on slice run 22's database the repair on
+  # global-route estimates added 917 cells, and the incremental route then
+  # stopped on congestion (GRT-0116).
+  global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/eco_congestion.rpt
   write_guides $eco_dir/eco.guide
 
   # With the other wires left in place, the detailed router's first pass

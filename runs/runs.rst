@@ -374,6 +374,18 @@ estimate.
      - 56.5% routed
      - 15.4%
      - ``slice_22.rst`` (SIGNOFF OPEN, 26 passed; open: port skew, slew, record)
+   * - slice 22c
+     - ab5970e
+     - run 22's routed database, two ECO passes (chain ends, late subtree, slew margin), GDS, sign-off
+     - -237.6
+     - -698.6
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 4,610
+     - 56.6% routed
+     - 15.6%
+     - ``slice_22c.rst`` (SIGNOFF FAIL: setup from blind wire buffers, 52 slew pins; port skew passes at SS, one chain head over at TT and FF)
    * - top 1
      - 42deb61
      - placement
@@ -566,5 +578,17 @@ estimate.
      - 78.4% (global route)
      - 6.5%
      - ``top_13.rst`` (M8 and M9 mesh in a full run: drop 1.42% and 1.52%; 30 slew pins; release slice views)
+   * - top 14
+     - ab5970e
+     - routed, GDS, sign-off (slice run 22b's views, a clock buffer at each slice)
+     - -114.5 (output), -65.3 (register)
+     - -445.5
+     - -57.2 (FF)
+     - 0
+     - 0
+     - 1,837 (global route)
+     - 78.5% (global route)
+     - 6.5%
+     - ``top_14.rst`` (clocks pass; hold into the slices at FF from wire-bound slice clock stages; ECO with a fresh global route tried on top run 13)
 
 The top's utilization counts the four slices as macros.

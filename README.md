@@ -24,18 +24,27 @@ the pipe edge on the east.
 level has it. Release 1.0 is the design as the `make signoff` run of
 commit c32b227 left it (section Release 1.0). Main has moved on since, and
 its latest runs, which are development runs and not a `make signoff` run,
-stand as follows. The slice (slice run 22, commit ab5970e) meets setup and
-hold in both modes at every corner, the static drop, DRC, LVS, equivalence,
-bench, gate simulation, coverage and mutants. It gives SIGNOFF FAIL on two
-router markers at one SRAM pin, and SIGNOFF OPEN (26 passed) once that net
-is routed again by hand (run 22b, not rebuilt by `make`); it misses port
-skew (55.9 to 61.7 ps against 44.4) and the slew limit (21 pins at SS). The top (top run 13,
-commit 9ac8349, on release 1.0's slice views) gives SIGNOFF OPEN: it meets
-the static drop with its new mesh and passes DRC, LVS and the rest, and
-misses setup by 35.6 ps and hold by 15.2 ps on two scan inputs, clock pin
-slew (129.5 ps on 6 spine register clock pins against 60 ps) and the slew
-limit (30 pins at SS); `levels` stays open while the slice is not signed
-off. Every miss is listed below and in `signoff/pending`.
+stand as follows.
+
+- Slice, commit ab5970e. Run 22 meets setup and hold in both modes at every
+  corner, the static drop, DRC, LVS, equivalence, bench, gate simulation,
+  coverage and mutants; with two nets routed again by hand (run 22b) it
+  gives SIGNOFF OPEN (26 passed), open on port skew (55.9 to 61.7 ps against
+  44.4), slew (21 pins at SS) and record. Run 22c, the reworked ECO on run
+  22's routed database (`runs/slice_22c.rst`), routes clean by script and
+  brings port skew within the limit at SS (44.7 ps at TT and 45.9 ps at FF,
+  one chain head over), but its repair, blind to the nets of its own new
+  cells, left setup at -237.6 ps and 52 slew pins: SIGNOFF FAIL (25
+  passed). Run 22d, with the edited nets on global-route estimates, is
+  recorded in the same file.
+- Top, top run 14 (`runs/top_14.rst`, on run 22b's slice views, with a clock
+  buffer at each slice pin): DRC, LVS, routing and the clocks check pass;
+  hold into the slices misses by 57.2 ps at FF, output setup by 114.5 ps
+  at SS on a slice's scan output, and 44 pins exceed the slew limit. Its
+  verdict is SIGNOFF FAIL (25 passed) only because its pending row for the
+  clocks had nothing left under it; the row is removed.
+
+Every miss is listed below and in `signoff/pending`.
 
 ## Release 1.0
 
@@ -81,11 +90,25 @@ the development runs named.
   clocks, electrical, levels, record).
 - The top's clock reaches each slice pin through a buffer of its own
   (`flow/rmr_top/cts_post.tcl`): about 26 ps of slew at the pins after the
-  tree, against 220 to 244 ps at sign-off in release 1.0. Only the tree
-  step has run with it (top run 13b).
+  tree, against 220 to 244 ps at sign-off in release 1.0 (top run 13b, the
+  tree step alone). In a full run (top run 14, `runs/top_14.rst`, on slice
+  run 22b's views) the top's clocks check passes. Its hold into the slices
+  at FF misses by 57.2 ps: the slice clock stages are wire-bound while the
+  top's delay chain is cell-bound, and the tree step read the slice pins
+  142 ps early at SS.
 - The ECO runs twice on each level (run through `make slice-eco` for the
   first time in slice run 22), gives registers far from any leaf a leaf of
-  their own, and buffers nets over 150 um.
+  their own, and buffers nets over 150 um. Since slice run 22 it also
+  (`doc/flow.rst`, `runs/slice_22c.rst`): routes the marked nets again
+  after a detailed route that leaves markers, and, where the router stops
+  with `DRT-1231` on a pin left without access, that pin's net too (on run
+  22's ECO result this gave 0 markers in one scripted session, as the hand
+  fix of run 22b did); at the slice, replaces scan chain heads and ends
+  clocked far from the mean, and feeds a late subtree of port registers
+  from one level up; repairs slew with a 20% margin; times the nets it
+  edits and the nets of its new cells on global-route estimates beside the
+  extracted parasitics of the rest; and at the top routes globally afresh
+  in a second session, since the incremental global route did not end.
 - `doc/integration.rst`, section Flat timing against the timing abstract,
   explains every difference over 5 ps between flat timing and the slice's
   timing view on release 1.0, with margins per interface, and `make
@@ -96,41 +119,41 @@ the development runs named.
 
 ## Targets and results
 
-Figures are from the latest runs of each level: slice run 22 (commit
-ab5970e) and top run 13 (commit 9ac8349, on release 1.0's slice views).
-Neither is a `make signoff` run; the release run's figures are in the
-release section above and in `runs/release_1.rst`. Figures that rest on the
-SRAMs' typical-only timing view or on the slice's timing views are
-estimates.
+Figures are from the latest runs of each level: slice runs 22 and 22b
+(commit ab5970e, run 22's own ECO) and 22c (the reworked ECO on run 22's
+routed database), and top run 14 (on run 22b's slice views). None is a
+`make signoff` run; the release run's figures are in the release section
+above and in `runs/release_1.rst`. Figures that rest on the SRAMs'
+typical-only timing view or on the slice's timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +15.5 ps (passes); top -35.6 ps, 2 endpoints, `scan_in[14]` into a slice's scan input (func mode) | sign-off of slice 22, top 13 |
-| hold at SS and FF | >= 0 | slice +3.6 ps at FF (passes); top -15.2 ps (SS), -4.1 ps (FF), 1 endpoint, `scan_in[17]` into the ingress's first scan flop | sign-off of slice 22, top 13 |
-| clock pin slew at TT | <= 60 ps | slice passes; top 129.5 ps on `u_spine/pkt_valid[3]`, 6 of 1,975 pins over | sign-off of slice 22, top 13 |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice 55.9 ps at SS, 60.2 at TT, 61.7 at FF, 161 of 1,000 (the skid and the in-flight line's chain end); top passes | sign-off of slice 22, top 13 |
-| slew at SS, TT, FF | <= 320 ps | slice 21, 10 and 11 pins over, worst 373.4 ps in the skid; top 30 pins over at SS, worst 419.5 ps in the table control | sign-off of slice 22, top 13 |
-| routing | 0 markers | slice 2 markers at one SRAM pin (0 in run 22b, routed again by hand); top 0 | sign-off of slice 22 and 22b, top 13 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +15.5 ps (22, 22b; passes), -237.6 ps (22c, behind wire buffers its repair placed blind); top -114.5 ps on a slice's scan output to `scan_out[15]`, -65.3 ps from `rst_q` into a slice | sign-off of slice 22, 22c, top 14 |
+| hold at SS and FF | >= 0 | slice +3.6 ps at FF (22), +7.4 ps (22c); top -57.2 ps at FF into the slices, 48 endpoints | sign-off of slice 22, 22c, top 14 |
+| clock pin slew at TT | <= 60 ps | slice 24.3 ps; top 39.2 ps | sign-off of slice 22c, top 14 |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 55.9 to 61.7 ps, 161 of 1,000 (22); at SS within it, 44.7 ps at TT and 45.9 ps at FF on one chain head (22c); top 17.5 ps | sign-off of slice 22, 22c, top 14 |
+| slew at SS, TT, FF | <= 320 ps | slice 21 pins at SS (22), 52 (22c); top 44 pins at SS, worst 576 ps at hold buffers | sign-off of slice 22, 22c, top 14 |
+| routing | 0 markers | slice 0 (22b by hand, 22c by script); top 0 | sign-off of slice 22b, 22c, top 14 |
 | replica rate | 1000 per mille | 1000 | bench workload in both sign-offs |
 | first replica | <= 11 cycles | 11 | bench workload in both sign-offs |
-| slice utilization | 52% | 56.5% routed | floorplan check on slice 22 |
-| slice die area | <= 18,200 um2 | 18,196 um2 | sign-off of slice 22 |
-| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on top 13 |
-| SLVT share of cells | <= 28% | slice 15.4% of 27,445 cells; top 6.5% of 12,659; block 14.5% of 122,439 | floorplan check on slice 22 and top 13 |
-| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | slice 22, top 13 |
-| static IR drop | 1% slice, 2% top | slice 0.72% (VDD) and 0.76% (VSS) at 40.9 mW; top 1.42% and 1.52% at 160.5 mW for the whole block | sign-off of slice 22, top 13 |
-| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 22, top 13 |
-| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 22, top 13 |
-| sign-off | SIGNOFF PASS at both levels | slice FAIL (routing), OPEN in run 22b (clocks, electrical, record); top OPEN | slice 22 and 22b, top 13 |
+| slice utilization | 52% | 56.6% routed | floorplan check on slice 22c |
+| slice die area | <= 18,200 um2 | 18,196 um2 | sign-off of slice 22c |
+| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on top 14 |
+| SLVT share of cells | <= 28% | slice 15.6% of 27,586 cells; top 6.5% of 13,016; block 14.7% of 123,360 | floorplan check on slice 22c and top 14 |
+| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | slice 22c, top 14 |
+| static IR drop | 1% slice, 2% top | slice 0.78% at 40.9 mW (22c); top 1.42% (VDD) and 1.52% (VSS) at 160.5 mW for the whole block (top 13). Top run 14's sign-off counted the slices at 0 W (2.4 mW in all), since `levels` found no run of the slice's own on its GDS, so its 0.62% says nothing about the block | sign-off of slice 22c, top 13 |
+| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 22c, top 14 |
+| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 22c, top 14 |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN (22b), FAIL on setup (22c); top FAIL only on its stale clocks row, otherwise OPEN | slice 22b, 22c, top 14 |
 
 ## Own checks
 
 | Check | Command | Last result |
 |---|---|---|
 | four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in `make ci` on commit 5eee67b, and in the release run) |
-| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each (slice run 22); top: passes, 16 chains through the slices (1,509 flops) and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`) (release run; not run on top run 13) |
-| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.5% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.5% of the block pass (slice run 22 with top run 13) |
-| flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -51.2 ps at SS, hold -55.6 ps at SS and -0.3 ps at FF; the abstract comparison needed the slice's views given by hand (release run, see above; not run on slice run 22, whose views were not written) |
+| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, with the chain plan that run 22c's ECO wrote again (slice run 22c); top: passes, 16 chains through the slices and 4 of the top (top run 14 with slice run 22b) |
+| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.6% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.7% of the block pass (slice run 22c with top run 14) |
+| flat timing across both levels | `scripts/flat_timing.sh` | see `runs/top_14.rst` (slice run 22b with top run 14); on release 1.0 it failed: setup -51.2 ps at SS, hold -55.6 ps at SS and -0.3 ps at FF |
 
 ## Layout of the repository
 
@@ -182,65 +205,57 @@ is rebuilt from the committed files.
 Nothing is signed off. Each failing sign-off item stands in
 `signoff/pending` with its figure and cause.
 
-- Slice port skew: 55.9 ps (SS) to 61.7 ps (FF) against 44.4 ps on 161 of
-  1,000 port registers (slice run 22). The skid's first entry now runs on
-  the free clock, but the whole skid, at the pipe edge and farthest from
-  the clock pin, arrives about 35 ps after the mean on routed wires, and
-  the end of the in-flight line's scan chain drives `scan_out[3]` from its
-  gated branch. Next step: an ECO step, on the extracted database, that
-  moves late port registers to an earlier leaf or feeds their leaf buffers
-  from one level up. Balancing the clock gates at the global route step
-  was tried on slice run 21 and dropped: the gated branches are wire-bound
-  and the free tree buffer-bound, so a balance at SS came apart at FF
-  (`runs/slice_21.rst`).
-- Slice routing: two markers between `u_tables/read_word[7]` and an SRAM
-  pin on M4 after the ECO (slice run 22). Routing that net again on the
-  routed database stopped with `DRT-1231` on a pin that the wires around
-  it left without access; with that pin's net routed again as well, the
-  slice routes clean and signs off OPEN (run 22b, by hand,
-  `runs/slice_22.rst`). The ECO does not do this yet.
-- Slice slew: 21 pins over 320 ps at SS, 10 at TT and 11 at FF, worst
-  373.4 ps in the skid (slice run 22, after both ECO passes).
-- Slice utilization 56.5% against 52 +- 3 (slice run 22). About 2,361 hold
-  buffers go in at the tree step on placement parasitics, on which the
-  gated branches read early; on global routes they read late at FF, so many
-  of those buffers answer a skew that routing reverses. The clock tree is
-  built of BUFx24 (263 um2 of 4,598). Hold repair after global routing
-  only, and a tree of smaller buffers, are the two measures to try.
-- Top clock pin slew: 129.5 ps at TT on 6 of the spine's register clock
-  pins against 60 ps (top run 13).
-- Top setup and hold on scan inputs: `scan_in[14]` reaches a slice with a
-  231 ps slew and misses setup by 35.6 ps in func mode; `scan_in[17]`
-  misses hold by 15.2 ps into the ingress's first scan flop (top run 13).
-- Top slew: 30 pins over 320 ps at SS, worst 419.5 ps in the table
-  control; the M8 straps couple onto the M7 wires below (19 pins without
-  the mesh). A mesh with M8 at 12.5 um read 1.53% and 1.65% of drop with
-  23 slew pins on top run 12's routing, the fallback if repair cannot
-  close them.
-- The top's ECO is meant for the last three items. On top run 13 its
-  first pass repaired them on placement estimates (two new leaves, nine
-  stronger clock gates, 75 buffers for slew and long wires, setup +23.7 ps
-  and hold +10.0 ps with 420 hold buffers), but its incremental global
-  route ran on one thread for over 110 minutes and was stopped. A fresh
-  global route after legalization is the next thing to try, since the ECO
-  removes every signal wire anyway. `make signoff` takes the top without
-  its ECO.
+- Slice setup after the ECO: run 22c's first pass placed BUFx2 wire buffers
+  on wires of 33 to 52 fF in the merge without any estimate for their nets,
+  and sign-off read -237.6 ps at SS on the in-flight line into the skid's
+  first entry. Its late-subtree step also fed that entry 34 ps earlier,
+  which the same path pays for. The ECO now estimates the edited and new
+  nets from global routes (run 22d, `runs/slice_22c.rst`).
+- Slice port skew: within the limit at SS after run 22c's ECO; 44.7 ps at
+  TT and 45.9 ps at FF against 44.4 on one chain head, which the ECO now
+  replaces as well (run 22d).
+- Slice slew: 21 pins at SS after run 22's ECO, 52 after run 22c's (the
+  blind wire buffers); the ECO's repair now takes a 20% margin on
+  global-route estimates.
+- Slice utilization 56.6% against 52 +- 3 (slice run 22c). Of 9,960 um2 of
+  cells and macros in a core of 17,603 um2, hold buffers take about 300 um2
+  (4,054 BUFx2 in run 22b, 2,361 of them from the tree step, where placement
+  parasitics read the gated branches early), the clock tree 267 um2 and
+  the other repair buffers 133 um2. The HB delay cells (barred by the
+  platform's `*xp*` pattern) would need half the area a hold fix; they and
+  hold repair after global routing only are the measures to try, from the
+  tree step.
+- Top hold into the slices at FF: -57.2 ps on 48 endpoints (top run 14).
+  The slice clock stages are long wires (142 and 152 ps at SS, 113 and 125
+  ps at FF) and the top's 12 delay buffers are cells, so the two sides
+  scale apart between the corners, and the tree step read the slice pins
+  at 208.4 ps where sign-off reads 350.7 ps at SS. Repeaters on the slice
+  clock wires and a balance read on global routes are the next step.
+- Top setup: -114.5 ps at SS from `u_slice3`'s `scan_out[3]` to
+  `scan_out[15]` (slice run 22b's chain end on the in-flight line's gated
+  branch, which the slice's ECO now moves) and -65.3 ps from `rst_q` into
+  `u_slice1/rst` (top run 14).
+- Top slew: 44 pins over 320 ps at SS, worst 576 ps at hold buffers on long
+  wires (top run 14, no ECO).
+- The top's ECO: its incremental global route did not end (top run 13),
+  so it now routes globally afresh in a second session; on top run 13 that
+  global route ended with 6 overflows, left to the detailed router, but the
+  pass was stopped in its detailed route, which reroutes every net (about
+  85 minutes at 6 threads). Routing only the changed nets at the top is
+  still to be tried. `make signoff` takes the top without its ECO.
 - The release's M8 and M9 straps stood 0.4 um apart, under the kit's 1 um
   spacing for wide metal (M8.S.8, M9.S.8); sign-off does not judge that
   rule. The new mesh keeps 1 um.
-- At the top, sign-off takes the slices' power from the slice's own
-  sign-off report in the folder beside its own `--out`. A top run with its
-  `--out` elsewhere counts the slices at 0 W and says nothing (0.77% read
-  so, against 1.42%). `make signoff` keeps both reports side by side.
-- The top's hold across the levels: its delay chain balances the two
-  directions, but the slices' port registers and the top's interface
-  registers still spread too far for a common window, so 2,512 hold
-  buffers go in at the tree (top run 13).
-- Flat timing has not been run on the merge register's slice; on release
-  1.0 it failed (above). The slice's port budgets have not been changed
-  from flat timing; the budget tables (`doc/budgets.rst`) show the flat
-  arrivals against them, and `doc/integration.rst` gives the causes of the
-  differences between flat timing and the timing view.
+- At the top, sign-off takes the slices' power from a run of the slice's
+  own that judged the same GDS. Where `levels` finds none, it counts the
+  slices at 0 W without a failure of its own: top run 14 read 2.4 mW and
+  0.62% of drop so. Top run 13's 1.42% and 1.52% remain the last drop
+  figures of the whole block.
+- Flat timing and the one rebudget of the slice's ports from it have not
+  been done on final data; the budget
+  tables (`doc/budgets.rst`) show release 1.0's flat arrivals against the
+  budgets, and `doc/integration.rst` gives the causes of the differences
+  between flat timing and the timing view.
 - `levels` at the top waits for the slice's pass, and `record` for a
   passing run of each level.
 - The tbl_done bound of 12 cycles is checked at APB, exact only to one
