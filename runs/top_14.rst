@@ -106,3 +106,46 @@ slice run 22d: a full detailed route of the top takes about 85 minutes at 6
 threads, so two ECO passes that reroute every net cost about three hours.
 Routing only the changed nets, with the other wires kept, is the next
 thing to try at the top.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on top run 14's and slice run 22b's sign-off
+outputs (both netlists, each level's extracted parasitics, every mode and
+corner): FLAT TIMING FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Worst kind
+   * - func SS
+     - -135.8
+     - +24.8
+     - setup from the top into a slice: ``rst_q`` to
+       ``u_slice1/u_expander/count[0][3]``; from a slice to the top -52.1
+       (``u_slice3``'s ``flight_line[128]`` to ``scan_out[15]``)
+   * - func TT
+     - +38.0
+     - -17.0
+     - hold inside the top
+   * - func FF
+     - +92.5
+     - -55.7
+     - hold from the top into a slice: ``u_table_ctrl/live_word[3][0]`` to
+       ``u_slice3/spine_live_mask[0]``
+   * - shift SS, TT, FF
+     - +579.7, +682.2, +729.3
+     - +24.8, -14.8, -55.7
+     - as in func
+
+Against the top's own timing on the slice's views, the FF hold into the
+slices agrees within 1.5 ps (-55.7 flat, -57.2 on the views), where
+release 1.0 differed by tens of picoseconds at the slice clock pin; the
+buffer at each slice pin removed the clock-slew cause named in
+``doc/integration.rst``. Flat SS setup reads 21.3 ps worse than the top's
+own (the reset path). Against the slice's budgets, the top delivers
+``rep_credit`` 160.8 ps after the 400 ps budget at SS, and ``table_in``
+84.0 ps before the 40 ps minimum at FF: the rebudget has not been done.

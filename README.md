@@ -153,7 +153,7 @@ typical-only timing view or on the slice's timing views are estimates.
 | four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in `make ci` on commit 5eee67b, and in the release run) |
 | scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, with the chain plan that run 22c's ECO wrote again (slice run 22c); top: passes, 16 chains through the slices and 4 of the top (top run 14 with slice run 22b) |
 | floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.6% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.7% of the block pass (slice run 22c with top run 14) |
-| flat timing across both levels | `scripts/flat_timing.sh` | see `runs/top_14.rst` (slice run 22b with top run 14); on release 1.0 it failed: setup -51.2 ps at SS, hold -55.6 ps at SS and -0.3 ps at FF |
+| flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -135.8 ps at SS (the top's reset into a slice), hold -55.7 ps at FF (the top into a slice) and -17.0 ps at TT (inside the top); the FF hold agrees with the top's own timing on the slice's views within 1.5 ps (slice run 22b with top run 14, `runs/top_14.rst`) |
 
 ## Layout of the repository
 
