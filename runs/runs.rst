@@ -386,6 +386,18 @@ estimate.
      - 56.6% routed
      - 15.6%
      - ``slice_22c.rst`` (SIGNOFF FAIL: setup from blind wire buffers, 52 slew pins; port skew passes at SS, one chain head over at TT and FF)
+   * - slice 22d
+     - ab5970e
+     - run 22's routed database, one ECO pass (chain heads, edited nets on global-route estimates), GDS, partial sign-off
+     - +36.2
+     - 0
+     - -7.1 (FF)
+     - 0
+     - 3 (router), 0 (sign-off)
+     - 4,631 (own count)
+     - 56.7% routed
+     - 15.6%
+     - ``slice_22c.rst`` (setup and port skew met at every corner; hold -7.1 ps on 14 shift paths and 1 slew pin left for a second pass)
    * - top 1
      - 42deb61
      - placement

@@ -78,7 +78,7 @@ hierarchy and 1,584 repair buffers, clock tree 267.1 um2).
 Run 22d
 -------
 
-Run 22d (commit of this record's scripts) adds:
+Run 22d runs the ECO of commit c9b46b7, which adds to 22c:
 
 - chain heads as well as ends, and ends clocked early as well as late;
 - global-route estimates for every net after the ECO's own edits, with the
@@ -87,4 +87,57 @@ Run 22d (commit of this record's scripts) adds:
 - ``global_route -end_incremental -allow_congestion``: the first try of run
   22d stopped there with GRT-0116 after its repair had added 917 cells.
 
-Its figures follow below once its sign-off has run.
+Only its first pass counts here: the second was stopped when it began, as
+it could not end, with its sign-off, before the session did. The first
+pass's result went through the flow's final report and GDS steps as the
+variant ``eco1``, and sign-off ran the groups slack, clocks, electrical,
+routing, parasitics and corners on it (SIGNOFF PARTIAL in kind; its
+verdict line reads FAIL on slack and on the clocks pending row).
+
+- Scan chains: five heads and ends moved, among them the head of the chain
+  from ``scan_in[2]`` (the skid's fourth entry, 512.3 ps) and two ends
+  clocked 33 ps early. The scan shift test passes on the rewritten plan,
+  4 chains of 1,548 flops, 200 of 200 bits each.
+- Late subtrees: the skid's first entry, as in 22c.
+- Repair: after the edits, on the mixed parasitics, -62.5 ps setup and
+  -83.5 ps hold; after repair +42.2 ps and +10.0 ps in the session's view,
+  920 new or resized cells, 170 buffers for slew and long wires.
+- Routing: the router left 3 markers against the west edge of
+  ``u_header_lo/u_ram`` on M4 (nets ``net3932`` and ``net4017``) after each
+  of its four attempts, since each attempt routes the marked nets on the
+  same guides; sign-off's routing check passes on the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slice run 22c
+     - Slice run 22d (one pass)
+   * - setup
+     - -237.6 ps at SS
+     - +36.2 ps at SS, +118.2 at TT, +151.7 at FF (passes)
+   * - hold
+     - +7.4 ps at FF
+     - -7.1 ps at FF and -5.2 ps at TT, 14 endpoints, all shift paths inside
+       the skid's first entry (``data[37]`` to ``data[36]``'s SI); +1.0 ps
+       at SS
+   * - port skew
+     - 44.7 ps (TT), 45.9 ps (FF)
+     - 32.8 ps (SS), 31.4 (TT), 31.4 (FF): passes at every corner; the
+       pending row for the slice's clocks has nothing under it and goes
+   * - clock pin slew at TT
+     - 24.3 ps
+     - 24.6 ps
+   * - slew
+     - 52 pins at SS
+     - 1 pin at SS (``u_skid/g_entry[1]``'s clock gate enable, 365 ps)
+   * - routing (sign-off)
+     - pass
+     - pass
+
+Utilization: 56.7% (routed; clock tree 267.1 um2, hold buffers at the top
+level of the hierarchy 160.5 um2, other repair buffers 145.9 um2).
+
+The hold misses and the slew pin are what a second pass on the extracted
+result repairs; that pass, and the full sign-off of its result, are the
+next run.

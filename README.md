@@ -35,8 +35,11 @@ stand as follows.
   brings port skew within the limit at SS (44.7 ps at TT and 45.9 ps at FF,
   one chain head over), but its repair, blind to the nets of its own new
   cells, left setup at -237.6 ps and 52 slew pins: SIGNOFF FAIL (25
-  passed). Run 22d, with the edited nets on global-route estimates, is
-  recorded in the same file.
+  passed). Run 22d, with the edited nets on global-route estimates, after
+  one ECO pass and a sign-off of the timing and routing groups only: setup
+  +36.2 ps at SS, port skew 32.8 ps at most (both met at every corner),
+  routing passes; left are hold -7.1 ps at FF on 14 shift paths inside the
+  skid and one slew pin, which the second pass that did not run repairs.
 - Top, top run 14 (`runs/top_14.rst`, on run 22b's slice views, with a clock
   buffer at each slice pin): DRC, LVS, routing and the clocks check pass;
   hold into the slices misses by 57.2 ps at FF, output setup by 114.5 ps
@@ -120,23 +123,23 @@ the development runs named.
 ## Targets and results
 
 Figures are from the latest runs of each level: slice runs 22 and 22b
-(commit ab5970e, run 22's own ECO) and 22c (the reworked ECO on run 22's
-routed database), and top run 14 (on run 22b's slice views). None is a
+(commit ab5970e, run 22's own ECO), 22c and 22d (the reworked ECO on run
+22's routed database; 22d one pass, partial sign-off), and top run 14 (on run 22b's slice views). None is a
 `make signoff` run; the release run's figures are in the release section
 above and in `runs/release_1.rst`. Figures that rest on the SRAMs'
 typical-only timing view or on the slice's timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +15.5 ps (22, 22b; passes), -237.6 ps (22c, behind wire buffers its repair placed blind); top -114.5 ps on a slice's scan output to `scan_out[15]`, -65.3 ps from `rst_q` into a slice | sign-off of slice 22, 22c, top 14 |
-| hold at SS and FF | >= 0 | slice +3.6 ps at FF (22), +7.4 ps (22c); top -57.2 ps at FF into the slices, 48 endpoints | sign-off of slice 22, 22c, top 14 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +36.2 ps (22d, one ECO pass; passes), +15.5 ps (22, 22b), -237.6 ps (22c, behind wire buffers its repair placed blind); top -114.5 ps on a slice's scan output to `scan_out[15]`, -65.3 ps from `rst_q` into a slice | sign-off of slice 22, 22c, 22d, top 14 |
+| hold at SS and FF | >= 0 | slice -7.1 ps at FF on 14 shift paths (22d, one pass), +3.6 ps (22), +7.4 ps (22c); top -57.2 ps at FF into the slices, 48 endpoints | sign-off of slice 22, 22c, top 14 |
 | clock pin slew at TT | <= 60 ps | slice 24.3 ps; top 39.2 ps | sign-off of slice 22c, top 14 |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice 55.9 to 61.7 ps, 161 of 1,000 (22); at SS within it, 44.7 ps at TT and 45.9 ps at FF on one chain head (22c); top 17.5 ps | sign-off of slice 22, 22c, top 14 |
-| slew at SS, TT, FF | <= 320 ps | slice 21 pins at SS (22), 52 (22c); top 44 pins at SS, worst 576 ps at hold buffers | sign-off of slice 22, 22c, top 14 |
-| routing | 0 markers | slice 0 (22b by hand, 22c by script); top 0 | sign-off of slice 22b, 22c, top 14 |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 32.8 ps at most, every corner (22d, passes); 55.9 to 61.7 ps, 161 of 1,000 (22); 45.9 ps on one chain head (22c); top 17.5 ps | sign-off of slice 22, 22c, 22d, top 14 |
+| slew at SS, TT, FF | <= 320 ps | slice 1 pin at SS, 365 ps (22d), 21 (22), 52 (22c); top 44 pins at SS, worst 576 ps at hold buffers | sign-off of slice 22, 22c, top 14 |
+| routing | 0 markers | slice 0 (22b by hand, 22c and 22d by script; in 22d the router itself left 3 markers at an SRAM edge that sign-off does not find); top 0 | sign-off of slice 22b, 22c, 22d, top 14 |
 | replica rate | 1000 per mille | 1000 | bench workload in both sign-offs |
 | first replica | <= 11 cycles | 11 | bench workload in both sign-offs |
-| slice utilization | 52% | 56.6% routed | floorplan check on slice 22c |
+| slice utilization | 52% | 56.6% routed (56.7% in 22d) | floorplan check on slice 22c |
 | slice die area | <= 18,200 um2 | 18,196 um2 | sign-off of slice 22c |
 | channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on top 14 |
 | SLVT share of cells | <= 28% | slice 15.6% of 27,586 cells; top 6.5% of 13,016; block 14.7% of 123,360 | floorplan check on slice 22c and top 14 |
@@ -144,7 +147,7 @@ typical-only timing view or on the slice's timing views are estimates.
 | static IR drop | 1% slice, 2% top | slice 0.78% at 40.9 mW (22c); top 1.42% (VDD) and 1.52% (VSS) at 160.5 mW for the whole block (top 13). Top run 14's sign-off counted the slices at 0 W (2.4 mW in all), since `levels` found no run of the slice's own on its GDS, so its 0.62% says nothing about the block | sign-off of slice 22c, top 13 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 22c, top 14 |
 | mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 22c, top 14 |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN (22b), FAIL on setup (22c); top FAIL only on its stale clocks row, otherwise OPEN | slice 22b, 22c, top 14 |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN (22b), FAIL on setup (22c), hold and one slew pin left after one ECO pass (22d, partial); top FAIL only on its stale clocks row, otherwise OPEN | slice 22b, 22c, top 14 |
 
 ## Own checks
 
@@ -205,18 +208,17 @@ is rebuilt from the committed files.
 Nothing is signed off. Each failing sign-off item stands in
 `signoff/pending` with its figure and cause.
 
-- Slice setup after the ECO: run 22c's first pass placed BUFx2 wire buffers
-  on wires of 33 to 52 fF in the merge without any estimate for their nets,
-  and sign-off read -237.6 ps at SS on the in-flight line into the skid's
-  first entry. Its late-subtree step also fed that entry 34 ps earlier,
-  which the same path pays for. The ECO now estimates the edited and new
-  nets from global routes (run 22d, `runs/slice_22c.rst`).
-- Slice port skew: within the limit at SS after run 22c's ECO; 44.7 ps at
-  TT and 45.9 ps at FF against 44.4 on one chain head, which the ECO now
-  replaces as well (run 22d).
-- Slice slew: 21 pins at SS after run 22's ECO, 52 after run 22c's (the
-  blind wire buffers); the ECO's repair now takes a 20% margin on
-  global-route estimates.
+- Slice hold and slew after one pass of the reworked ECO (run 22d,
+  `runs/slice_22c.rst`): hold -7.1 ps at FF and -5.2 ps at TT on 14 shift
+  paths inside the skid's first entry, and one pin at 365 ps, a clock gate
+  enable. Setup (+36.2 ps at SS) and port skew (32.8 ps) are met. The second
+  pass, which repairs on the first pass's extracted result, and a full
+  sign-off are the next run. Before that, run 22c's ECO, whose repair timed
+  the nets of its new cells as bare pins, missed setup by 237.6 ps.
+- Slice routing: in run 22d the router left 3 markers against the west
+  edge of the header store SRAM after all four attempts, since each attempt
+  routes the marked nets on the same guides; sign-off's routing check
+  passes on that result.
 - Slice utilization 56.6% against 52 +- 3 (slice run 22c). Of 9,960 um2 of
   cells and macros in a core of 17,603 um2, hold buffers take about 300 um2
   (4,054 BUFx2 in run 22b, 2,361 of them from the tree step, where placement
