@@ -613,6 +613,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 955 "ECO: $gates clock gates strengthened"
 
+# nets that the estimate names with a pin its global route misses (EST-0026)
+proc rmr_eco_missing_route_nets { log } {
+  set block [ord::get_db_block]
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} $text] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 993 "ECO: the estimate names net $name, which the database does not have"
+    }
+    dict set nets $name $net
+  }
+  return [dict values $nets]
+}
+
 # Parasitics for the repair
 # The nets edited above have lost their wires, and the repair's new cells
 # bring nets of their own. Without an estimate for them, the repair timed
@@ -630,13 +647,22 @@ foreach net [$block getNets] {
     dict set edited [string map {\\ {}} [$net getName]] 1
   }
 }
+utl::teeFileBegin $eco_dir/eco_estimate.log
 estimate_parasitics -global_routing
+utl::teeFileEnd
+# routed nets only: an edited net has lost its wires and keeps its estimate
+set held {}
+foreach net [rmr_eco_missing_route_nets $eco_dir/eco_estimate.log] {
+  if { [$net getWire] ne "NULL" } {
+    lappend held $net
+  }
+}
 set dropped [rmr_eco_spef_without $eco_dir/eco_start.spef $eco_dir/eco_kept.spef $edited]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_dir/eco_kept.spef
 }
 file delete $eco_dir/eco_kept.spef
-utl::info FLW 967 "ECO: [dict size $edited] edited nets on global-route estimates, $dropped of them left out of the extracted parasitics"
+utl::info FLW 967 "ECO: [dict size $edited] edited nets on global-route estimates, $dropped of them left out of the extracted parasitics; [llength $held] nets without a whole global route kept on their extracted parasitics"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -651,13 +677,58 @@ set wire_limit [expr { [info exists ::env(RMR_ECO_WIRE_LENGTH)] ? $::env(RMR_ECO
 # loads and on single-drive scan flop outputs), though this session's own
 # extraction had reported them before the repair.
 set slew_margin [expr { [info exists ::env(RMR_ECO_SLEW_MARGIN)] ? $::env(RMR_ECO_SLEW_MARGIN) : 20 }]
-repair_design -max_wire_length $wire_limit -slew_margin $slew_margin -cap_margin $slew_margin
+# repair_design builds each net's tree from its global route, and stops
+# (RSZ-0074) where that route misses one of the net's pins. On the result of
+# slice run 22d's first pass, the global route (incremental, or afresh for
+# every net, or after a new pin access analysis alike) missed 40 pins of 20
+# routed nets, which the estimate reports (EST-0026), and repair_design
+# stopped on u_merge/wire8120 and u_merge/_4140_. Those nets keep their
+# extracted parasitics, and the repair leaves them as routed (do-not-touch
+# for the repair only); a net that stops the repair anyway is added and the
+# repair runs anew, at most 50 times.
+proc rmr_eco_repair_design { eco_dir held args } {
+  set block [ord::get_db_block]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  for { set attempt 1 } { $attempt <= 50 } { incr attempt } {
+    set log $eco_dir/eco_repair_design_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch { repair_design {*}$args } message]
+    utl::teeFileEnd
+    if { !$failed } {
+      break
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if { ![regexp {RSZ-0074} $message]
+         || ![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $text -> name] } {
+      error $message
+    }
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net isDoNotTouch] } {
+      utl::error FLW 990 "ECO: repair_design stopped again on net $name: $message"
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+    utl::warn FLW 992 "ECO: repair_design stopped on $name without a whole global route; it is left as routed (attempt $attempt)"
+  }
+  if { $failed } {
+    utl::error FLW 991 "ECO: repair_design stopped 50 times: $message"
+  }
+  return $held
+}
+set held [rmr_eco_repair_design $eco_dir $held -max_wire_length $wire_limit -slew_margin $slew_margin -cap_margin $slew_margin]
 # Setup is repaired with a wide margin, because the detailed route that
 # follows moved it by 50 ps on slice run 9 (-10.2 ps in this session's view,
 # -61.7 ps at sign-off after a 5 ps margin).
 set setup_margin [expr { [info exists ::env(RMR_ECO_SETUP_MARGIN)] ? $::env(RMR_ECO_SETUP_MARGIN) : 40 }]
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin 10 -verbose
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
 report_worst_slack -max
 report_worst_slack -min

@@ -21,12 +21,22 @@ proc rmr_new_clock_net { name } {
 
 # slice trunk
 # One buffer beside the clock port, one at the middle of the four slice clock
-# pins, which all face the spine, and one beside each pin, so every slice is
-# clocked as early as the die allows and with a sharp edge. With the middle
-# buffer driving the four pins, the edge reached them with 220 to 244 ps of
-# slew at SS (release 1.0), which the slice's timing view takes as ideal:
-# flat timing then read the slices' registers about 37 ps later than the
-# view at SS.
+# pins, which all face the spine, one for the north and one for the south
+# pair, and one beside each pin, so every slice is clocked as early as the die
+# allows and with a sharp edge. With the middle buffer driving the four pins,
+# the edge reached them with 220 to 244 ps of slew at SS (release 1.0), which
+# the slice's timing view takes as ideal: flat timing then read the slices'
+# registers about 37 ps later than the view at SS.
+# No stage drives more than 42 um of wire. In top run 14 the port's buffer
+# drove the middle one over 144 um and the middle one the slice buffers over
+# up to 62 um: those stages took 142 and 152 ps at SS but still 113 and 125
+# ps at FF, being mostly wire, while the top's registers hang on a chain of
+# cells, which speeds up twice as much. The top's registers then came only
+# 48 ps after the slice pins at FF and hold into the slices missed by 57 ps;
+# the tree step had also read the slice pins 142 ps early at SS on its
+# straight-line estimate of those long wires. Short stages are mostly cell,
+# scale with the corner as the top's chain does, and estimate closely.
+set stage_length [expr { 42.0 * $dbu }]
 lassign [lindex $::rmr_slice_clocks 0] first_slice root_name
 set root [$block findNet $root_name]
 set port [$block findBTerm clk]
@@ -43,24 +53,57 @@ foreach entry $::rmr_slice_clocks {
 set middle_x [expr { $sum_x / 4 }]
 set middle_y [expr { $sum_y / 4 }]
 
-set head [rmr_new_buffer $trunk_master slice_clkbuf_head $port_x $port_y]
-set middle [rmr_new_buffer $trunk_master slice_clkbuf_middle $middle_x $middle_y]
-set trunk_net [rmr_new_clock_net slice_clk_trunk]
-set slice_net [rmr_new_clock_net slice_clk]
-[$head findITerm A] connect $root
-[$head findITerm Y] connect $trunk_net
-[$middle findITerm A] connect $trunk_net
-[$middle findITerm Y] connect $slice_net
-foreach entry $::rmr_slice_clocks {
-  set slice [lindex $entry 0]
-  set pin [$slice findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set buffer [rmr_new_buffer $trunk_master slice_clkbuf_[$slice getName] $x $y]
-  set pin_net [rmr_new_clock_net slice_clk_[$slice getName]]
-  [$buffer findITerm A] connect $slice_net
-  [$buffer findITerm Y] connect $pin_net
-  $pin connect $pin_net
+# buffer named name at (x, y) driven by net from; returns its output net
+proc rmr_trunk_stage { master name from x y } {
+  set buffer [rmr_new_buffer $master $name $x $y]
+  set net [rmr_new_clock_net ${name}_net]
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $net
+  return $net
 }
+
+# repeaters from (x0, y0) to (x1, y1), none more than a stage apart; returns
+# the net that reaches (x1, y1)
+proc rmr_trunk_run { master prefix from x0 y0 x1 y1 stage } {
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set count [expr { int(ceil(double($length) / $stage)) - 1 }]
+  for { set i 1 } { $i <= $count } { incr i } {
+    set f [expr { double($i) / ($count + 1) }]
+    set from [rmr_trunk_stage $master ${prefix}_$i $from \
+      [expr { $x0 + $f * ($x1 - $x0) }] [expr { $y0 + $f * ($y1 - $y0) }]]
+  }
+  return $from
+}
+
+set net [rmr_trunk_stage $trunk_master slice_clkbuf_head $root $port_x $port_y]
+set net [rmr_trunk_run $trunk_master slice_clkbuf_trunk $net $port_x $port_y $middle_x $middle_y $stage_length]
+set middle_net [rmr_trunk_stage $trunk_master slice_clkbuf_middle $net $middle_x $middle_y]
+set head [$block findInst slice_clkbuf_head]
+foreach side {north south} {
+  set members {}
+  set sum_y 0
+  foreach entry $::rmr_slice_clocks {
+    set slice [lindex $entry 0]
+    lassign [[$slice findITerm clk] getAvgXY] found x y
+    if { ($side eq "north") == ($y > $middle_y) } {
+      lappend members $slice
+      set sum_y [expr { $sum_y + $y }]
+    }
+  }
+  if { [llength $members] != 2 } {
+    utl::error FLW 970 "slice trunk: [llength $members] slice clock pins $side of the middle, 2 planned"
+  }
+  set side_y [expr { ($middle_y + $sum_y / 2) / 2 }]
+  set net [rmr_trunk_run $trunk_master slice_clkbuf_${side}_run $middle_net $middle_x $middle_y $middle_x $side_y $stage_length]
+  set side_net [rmr_trunk_stage $trunk_master slice_clkbuf_$side $net $middle_x $side_y]
+  foreach slice $members {
+    set pin [$slice findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set net [rmr_trunk_run $trunk_master slice_clkbuf_[$slice getName]_run $side_net $middle_x $side_y $x $y $stage_length]
+    $pin connect [rmr_trunk_stage $trunk_master slice_clkbuf_[$slice getName] $net $x $y]
+  }
+}
+utl::info FLW 971 "slice trunk: [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] slice_clkbuf_*]] buffers"
 detailed_placement
 
 # register tree delay
