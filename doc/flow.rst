@@ -380,7 +380,19 @@ beside each pin. The middle buffer drove the four pins itself up to top run
 12, and the edge reached them with 220 to 244 ps of slew at SS, which the
 slice's timing view takes as ideal, so flat timing read the slices' registers
 about 37 ps later than the view. With a buffer beside each pin the slew is
-about 26 ps after the tree (top run 13's placement, placement parasitics). It then
+about 26 ps after the tree (top run 13's placement, placement parasitics).
+Up to top run 14 the port's buffer drove the middle one over 144 um and the
+middle one the pin buffers over up to 62 um. Those stages were mostly wire:
+142 and 152 ps at SS, still 113 and 125 ps at FF, while the top's registers
+hang on cells that speed up about twice as much between the corners, so the
+top's registers stood only 48 ps after the slice pins at FF and hold into
+the slices missed by 57.2 ps. The tree step had also read the slice pins
+142 ps early at SS, on its straight-line estimate of the long wires. Since
+top run 15 no stage drives more than 42 um: BUFx24 repeaters run from the
+port's buffer to the middle, the middle buffer drives one buffer for the
+north pair and one for the south pair, and those the pin buffers (11
+buffers in all). Short stages are mostly cell, scale with the corner as
+the chain does, and estimate closely. The hook then
 puts a chain of BUFx2 between the port's net and the register tree, so that
 the top's registers are clocked some way after the slice pins, as the
 slices' port registers are. Up to top run 11 the chain was as long as made
@@ -480,6 +492,14 @@ repaired too.
   the margin the repair read the global-route estimates below the limit on
   nets that sign-off's extraction put at up to 366 ps against 320 (slice
   run 22: 21 pins).
+* A routed net whose global route misses one of its pins (the estimate
+  warns with ``EST-0026``) keeps its extracted parasitics, and the repair
+  leaves it alone for the pass: ``repair_design`` builds each net's tree
+  from its global route and stopped with ``RSZ-0074`` on such nets in the
+  second pass on slice run 22d (20 nets there, whether the global route was
+  incremental, afresh for every net, or after a new pin access analysis).
+  A net that stops the repair all the same joins them, and the repair runs
+  again.
 * Cells already placed are locked while the new ones are legalized.
 * Every signal wire is removed and the router starts again from the global
   routes, which keep all but the changed nets as they were. With the other
