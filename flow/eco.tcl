@@ -41,7 +41,10 @@ foreach inst [$block getInsts] {
 # The platform's layer settings come first: without them the incremental
 # global route guides the new nets over M1 and the M8 and M9 mesh.
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+set fresh [expr { [info exists ::env(RMR_ECO_GLOBAL_ROUTE)] && $::env(RMR_ECO_GLOBAL_ROUTE) eq "fresh" }]
+if { !$fresh } {
+  global_route -start_incremental
+}
 
 # Registers that repair moved far from their leaf clock buffer get a slow
 # clock edge over the long leaf wire. Each is moved to the nearest leaf of the
@@ -558,60 +561,66 @@ if { [info exists ::env(RMR_ECO_LATE_SUBTREE)] && $::env(RMR_ECO_LATE_SUBTREE) n
 # Clock gates with a register clocked late against the mean of all
 # registers take a stronger gate of the same family. The skid's ICGx1 gates
 # drive a BUFx24 and left the first entry's registers 46 to 50 ps after the
-# mean on slice run 9, against a port skew limit of 44.4 ps.
-set late_limit 38.0
-set sum 0.0
-set count 0
-foreach pin [all_registers -clock_pins] {
-  set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
-  incr count
-}
-set register_mean [expr { $sum / max($count, 1) }]
-set gates 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![regexp {^ICGx1_ASAP7_75t_(.)$} [$master getName] -> flavour] } {
-    continue
+# mean on slice run 9, against a port skew limit of 44.4 ps. The limit comes
+# from the level's configuration (RMR_ECO_GATE_LATE, the slice's): at the
+# top the mean of all registers mixes clk with pclk, as for the subtree step
+# above, and on top run 15 the step would have strengthened 9 gates of a
+# tree whose clock checks pass.
+if { [info exists ::env(RMR_ECO_GATE_LATE)] && $::env(RMR_ECO_GATE_LATE) ne "" } {
+  set late_limit $::env(RMR_ECO_GATE_LATE)
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
   }
-  set branch_sum 0.0
-  set branch_count 0
-  set branch_latest 0.0
-  set nets [list [[$inst findITerm GCLK] getNet]]
-  while { [llength $nets] > 0 } {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        continue
-      }
-      set sink [$iterm getInst]
-      if { [regexp {^(BUF|CKINV|INV|HB)} [[$sink getMaster] getName]] } {
-        set out [[$sink findITerm Y] getNet]
-        if { $out ne "NULL" } {
-          lappend nets $out
+  set register_mean [expr { $sum / max($count, 1) }]
+  set gates 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![regexp {^ICGx1_ASAP7_75t_(.)$} [$master getName] -> flavour] } {
+      continue
+    }
+    set branch_sum 0.0
+    set branch_count 0
+    set branch_latest 0.0
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while { [llength $nets] > 0 } {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
         }
-      } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
-        set arrival [get_property [get_pins "[$sink getName]/CLK"] arrival_max_rise]
-        set branch_sum [expr { $branch_sum + $arrival }]
-        set branch_latest [expr { max($branch_latest, $arrival) }]
-        incr branch_count
+        set sink [$iterm getInst]
+        if { [regexp {^(BUF|CKINV|INV|HB)} [[$sink getMaster] getName]] } {
+          set out [[$sink findITerm Y] getNet]
+          if { $out ne "NULL" } {
+            lappend nets $out
+          }
+        } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+          set arrival [get_property [get_pins "[$sink getName]/CLK"] arrival_max_rise]
+          set branch_sum [expr { $branch_sum + $arrival }]
+          set branch_latest [expr { max($branch_latest, $arrival) }]
+          incr branch_count
+        }
       }
     }
+    if { $branch_count == 0 } {
+      continue
+    }
+    set branch_mean [expr { $branch_sum / $branch_count }]
+    utl::info FLW 956 [format "ECO: %s, %d registers, mean %.1f ps, latest %.1f ps" \
+      [$inst getName] $branch_count $branch_mean $branch_latest]
+    if { $branch_latest > $register_mean + $late_limit } {
+      set stronger [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
+      $inst swapMaster $stronger
+      utl::info FLW 954 [format "ECO: %s to %s, its latest register at %.1f ps against a mean of %.1f ps" \
+        [$inst getName] [$stronger getName] $branch_latest $register_mean]
+      incr gates
+    }
   }
-  if { $branch_count == 0 } {
-    continue
-  }
-  set branch_mean [expr { $branch_sum / $branch_count }]
-  utl::info FLW 956 [format "ECO: %s, %d registers, mean %.1f ps, latest %.1f ps" \
-    [$inst getName] $branch_count $branch_mean $branch_latest]
-  if { $branch_latest > $register_mean + $late_limit } {
-    set stronger [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
-    $inst swapMaster $stronger
-    utl::info FLW 954 [format "ECO: %s to %s, its latest register at %.1f ps against a mean of %.1f ps" \
-      [$inst getName] [$stronger getName] $branch_latest $register_mean]
-    incr gates
-  }
+  utl::info FLW 955 "ECO: $gates clock gates strengthened"
 }
-utl::info FLW 955 "ECO: $gates clock gates strengthened"
 
 # nets that the estimate names with a pin its global route misses (EST-0026)
 proc rmr_eco_missing_route_nets { log } {
@@ -647,13 +656,32 @@ foreach net [$block getNets] {
     dict set edited [string map {\\ {}} [$net getName]] 1
   }
 }
+# global_route routes only the nets without wires. With RMR_ECO_GLOBAL_ROUTE
+# = fresh (the top), every signal wire therefore goes now, and the level is
+# routed globally as in its global route stage: on top run 15's routed
+# database the incremental start had found no net to route, and the
+# estimate stopped (EST-0005).
+if { $fresh } {
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    rmr_eco_destroy_wire $net
+  }
+  if { [info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne "" } {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  pin_access
+  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $eco_dir/eco_start_congestion.rpt
+  global_route -start_incremental
+}
 utl::teeFileBegin $eco_dir/eco_estimate.log
 estimate_parasitics -global_routing
 utl::teeFileEnd
-# routed nets only: an edited net has lost its wires and keeps its estimate
+# unedited nets only: an edited net keeps its estimate
 set held {}
 foreach net [rmr_eco_missing_route_nets $eco_dir/eco_estimate.log] {
-  if { [$net getWire] ne "NULL" } {
+  if { ![dict exists $edited [string map {\\ {}} [$net getName]]] } {
     lappend held $net
   }
 }

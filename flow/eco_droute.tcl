@@ -51,6 +51,11 @@ proc rmr_eco_marker_count { report } {
 proc rmr_eco_detailed_route { eco_dir } {
   set block [ord::get_db_block]
   set attempts [expr { [info exists ::env(RMR_ECO_ROUTE_ATTEMPTS)] ? $::env(RMR_ECO_ROUTE_ATTEMPTS) : 4 }]
+  # The router's last iterations can take many minutes each on a few
+  # markers that it does not clear: the second pass on slice run 22d stood at
+  # 4 markers from its 33rd iteration on, with single iterations over 16
+  # minutes past its 40th. RMR_ECO_ROUTE_END_ITER bounds each attempt.
+  set end_iter [expr { [info exists ::env(RMR_ECO_ROUTE_END_ITER)] ? $::env(RMR_ECO_ROUTE_END_ITER) : 64 }]
   for { set attempt 1 } { $attempt <= $attempts } { incr attempt } {
     set report $eco_dir/eco_route_drc_$attempt.rpt
     file delete $report
@@ -58,7 +63,7 @@ proc rmr_eco_detailed_route { eco_dir } {
     # session's log of this attempt.
     set log $eco_dir/eco_route_$attempt.log
     utl::teeFileBegin $log
-    set failed [catch { detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 } message]
+    set failed [catch { detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1 } message]
     utl::teeFileEnd
     if { $failed } {
       if { ![regexp {DRT-1231} $message] } {

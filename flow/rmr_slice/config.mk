@@ -45,3 +45,6 @@ export RMR_ECO_LATE_SUBTREE = 36
 # A scan chain whose last flop arrives more than this many ps after the mean
 # takes a flop near the mean as its end (flow/eco.tcl)
 export RMR_ECO_CHAIN_END = 30
+# A clock gate whose latest register arrives more than this many ps after
+# the mean takes the ICGx4 of its family (flow/eco.tcl)
+export RMR_ECO_GATE_LATE = 38
