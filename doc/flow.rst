@@ -485,7 +485,10 @@ repaired too.
   mixes ``clk`` with ``pclk``, and its registers are balanced against the
   slices' internal clock, which that mean does not show.
 * Clock gates whose latest register runs more than 38 ps after the mean take
-  the stronger gate of the same family.
+  the stronger gate of the same family (slice only, ``RMR_ECO_GATE_LATE`` =
+  38 ps). At the top the mean mixes ``clk`` with ``pclk`` as above, and on
+  top run 15, whose clock checks pass, the step would have strengthened 9
+  gates of the table controller.
 * Slew and capacitance are repaired with a 20% margin
   (``RMR_ECO_SLEW_MARGIN``), and nets longer than 150 um get repeaters, then
   setup is repaired with a 40 ps margin and hold with a 10 ps margin. Without
@@ -510,7 +513,11 @@ repaired too.
   ``make top-eco`` writes the placed result and routes it globally afresh
   in a second session (``flow/eco_groute.tcl``, ``RMR_ECO_GLOBAL_ROUTE =
   fresh``); every wire goes before that global route, which otherwise
-  routes only the nets without wires.
+  routes only the nets without wires. For the same reason the top's first
+  session removes every wire after the edits and routes the top globally
+  before the repair's estimate: the incremental start had found no net
+  without wires on top run 15's database, and the estimate stopped
+  (``EST-0005``).
 * Where the detailed route leaves markers, the marked nets lose their wires
   and the router runs again, up to four attempts
   (``RMR_ECO_ROUTE_ATTEMPTS``, ``flow/eco_droute.tcl``). A second route of
@@ -518,7 +525,10 @@ repaired too.
   it leave without an access point, on a net that was not touched (slice
   run 22: a scan enable pin of the input buffer). The router's error names
   only its code, so the pin is read from the attempt's log, its net loses
-  its wires, and the router runs again.
+  its wires, and the router runs again. ``RMR_ECO_ROUTE_END_ITER`` bounds
+  each attempt's iterations (64 by default): the second pass on slice run
+  22d stood at 4 markers from its 33rd iteration on, with single iterations
+  of over 16 minutes past its 40th.
 
 The result goes through the flow's final report and GDS steps as the
 ``eco`` variant, which the slice's views, sign-off and hand-off then take
