@@ -398,6 +398,18 @@ estimate.
      - 56.7% routed
      - 15.6%
      - ``slice_22c.rst`` (setup and port skew met at every corner; hold -7.1 ps on 14 shift paths and 1 slew pin left for a second pass)
+   * - slice 22e
+     - ab5970e
+     - second ECO pass on run 22d, GDS, sign-off
+     - +42.1
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 9 (router), 4 (sign-off)
+     - 4,643
+     - 56.8% routed
+     - 15.2%
+     - ``slice_22e.rst`` (every check passes but routing: 4 M4 markers at the header store SRAMs' edges)
    * - top 1
      - 42deb61
      - placement
@@ -602,5 +614,17 @@ estimate.
      - 78.5% (global route)
      - 6.5%
      - ``top_14.rst`` (clocks pass; hold into the slices at FF from wire-bound slice clock stages; ECO with a fresh global route tried on top run 13)
+   * - top 15
+     - ab5970e
+     - routed, GDS, sign-off (slice run 22d's first-pass views, slice clock trunk in stages of at most 42 um)
+     - +5.6
+     - 0
+     - -3.9 (SS), -2.1 (FF)
+     - 0
+     - 0
+     - 1,755
+     - 78.6%
+     - 6.9% (global route)
+     - ``top_15.rst`` (setup met, hold into the slices mended; 80 slew pins; ECO stopped in its repair)
 
 The top's utilization counts the four slices as macros.

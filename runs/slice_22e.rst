@@ -1,0 +1,88 @@
+Slice run 22e: the second ECO pass on run 22d
+=============================================
+
+Run 22e is the second pass of ``flow/eco.tcl`` on slice run 22d's first-pass
+result (variant ``eco1``), run as ``make slice-eco``'s second step would run
+it (``RMR_ODB`` the first pass's ``6_1_fill.odb``, its chain plan), then the
+flow's final report and GDS as variant ``eco``. Scripts of commits 723cf0d
+and 5a77fe2; RTL ab5970e. It is not a ``make signoff`` run.
+
+The pass
+--------
+
+- Edits: none. No register was far from its leaf, no chain head or end and
+  no clock subtree was late, no clock gate over its limit.
+- The repair stopped twice before it ran (``RSZ-0074``, a net's global
+  route reaching 1 of its 2 pins): on ``u_merge/wire8120``, a wire buffer of
+  the first pass placed against the placement blockage above the header
+  store, and on ``u_merge/_4140_``. The global route, whether incremental
+  from the routed database, afresh for every net, or after a new pin access
+  analysis, missed 40 pins of 20 routed nets (``EST-0026`` in the
+  estimate). Since commit 723cf0d those nets keep their extracted
+  parasitics and the repair leaves them alone; the pass then repaired slew
+  with 16 buffers, setup with 1 buffer and 1 resize (+43.1 ps on its
+  view) and hold with 123 buffers (+10.0 ps).
+- Detailed route: the first try, with the default of 64 iterations, stood
+  at 4 markers from its 33rd iteration on, with single iterations of over
+  16 minutes after the 40th, and was stopped at iteration 43. Run again
+  with ``RMR_ECO_ROUTE_END_ITER = 30`` and two attempts: attempt 1 left 5
+  markers, attempt 2 (the 5 marked nets rerouted) 9. The final report and
+  GDS followed.
+
+Sign-off
+--------
+
+``signoff run signoff/rmr_slice.toml --record -j 8``: SIGNOFF FAIL, 27
+passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels,
+faults, record. The row that ``--record`` wrote is not kept, since the
+run did not pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 22d (first pass, partial)
+     - Run 22e
+   * - setup
+     - +36.2 ps at SS
+     - +42.1 ps at SS, +118.4 at TT, +152.2 at FF; shift +5,471.6 at SS
+   * - hold
+     - -7.1 ps at FF on 14 shift paths
+     - +8.7 ps at FF, +15.2 at TT, +26.1 at SS
+   * - clocks
+     - pass, port skew 32.8 ps
+     - pass: port skew 34.5 ps, clock pin slew 24.2 ps, latency 424.0
+       ps at SS
+   * - slew and capacitance
+     - 1 pin at SS
+     - pass
+   * - routing
+     - pass (router 3 markers)
+     - fail: 4 markers on M4 where wires end at SRAM edges, 3 at
+       ``u_header_hi/u_ram``'s east edge (x 62.57 um, ``net3918`` twice,
+       ``net4470``) and 1 at ``u_header_lo/u_ram``'s west edge (x 29.09
+       um, ``net3939``)
+   * - DRC, LVS, IR, equivalence, bench, coverage, mutants, gate simulation,
+       power, crossings
+     - not run
+     - pass; drop 0.77% at 40.9 mW; DRC 0 violations on 38 of 187 windows
+   * - cells, utilization
+     - 56.7%
+     - 27,811 placed cells, 4,643 um2 of standard cells, 56.8%
+
+The scan shift test passes on the pass's netlist and chain plan: 4 chains
+of 1,548 flops, 200 of 200 bits each. The floorplan check with top run 15
+fails only on the slice's utilization (56.8% against 52 +- 3); 74 checks
+pass, among them 20 of 20 chains traced and SLVT 14.4% of the block.
+
+What the markers show
+---------------------
+
+Every marker of runs 22d and 22e lies on M4 within 0.06 um of the west or
+east edge of a header store SRAM, where a wire ends against the macro's
+blockage: the router's own count of such markers was 3 (22d) and 4 to 9
+(22e), and its last iterations spend their time there. Rerouting the
+marked nets on the same guides moves the markers without clearing them.
+The fix belongs at the cause: the wires should not end at the macro edge,
+which a routing blockage on M4 along the SRAM edges (or a wider halo) gives
+every route, not only the ECO's. This has not been tried.

@@ -9,16 +9,15 @@ built in ASAP7 at 1.125 GHz as a top level (`rmr_top`) that holds four copies
 of a hardened slice partition (`rmr_slice`, two of them mirrored), 24 SRAM
 macros in all.
 
-![Routed top level, top run 12](runs/top_route.png)
+![Routed top level, top run 15](runs/top_route.png)
 
-The routed top of release 1.0 (top run 12, drawn by `flow/picture.py`):
-four slices (orange) with the spine channel between the west and east
-pairs, the top's registers (green) in the north strip and along the spine,
-filler and the rest of the cells in blue, and the keep-out at the
-north-east corner (pink). `runs/slice_route.png` shows the routed slice
-of slice run 22 (its ECO result with the marked net routed again): the
-SRAMs in orange, the registers in green, the spine edge on the west and
-the pipe edge on the east.
+The routed top of top run 15 (drawn by `flow/picture.py`): four slices
+(orange) with the spine channel between the west and east pairs, the top's
+registers (green) in the north strip and along the spine, filler and the
+rest of the cells in blue, and the keep-out at the north-east corner
+(pink). `runs/slice_route.png` shows the routed slice of slice run 22e
+(its second ECO pass): the SRAMs in orange, the registers in green, the
+spine edge on the west and the pipe edge on the east.
 
 **Status: not signed off.** Only SIGNOFF PASS is signed off, and neither
 level has it. Release 1.0 is the design as the `make signoff` run of
@@ -26,26 +25,20 @@ commit c32b227 left it (section Release 1.0). Main has moved on since, and
 its latest runs, which are development runs and not a `make signoff` run,
 stand as follows.
 
-- Slice, commit ab5970e. Run 22 meets setup and hold in both modes at every
-  corner, the static drop, DRC, LVS, equivalence, bench, gate simulation,
-  coverage and mutants; with two nets routed again by hand (run 22b) it
-  gives SIGNOFF OPEN (26 passed), open on port skew (55.9 to 61.7 ps against
-  44.4), slew (21 pins at SS) and record. Run 22c, the reworked ECO on run
-  22's routed database (`runs/slice_22c.rst`), routes clean by script and
-  brings port skew within the limit at SS (44.7 ps at TT and 45.9 ps at FF,
-  one chain head over), but its repair, blind to the nets of its own new
-  cells, left setup at -237.6 ps and 52 slew pins: SIGNOFF FAIL (25
-  passed). Run 22d, with the edited nets on global-route estimates, after
-  one ECO pass and a sign-off of the timing and routing groups only: setup
-  +36.2 ps at SS, port skew 32.8 ps at most (both met at every corner),
-  routing passes; left are hold -7.1 ps at FF on 14 shift paths inside the
-  skid and one slew pin, which the second pass that did not run repairs.
-- Top, top run 14 (`runs/top_14.rst`, on run 22b's slice views, with a clock
-  buffer at each slice pin): DRC, LVS, routing and the clocks check pass;
-  hold into the slices misses by 57.2 ps at FF, output setup by 114.5 ps
-  at SS on a slice's scan output, and 44 pins exceed the slew limit. Its
-  verdict is SIGNOFF FAIL (25 passed) only because its pending row for the
-  clocks had nothing left under it; the row is removed.
+- Slice, commit ab5970e. Run 22e (`runs/slice_22e.rst`), the second pass
+  of the reworked ECO on run 22d, passes every sign-off check but routing:
+  setup +42.1 ps and hold +8.7 ps in both modes at every corner, port skew
+  34.5 ps, no slew pin, drop 0.77%, DRC, LVS, equivalence, bench, gate
+  simulation, coverage and mutants. Routing fails on 4 M4 markers where
+  wires end at the edges of the header store SRAMs, so its verdict is
+  SIGNOFF FAIL (27 passed). Its utilization is 56.8% against 52 +- 3.
+- Top, top run 15 (`runs/top_15.rst`, on run 22d's first-pass slice views,
+  with the slice clock trunk in stages of at most 42 um): setup met at
+  every corner (+5.6 ps at SS), clocks, DRC, LVS, IR and the rest pass;
+  hold misses by 3.9 ps at SS and 2.1 ps at FF on 3 endpoints inside the
+  top, and 80 pins exceed the slew limit at SS. Verdict SIGNOFF OPEN (26
+  passed; open: slack, electrical, levels, record). The top's ECO, which is
+  to repair both, stopped in its repair this session.
 
 Every miss is listed below and in `signoff/pending`.
 
@@ -92,13 +85,11 @@ the development runs named.
   1.52% on VSS against 2%, and SIGNOFF OPEN (25 passed; open: slack,
   clocks, electrical, levels, record).
 - The top's clock reaches each slice pin through a buffer of its own
-  (`flow/rmr_top/cts_post.tcl`): about 26 ps of slew at the pins after the
-  tree, against 220 to 244 ps at sign-off in release 1.0 (top run 13b, the
-  tree step alone). In a full run (top run 14, `runs/top_14.rst`, on slice
-  run 22b's views) the top's clocks check passes. Its hold into the slices
-  at FF misses by 57.2 ps: the slice clock stages are wire-bound while the
-  top's delay chain is cell-bound, and the tree step read the slice pins
-  142 ps early at SS.
+  (`flow/rmr_top/cts_post.tcl`), and since top run 15 through a trunk of
+  BUFx24 stages no longer than 42 um: the slice pins read 290.4 ps at SS
+  and 188.8 ps at FF at sign-off (top run 14, with stages of 144 and 62 um:
+  350.7 and 267.7 ps), the tree step's estimate came within 16 ps, and hold
+  into the slices at FF went from -57.2 ps to a pass.
 - The ECO runs twice on each level (run through `make slice-eco` for the
   first time in slice run 22), gives registers far from any leaf a leaf of
   their own, and buffers nets over 150 um. Since slice run 22 it also
@@ -112,6 +103,10 @@ the development runs named.
   edits and the nets of its new cells on global-route estimates beside the
   extracted parasitics of the rest; and at the top routes globally afresh
   in a second session, since the incremental global route did not end.
+  Since slice run 22e, nets whose global route misses a pin keep their
+  extracted parasitics and the repair leaves them alone, each route attempt
+  has a bound on its iterations, the clock gate step is the slice's only,
+  and the top's first session routes globally before its repair.
 - `doc/integration.rst`, section Flat timing against the timing abstract,
   explains every difference over 5 ps between flat timing and the slice's
   timing view on release 1.0, with margins per interface, and `make
@@ -122,40 +117,41 @@ the development runs named.
 
 ## Targets and results
 
-Figures are from the latest runs of each level: slice runs 22 and 22b
-(commit ab5970e, run 22's own ECO), 22c and 22d (the reworked ECO on run
-22's routed database; 22d one pass, partial sign-off), and top run 14 (on run 22b's slice views). None is a
-`make signoff` run; the release run's figures are in the release section
-above and in `runs/release_1.rst`. Figures that rest on the SRAMs'
-typical-only timing view or on the slice's timing views are estimates.
+Figures are from the latest runs of each level: slice run 22e (the second
+ECO pass on run 22d, scripts of commit 5a77fe2, RTL ab5970e) and top run 15
+(commit 723cf0d, on run 22d's first-pass slice views), each with a full
+sign-off. None is a `make signoff` run; the release run's figures are in
+the release section above and in `runs/release_1.rst`. Figures that rest on
+the SRAMs' typical-only timing view or on the slice's timing views are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +36.2 ps (22d, one ECO pass; passes), +15.5 ps (22, 22b), -237.6 ps (22c, behind wire buffers its repair placed blind); top -114.5 ps on a slice's scan output to `scan_out[15]`, -65.3 ps from `rst_q` into a slice | sign-off of slice 22, 22c, 22d, top 14 |
-| hold at SS and FF | >= 0 | slice -7.1 ps at FF on 14 shift paths (22d, one pass), +3.6 ps (22), +7.4 ps (22c); top -57.2 ps at FF into the slices, 48 endpoints | sign-off of slice 22, 22c, top 14 |
-| clock pin slew at TT | <= 60 ps | slice 24.3 ps; top 39.2 ps | sign-off of slice 22c, top 14 |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice 32.8 ps at most, every corner (22d, passes); 55.9 to 61.7 ps, 161 of 1,000 (22); 45.9 ps on one chain head (22c); top 17.5 ps | sign-off of slice 22, 22c, 22d, top 14 |
-| slew at SS, TT, FF | <= 320 ps | slice 1 pin at SS, 365 ps (22d), 21 (22), 52 (22c); top 44 pins at SS, worst 576 ps at hold buffers | sign-off of slice 22, 22c, top 14 |
-| routing | 0 markers | slice 0 (22b by hand, 22c and 22d by script; in 22d the router itself left 3 markers at an SRAM edge that sign-off does not find); top 0 | sign-off of slice 22b, 22c, 22d, top 14 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +42.1 ps; top +5.6 ps | sign-off of slice 22e, top 15 |
+| hold at SS and FF | >= 0 | slice +8.7 ps (FF); top -3.9 ps at SS (`scan_in[17]`, 1 endpoint) and -2.1 ps at FF (2 endpoints inside the top) | sign-off of slice 22e, top 15 |
+| clock pin slew at TT | <= 60 ps | slice 24.2 ps; top 33.0 ps | sign-off of slice 22e, top 15 |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 34.5 ps; top 34.7 ps | sign-off of slice 22e, top 15 |
+| slew at SS, TT, FF | <= 320 ps | slice none over; top 80 pins at SS, worst 419.2 ps, 32 at TT and FF | sign-off of slice 22e, top 15 |
+| routing | 0 markers | slice 4 on M4 at SRAM edges (router 9); top 0 | sign-off of slice 22e, top 15 |
 | replica rate | 1000 per mille | 1000 | bench workload in both sign-offs |
 | first replica | <= 11 cycles | 11 | bench workload in both sign-offs |
-| slice utilization | 52% | 56.6% routed (56.7% in 22d) | floorplan check on slice 22c |
-| slice die area | <= 18,200 um2 | 18,196 um2 | sign-off of slice 22c |
-| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on top 14 |
-| SLVT share of cells | <= 28% | slice 15.6% of 27,586 cells; top 6.5% of 13,016; block 14.7% of 123,360 | floorplan check on slice 22c and top 14 |
-| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | slice 22c, top 14 |
-| static IR drop | 1% slice, 2% top | slice 0.78% at 40.9 mW (22c); top 1.42% (VDD) and 1.52% (VSS) at 160.5 mW for the whole block (top 13). Top run 14's sign-off counted the slices at 0 W (2.4 mW in all), since `levels` found no run of the slice's own on its GDS, so its 0.62% says nothing about the block | sign-off of slice 22c, top 13 |
-| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 22c, top 14 |
-| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 22c, top 14 |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN (22b), FAIL on setup (22c), hold and one slew pin left after one ECO pass (22d, partial); top FAIL only on its stale clocks row, otherwise OPEN | slice 22b, 22c, top 14 |
+| slice utilization | 52% | 56.8% routed | floorplan check on slice 22e |
+| slice die area | <= 18,200 um2 | 18,196 um2 | sign-off of slice 22e |
+| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on top 15 |
+| SLVT share of cells | <= 28% | slice 15.2% of 27,811 cells; top 6.9% of 11,945; block 14.4% of 123,189 | floorplan check on slice 22e and top 15 |
+| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | slice 22e, top 15 |
+| static IR drop | 1% slice, 2% top | slice 0.77% at 40.9 mW (22e); top 1.42% (VDD) and 1.52% (VSS) at 160.5 mW for the whole block (top 13). Top run 15's sign-off counted the slices at 0 W (2.46 mW in all), since `levels` found no full run of the slice's own on its GDS, so its 0.62% says nothing about the block | sign-off of slice 22e, top 13 |
+| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 22e, top 15 |
+| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 22e, top 15 |
+| sign-off | SIGNOFF PASS at both levels | slice FAIL on routing alone (27 passed); top OPEN (26 passed; open: slack, electrical, levels, record) | slice 22e, top 15 |
 
 ## Own checks
 
 | Check | Command | Last result |
 |---|---|---|
 | four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in `make ci` on commit 5eee67b, and in the release run) |
-| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, with the chain plan that run 22c's ECO wrote again (slice run 22c); top: passes, 16 chains through the slices and 4 of the top (top run 14 with slice run 22b) |
-| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.6% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.7% of the block pass (slice run 22c with top run 14) |
+| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, on run 22e's netlist and chain plan; top: passes, 16 chains through the slices and 4 of the top (top run 14 with slice run 22b; not run on top run 15) |
+| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.8% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.4% of the block pass (slice run 22e with top run 15, 74 passed) |
 | flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -135.8 ps at SS (the top's reset into a slice), hold -55.7 ps at FF (the top into a slice) and -17.0 ps at TT (inside the top); the FF hold agrees with the top's own timing on the slice's views within 1.5 ps (slice run 22b with top run 14, `runs/top_14.rst`) |
 
 ## Layout of the repository
@@ -208,57 +204,54 @@ is rebuilt from the committed files.
 Nothing is signed off. Each failing sign-off item stands in
 `signoff/pending` with its figure and cause.
 
-- Slice hold and slew after one pass of the reworked ECO (run 22d,
-  `runs/slice_22c.rst`): hold -7.1 ps at FF and -5.2 ps at TT on 14 shift
-  paths inside the skid's first entry, and one pin at 365 ps, a clock gate
-  enable. Setup (+36.2 ps at SS) and port skew (32.8 ps) are met. The second
-  pass, which repairs on the first pass's extracted result, and a full
-  sign-off are the next run. Before that, run 22c's ECO, whose repair timed
-  the nets of its new cells as bare pins, missed setup by 237.6 ps.
-- Slice routing: in run 22d the router left 3 markers against the west
-  edge of the header store SRAM after all four attempts, since each attempt
-  routes the marked nets on the same guides; sign-off's routing check
-  passes on that result.
-- Slice utilization 56.6% against 52 +- 3 (slice run 22c). Of 9,960 um2 of
-  cells and macros in a core of 17,603 um2, hold buffers take about 300 um2
-  (4,054 BUFx2 in run 22b, 2,361 of them from the tree step, where placement
-  parasitics read the gated branches early), the clock tree 267 um2 and
-  the other repair buffers 133 um2. The HB delay cells (barred by the
-  platform's `*xp*` pattern) would need half the area a hold fix; they and
-  hold repair after global routing only are the measures to try, from the
-  tree step.
-- Top hold into the slices at FF: -57.2 ps on 48 endpoints (top run 14).
-  The slice clock stages are long wires (142 and 152 ps at SS, 113 and 125
-  ps at FF) and the top's 12 delay buffers are cells, so the two sides
-  scale apart between the corners, and the tree step read the slice pins
-  at 208.4 ps where sign-off reads 350.7 ps at SS. Repeaters on the slice
-  clock wires and a balance read on global routes are the next step.
-- Top setup: -114.5 ps at SS from `u_slice3`'s `scan_out[3]` to
-  `scan_out[15]` (slice run 22b's chain end on the in-flight line's gated
-  branch, which the slice's ECO now moves) and -65.3 ps from `rst_q` into
-  `u_slice1/rst` (top run 14).
-- Top slew: 44 pins over 320 ps at SS, worst 576 ps at hold buffers on long
-  wires (top run 14, no ECO).
-- The top's ECO: its incremental global route did not end (top run 13),
-  so it now routes globally afresh in a second session; on top run 13 that
-  global route ended with 6 overflows, left to the detailed router, but the
-  pass was stopped in its detailed route, which reroutes every net (about
-  85 minutes at 6 threads). Routing only the changed nets at the top is
-  still to be tried. `make signoff` takes the top without its ECO.
+- Slice routing: 4 M4 markers in sign-off where wires end at the west and
+  east edges of the header store SRAMs (slice run 22e; 3 router markers at
+  the same edges in run 22d, which sign-off did not find there). Rerouting
+  the marked nets on the same guides moves them without clearing them, and
+  the router's last iterations spend their time there. A routing blockage
+  on M4 along those SRAM edges, or a wider halo, is the fix to try at the
+  cause; it has not been tried.
+- Slice utilization 56.8% against 52 +- 3 (slice run 22e). Of about 9,960
+  um2 of cells and macros in a core of 17,603 um2, hold buffers take about
+  300 um2 (4,054 BUFx2 in run 22b, 2,361 of them from the tree step, where
+  placement parasitics read the gated branches early), the clock tree 267
+  um2 and the other repair buffers 133 um2. The HB delay cells (barred by
+  the platform's `*xp*` pattern) would need half the area a hold fix; they
+  and hold repair after global routing only are the measures to try, from
+  the tree step.
+- Top hold: -3.9 ps at SS on `scan_in[17]` into an ingress register's scan
+  input and -2.1 ps at FF on 2 endpoints inside the top (top run 15); hold
+  into the slices, -57.2 ps in top run 14, passes since the slice clock
+  trunk runs in short stages.
+- Top slew: 80 pins over 320 ps at SS, worst 419.2 ps, and 32 at TT and at
+  FF (top run 15, no ECO): placement repair buffers, table controller gates
+  and the ingress scan enable, which the flow's repairs had read below the
+  limit on global-route estimates.
+- The top's ECO: on top run 15 its first session now reaches the repair
+  (two faults at the top fixed in commit 5a77fe2), but `repair_design` sat
+  in its first iteration for over 40 minutes, in the global router's maze
+  route of each changed net, and was stopped (`runs/top_15.rst`). Nothing
+  of the top's ECO is routed or signed off, and `make signoff` takes the top
+  without it.
+- The top was built on slice run 22d's first-pass views and signed off with
+  them; the slice's final views (run 22e) differ by that pass's 140 cells.
+- Flat timing on slice run 22e with top run 15 (see Own checks) and the one
+  rebudget of the slice's ports from it; the budget tables
+  (`doc/budgets.rst`) still show release 1.0's flat arrivals, and
+  `doc/integration.rst` gives the causes of the differences between flat
+  timing and the timing view on release 1.0.
 - The release's M8 and M9 straps stood 0.4 um apart, under the kit's 1 um
   spacing for wide metal (M8.S.8, M9.S.8); sign-off does not judge that
   rule. The new mesh keeps 1 um.
-- At the top, sign-off takes the slices' power from a run of the slice's
-  own that judged the same GDS. Where `levels` finds none, it counts the
-  slices at 0 W without a failure of its own: top run 14 read 2.4 mW and
-  0.62% of drop so. Top run 13's 1.42% and 1.52% remain the last drop
-  figures of the whole block.
-- Flat timing and the one rebudget of the slice's ports from it have not
-  been done on final data; the budget
-  tables (`doc/budgets.rst`) show release 1.0's flat arrivals against the
-  budgets, and `doc/integration.rst` gives the causes of the differences
-  between flat timing and the timing view.
+- At the top, sign-off takes the slices' power from a full run of the
+  slice's own that judged the same GDS. Where `levels` finds none, it counts
+  the slices at 0 W without a failure of its own: top runs 14 and 15 read
+  2.4 mW and 0.62% of drop so. Top run 13's 1.42% and 1.52% remain the last
+  drop figures of the whole block.
 - `levels` at the top waits for the slice's pass, and `record` for a
   passing run of each level.
+- No `make signoff` run has been made since release 1.0. With two ECO
+  passes at the slice, its detailed routes of 40 to 80 minutes each and
+  the top after it, the whole run takes longer than one working session.
 - The tbl_done bound of 12 cycles is checked at APB, exact only to one
   `pclk` period.
