@@ -78,11 +78,22 @@ pass, among them 20 of 20 chains traced and SLVT 14.4% of the block.
 What the markers show
 ---------------------
 
-Every marker of runs 22d and 22e lies on M4 within 0.06 um of the west or
-east edge of a header store SRAM, where a wire ends against the macro's
-blockage: the router's own count of such markers was 3 (22d) and 4 to 9
-(22e), and its last iterations spend their time there. Rerouting the
-marked nets on the same guides moves the markers without clearing them.
-The fix belongs at the cause: the wires should not end at the macro edge,
-which a routing blockage on M4 along the SRAM edges (or a wider halo) gives
-every route, not only the ECO's. This has not been tried.
+Every marker of runs 22d and 22e lies on M4 within 0.06 um of the pin edge
+of a header store SRAM: ``u_header_lo/u_ram`` (MX) has its pins on its
+west edge, ``u_header_hi/u_ram`` (R180) on its east edge, and the markers
+stand at x 29.09 and 62.57 to 62.60 um. The three nets are none of the
+SRAMs' own: each crosses the header store column from a repair buffer east
+of it (``place3919``, ``place3940``, ``wire4471``, x 64.6 to 66.0 um) to
+``u_merge`` cells west of it (x 10.9 to 27.8 um). With M5 the slice's top
+layer, a net can cross the column east-west only through the channels at
+its ends, and these come down beside the pin edges, where the router ends
+their M4 segments against the SRAM's pins and blockage. The router's own
+count of such markers was 3 (22d) and 4 to 9 (22e), its last iterations
+spend their time there, and rerouting the marked nets on the same guides
+moves the markers without clearing them.
+
+The cause is the merge logic placed on both sides of the header store
+column, which the floorplan was meant to avoid (no wide bus across a macro
+column). Keeping ``u_merge`` on one side (a region or a placement
+blockage), or a routing blockage on M4 along the pin edges outside the
+pins' own access, is the fix to try; neither has been tried.

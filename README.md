@@ -204,13 +204,15 @@ is rebuilt from the committed files.
 Nothing is signed off. Each failing sign-off item stands in
 `signoff/pending` with its figure and cause.
 
-- Slice routing: 4 M4 markers in sign-off where wires end at the west and
-  east edges of the header store SRAMs (slice run 22e; 3 router markers at
-  the same edges in run 22d, which sign-off did not find there). Rerouting
-  the marked nets on the same guides moves them without clearing them, and
-  the router's last iterations spend their time there. A routing blockage
-  on M4 along those SRAM edges, or a wider halo, is the fix to try at the
-  cause; it has not been tried.
+- Slice routing: 4 M4 markers in sign-off at the pin edges of the header
+  store SRAMs (slice run 22e; 3 router markers at the same edges in run
+  22d, which sign-off did not find there). The three nets cross the header
+  store column from repair buffers east of it to merge cells west of it,
+  around the column's ends, and end their M4 segments beside the SRAMs'
+  pins. Rerouting them on the same guides moves the markers without
+  clearing them. Keeping the merge logic on one side of the column, or an
+  M4 routing blockage along the pin edges outside the pins' access, is the
+  fix to try; neither has been tried.
 - Slice utilization 56.8% against 52 +- 3 (slice run 22e). Of about 9,960
   um2 of cells and macros in a core of 17,603 um2, hold buffers take about
   300 um2 (4,054 BUFx2 in run 22b, 2,361 of them from the tree step, where
