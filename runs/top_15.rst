@@ -125,3 +125,64 @@ global router's maze route of each changed net
 repeaters). The top's ECO is therefore not routed or signed off; making its
 repair fast (extracted parasitics for the repair at the top, or fewer
 incremental routes) is the next step.
+
+Sign-off on the final slice views
+---------------------------------
+
+With slice run 22e's GDS merged (variant ``e2``: the final report and GDS
+again on top run 15's database with run 22e's views) and run 22e's views,
+a partial sign-off (levels, slack, clocks, electrical, parasitics, corners,
+power) reads setup +6.9 ps at SS and the same hold (-3.9 ps at SS), with
+clocks passing and ``levels`` open: it takes a slice's power and judges a
+copy only from a passing run of the slice's own on the same GDS, and run
+22e failed on routing.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on slice run 22e's and top run 15's sign-off
+outputs (both netlists, each level's extracted parasitics, every mode and
+corner), with run 22e's views for the comparison: FLAT TIMING FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Worst kind
+   * - func SS
+     - -36.4
+     - -27.7
+     - setup from the top into a slice (``u_table_ctrl/tbl_index[6]`` to
+       ``u_slice1/spine_tbl_index[6]``); hold inside the top
+       (``scan_in[17]`` to ``u_ingress/head_packet[75]``'s SI), -3.9 ps in
+       the top's own sign-off
+   * - func TT
+     - +99.0
+     - +8.6
+     - no miss
+   * - func FF
+     - +170.4
+     - -6.6
+     - hold from the top into a slice (``u_spine/pkt_valid[0]`` to
+       ``u_slice0/spine_pkt_valid``); inside the slices +8.7
+   * - shift SS, TT, FF
+     - +679.0, +750.5, +784.4
+     - +11.7, +14.4, -6.6
+     - as in func at FF
+
+Mean clock arrival at the registers, flat: the top's 639.3 ps at SS
+against the slices' 611.0 to 612.5 ps, and 371.6 ps at FF against 402.2 to
+403.6 ps. The two sides still swing by about 58 ps between the corners
+(release 1.0 about 85 ps), now that the slice pins scale with the corner as
+the top's chain does; the rest is the slices' own trees.
+
+Against the top's own sign-off on the slice views the figures differ by up
+to 42.0 ps (setup at SS, into a slice) and 23.8 ps (hold at SS, inside the
+top). The inside-top hold difference has a plain cause: every port delay
+counts from the mean clock arrival at the registers, and in flat timing
+that mean takes in the slices' registers (613.4 ps at SS against the top's
+own 639.3), so the top's inputs arrive about 26 ps earlier there. The
+difference into the slices has not been traced yet. The one rebudget of the
+slice's ports from these figures has not been done.
