@@ -793,6 +793,50 @@ written with 244 ps of slew at ``clk`` (``u_slice0`` at SS) matched flat
 setup on every output to the top's registers within 1.2 ps. The released
 views are written with an ideal edge.
 
+Since release 1.0
+~~~~~~~~~~~~~~~~~
+
+Each slice clock pin now has a buffer of its own beside it (since top run
+13) on a trunk of short stages (since top run 15), and the edge at the
+slice pins is 25.7 ps at SS and 17.1 ps at FF at sign-off (``u_slice3``), so the clock slew cause above is
+gone. On slice run 22e with top run 15 (``runs/top_15.rst``), flat timing
+against the top's own sign-off on run 22e's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Flat (ps)
+     - View (ps)
+     - Flat less view
+     - Cause
+   * - func SS setup
+     - -36.4
+     - +5.6
+     - -42.0
+     - into ``u_slice1/spine_tbl_index[6]``; not traced yet
+   * - func SS hold
+     - -27.7
+     - -3.9
+     - -23.8
+     - inside the top, on ``scan_in[17]``: the reference register. The flat
+       mean clock arrival is 613.4 ps, the top's own 639.3 ps, so the top's
+       input budgets start 25.9 ps earlier in the flat session; nothing in
+       the chip
+   * - func FF hold
+     - -6.6
+     - -2.1
+     - -4.5
+     - into ``u_slice0/spine_pkt_valid``: within the derate and latest-arc
+       terms above
+   * - func TT setup, hold
+     - +99.0, +8.6
+     - +88.5, +1.2
+     - +10.5, +7.4
+     - the reference register, the other way at TT
+
+These figures are development runs, not the closing run's.
+
 Release 1.0 figures
 -------------------
 
