@@ -798,9 +798,12 @@ Since release 1.0
 
 Each slice clock pin now has a buffer of its own beside it (since top run
 13) on a trunk of short stages (since top run 15), and the edge at the
-slice pins is 25.7 ps at SS and 17.1 ps at FF at sign-off (``u_slice3``), so the clock slew cause above is
-gone. On slice run 22e with top run 15 (``runs/top_15.rst``), flat timing
-against the top's own sign-off on run 22e's views:
+slice pins is 25.7 ps at SS and 17.1 ps at FF at sign-off (``u_slice3``),
+so the clock slew cause above is gone. On slice run 22e with top run 15
+(``runs/top_15.rst``), flat timing against the top's own sign-off, which
+ran on run 22d's first-pass views (they differ from run 22e's by that
+pass's 140 cells; on run 22e's views the top read setup +6.9 ps and the
+same hold at SS):
 
 .. list-table::
    :header-rows: 1
