@@ -528,7 +528,8 @@ repaired too.
   its wires, and the router runs again. ``RMR_ECO_ROUTE_END_ITER`` bounds
   each attempt's iterations (64 by default): the second pass on slice run
   22d stood at 4 markers from its 33rd iteration on, with single iterations
-  of over 16 minutes past its 40th.
+  of over 16 minutes past its 40th. The slice sets 30 iterations and two
+  attempts, as slice run 22e ran.
 
 The result goes through the flow's final report and GDS steps as the
 ``eco`` variant, which the slice's views, sign-off and hand-off then take

@@ -48,3 +48,9 @@ export RMR_ECO_CHAIN_END = 30
 # A clock gate whose latest register arrives more than this many ps after
 # the mean takes the ICGx4 of its family (flow/eco.tcl)
 export RMR_ECO_GATE_LATE = 38
+# Detailed route attempts of each ECO pass and their iterations
+# (flow/eco_droute.tcl): slice run 22e, the second ECO pass, sat at 4 markers from its
+# 33rd iteration on with the default of 64, single iterations taking over
+# 16 minutes; it ran with these settings
+export RMR_ECO_ROUTE_END_ITER = 30
+export RMR_ECO_ROUTE_ATTEMPTS = 2
