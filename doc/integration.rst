@@ -817,7 +817,11 @@ same hold at SS):
      - -36.4
      - +5.6
      - -42.0
-     - into ``u_slice1/spine_tbl_index[6]``; not traced yet
+     - into ``u_slice1/spine_tbl_index[6]``: the slew at an input pin.
+       The top's ``place3223`` drives the pin over a long wire with 363.8
+       ps of slew at SS (one of the top's slew misses), and the hold
+       buffer behind the pin takes 486.4 ps with that wire, which the
+       view's ideal input edge leaves out
    * - func SS hold
      - -27.7
      - -3.9

@@ -183,6 +183,10 @@ to 42.0 ps (setup at SS, into a slice) and 23.8 ps (hold at SS, inside the
 top). The inside-top hold difference has a plain cause: every port delay
 counts from the mean clock arrival at the registers, and in flat timing
 that mean takes in the slices' registers (613.4 ps at SS against the top's
-own 639.3), so the top's inputs arrive about 26 ps earlier there. The
-difference into the slices has not been traced yet. The one rebudget of the
-slice's ports from these figures has not been done.
+own 639.3), so the top's inputs arrive about 26 ps earlier there. Into the
+slice, the worst setup path runs from ``u_table_ctrl/tbl_index[6]`` through
+the top's ``place3223``, which drives the slice pin over a long wire with
+363.8 ps of slew at SS (one of the top's slew misses); the hold buffer
+behind the pin then takes 486.4 ps with that wire, which the view's ideal
+input edge leaves out. The top's slew repair is the fix. The one rebudget
+of the slice's ports from these figures has not been done.
