@@ -97,6 +97,10 @@ passed; open: slack, electrical, levels, record.
      - open
      - open: no full sign-off of the slice has judged the ``eco1`` GDS
 
+The scan shift test (``tests/scan/run.sh rmr_top``) passes on this run's
+netlist and chain plan with slice run 22e's: 16 chains through the slices
+and 4 of the top, every bit matching.
+
 The power (2.46 mW) and drop (0.62%) again count the slices at 0 W, since
 levels found no slice run on their GDS; top run 13's 1.42% and 1.52% stand
 for the drop with the slices' power.

@@ -150,7 +150,7 @@ estimates.
 | Check | Command | Last result |
 |---|---|---|
 | four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in `make ci` on commit 5eee67b, and in the release run) |
-| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, on run 22e's netlist and chain plan; top: passes, 16 chains through the slices and 4 of the top (top run 14 with slice run 22b; not run on top run 15) |
+| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, on run 22e's netlist and chain plan; top: passes, 16 chains through the slices and 4 of the top (top run 15 with slice run 22e's netlist and chain plan) |
 | floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.8% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.4% of the block pass (slice run 22e with top run 15, 74 passed) |
 | flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -36.4 ps at SS (the top into a slice), hold -27.7 ps at SS (inside the top, -3.9 ps in the top's own view: port delays count from a flat mean arrival 26 ps earlier) and -6.6 ps at FF (the top into a slice); hold inside the slices passes (slice run 22e with top run 15, `runs/top_15.rst`) |
 
