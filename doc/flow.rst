@@ -432,7 +432,17 @@ Routing and finish at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M2 to M7, and M8 and M9 carry the mesh alone. The global
-route step repairs once more on global-route parasitics. Filler cells go in
+route step repairs once more on global-route parasitics.
+
+The top repairs with wider margins than the slice (``flow/rmr_top/config.mk``):
+slew 30% and capacitance 20% below their limits at placement and after
+global routing (``SLEW_MARGIN``, ``CAP_MARGIN``), and hold with 15 ps
+(``HOLD_SLACK_MARGIN``; the slice keeps 6 ps). Top run 15 had repaired
+without a slew margin and with 6 ps of hold margin, and its extraction at
+sign-off read 80 pins over the 320 ps slew limit at SS (up to 419.2 ps, 31%
+over: spine repeaters from placement, table control gates and the input
+buffer's scan enable tree) and hold at -3.9 ps (SS) and -2.1 ps (FF), about
+10 ps below the repair's estimates. Filler cells go in
 after detailed routing, and metal density fill is off, since the platform
 has no rule file for it. The final report sets the resistance of M8 and M9,
 which the platform leaves out, so that the flow's drop analysis runs. The
@@ -442,8 +452,8 @@ cell stays empty, and DRC and LVS cannot pass.
 Detailed routing of the top took 66 minutes on 6 threads in run 4, two
 thirds of it in the first two passes.
 
-``make slice-eco`` and ``make top-eco`` run ``flow/eco.tcl`` twice on a
-level's routed database, each time with its own extracted parasitics. The
+``make slice-eco`` runs ``flow/eco.tcl`` twice on the slice's routed
+database, each time with its own extracted parasitics. The
 first pass starts from the flow's routed result and the second from the
 first pass's routed result. A single pass read +40.3 ps of setup slack after
 its repair on slice run 18, and sign-off read -30.1 ps, since the nets of new
@@ -452,7 +462,9 @@ wires were missed the same way (22 slew pins, up to 511 ps). The second pass
 sees those wires.
 
 Each pass works as follows, in the flow mode so that shift paths are
-repaired too.
+repaired too. The top ran these passes up to top run 15; what the list says
+of the top comes from those runs, and the top now takes the local ECO
+below.
 
 * Registers more than 25 um from their leaf clock buffer move to the
   nearest leaf of the same tree. Those with no leaf within 25 um get a copy
@@ -505,19 +517,9 @@ repaired too.
   again.
 * Cells already placed are locked while the new ones are legalized.
 * Every signal wire is removed and the router starts again from the global
-  routes, which keep all but the changed nets as they were. With the other
-  wires left in place, the router's first pass reported about 500,000
-  markers on both levels. On the slice the global routes come from the
-  incremental global route of the edits. On the top that step ran single
-  threaded for over 110 minutes on 1,044 changed nets (top run 13), so
-  ``make top-eco`` writes the placed result and routes it globally afresh
-  in a second session (``flow/eco_groute.tcl``, ``RMR_ECO_GLOBAL_ROUTE =
-  fresh``); every wire goes before that global route, which otherwise
-  routes only the nets without wires. For the same reason the top's first
-  session removes every wire after the edits and routes the top globally
-  before the repair's estimate: the incremental start had found no net
-  without wires on top run 15's database, and the estimate stopped
-  (``EST-0005``).
+  routes of the incremental global route of the edits, which keep all but
+  the changed nets as they were. With the other wires left in place, the
+  router's first pass reported about 500,000 markers on both levels.
 * Where the detailed route leaves markers, the marked nets lose their wires
   and the router runs again, up to four attempts
   (``RMR_ECO_ROUTE_ATTEMPTS``, ``flow/eco_droute.tcl``). A second route of
@@ -534,6 +536,24 @@ repaired too.
 The result goes through the flow's final report and GDS steps as the
 ``eco`` variant, which the slice's views, sign-off and hand-off then take
 (``SLICE_FINAL`` in ``flow/flow.mk``).
+
+``make top-eco`` runs a local ECO instead (``flow/eco_local.tcl``), since
+``flow/eco.tcl``'s repair did not get through its first iteration on the
+top: on a routed database the resizer estimates each net it changes from
+the global router, which maze-routed every such net (over 40 minutes in
+the first iteration on top run 15), and estimating changed nets from
+placement on a routed database stops it (``EST-0104``). The local ECO
+extracts the top, reads the pins over the slew and capacitance limits from
+the timer's report, and for each such net (clock nets excepted) takes a
+stronger cell of the same function and threshold for its driver: three
+times the drive for a buffer or inverter, the next drive for any other
+cell. Where a slice pin drives the net, a ``BUFx6f`` beside the pin takes
+every load. Only the changed cells move while they are legalized. The top
+is then routed globally and in detail afresh (``flow/eco_groute.tcl``):
+routing only the 16 nets of top run 16's six changes, with every other wire
+kept, the router's first pass counted 432,581 markers at half of the die.
+The result is the ``eco`` variant (``TOP_FINAL``), which the top's views,
+sign-off, scan test and hand-off take.
 
 Power sources at sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,10 +41,7 @@ foreach inst [$block getInsts] {
 # The platform's layer settings come first: without them the incremental
 # global route guides the new nets over M1 and the M8 and M9 mesh.
 source $::env(FASTROUTE_TCL)
-set fresh [expr { [info exists ::env(RMR_ECO_GLOBAL_ROUTE)] && $::env(RMR_ECO_GLOBAL_ROUTE) eq "fresh" }]
-if { !$fresh } {
-  global_route -start_incremental
-}
+global_route -start_incremental
 
 # Registers that repair moved far from their leaf clock buffer get a slow
 # clock edge over the long leaf wire. Each is moved to the nearest leaf of the
@@ -656,25 +653,6 @@ foreach net [$block getNets] {
     dict set edited [string map {\\ {}} [$net getName]] 1
   }
 }
-# global_route routes only the nets without wires. With RMR_ECO_GLOBAL_ROUTE
-# = fresh (the top), every signal wire therefore goes now, and the level is
-# routed globally as in its global route stage: on top run 15's routed
-# database the incremental start had found no net to route, and the
-# estimate stopped (EST-0005).
-if { $fresh } {
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    rmr_eco_destroy_wire $net
-  }
-  if { [info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne "" } {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-  }
-  pin_access
-  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $eco_dir/eco_start_congestion.rpt
-  global_route -start_incremental
-}
 utl::teeFileBegin $eco_dir/eco_estimate.log
 estimate_parasitics -global_routing
 utl::teeFileEnd
@@ -799,35 +777,27 @@ dict for {name net} $nets {
   }
 }
 utl::info FLW 951 "ECO: [dict size $nets] nets with new or moved pins"
-# With RMR_ECO_GLOBAL_ROUTE = fresh, the placed result goes to a second
-# session (flow/eco_groute.tcl) that routes it globally afresh.
-if { [info exists ::env(RMR_ECO_GLOBAL_ROUTE)] && $::env(RMR_ECO_GLOBAL_ROUTE) eq "fresh" } {
-  write_db $eco_dir/eco_placed.odb
-  write_sdc $eco_dir/6_1_fill.sdc
-} else {
-  # A few overflows are left to the detailed router, as in the fresh global
-  # route (flow/eco_groute.tcl): on slice run 22's database the repair on
-  # global-route estimates added 917 cells, and the incremental route then
-  # stopped on congestion (GRT-0116).
-  global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/eco_congestion.rpt
-  write_guides $eco_dir/eco.guide
+# A few overflows are left to the detailed router: on slice run 22's
+# database the repair on global-route estimates added 917 cells, and the
+# incremental route then stopped on congestion (GRT-0116).
+global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/eco_congestion.rpt
+write_guides $eco_dir/eco.guide
 
-  # With the other wires left in place, the detailed router's first pass
-  # reported about 500,000 markers on both levels (top run 4, slice run 9).
-  # Every signal wire is therefore removed, and the router starts again from
-  # the global routes, which keep all but the changed nets as they were.
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    rmr_eco_destroy_wire $net
+# With the other wires left in place, the detailed router's first pass
+# reported about 500,000 markers on both levels (top run 4, slice run 9).
+# Every signal wire is therefore removed, and the router starts again from
+# the global routes, which keep all but the changed nets as they were.
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
   }
-  rmr_eco_detailed_route $eco_dir
-
-  # filler cells, supplies, result
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  write_db $eco_dir/6_1_fill.odb
-  write_sdc $eco_dir/6_1_fill.sdc
+  rmr_eco_destroy_wire $net
 }
+rmr_eco_detailed_route $eco_dir
+
+# filler cells, supplies, result
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $eco_dir/6_1_fill.odb
+write_sdc $eco_dir/6_1_fill.sdc

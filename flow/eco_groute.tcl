@@ -1,12 +1,13 @@
-# Second session of an ECO with a fresh global route (RMR_ECO_GLOBAL_ROUTE =
-# fresh): global and detailed route of the database that flow/eco.tcl left
-# placed, then fill, supplies and the result as the eco variant's fill stage.
+# Second session of the top's local ECO (flow/eco_local.tcl): global and
+# detailed route of the database that it left placed, then fill, supplies
+# and the result as the eco variant's fill stage.
 #
-# On the top, global_route -end_incremental after the ECO's edits ran single
-# threaded for over 110 minutes on 1,044 changed nets and was stopped (top
-# run 13). Every signal wire is removed before the detailed route anyway, so
-# the top is routed globally afresh, as in its global route stage (under 20
-# minutes with repair there).
+# On the top, global_route -end_incremental after an ECO's edits ran single
+# threaded for over 110 minutes on 1,044 changed nets (top run 13), and a
+# detailed route of only the changed nets, the other wires kept, counted
+# 432,581 markers at half of the die in its first pass (top run 16). Every
+# signal wire goes, and the top is routed globally afresh, as in its global
+# route stage, then in detail.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

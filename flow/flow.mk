@@ -161,21 +161,21 @@ slice-eco: slice-final
 	cp $(call results,rmr_slice)/1_2_yosys.v $(SLICE_ECO)/
 	$(call orfs,rmr_slice) FLOW_VARIANT=eco do-6_report do-gds
 
-# ECO on the routed top: the script writes the eco variant's fill stage from
-# 6_final.odb, and the flow's own final report and GDS steps finish it. The
-# top is routed globally afresh in a second session of each pass
-# (flow/eco_groute.tcl), since its incremental global route did not end.
+# ECO on the routed top (flow/eco_local.tcl): the drivers of nets over the
+# slew or capacitance limit on the top's own extraction are made stronger,
+# or get a buffer beside a slice pin; flow/eco.tcl's repair did not get
+# through its first iteration on the top (top run 15). A second session
+# (flow/eco_groute.tcl) routes the top globally and in detail afresh and
+# writes the eco variant's fill stage, and the flow's own final report and
+# GDS steps finish it.
 TOP_ECO = $(FLOW_BUILD)/rmr_top/results/asap7/rmr_top/eco
-TOP_ECO_FIRST = $(FLOW_BUILD)/rmr_top/results/asap7/rmr_top/eco_first
+# The top's final database is the ECO's once it has run, as for the slice.
+TOP_FINAL = $(strip $(if $(wildcard $(TOP_ECO)/6_final.spef),$(TOP_ECO),$(call results,rmr_top)))
 .PHONY: top-eco
 top-eco: top-final
-	mkdir -p $(TOP_ECO_FIRST) $(TOP_ECO)
-	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RMR_ECO_GLOBAL_ROUTE=fresh \
-	  RMR_ODB=$(call results,rmr_top)/6_final.odb RMR_ECO_RESULTS=$(TOP_ECO_FIRST) RUN_LOG_NAME_STEM=eco_first
-	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco_groute.tcl \
-	  RMR_ECO_RESULTS=$(TOP_ECO_FIRST) RUN_LOG_NAME_STEM=eco_first_route
-	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RMR_ECO_GLOBAL_ROUTE=fresh \
-	  RMR_ODB=$(TOP_ECO_FIRST)/6_1_fill.odb RMR_ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=eco
+	mkdir -p $(TOP_ECO)
+	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco_local.tcl \
+	  RMR_ODB=$(call results,rmr_top)/6_final.odb RMR_ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=eco_local
 	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco_groute.tcl \
 	  RMR_ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=eco_route
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc

@@ -56,6 +56,20 @@ export PRE_CTS_TCL = $(FLOW_DIR)/rmr_top/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/rmr_top/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 
+# repair margins
+# Top run 15's extraction read 80 pins over the 320 ps slew limit at SS, up
+# to 419.2 ps (31% over), on nets that the repair after global routing had
+# left within the limit on its estimates: spine repeaters from placement,
+# table control gates and the input buffer's scan enable tree. The repair
+# at placement and after global routing works 30% below the limits for
+# slew and 20% for capacitance.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+# The same run's routed hold came 10 ps below its repair's estimates (-3.9
+# ps at SS on scan_in[17], -2.1 ps at FF between two top registers, after a
+# 6 ps margin), so the top repairs hold with 15 ps.
+export HOLD_SLACK_MARGIN = 15
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rmr_top/grt_pre.tcl
 

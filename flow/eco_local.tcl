@@ -1,0 +1,182 @@
+# Local ECO on a routed level: the drivers of nets over the slew or
+# capacitance limit on the level's own extraction are made stronger, or,
+# where the driver is a macro pin, get a buffer beside it
+# Run through the flow's environment (make run). RMR_ODB is the routed
+# database, RMR_ECO_RESULTS the eco variant's results folder, where it
+# leaves the placed result (eco_placed.odb) for flow/eco_groute.tcl, which
+# routes it and writes the fill stage, so that the flow's final report and
+# GDS follow.
+#
+# flow/eco.tcl removes every wire and routes the level again from its global
+# routes; on the top that takes a fresh global route and over an hour of
+# detailed routing, and its repair_design did not get through its first
+# iteration on top run 15: on a routed database the resizer estimates a
+# changed net from the global router, which maze-routed every net it
+# touched (over 40 minutes), and placement estimates on a routed database
+# stop it (EST-0104). Top run 16 ended with 11 slew pins at SS on six nets
+# and one setup endpoint behind one of them, which this pass repairs
+# without the resizer, on the routed database's own extraction.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RMR_ODB)
+set eco_dir $::env(RMR_ECO_RESULTS)
+file mkdir $eco_dir
+set block [ord::get_db_block]
+
+set ::env(RMR_MODE) flow
+set ::clock_tree_built 1
+read_sdc $::env(RMR_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+
+# extraction, then the report of pins over the slew and capacitance limits
+proc rmr_local_extract { eco_dir stem } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_dir/$stem.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_dir/$stem.spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  utl::teeFileBegin $eco_dir/$stem.violators
+  report_check_types -max_slew -max_capacitance -violators
+  utl::teeFileEnd
+}
+rmr_local_extract $eco_dir eco_start
+
+# nets with a pin over a limit, read from the report
+set nets [dict create]
+set stream [open $eco_dir/eco_start.violators]
+foreach line [split [read $stream] "\n"] {
+  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 0 } {
+    set pin [get_ports -quiet $name]
+  }
+  if { [llength $pin] == 0 } {
+    utl::error FLW 1013 "local ECO: the violator report names $name, which timing does not find"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { [llength $net] == 0 } {
+    utl::error FLW 1014 "local ECO: no net on $name"
+  }
+  dict set nets [get_full_name $net] 1
+}
+close $stream
+utl::info FLW 1015 "local ECO: [dict size $nets] nets with a pin over the slew or capacitance limit"
+
+remove_fillers
+set changed {}
+set db [ord::get_db]
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $net eq "NULL" } {
+    utl::error FLW 1016 "local ECO: no database net $name"
+  }
+  if { [$net getSigType] eq "CLOCK" } {
+    utl::warn FLW 1017 "local ECO: $name is a clock net and is left to the clock checks"
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq {} } {
+    utl::warn FLW 1018 "local ECO: $name has no cell driver (a port drives it); left as it is"
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    # a stronger cell of the same function and threshold
+    if { ![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} [$master getName] -> function drive suffix vt] } {
+      utl::error FLW 1019 "local ECO: cannot read the drive of [$master getName]"
+    }
+    set want [expr { $function in {BUF INV} ? 3 * $drive : $drive + 1 }]
+    set best {}
+    set best_drive 0
+    foreach lib [$db getLibs] {
+      foreach candidate [$lib getMasters] {
+        if { ![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} [$candidate getName] -> cfunction cdrive csuffix cvt] } {
+          continue
+        }
+        if { $cfunction ne $function || $cvt ne $vt || $cdrive <= $drive } {
+          continue
+        }
+        if { [llength [get_lib_cells -quiet */[$candidate getName]]] == 0 || [get_property [lindex [get_lib_cells */[$candidate getName]] 0] dont_use] } {
+          continue
+        }
+        # the smallest drive that reaches the wanted one, else the largest
+        if { $best eq {} || ($best_drive < $want && $cdrive > $best_drive) || ($cdrive >= $want && $cdrive < $best_drive) } {
+          set best $candidate
+          set best_drive $cdrive
+        }
+      }
+    }
+    if { $best eq {} } {
+      utl::warn FLW 1020 "local ECO: [$inst getName] ([$master getName]) has no stronger cell; $name left as it is"
+      continue
+    }
+    $inst swapMaster $best
+    lappend changed $inst
+    utl::info FLW 1021 "local ECO: [$inst getName] [$master getName] -> [$best getName] for $name"
+  } else {
+    # a buffer beside the macro's output pin takes every load
+    set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
+    set index 0
+    while { [$block findInst eco_local_buf_$index] ne "NULL" } {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $buffer_master eco_local_buf_$index]
+    set new_net [odb::dbNet_create $block eco_local_net_$index]
+    set box [$driver getBBox]
+    $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$net getITerms] {
+      if { $iterm ne $driver } {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    lappend changed $buffer
+    utl::info FLW 1022 "local ECO: [$buffer getName] beside [$inst getName]/[[$driver getMTerm] getName] for $name"
+  }
+}
+if { [llength $changed] == 0 } {
+  utl::error FLW 1023 "local ECO: no cell changed"
+}
+global_connect
+
+# Only the changed cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The placed result goes to a second session (flow/eco_groute.tcl), which
+# removes every signal wire and routes the level globally and in detail
+# afresh. Keeping the other wires and routing only the changed nets did not
+# work on the top: with 16 nets to route (top run 16), the detailed
+# router's first pass counted 432,581 markers at half of the die, whether
+# the global route of those nets ran in the same session or not.
+utl::info FLW 1024 "local ECO: [llength $changed] cells changed"
+write_db $eco_dir/eco_placed.odb
+write_sdc $eco_dir/6_1_fill.sdc
