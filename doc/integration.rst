@@ -842,6 +842,44 @@ same hold at SS):
      - +10.5, +7.4
      - the reference register, the other way at TT
 
+On slice run 22e with top run 16 (``runs/top_16.rst``, built and signed
+off on run 22e's views, with the top's wider repair margins), the same
+comparison reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Flat (ps)
+     - View (ps)
+     - Flat less view
+     - Cause
+   * - func SS setup
+     - -42.6
+     - -21.6 (+4.2 on this path)
+     - -46.8 on ``scan_in[5]`` into ``u_slice1``
+     - the slew at an input pin: the top delivers 264 ps at
+       ``u_slice1/scan_in[1]``, and the slice's hold buffers behind the
+       pin (``hold7350``, ``hold7351``) slow down with it, which the
+       view's timing of the pin from a sharp edge leaves out. The top's
+       own worst path (-21.6 ps, inside the top) reads the same flat
+   * - func SS hold
+     - -4.0
+     - +19.0
+     - -23.0
+     - inside the top, on ``scan_in[17]``: the reference register, as
+       above
+   * - func SS hold, slice to top
+     - -2.2
+     - passes
+     - 
+     - ``u_slice3/u_tables/tbl_rdata[37]`` into the table controller
+   * - func FF hold
+     - +8.1
+     - +4.8
+     - +3.3
+     - 
+
 These figures are development runs, not the closing run's.
 
 Release 1.0 figures

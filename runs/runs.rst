@@ -410,6 +410,18 @@ estimate.
      - 56.8% routed
      - 15.2%
      - ``slice_22e.rst`` (every check passes but routing: 4 M4 markers at the header store SRAMs' edges)
+   * - slice 23
+     - ab5970e
+     - RTL to detailed route, a V4 keep-out beside the SRAM edges in the floorplan; stopped there
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 2 (router)
+     - not read
+     - not read
+     - not read
+     - ``slice_22e.rst`` (the router put a via inside the keep-out; the keep-out is not kept)
    * - top 1
      - 42deb61
      - placement
@@ -626,5 +638,17 @@ estimate.
      - 78.6%
      - 6.9% (global route)
      - ``top_15.rst`` (setup met, hold into the slices mended; 80 slew pins; ECO stopped in its repair)
+   * - top 16
+     - ab5970e
+     - routed, GDS, sign-off (slice run 22e's views; slew margin 30%, capacitance 20%, hold 15 ps)
+     - -21.6
+     - -21.6
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 1,862
+     - 78.7%
+     - 6.3%
+     - ``top_16.rst`` (hold met; 1 setup endpoint and 11 slew pins on six nets; local ECO)
 
 The top's utilization counts the four slices as macros.

@@ -97,3 +97,82 @@ column, which the floorplan was meant to avoid (no wide bus across a macro
 column). Keeping ``u_merge`` on one side (a region or a placement
 blockage), or a routing blockage on M4 along the pin edges outside the
 pins' own access, is the fix to try; neither has been tried.
+
+Routing trials on run 22e's database
+------------------------------------
+
+After the sign-off, the run's routed database (variant ``eco``) was routed
+again in sessions of its own, each reading the pass's global routes
+(``eco.guide``), with the fillers out and back in, by scripts that were not
+kept: none of them is part of the flow, and none cleared the markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Nets routed again
+     - Router markers
+   * - A: V3 and V4 blockage in a 0.08 um strip outside every SRAM edge
+     - 7
+     - 414 after the first pass, 269 after the second (stopped); the
+       strip also stood within the cut spacing of vias on the SRAMs' own
+       pins
+   * - B: every net with a wire within 1 um of a marker
+     - 148
+     - 871, 106, 90, 80, 50, 10, ... 5 after 30 iterations (78 minutes)
+   * - C: as B within 0.3 um
+     - 69
+     - 567, 102, 67, 37, 9, 7 (stopped)
+   * - D: V3 and V4 blockage from 0.034 to 0.086 um outside each SRAM's
+       vertical edges, and the nets with a via there
+     - 18
+     - 373, 241 (stopped); the V3 part stood within the cut spacing of
+       M3 vias that the SRAM pin nets use 0.12 um from the edge
+   * - E: V4 keep-out over the M5 tracks less than 0.095 um from each
+       SRAM's vertical edges, and the nets with a via there
+     - 6
+     - 98, 21, 21, 9, 10, 10 (stopped)
+   * - F: as E, and every net within 1 um of a marker
+     - 152
+     - 113, 103, 63, 62, 62 (stopped)
+
+All 5 markers left by trial B are of one kind: M4 of a passing net
+(``net3888``, ``net3854``, ``u_merge/net8117``, ``u_merge/net8121``)
+against the obstruction of ``u_header_hi/u_ram`` or ``u_header_lo/u_ram``,
+at the via where the net comes off an M5 track 0.038, 0.054 or 0.086 um
+from the SRAM's edge, one of them a short into the SRAM. The SRAM views
+obstruct M1 to M4 over the whole macro, and that obstruction is wide metal,
+so M4 keeps 0.072 um from it (the platform's wide-metal spacing), while a
+V4 via's M4 enclosure reaches 0.023 um past its centre: no via may stand on
+an M5 track less than 0.095 um from the edge. The router placed such vias
+on passing nets after every trial without a keep-out, and the checker
+marked each of them; the SRAMs' own pin nets used none of those tracks for
+a via (a check of the database with the keep-out of trial E found only the
+three marked nets' vias in it).
+
+With the keep-out (trials E and F) the router no longer had those tracks,
+and its markers moved to the column's top corners (x 28 to 29 and 62 to 64
+um, y 93 to 96 um; trial F after its third pass: 24 shorts, 15 metal
+spacing, 12 end-of-line keep-out, 5 end-of-line spacing and 7 cut
+markers), where the high half's read data turns
+from the pin edge into the north channel and the crossing nets come down
+beside it. The keep-out removes one class of marker but leaves the router
+too few tracks at those corners when only a neighbourhood is routed again.
+
+The keep-out in a full route
+----------------------------
+
+The keep-out of trial E was then put into the slice's floorplan and the
+slice built from RTL to detailed route with it (slice run 23, stopped after
+the flow's detailed route; scripts of this record's working tree, RTL
+ab5970e, 6 threads). The route ended after 64 iterations with 2 markers at
+one via of ``net3550`` beside ``u_node_bank0/u_ram``'s east edge: the via
+stands in the keep-out (a cut short against the obstruction) and its M4
+against the SRAM. Run 22's own route had ended with 1 marker at an SRAM
+pin. The router treats the keep-out as it treats the spacing to the SRAM
+obstruction, a cost that it pays where the tracks run short, so the
+keep-out is no fix, and it is not in the flow. What is left is the
+shortage of tracks beside the SRAMs' pin edges, above all at the header
+store column's top corners; the floorplan there (where the read data of
+the high half turns into the north channel beside the nets that cross the
+column) is the next thing to change.

@@ -9,9 +9,9 @@ built in ASAP7 at 1.125 GHz as a top level (`rmr_top`) that holds four copies
 of a hardened slice partition (`rmr_slice`, two of them mirrored), 24 SRAM
 macros in all.
 
-![Routed top level, top run 15](runs/top_route.png)
+![Routed top level, top run 16](runs/top_route.png)
 
-The routed top of top run 15 (drawn by `flow/picture.py`): four slices
+The routed top of top run 16 (drawn by `flow/picture.py`): four slices
 (orange) with the spine channel between the west and east pairs, the top's
 registers (green) in the north strip and along the spine, filler and the
 rest of the cells in blue, and the keep-out at the north-east corner
@@ -30,15 +30,18 @@ stand as follows.
   setup +42.1 ps and hold +8.7 ps in both modes at every corner, port skew
   34.5 ps, no slew pin, drop 0.77%, DRC, LVS, equivalence, bench, gate
   simulation, coverage and mutants. Routing fails on 4 M4 markers where
-  wires end at the edges of the header store SRAMs, so its verdict is
-  SIGNOFF FAIL (27 passed). Its utilization is 56.8% against 52 +- 3.
-- Top, top run 15 (`runs/top_15.rst`, on run 22d's first-pass slice views,
-  with the slice clock trunk in stages of at most 42 um): setup met at
-  every corner (+5.6 ps at SS), clocks, DRC, LVS, IR and the rest pass;
-  hold misses by 3.9 ps at SS and 2.1 ps at FF on 3 endpoints inside the
-  top, and 80 pins exceed the slew limit at SS. Verdict SIGNOFF OPEN (26
-  passed; open: slack, electrical, levels, record). The top's ECO, which is
-  to repair both, stopped in its repair this session.
+  passing nets come off M5 tracks too close to the header store SRAMs'
+  edges, so its verdict is SIGNOFF FAIL (27 passed). Six trials of routing
+  them again on its database did not clear them (same record). Its
+  utilization is 56.8% against 52 +- 3.
+- Top, top run 16 (`runs/top_16.rst`, on slice run 22e's views, with
+  wider repair margins): hold met in both modes at every corner, clocks,
+  DRC, LVS, IR and the rest pass; setup misses by 21.6 ps on one endpoint
+  at SS and 11 pins on six nets exceed the slew limit at SS. Verdict
+  SIGNOFF OPEN (26 passed; open: slack, electrical, levels, record). The
+  top's new local ECO (`make top-eco`) made one change on each of those
+  six nets; its route had not ended when these figures were written, so
+  nothing of it is signed off.
 
 Every miss is listed below and in `signoff/pending`.
 
@@ -118,41 +121,42 @@ the development runs named.
 ## Targets and results
 
 Figures are from the latest runs of each level: slice run 22e (the second
-ECO pass on run 22d, scripts of commit 5a77fe2, RTL ab5970e) and top run 15
-(commit 723cf0d, on run 22d's first-pass slice views), each with a full
-sign-off. None is a `make signoff` run; the release run's figures are in
-the release section above and in `runs/release_1.rst`. Figures that rest on
-the SRAMs' typical-only timing view or on the slice's timing views are
-estimates.
+ECO pass on run 22d, scripts of commit 5a77fe2, RTL ab5970e) and top run 16
+(commit be6d821 with the top's repair margins of the commit that records
+it, RTL ab5970e, on slice run 22e's views),
+each with a full sign-off. None is a `make signoff` run; the release run's
+figures are in the release section above and in `runs/release_1.rst`.
+Figures that rest on the SRAMs' typical-only timing view or on the slice's
+timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +42.1 ps; top +5.6 ps | sign-off of slice 22e, top 15 |
-| hold at SS and FF | >= 0 | slice +8.7 ps (FF); top -3.9 ps at SS (`scan_in[17]`, 1 endpoint) and -2.1 ps at FF (2 endpoints inside the top) | sign-off of slice 22e, top 15 |
-| clock pin slew at TT | <= 60 ps | slice 24.2 ps; top 33.0 ps | sign-off of slice 22e, top 15 |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice 34.5 ps; top 34.7 ps | sign-off of slice 22e, top 15 |
-| slew at SS, TT, FF | <= 320 ps | slice none over; top 80 pins at SS, worst 419.2 ps, 32 at TT and FF | sign-off of slice 22e, top 15 |
-| routing | 0 markers | slice 4 on M4 at SRAM edges (router 9); top 0 | sign-off of slice 22e, top 15 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +42.1 ps; top -21.6 ps on one endpoint (`u_table_ctrl/response_data[11]`) | sign-off of slice 22e, top 16 |
+| hold at SS and FF | >= 0 | slice +8.7 ps (FF); top +4.8 ps (FF) | sign-off of slice 22e, top 16 |
+| clock pin slew at TT | <= 60 ps | slice 24.2 ps; top 43.8 ps | sign-off of slice 22e, top 16 |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 34.5 ps; top 35.4 ps | sign-off of slice 22e, top 16 |
+| slew at SS, TT, FF | <= 320 ps | slice none over; top 11 pins at SS on six nets, worst 561.3 ps, 7 at TT, 3 at FF | sign-off of slice 22e, top 16 |
+| routing | 0 markers | slice 4 on M4 at SRAM edges (router 9); top 0 | sign-off of slice 22e, top 16 |
 | replica rate | 1000 per mille | 1000 | bench workload in both sign-offs |
 | first replica | <= 11 cycles | 11 | bench workload in both sign-offs |
 | slice utilization | 52% | 56.8% routed | floorplan check on slice 22e |
 | slice die area | <= 18,200 um2 | 18,196 um2 | sign-off of slice 22e |
-| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on top 15 |
-| SLVT share of cells | <= 28% | slice 15.2% of 27,811 cells; top 6.9% of 11,945; block 14.4% of 123,189 | floorplan check on slice 22e and top 15 |
-| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | slice 22e, top 15 |
-| static IR drop | 1% slice, 2% top | slice 0.77% at 40.9 mW (22e); top 1.42% (VDD) and 1.52% (VSS) at 160.5 mW for the whole block (top 13). Top run 15's sign-off counted the slices at 0 W (2.46 mW in all), since `levels` found no full run of the slice's own on its GDS, so its 0.62% says nothing about the block | sign-off of slice 22e, top 13 |
-| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 22e, top 15 |
-| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 22e, top 15 |
-| sign-off | SIGNOFF PASS at both levels | slice FAIL on routing alone (27 passed); top OPEN (26 passed; open: slack, electrical, levels, record) | slice 22e, top 15 |
+| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on top 16 |
+| SLVT share of cells | <= 28% | slice 15.2% of 27,811 cells; top 6.3% of 13,177; block 14.2% of 124,421 | floorplan check on slice 22e and top 16 |
+| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | slice 22e, top 16 |
+| static IR drop | 1% slice, 2% top | slice 0.77% at 40.9 mW (22e); top 1.42% (VDD) and 1.52% (VSS) at 160.5 mW for the whole block (top 13). Top runs 15 and 16 counted the slices at 0 W in their sign-off, since `levels` found no passing run of the slice's own on its GDS, so their drop says nothing about the block | sign-off of slice 22e, top 13 |
+| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 22e, top 16 |
+| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 22e, top 16 |
+| sign-off | SIGNOFF PASS at both levels | slice FAIL on routing alone (27 passed); top OPEN (26 passed; open: slack, electrical, levels, record) | slice 22e, top 16 |
 
 ## Own checks
 
 | Check | Command | Last result |
 |---|---|---|
 | four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in `make ci` on commit 5eee67b, and in the release run) |
-| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, on run 22e's netlist and chain plan; top: passes, 16 chains through the slices and 4 of the top (top run 15 with slice run 22e's netlist and chain plan) |
-| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.8% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.4% of the block pass (slice run 22e with top run 15, 74 passed) |
-| flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -36.4 ps at SS (the top into a slice), hold -27.7 ps at SS (inside the top, -3.9 ps in the top's own view: port delays count from a flat mean arrival 26 ps earlier) and -6.6 ps at FF (the top into a slice); hold inside the slices passes (slice run 22e with top run 15, `runs/top_15.rst`) |
+| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, on run 22e's netlist and chain plan; top: passes, 16 chains through the slices and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`; top run 16 with slice run 22e's netlist and chain plan) |
+| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.8% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.2% of the block pass (slice run 22e with top run 16, 74 passed) |
+| flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -42.6 ps at SS (`scan_in[5]` into `u_slice1`, +4.2 ps in the top's own view: the 264 ps slew at the slice pin slows the hold buffers behind it beyond what the slice's view holds) and -21.6 ps inside the top (as in its own view); hold -4.0 ps at SS inside the top (`scan_in[17]`) and -2.2 ps at SS from a slice into the top; hold at FF and inside the slices passes (slice run 22e with top run 16, `runs/top_16.rst`) |
 
 ## Layout of the repository
 
@@ -205,14 +209,15 @@ Nothing is signed off. Each failing sign-off item stands in
 `signoff/pending` with its figure and cause.
 
 - Slice routing: 4 M4 markers in sign-off at the pin edges of the header
-  store SRAMs (slice run 22e; 3 router markers at the same edges in run
-  22d, which sign-off did not find there). The three nets cross the header
-  store column from repair buffers east of it to merge cells west of it,
-  around the column's ends, and end their M4 segments beside the SRAMs'
-  pins. Rerouting them on the same guides moves the markers without
-  clearing them. Keeping the merge logic on one side of the column, or an
-  M4 routing blockage along the pin edges outside the pins' access, is the
-  fix to try; neither has been tried.
+  store SRAMs (slice run 22e). Passing nets come off M5 tracks 0.038 to
+  0.086 um from the SRAM's edge, and the via's M4 stands inside M4's 0.072
+  um wide-metal spacing to the SRAM obstruction. Six trials of routing them
+  again on the database (a neighbourhood of up to 152 nets, a V4 keep-out
+  over those tracks) moved the markers without clearing them, and the
+  keep-out in a full route (slice run 23) ended with a via inside it: the
+  router runs short of tracks beside the pin edges, above all at the header
+  store column's top corners (`runs/slice_22e.rst`). The floorplan there is
+  the next thing to change.
 - Slice utilization 56.8% against 52 +- 3 (slice run 22e). Of about 9,960
   um2 of cells and macros in a core of 17,603 um2, hold buffers take about
   300 um2 (4,054 BUFx2 in run 22b, 2,361 of them from the tree step, where
@@ -221,35 +226,35 @@ Nothing is signed off. Each failing sign-off item stands in
   the platform's `*xp*` pattern) would need half the area a hold fix; they
   and hold repair after global routing only are the measures to try, from
   the tree step.
-- Top hold: -3.9 ps at SS on `scan_in[17]` into an ingress register's scan
-  input and -2.1 ps at FF on 2 endpoints inside the top (top run 15); hold
-  into the slices, -57.2 ps in top run 14, passes since the slice clock
-  trunk runs in short stages.
-- Top slew: 80 pins over 320 ps at SS, worst 419.2 ps, and 32 at TT and at
-  FF (top run 15, no ECO): placement repair buffers, table controller gates
-  and the ingress scan enable, which the flow's repairs had read below the
-  limit on global-route estimates.
-- The top's ECO: on top run 15 its first session now reaches the repair
-  (two faults at the top fixed in commit 5a77fe2), but `repair_design` sat
-  in its first iteration for over 40 minutes, in the global router's maze
-  route of each changed net, and was stopped (`runs/top_15.rst`). Nothing
-  of the top's ECO is routed or signed off, and `make signoff` takes the top
-  without it.
-- The top was built on slice run 22d's first-pass views and signed off with
-  them; the slice's final views (run 22e) differ by that pass's 140 cells.
-- Flat timing on slice run 22e with top run 15 fails (see Own checks), and
-  the one rebudget of the slice's ports from it is not done; the budget tables
-  (`doc/budgets.rst`) still show release 1.0's flat arrivals, and
-  `doc/integration.rst` gives the causes of the differences between flat
-  timing and the timing view on release 1.0.
+- Top setup: -21.6 ps at SS on one endpoint, behind an AO32x1 that drives
+  43.8 fF; top slew: 11 pins at SS on six nets, worst 561.3 ps (top run
+  16). Hold is met since the top repairs it with 15 ps of margin and slew
+  with 30% (80 slew pins and hold -3.9 ps in top run 15).
+- The top's ECO is now local (`make top-eco`, `flow/eco_local.tcl`): it
+  strengthens the drivers of the nets over the slew limit on the top's own
+  extraction, or buffers a slice pin that drives one, and the top is then
+  routed afresh. On top run 16 it made its six changes, and its route had
+  not ended when this was written. `flow/eco.tcl`'s repair had not got
+  through its first iteration on the top, and a route of only the changed
+  nets with the other wires kept counted 432,581 markers at half of the
+  die.
+- Flat timing on slice run 22e with top run 16 fails (see Own checks),
+  and the one rebudget of the slice's ports from it is not done. The main
+  term is the slew at a slice pin: the slice's view times its inputs from a
+  sharp edge, while the top delivers 264 ps at `u_slice1`'s `scan_in[1]`,
+  which slows the hold buffers behind the pin; flat timing reads that path
+  46.8 ps worse than the top's view. A slew target at the slice pins in the
+  top, or views written with the slew that the top delivers, is the fix to
+  try. The budget tables
+  (`doc/budgets.rst`) still show release 1.0's flat arrivals.
 - The release's M8 and M9 straps stood 0.4 um apart, under the kit's 1 um
   spacing for wide metal (M8.S.8, M9.S.8); sign-off does not judge that
   rule. The new mesh keeps 1 um.
 - At the top, sign-off takes the slices' power from a full run of the
   slice's own that judged the same GDS. Where `levels` finds none, it counts
-  the slices at 0 W without a failure of its own: top runs 14 and 15 read
-  2.4 mW and 0.62% of drop so. Top run 13's 1.42% and 1.52% remain the last
-  drop figures of the whole block.
+  the slices at 0 W without a failure of its own: top runs 14 to 16 read
+  about 2.4 mW and under 0.7% of drop so. Top run 13's 1.42% and 1.52% remain the last drop figures
+  of the whole block.
 - `levels` at the top waits for the slice's pass, and `record` for a
   passing run of each level.
 - No `make signoff` run has been made since release 1.0. With two ECO
