@@ -552,8 +552,12 @@ every load. Only the changed cells move while they are legalized. The top
 is then routed globally and in detail afresh (``flow/eco_groute.tcl``):
 routing only the 16 nets of top run 16's six changes, with every other wire
 kept, the router's first pass counted 432,581 markers at half of the die.
-The result is the ``eco`` variant (``TOP_FINAL``), which the top's views,
-sign-off, scan test and hand-off take.
+The afresh route, however, undid the top's closure on top run 16: its
+partial sign-off read hold -113.1 ps at FF (197 endpoints), port skew 122.7
+ps and 106 slew pins at SS, against +4.8 ps, 35.4 ps and 11 pins before the
+ECO. ``make signoff``, the top's views and the hand-off therefore take the
+top without its ECO, and ``make top-eco`` stays apart until its route keeps
+the routed top as it was.
 
 Power sources at sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -167,10 +167,11 @@ slice-eco: slice-final
 # through its first iteration on the top (top run 15). A second session
 # (flow/eco_groute.tcl) routes the top globally and in detail afresh and
 # writes the eco variant's fill stage, and the flow's own final report and
-# GDS steps finish it.
+# GDS steps finish it. On top run 16 that route undid the top's closure
+# (hold -113.1 ps, port skew 122.7 ps, 106 slew pins, against +4.8 ps, 35.4
+# ps and 11 pins before), so make signoff, the views and the hand-off take
+# the top without its ECO.
 TOP_ECO = $(FLOW_BUILD)/rmr_top/results/asap7/rmr_top/eco
-# The top's final database is the ECO's once it has run, as for the slice.
-TOP_FINAL = $(strip $(if $(wildcard $(TOP_ECO)/6_final.spef),$(TOP_ECO),$(call results,rmr_top)))
 .PHONY: top-eco
 top-eco: top-final
 	mkdir -p $(TOP_ECO)

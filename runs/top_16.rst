@@ -133,6 +133,35 @@ not work: the router's first pass counted 432,581 markers at half of the
 die, whether the global route of the 16 nets ran in the same session or in
 the one before. The top is therefore routed afresh after the changes
 (``flow/eco_groute.tcl``): its global route took 36 minutes at 8
-threads beside other runs, and its detailed route had not ended when this
-record was written (after two of its passes: 5,039 and about 680
-markers), so nothing of the ECO is signed off.
+threads beside other runs (1 overflow left), and its detailed route 75
+minutes, ending with 0 markers. A partial sign-off of the result
+(``--only slack,clocks,electrical,parasitics,corners``, variant ``eco``):
+SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 16
+     - Run 16 after the local ECO
+   * - setup at SS
+     - -21.6 ps (1 endpoint)
+     - -12.3 ps (``u_slice3/scan_out[1]`` to the port ``scan_out[13]``)
+   * - hold
+     - +4.8 ps at FF
+     - -113.1 ps at FF (197 endpoints), -109.7 at SS (36)
+   * - port skew
+     - 35.4 ps
+     - 122.7 ps (6 port registers over, ``u_release/rel_handle[54]``)
+   * - clock pin slew
+     - 43.8 ps
+     - 56.5 ps
+   * - slew
+     - 11 pins at SS
+     - 106 pins at SS (worst 860.8 ps), 59 at TT, 56 at FF
+
+The six changed nets are repaired, but routing the whole top again, clock
+nets too, from a global route of its own undid the closure that the flow's
+route, with its repair on that route, had reached. ``make signoff``, the
+views and the hand-off take the top without its ECO; a route of the changed
+nets that keeps every other wire is what the ECO needs.

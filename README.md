@@ -40,8 +40,9 @@ stand as follows.
   at SS and 11 pins on six nets exceed the slew limit at SS. Verdict
   SIGNOFF OPEN (26 passed; open: slack, electrical, levels, record). The
   top's new local ECO (`make top-eco`) made one change on each of those
-  six nets; its route had not ended when these figures were written, so
-  nothing of it is signed off.
+  six nets, but the top's route afresh after it undid the closure (hold
+  -113.1 ps, port skew 122.7 ps, 106 slew pins), so `make signoff` takes
+  the top without it.
 
 Every miss is listed below and in `signoff/pending`.
 
@@ -233,11 +234,15 @@ Nothing is signed off. Each failing sign-off item stands in
 - The top's ECO is now local (`make top-eco`, `flow/eco_local.tcl`): it
   strengthens the drivers of the nets over the slew limit on the top's own
   extraction, or buffers a slice pin that drives one, and the top is then
-  routed afresh. On top run 16 it made its six changes, and its route had
-  not ended when this was written. `flow/eco.tcl`'s repair had not got
+  routed afresh. On top run 16 it made its six changes, and the route
+  afresh (0 router markers) then read hold -113.1 ps at FF on 197
+  endpoints, port skew 122.7 ps and 106 slew pins at SS in a partial
+  sign-off: the whole top, clock nets too, is routed anew. `make signoff`
+  takes the top without its ECO. `flow/eco.tcl`'s repair had not got
   through its first iteration on the top, and a route of only the changed
   nets with the other wires kept counted 432,581 markers at half of the
-  die.
+  die; a route of the changed nets that keeps the others is what the ECO
+  needs.
 - Flat timing on slice run 22e with top run 16 fails (see Own checks),
   and the one rebudget of the slice's ports from it is not done. The main
   term is the slew at a slice pin: the slice's view times its inputs from a
