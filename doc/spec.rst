@@ -804,11 +804,11 @@ from the spine edge passes under them.
      - Pin edge faces
    * - ``u_header_lo``
      - MX
-     - 29.106, 10.80
+     - 29.106, 8.64
      - west, the merge
    * - ``u_header_hi``
      - R180
-     - 45.846, 10.80
+     - 45.846, 8.64
      - east, the write pocket and the input buffer
    * - ``u_override``
      - MX
@@ -844,7 +844,9 @@ the macros are:
      - merge, skid and the replica port cells
    * - header store column
      - 33.44
-     - no cells, channels of 9.72 um (south) and 12.12 um (north)
+     - no cells, channels of 7.56 um (south) and 14.28 um (north); no
+       cells either in a 3 um strip beside each pin edge below the north
+       corners, 10.8 um deep
    * - write pocket
      - 12.0
      - the input buffer's write to the high half, the mouth of both channels
@@ -930,15 +932,15 @@ per 0.27 um row and one M4 track per 0.048 um, and global routing reserves
      - M4 tracks
      - Usable after 25%
    * - south
-     - 9.72
-     - 251
-     - 202
-     - 340
+     - 7.56
+     - 196
+     - 157
+     - 264
    * - north
-     - 12.12
-     - 313
-     - 252
-     - 424
+     - 14.28
+     - 370
+     - 297
+     - 500
    * - both
      - 21.84
      - 564
@@ -952,6 +954,20 @@ channels that still held rails, which ended global routing with 1,457
 overflows. The south channel is the narrower one because it carries the
 128 write nets alone, while the north one takes the high half's read data,
 the override and most of the expander's nets.
+
+Until slice run 23 the channels were 9.72 um (south) and 12.12 um (north).
+Global routing ended without overflow, but the detailed router left one to
+nine markers in every run and ECO pass, all at the column's north corners:
+there the high half's read data (pins up to the corner) and the override's
+turn from the write pocket into the north channel beside the nets that
+come round the column, and repair buffers stood against the pin edge. The
+column now stands 2.16 um lower, which gives the north channel's 285 nets
+500 usable tracks (57%) against the south channel's 138 on 264 (52%), and a
+cell-free strip 3 um wide and 10.8 um deep beside each pin edge below the
+north corners leaves the turn its tracks. Slice run 25 with both routed
+with 0 markers in the router; slice run 24, with the strips alone, was
+stopped in its global route step, where hold repair stood at -115.1 ps on
+``u_merge/m_handle[4]`` after 968 buffers.
 
 Die
 ~~~

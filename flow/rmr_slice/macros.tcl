@@ -55,7 +55,12 @@ set wide_width 16.72
 set narrow_width 8.36
 set tall_height 84.0
 set short_height 42.0
-set south_channel 9.72
+# The column stands 2.16 um lower than in slice runs 13 to 23 (south channel
+# 9.72 um), so that the north channel, which takes the high half's read
+# data, the override's and most of the expander's nets (about 285 of the
+# 423 that cross), has 14.28 um against the south channel's 138 nets. Every
+# routing marker of those runs stood at the column's north corners.
+set south_channel 7.56
 
 # Origins go on the site and row grid of the core, never west of the
 # position asked for, so that macros set side by side never overlap.
@@ -147,3 +152,26 @@ rmr_channel $header_low_x $column_right $core_bottom $column_y \
   [expr {$core_bottom + $row_height}] $column_y
 rmr_channel $header_low_x $column_right $column_top $core_top \
   $column_top [expr {$core_top - $row_height}]
+
+# Corners of the pin edges at the read end
+# The high half's read data leaves its east edge up to the column's
+# north-east corner, and the low half's reaches its west edge up to the
+# north-west corner. There the read data turns into the north channel beside
+# the nets that come round the column, and with cells packed against the
+# edge (repair buffers among them) the router ran out of tracks: every
+# routing marker of slice runs 22 to 23 stood within 3 um of those corners.
+# No cell stands in a strip beside the pin edge below either corner, and
+# the taps that tapcell put there go again (flow/rmr_slice/tapcell_post.tcl).
+set pin_corner_width 3.0
+set pin_corner_depth 10.8
+proc rmr_hard_blockage { x_min y_min x_max y_max } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  odb::dbBlockage_create $block [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
+    [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
+  utl::info FLW 916 "placement blockage $x_min $y_min $x_max $y_max"
+}
+rmr_hard_blockage [expr {$header_low_x - $pin_corner_width}] [expr {$column_top - $pin_corner_depth}] \
+  $header_low_x $column_top
+rmr_hard_blockage $column_right [expr {$column_top - $pin_corner_depth}] \
+  [expr {$column_right + $pin_corner_width}] $column_top
