@@ -543,21 +543,45 @@ top: on a routed database the resizer estimates each net it changes from
 the global router, which maze-routed every such net (over 40 minutes in
 the first iteration on top run 15), and estimating changed nets from
 placement on a routed database stops it (``EST-0104``). The local ECO
-extracts the top, reads the pins over the slew and capacitance limits from
-the timer's report, and for each such net (clock nets excepted) takes a
-stronger cell of the same function and threshold for its driver: three
-times the drive for a buffer or inverter, the next drive for any other
-cell. Where a slice pin drives the net, a ``BUFx6f`` beside the pin takes
-every load. Only the changed cells move while they are legalized. The top
-is then routed globally and in detail afresh (``flow/eco_groute.tcl``):
-routing only the 16 nets of top run 16's six changes, with every other wire
-kept, the router's first pass counted 432,581 markers at half of the die.
-The afresh route, however, undid the top's closure on top run 16: its
-partial sign-off read hold -113.1 ps at FF (197 endpoints), port skew 122.7
-ps and 106 slew pins at SS, against +4.8 ps, 35.4 ps and 11 pins before the
-ECO. ``make signoff``, the top's views and the hand-off therefore take the
-top without its ECO, and ``make top-eco`` stays apart until its route keeps
-the routed top as it was.
+reads the top's extracted parasitics from its final report (it does not
+extract again: extraction rewrites every wire in the database without the
+router's patches, and the first held route below carried 9,647 M2
+minimum-area markers into sign-off that way), reads the pins over the slew
+and capacitance limits from the timer's report, and for each such net
+(clock nets excepted) takes a stronger cell of the same function and
+threshold for its driver: three times the drive for a buffer or inverter,
+the next drive for any other cell. Where a slice pin drives the net, a
+``BUFx6f`` beside the pin takes every load. Only the changed cells move
+while they are legalized.
+
+Only the nets of the changed cells are then routed, with every other wire
+held as it was (``flow/eco_held_route.tcl``). In a scratch session read
+from the top's DEF, every other signal net becomes a special net with its
+wiring copied shape by shape as special wiring, which the router treats as
+fixed metal; the changed nets get a global route of their own and a
+detailed route. ``flow/eco_splice.py`` finds the changed nets by comparing
+the placed ECO's DEF with the routed top's (components added, resized or
+moved) and afterwards puts the rerouted nets' wiring into the ECO's DEF,
+and ``flow/eco_held_finish.tcl`` reads that DEF, gives the global supply
+connections again (a database read from DEF has none), fills and writes
+the ``eco`` variant's fill stage for the final report and GDS. The router
+does not check corner spacing and end-of-line rules between a routed net
+and special wiring, so the finish session checks each rerouted net's
+extent with the router's checker once every net is regular again, writes
+the markers on rerouted nets, and names the held nets in them; ``make
+top-eco`` can then route again with those nets added, up to
+``TOP_ECO_ATTEMPTS`` times, keeping nets within ``TOP_ECO_HALO`` um of a
+changed net routable with guides around their own wiring. On top run 16
+the first attempt left 12 such markers with timing met (runs/top_16.rst),
+a second attempt with the named nets rerouted afresh 25, and a halo of 2
+um was stopped in the router's first pass (10 GB, over 9 minutes), so the
+defaults are one attempt and no halo, and the 12 markers stand. Two other routes were tried on top run 16 first: a detailed
+route of only the 16 changed nets with the other wires left routable
+counted 432,581 markers in its first pass (from a database whose in-session
+extraction had stripped the router's patches), and a route of the whole
+top afresh after the edits undid the closure that the flow's own route had
+reached (hold -113.1 ps at FF on 197 endpoints, port skew 122.7 ps, 106
+slew pins at SS).
 
 Power sources at sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~

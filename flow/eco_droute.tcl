@@ -1,5 +1,5 @@
 # Detailed route of an ECO, with the nets that it leaves marked routed again
-# Sourced by flow/eco.tcl and flow/eco_groute.tcl.
+# Sourced by flow/eco.tcl.
 #
 # A detailed route of a routed database can end with a few markers, and a
 # second route of the marked nets can stop with DRT-1231 on a pin of a net

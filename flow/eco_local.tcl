@@ -3,9 +3,9 @@
 # where the driver is a macro pin, get a buffer beside it
 # Run through the flow's environment (make run). RMR_ODB is the routed
 # database, RMR_ECO_RESULTS the eco variant's results folder, where it
-# leaves the placed result (eco_placed.odb) for flow/eco_groute.tcl, which
-# routes it and writes the fill stage, so that the flow's final report and
-# GDS follow.
+# leaves the placed result (eco_placed.odb and eco_placed.def). Only the
+# nets of the changed cells are then routed again, every other wire held
+# (flow/eco_held_route.tcl, make top-eco).
 #
 # flow/eco.tcl removes every wire and routes the level again from its global
 # routes; on the top that takes a fresh global route and over an hour of
@@ -28,23 +28,21 @@ set ::env(RMR_MODE) flow
 set ::clock_tree_built 1
 read_sdc $::env(RMR_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
 
-# extraction, then the report of pins over the slew and capacitance limits
-proc rmr_local_extract { eco_dir stem } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $eco_dir/$stem.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $eco_dir/$stem.spef
-  }
-  report_worst_slack -max
-  report_worst_slack -min
-  utl::teeFileBegin $eco_dir/$stem.violators
-  report_check_types -max_slew -max_capacitance -violators
-  utl::teeFileEnd
+# The routed level's own extraction (RMR_SPEF, the final report's SPEF),
+# then the report of pins over the slew and capacitance limits. The level
+# is not extracted again here: extraction rewrites every wire in the
+# database and drops the router's patches, and the ECO's database then
+# carried 9,647 M2 minimum-area markers into sign-off (top run 16, first
+# held route).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RMR_SPEF)
 }
-rmr_local_extract $eco_dir eco_start
+report_worst_slack -max
+report_worst_slack -min
+utl::teeFileBegin $eco_dir/eco_start.violators
+report_check_types -max_slew -max_capacitance -violators
+utl::teeFileEnd
 
 # nets with a pin over a limit, read from the report
 set nets [dict create]
@@ -171,12 +169,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The placed result goes to a second session (flow/eco_groute.tcl), which
-# removes every signal wire and routes the level globally and in detail
-# afresh. Keeping the other wires and routing only the changed nets did not
-# work on the top: with 16 nets to route (top run 16), the detailed
-# router's first pass counted 432,581 markers at half of the die, whether
-# the global route of those nets ran in the same session or not.
+# The placed result goes to the held route (flow/eco_held_route.tcl), which
+# routes only the changed cells' nets with every other wire held. Routing
+# the whole top afresh (top run 16) undid the closure that the flow's own
+# route had reached (hold -113.1 ps, port skew 122.7 ps), and a detailed
+# route of only the changed nets with the other wires left routable counted
+# 432,581 markers in its first pass.
 utl::info FLW 1024 "local ECO: [llength $changed] cells changed"
 write_db $eco_dir/eco_placed.odb
+write_def $eco_dir/eco_placed.def
 write_sdc $eco_dir/6_1_fill.sdc

@@ -164,21 +164,49 @@ slice-eco: slice-final
 # ECO on the routed top (flow/eco_local.tcl): the drivers of nets over the
 # slew or capacitance limit on the top's own extraction are made stronger,
 # or get a buffer beside a slice pin; flow/eco.tcl's repair did not get
-# through its first iteration on the top (top run 15). A second session
-# (flow/eco_groute.tcl) routes the top globally and in detail afresh and
-# writes the eco variant's fill stage, and the flow's own final report and
-# GDS steps finish it. On top run 16 that route undid the top's closure
-# (hold -113.1 ps, port skew 122.7 ps, 106 slew pins, against +4.8 ps, 35.4
-# ps and 11 pins before), so make signoff, the views and the hand-off take
-# the top without its ECO.
+# through its first iteration on the top (top run 15). Only the nets of the
+# changed cells are then routed, every other wire held as it was
+# (flow/eco_held_route.tcl, in a scratch session from the DEF), and their
+# wiring is spliced into the top's DEF (flow/eco_splice.py), which
+# flow/eco_held_finish.tcl makes the eco variant's fill stage. Routing the
+# whole top afresh after the edits undid its closure (top run 16: hold
+# -113.1 ps, port skew 122.7 ps, 106 slew pins).
 TOP_ECO = $(FLOW_BUILD)/rmr_top/results/asap7/rmr_top/eco
+# The top's final database is the ECO's once it has run, as for the slice.
+TOP_FINAL = $(strip $(if $(wildcard $(TOP_ECO)/6_final.spef),$(TOP_ECO),$(call results,rmr_top)))
+# Each further attempt also reroutes the held nets that the last one's
+# markers name (flow/eco_held_finish.tcl); nets within TOP_ECO_HALO um of a
+# changed net stay routable, with guides around their own wiring
+# (flow/eco_held_route.tcl). On top run 16 one attempt without a halo left
+# 12 markers between rerouted and held nets, a second 25, and a halo of 2
+# um took 10 GB and over 9 minutes in the router's first pass, so the
+# defaults are one attempt and no halo.
+TOP_ECO_ATTEMPTS ?= 1
+TOP_ECO_HALO ?= 0
 .PHONY: top-eco
 top-eco: top-final
 	mkdir -p $(TOP_ECO)
+	rm -f $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
 	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco_local.tcl \
-	  RMR_ODB=$(call results,rmr_top)/6_final.odb RMR_ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=eco_local
-	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco_groute.tcl \
-	  RMR_ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=eco_route
+	  RMR_ODB=$(call results,rmr_top)/6_final.odb RMR_SPEF=$(call results,rmr_top)/6_final.spef \
+	  RMR_ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=eco_local
+	$(PYTHON_EXE) flow/eco_splice.py changed $(call results,rmr_top)/6_final.def \
+	  $(TOP_ECO)/eco_placed.def $(TOP_ECO)/eco_nets.txt
+	for attempt in $$(seq 1 $(TOP_ECO_ATTEMPTS)); do \
+	  $(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.tcl \
+	    RMR_HELD_DEF=$(TOP_ECO)/eco_placed.def RMR_HELD_NETS=$(TOP_ECO)/eco_nets.txt RMR_HELD_GUIDES= \
+	    RMR_HELD_OUT=$(TOP_ECO)/held RMR_HELD_HALO=$(TOP_ECO_HALO) RMR_HELD_KEEPOUT=0 \
+	    RUN_LOG_NAME_STEM=eco_held_route_$$attempt && \
+	  $(PYTHON_EXE) flow/eco_splice.py splice $(TOP_ECO)/eco_placed.def $(TOP_ECO)/held/route.def \
+	    $(TOP_ECO)/held/routed.txt $(TOP_ECO)/eco_spliced.def && \
+	  $(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_finish.tcl \
+	    RMR_HELD_SPLICED=$(TOP_ECO)/eco_spliced.def RMR_HELD_NETS=$(TOP_ECO)/held/routed.txt \
+	    RMR_ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=eco_held_finish_$$attempt || exit 1; \
+	  markers=$$(cat $(TOP_ECO)/held_markers.txt); \
+	  echo "top ECO held route, attempt $$attempt: $$markers markers on rerouted nets"; \
+	  if [ "$$markers" = 0 ] || [ ! -s $(TOP_ECO)/held_more.txt ]; then break; fi; \
+	  cat $(TOP_ECO)/held_more.txt >> $(TOP_ECO)/eco_nets.txt; \
+	done
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	cp $(call results,rmr_top)/1_2_yosys.v $(TOP_ECO)/
 	$(call orfs,rmr_top) FLOW_VARIANT=eco do-6_report do-gds

@@ -26,14 +26,15 @@ top_typical_libs = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) 
 top-views:
 	$(call top_abstract_sdc,$(TOP_VIEWS_SDC))
 	$(foreach corner,slow fast typical,$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
-	  RMR_CORNER=$(corner) RMR_ODB=$(call results,rmr_top)/6_final.odb RMR_SPEF=$(call results,rmr_top)/6_final.spef \
+	  RMR_CORNER=$(corner) RMR_ODB=$(TOP_FINAL)/6_final.odb RMR_SPEF=$(TOP_FINAL)/6_final.spef \
 	  RMR_SDC=$(TOP_VIEWS_SDC) $(call top_typical_libs,$(SLICE_VIEWS)) RMR_VIEWS=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$(corner) &&) true
 
 # final databases
 # The hand-off never builds a level. A missing database stops it with the
 # target that makes it.
-# The slice's final database is its ECO's once that has run (SLICE_FINAL).
-final_results = $(if $(filter rmr_slice,$(1)),$(SLICE_FINAL),$(call results,$(1)))
+# Each level's final database is its ECO's once that has run (SLICE_FINAL,
+# TOP_FINAL).
+final_results = $(if $(filter rmr_slice,$(1)),$(SLICE_FINAL),$(TOP_FINAL))
 handoff_final = $(foreach suffix,odb spef gds v,$(call final_results,$(1))/6_final.$(suffix))
 handoff-inputs:
 	@missing=0; \
@@ -41,7 +42,7 @@ handoff-inputs:
 	  if [ ! -s $$file ]; then echo "handoff: missing $$file, built by make slice-final (or make signoff)"; missing=1; fi; \
 	done; \
 	for file in $(call handoff_final,rmr_top); do \
-	  if [ ! -s $$file ]; then echo "handoff: missing $$file, built by make top-final (or make signoff)"; missing=1; fi; \
+	  if [ ! -s $$file ]; then echo "handoff: missing $$file, built by make top-eco (or make signoff)"; missing=1; fi; \
 	done; \
 	exit $$missing
 

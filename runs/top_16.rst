@@ -1,6 +1,9 @@
 Top run 16: wider repair margins, and a local ECO
 =================================================
 
+(The local ECO's route with every other wire held, last section, is of a
+later commit than the rest of this record.)
+
 Run 16 builds the top from synthesis on commit be6d821 with the repair
 margins of this record's commit (RTL ab5970e) at 6 threads, beside other
 runs, on the views of slice run 22e (``eco``), each corner written in a
@@ -165,3 +168,71 @@ nets too, from a global route of its own undid the closure that the flow's
 route, with its repair on that route, had reached. ``make signoff``, the
 views and the hand-off take the top without its ECO; a route of the changed
 nets that keeps every other wire is what the ECO needs.
+
+The local ECO with every other wire held
+----------------------------------------
+
+The local ECO was then run again on run 16's routed database with the
+other wires held (``flow/eco_held_route.tcl``, ``flow/eco_splice.py``,
+``flow/eco_held_finish.tcl``; variants ``ecoh`` to ``ecoh3`` of the run's
+folder, scripts of this record's commit, 3 to 6 threads beside other
+runs).
+
+- First try (``ecoh``): the same six changes, the 16 changed nets routed in
+  a scratch session where the other 15,058 signal nets were special wiring:
+  232 markers in the router's first pass, 0 after its fourth (about 10
+  minutes). The partial sign-off (slack, clocks, electrical, parasitics,
+  corners, routing) then failed routing with thousands of markers on nets
+  that were not touched (M2 minimum area 9,647, M3 818, M4 1,308, corner
+  spacing 1,447): ``eco_local.tcl`` had extracted the top in its own
+  session, which rewrites every wire in the database without the router's
+  patches (the placed ECO's DEF had 1,789 patch rectangles against the
+  routed top's 21,553), and the held wiring came from that database. The
+  432,581 markers of the earlier try, which also started from that
+  database, likely had the same cause (not run again). The local
+  ECO now reads the final report's SPEF instead, and its DEF keeps the
+  patches (21,560).
+- Second try (``ecoh2``), the same route on the patched wiring: 0 markers
+  in the router; partial sign-off: slack, electrical, clocks, parasitics
+  and corners pass (their pending rows then fail, with nothing under
+  them), routing fails with 12 markers, all between a rerouted net and a
+  held one (corner spacing on M2 to M4, end-of-line spacing and keep-out on
+  M4). The router does not check those rules against special wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 16
+     - Run 16 with the held-route ECO (``ecoh2``)
+   * - setup
+     - -21.6 ps at SS (1 endpoint)
+     - +4.0 ps at SS, +136.2 at TT, +200.5 at FF; shift +382.6 at SS
+   * - hold
+     - +4.8 ps at FF, +19.0 at SS
+     - +4.8 ps at FF, +10.6 at TT, +19.0 at SS
+   * - slew and capacitance
+     - 11 pins at SS, 7 at TT, 3 at FF
+     - 0 pins; worst slew 307.6 ps at SS (``u_table_ctrl/_3348_/Y``)
+   * - clocks
+     - pass: clock pin slew 43.8 ps, port skew 35.4 ps
+     - pass: clock pin slew 43.8 ps, port skew 35.6 ps
+   * - routing
+     - pass
+     - fail: 12 markers between rerouted and held nets
+
+- Markers to the held nets: the finish session now checks each rerouted
+  net's extent with the router's checker once every net is regular again
+  (it found the same 12) and names the held nets in them for another
+  attempt. A third try that rerouted those 9 nets as well, from a global
+  route of their own, ended with 25 markers: each freshly rerouted net
+  meets other held wiring. A try that kept every net within 2 um of a
+  changed net routable (5,343 nets) was stopped after 9 minutes of the
+  router's first pass at 10 GB.
+
+Flat timing of slice run 22e with this top (``ecoh2``, netlist and SPEF of
+its final report): FAIL. Setup -41.6 ps at SS from ``scan_in[5]`` into
+``u_slice1`` (as on run 16: the slew at the slice pin), while the worst
+path inside the top is now +60.2 ps (run 16: -21.6); hold -3.3 ps at SS
+inside the top (``scan_in[17]``) and -2.3 ps from a slice into the top;
+at FF and TT every kind meets setup and hold.

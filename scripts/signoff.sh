@@ -9,7 +9,7 @@ passed=0
 failed=0
 failures=()
 slice_results=build/flow/rmr_slice/results/asap7/rmr_slice/eco
-top_results=build/flow/rmr_top/results/asap7/rmr_top/base
+top_results=build/flow/rmr_top/results/asap7/rmr_top/eco
 
 step() {
     local name=$1
@@ -76,7 +76,7 @@ step slice-layout bash -c 'make slice-eco && make slice-views'
 # only the slice's views.
 step_background slice-signoff signoff_pass signoff/rmr_slice.toml --out build/signoff/rmr_slice -D slice_results=$slice_results
 step_background scan-slice tests/scan/run.sh rmr_slice
-step top-layout bash -c 'make top-final && make top-views'
+step top-layout bash -c 'make top-eco && make top-views'
 collect slice-signoff scan-slice
 
 step top-signoff signoff_pass signoff/rmr_top.toml --out build/signoff/rmr_top

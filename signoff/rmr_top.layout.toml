@@ -10,7 +10,7 @@ gds = "$top_results/6_final.gds"
 # views and of the top's results, for a run kept apart from the flow's own.
 [vars]
 slice_views = "build/flow/rmr_slice/views"
-top_results = "build/flow/rmr_top/results/asap7/rmr_top/base"
+top_results = "build/flow/rmr_top/results/asap7/rmr_top/eco"
 
 [[macro]]
 name = "rmr_slice"

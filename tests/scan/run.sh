@@ -8,10 +8,10 @@ cd "$(dirname "$0")/../.."
 
 level=${1:?give rmr_slice or rmr_top}
 shift
-# The slice's final netlist is its ECO's once that has run.
+# A level's final netlist is its ECO's once that has run.
 results() {
-    if [ "$1" = rmr_slice ] && [ -f build/flow/rmr_slice/results/asap7/rmr_slice/eco/6_final.v ]; then
-        echo "build/flow/rmr_slice/results/asap7/rmr_slice/eco"
+    if [ -f build/flow/$1/results/asap7/$1/eco/6_final.v ]; then
+        echo "build/flow/$1/results/asap7/$1/eco"
     else
         echo "build/flow/$1/results/asap7/$1/base"
     fi
