@@ -965,7 +965,9 @@ column now stands 2.16 um lower, which gives the north channel's 285 nets
 500 usable tracks (57%) against the south channel's 138 on 264 (52%), and a
 cell-free strip 3 um wide and 10.8 um deep beside each pin edge below the
 north corners leaves the turn its tracks. Slice run 25 with both routed
-with 0 markers in the router; slice run 24, with the strips alone, was
+with 0 markers in the router and in sign-off, but its first ECO pass,
+which routes every net again after adding repair buffers, stood at 4 to 8
+markers at the north-east corner; slice run 24, with the strips alone, was
 stopped in its global route step, where hold repair stood at -115.1 ps on
 ``u_merge/m_handle[4]`` after 968 buffers.
 

@@ -422,6 +422,30 @@ estimate.
      - not read
      - not read
      - ``slice_22e.rst`` (the router put a via inside the keep-out; the keep-out is not kept)
+   * - slice 24
+     - ab5970e
+     - RTL to global route with cell-free strips below the column's north corners; stopped in the hold repair after global routing
+     - not timed
+     - not timed
+     - -115.1 (repair, stopped)
+     - not read
+     - not routed
+     - not read
+     - not read
+     - not read
+     - ``slice_25.rst`` (stopped; run 25 taken instead)
+   * - slice 25
+     - ab5970e
+     - RTL to GDS with the strips and the column 2.16 um lower (commit 035870b), sign-off; first ECO pass stopped in its route
+     - +17.0
+     - 0
+     - -12.6 (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 4,649
+     - 56.8% routed
+     - not read
+     - ``slice_25.rst`` (routed without markers; the ECO's route afresh left markers at the north-east corner)
    * - top 1
      - 42deb61
      - placement
@@ -650,5 +674,17 @@ estimate.
      - 78.7%
      - 6.3%
      - ``top_16.rst`` (hold met; 1 setup endpoint and 11 slew pins on six nets; local ECO)
+   * - top 16 ECO
+     - ab5970e
+     - local ECO on run 16, only the changed nets routed with the other wires held (commit e317178), GDS, partial sign-off
+     - +4.0
+     - 0
+     - +4.8 (FF)
+     - not run
+     - 0 (router), 12 (sign-off)
+     - not read
+     - not read
+     - not read
+     - ``top_16.rst`` (setup, hold, slew and clocks pass; 12 markers between rerouted and held nets)
 
 The top's utilization counts the four slices as macros.

@@ -176,3 +176,17 @@ shortage of tracks beside the SRAMs' pin edges, above all at the header
 store column's top corners; the floorplan there (where the read data of
 the high half turns into the north channel beside the nets that cross the
 column) is the next thing to change.
+
+A route with every other wire held
+----------------------------------
+
+Later, the held route of the top's ECO (``flow/eco_held_route.tcl``, commit
+e317178) was tried on run 22e's fill stage: the nets of the router's last
+report (``net3918``, ``net3939``, ``net4011``, ``net4013``, ``net4470``)
+routed in a scratch session where the other 28,332 signal nets were
+special wiring, with the V4 keep-out of trial E. On the pass's global
+routes it ended with 7 markers after 20 iterations, on a global route of
+only those nets with 7 as well, all of the same kind at the same corners
+(x 29.05 and 62.60 to 62.65 um, y 91.2 to 93.8 um): with every other wire
+held, the five nets still come down M5 beside the pin edge, where the
+held nets leave them no track 0.095 um or more from the SRAM.

@@ -228,7 +228,14 @@ runs).
   route of their own, ended with 25 markers: each freshly rerouted net
   meets other held wiring. A try that kept every net within 2 um of a
   changed net routable (5,343 nets) was stopped after 9 minutes of the
-  router's first pass at 10 GB.
+  router's first pass at 10 GB. So was a detailed route of the spliced top
+  with every net regular, on the routed top's guides and guides around the
+  rerouted nets' wiring: it began as a full route (track assignment of
+  every net, 60% of its first pass after 12 minutes at 8 threads). A held
+  route of the second try's result in which only the 939 nets within 1 um
+  of its 25 markers were routable (with guides around their own wiring)
+  stood at 385 to 386 markers through its first three passes (about 18
+  minutes each) and was stopped.
 
 Flat timing of slice run 22e with this top (``ecoh2``, netlist and SPEF of
 its final report): FAIL. Setup -41.6 ps at SS from ``scan_in[5]`` into

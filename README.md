@@ -15,9 +15,10 @@ The routed top of top run 16 (drawn by `flow/picture.py`): four slices
 (orange) with the spine channel between the west and east pairs, the top's
 registers (green) in the north strip and along the spine, filler and the
 rest of the cells in blue, and the keep-out at the north-east corner
-(pink). `runs/slice_route.png` shows the routed slice of slice run 22e
-(its second ECO pass): the SRAMs in orange, the registers in green, the
-spine edge on the west and the pipe edge on the east.
+(pink). `runs/slice_route.png` shows the routed slice of slice run 25
+before its ECO: the SRAMs in orange, the header store column's channels
+and the cell-free strips below its north corners in pink, the registers
+in green.
 
 **Status: not signed off.** Only SIGNOFF PASS is signed off, and neither
 level has it. Release 1.0 is the design as the `make signoff` run of
@@ -25,24 +26,26 @@ commit c32b227 left it (section Release 1.0). Main has moved on since, and
 its latest runs, which are development runs and not a `make signoff` run,
 stand as follows.
 
-- Slice, commit ab5970e. Run 22e (`runs/slice_22e.rst`), the second pass
-  of the reworked ECO on run 22d, passes every sign-off check but routing:
-  setup +42.1 ps and hold +8.7 ps in both modes at every corner, port skew
-  34.5 ps, no slew pin, drop 0.77%, DRC, LVS, equivalence, bench, gate
-  simulation, coverage and mutants. Routing fails on 4 M4 markers where
+- Slice, RTL ab5970e. Run 22e (`runs/slice_22e.rst`, floorplan of commit
+  5a77fe2) passes every sign-off check but routing: 4 M4 markers where
   passing nets come off M5 tracks too close to the header store SRAMs'
-  edges, so its verdict is SIGNOFF FAIL (27 passed). Six trials of routing
-  them again on its database did not clear them (same record). Its
-  utilization is 56.8% against 52 +- 3.
-- Top, top run 16 (`runs/top_16.rst`, on slice run 22e's views, with
-  wider repair margins): hold met in both modes at every corner, clocks,
-  DRC, LVS, IR and the rest pass; setup misses by 21.6 ps on one endpoint
-  at SS and 11 pins on six nets exceed the slew limit at SS. Verdict
-  SIGNOFF OPEN (26 passed; open: slack, electrical, levels, record). The
-  top's new local ECO (`make top-eco`) made one change on each of those
-  six nets, but the top's route afresh after it undid the closure (hold
-  -113.1 ps, port skew 122.7 ps, 106 slew pins), so `make signoff` takes
-  the top without it.
+  edges at the column's north corners (SIGNOFF FAIL, 27 passed). The
+  floorplan of commit 035870b (slice run 25, `runs/slice_25.rst`) moves
+  the column 2.16 um south and keeps a cell-free strip beside the pin
+  edges below those corners: its detailed route ended with 0 markers
+  (runs 22 and 23: 1 and 2) and its sign-off before any ECO passes
+  routing, DRC, LVS, IR and the rest, and fails on what the ECO mends
+  (hold -12.6 ps at FF, port skew 72.0 ps, 57 slew pins). The first ECO
+  pass's route afresh of every net brought markers back at the north-east
+  corner (4, then 8) and was stopped. Utilization stays at 56.8% against
+  52 +- 3.
+- Top, top run 16 (`runs/top_16.rst`, on slice run 22e's views). Its
+  local ECO (`make top-eco`) now routes only the changed nets with every
+  other wire held: setup +4.0 ps and hold +4.8 ps in both modes at every
+  corner, no slew pin, clocks pass (before the ECO: setup -21.6 ps, 11
+  slew pins). Routing fails on 12 markers between rerouted and held nets,
+  which the router does not check. Levels waits for the slice. `make
+  signoff` takes the top's ECO again.
 
 Every miss is listed below and in `signoff/pending`.
 
@@ -122,22 +125,24 @@ the development runs named.
 ## Targets and results
 
 Figures are from the latest runs of each level: slice run 22e (the second
-ECO pass on run 22d, scripts of commit 5a77fe2, RTL ab5970e) and top run 16
-(commit be6d821 with the top's repair margins of the commit that records
-it, RTL ab5970e, on slice run 22e's views),
-each with a full sign-off. None is a `make signoff` run; the release run's
-figures are in the release section above and in `runs/release_1.rst`.
-Figures that rest on the SRAMs' typical-only timing view or on the slice's
-timing views are estimates.
+ECO pass on run 22d, scripts of commit 5a77fe2, RTL ab5970e) with a full
+sign-off, and top run 16 (commit be6d821 with the top's repair margins,
+RTL ab5970e, on slice run 22e's views) with a full sign-off before its
+ECO and a partial one (slack, clocks, electrical, parasitics, corners,
+routing) after its held-route ECO of commit e317178 (variant `ecoh4`).
+Slice run 25's figures are in `runs/slice_25.rst`. None is a `make
+signoff` run; the release run's figures are in the release section above
+and in `runs/release_1.rst`. Figures that rest on the SRAMs' typical-only
+timing view or on the slice's timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +42.1 ps; top -21.6 ps on one endpoint (`u_table_ctrl/response_data[11]`) | sign-off of slice 22e, top 16 |
-| hold at SS and FF | >= 0 | slice +8.7 ps (FF); top +4.8 ps (FF) | sign-off of slice 22e, top 16 |
-| clock pin slew at TT | <= 60 ps | slice 24.2 ps; top 43.8 ps | sign-off of slice 22e, top 16 |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice 34.5 ps; top 35.4 ps | sign-off of slice 22e, top 16 |
-| slew at SS, TT, FF | <= 320 ps | slice none over; top 11 pins at SS on six nets, worst 561.3 ps, 7 at TT, 3 at FF | sign-off of slice 22e, top 16 |
-| routing | 0 markers | slice 4 on M4 at SRAM edges (router 9); top 0 | sign-off of slice 22e, top 16 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +42.1 ps; top +4.0 ps after its ECO (-21.6 ps on one endpoint before) | sign-off of slice 22e, top 16 and its ECO |
+| hold at SS and FF | >= 0 | slice +8.7 ps (FF); top +4.8 ps (FF), also after its ECO | sign-off of slice 22e, top 16 and its ECO |
+| clock pin slew at TT | <= 60 ps | slice 24.2 ps; top 43.8 ps | sign-off of slice 22e, top 16 and its ECO |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 34.5 ps; top 35.6 ps after its ECO | sign-off of slice 22e, top 16's ECO |
+| slew at SS, TT, FF | <= 320 ps | slice none over; top none over after its ECO, worst 307.6 ps at SS (11 pins at SS before) | sign-off of slice 22e, top 16 and its ECO |
+| routing | 0 markers | slice 4 on M4 at SRAM edges (router 9) on 22e, 0 on slice run 25 before its ECO; top 12 after its ECO, between rerouted and held nets (0 before) | sign-off of slice 22e and 25, top 16 and its ECO |
 | replica rate | 1000 per mille | 1000 | bench workload in both sign-offs |
 | first replica | <= 11 cycles | 11 | bench workload in both sign-offs |
 | slice utilization | 52% | 56.8% routed | floorplan check on slice 22e |
@@ -148,7 +153,7 @@ timing views are estimates.
 | static IR drop | 1% slice, 2% top | slice 0.77% at 40.9 mW (22e); top 1.42% (VDD) and 1.52% (VSS) at 160.5 mW for the whole block (top 13). Top runs 15 and 16 counted the slices at 0 W in their sign-off, since `levels` found no passing run of the slice's own on its GDS, so their drop says nothing about the block | sign-off of slice 22e, top 13 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 22e, top 16 |
 | mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 22e, top 16 |
-| sign-off | SIGNOFF PASS at both levels | slice FAIL on routing alone (27 passed); top OPEN (26 passed; open: slack, electrical, levels, record) | slice 22e, top 16 |
+| sign-off | SIGNOFF PASS at both levels | slice FAIL on routing alone (27 passed) on 22e; slice run 25 before its ECO FAIL on hold -12.6 ps, port skew 72.0 ps and 57 slew pins, routing clean (24 passed); top OPEN before its ECO (26 passed; open: slack, electrical, levels, record); after its ECO slack, electrical and clocks pass and routing fails (partial run) | slice 22e and 25, top 16 and its ECO |
 
 ## Own checks
 
@@ -156,8 +161,8 @@ timing views are estimates.
 |---|---|---|
 | four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in `make ci` on commit 5eee67b, and in the release run) |
 | scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, on run 22e's netlist and chain plan; top: passes, 16 chains through the slices and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`; top run 16 with slice run 22e's netlist and chain plan) |
-| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.8% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.2% of the block pass (slice run 22e with top run 16, 74 passed) |
-| flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -42.6 ps at SS (`scan_in[5]` into `u_slice1`, +4.2 ps in the top's own view: the 264 ps slew at the slice pin slows the hold buffers behind it beyond what the slice's view holds) and -21.6 ps inside the top (as in its own view); hold -4.0 ps at SS inside the top (`scan_in[17]`) and -2.2 ps at SS from a slice into the top; hold at FF and inside the slices passes (slice run 22e with top run 16, `runs/top_16.rst`) |
+| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.8% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.2% of the block pass (slice run 22e with top run 16, 74 passed); slice run 25's global placement alone: 0 failed (its routed utilization is 56.8% as well) |
+| flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -41.6 ps at SS (`scan_in[5]` into `u_slice1`: the slew that the top delivers at the slice pin slows the hold buffers behind it beyond what the slice's view holds); the worst path inside the top +60.2 ps; hold -3.3 ps at SS inside the top (`scan_in[17]`) and -2.3 ps at SS from a slice into the top; FF and TT pass (slice run 22e with top run 16 after its ECO, `runs/top_16.rst`) |
 
 ## Layout of the repository
 
@@ -197,7 +202,7 @@ N failed`.
 | `make model` | both Murphi models (outside CI, about 1.5 minutes) |
 | `make fourstate` | Icarus four-state reset check of the RTL |
 | `make slice-final`, `make top-final` | each level from RTL to GDS (`slice-place`, `-cts`, `-grt`, `-route` stop earlier) |
-| `make slice-eco`, `make top-eco` | the ECO stage on a level's routed database; the slice's views, sign-off and hand-off take its result |
+| `make slice-eco`, `make top-eco` | the ECO stage on a level's routed database; the level's views, sign-off and hand-off take its result |
 | `make pin-plan` | `doc/pin_plan.rst` from both final databases |
 | `make slice-views`, `make top-views` | a level's LEF and one Liberty view per corner, each corner in its own session |
 
@@ -210,15 +215,16 @@ Nothing is signed off. Each failing sign-off item stands in
 `signoff/pending` with its figure and cause.
 
 - Slice routing: 4 M4 markers in sign-off at the pin edges of the header
-  store SRAMs (slice run 22e). Passing nets come off M5 tracks 0.038 to
-  0.086 um from the SRAM's edge, and the via's M4 stands inside M4's 0.072
-  um wide-metal spacing to the SRAM obstruction. Six trials of routing them
-  again on the database (a neighbourhood of up to 152 nets, a V4 keep-out
-  over those tracks) moved the markers without clearing them, and the
-  keep-out in a full route (slice run 23) ended with a via inside it: the
-  router runs short of tracks beside the pin edges, above all at the header
-  store column's top corners (`runs/slice_22e.rst`). The floorplan there is
-  the next thing to change.
+  store SRAMs (slice run 22e), where passing nets come off M5 tracks 0.038
+  to 0.086 um from the SRAM's edge and the via's M4 stands inside M4's
+  0.072 um wide-metal spacing to the SRAM obstruction, all at the column's
+  north corners. Six trials of routing them again, a V4 keep-out (run 23)
+  and a route of only the marked nets with every other wire held (7
+  markers) did not clear them. The floorplan of slice run 25 (column 2.16
+  um lower, cell-free strips below the north corners) routed with 0
+  markers, but the first ECO pass's route afresh of every net left 4 at
+  the north-east corner, two on nets that its slew repair added
+  (`runs/slice_25.rst`).
 - Slice utilization 56.8% against 52 +- 3 (slice run 22e). Of about 9,960
   um2 of cells and macros in a core of 17,603 um2, hold buffers take about
   300 um2 (4,054 BUFx2 in run 22b, 2,361 of them from the tree step, where
@@ -227,30 +233,22 @@ Nothing is signed off. Each failing sign-off item stands in
   the platform's `*xp*` pattern) would need half the area a hold fix; they
   and hold repair after global routing only are the measures to try, from
   the tree step.
-- Top setup: -21.6 ps at SS on one endpoint, behind an AO32x1 that drives
-  43.8 fF; top slew: 11 pins at SS on six nets, worst 561.3 ps (top run
-  16). Hold is met since the top repairs it with 15 ps of margin and slew
-  with 30% (80 slew pins and hold -3.9 ps in top run 15).
-- The top's ECO is now local (`make top-eco`, `flow/eco_local.tcl`): it
-  strengthens the drivers of the nets over the slew limit on the top's own
-  extraction, or buffers a slice pin that drives one, and the top is then
-  routed afresh. On top run 16 it made its six changes, and the route
-  afresh (0 router markers) then read hold -113.1 ps at FF on 197
-  endpoints, port skew 122.7 ps and 106 slew pins at SS in a partial
-  sign-off: the whole top, clock nets too, is routed anew. `make signoff`
-  takes the top without its ECO. `flow/eco.tcl`'s repair had not got
-  through its first iteration on the top, and a route of only the changed
-  nets with the other wires kept counted 432,581 markers at half of the
-  die; a route of the changed nets that keeps the others is what the ECO
-  needs.
-- Flat timing on slice run 22e with top run 16 fails (see Own checks),
-  and the one rebudget of the slice's ports from it is not done. The main
-  term is the slew at a slice pin: the slice's view times its inputs from a
-  sharp edge, while the top delivers 264 ps at `u_slice1`'s `scan_in[1]`,
-  which slows the hold buffers behind the pin; flat timing reads that path
-  46.8 ps worse than the top's view. A slew target at the slice pins in the
-  top, or views written with the slew that the top delivers, is the fix to
-  try. The budget tables
+- Top routing after its ECO: 12 markers (corner spacing on M2 to M4,
+  end-of-line on M4), each between one of the 16 nets that the ECO
+  reroutes and a held net, since the detailed router does not check those
+  rules against the special wiring that holds the other nets. Rerouting
+  the 9 held nets in them gave 25, and keeping the nets around the
+  changed ones routable made the router's passes too slow (over 9 minutes
+  each at 10 GB, stopped); the ECO's timing and slew repair hold (setup
+  +4.0 ps, hold +4.8 ps, no slew pin). Before its ECO, top run 16 met
+  routing and missed setup by 21.6 ps and slew on 11 pins.
+- Flat timing on slice run 22e with top run 16 after its ECO fails (see
+  Own checks), and the one rebudget of the slice's ports from it is not
+  done. The main term is the slew at a slice pin: the slice's view times
+  its inputs from a sharp edge, while the top delivers about 264 ps at
+  `u_slice1`'s `scan_in[1]`, which slows the hold buffers behind the pin.
+  A slew target at the slice pins in the top, or views written with the
+  slew that the top delivers, is the fix to try. The budget tables
   (`doc/budgets.rst`) still show release 1.0's flat arrivals.
 - The release's M8 and M9 straps stood 0.4 um apart, under the kit's 1 um
   spacing for wide metal (M8.S.8, M9.S.8); sign-off does not judge that
