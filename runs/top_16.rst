@@ -228,7 +228,8 @@ runs).
   route of their own, ended with 25 markers: each freshly rerouted net
   meets other held wiring. A try that kept every net within 2 um of a
   changed net routable (5,343 nets) was stopped after 9 minutes of the
-  router's first pass at 10 GB. So was a detailed route of the spliced top
+  router's first pass at 10 GB, and one with 0.5 um (3,963 nets) was
+  stopped before its route ended, to free the cores for slice run 25. So was a detailed route of the spliced top
   with every net regular, on the routed top's guides and guides around the
   rerouted nets' wiring: it began as a full route (track assignment of
   every net, 60% of its first pass after 12 minutes at 8 threads). A held
