@@ -222,9 +222,12 @@ Nothing is signed off. Each failing sign-off item stands in
   and a route of only the marked nets with every other wire held (7
   markers) did not clear them. The floorplan of slice run 25 (column 2.16
   um lower, cell-free strips below the north corners) routed with 0
-  markers, but the first ECO pass's route afresh of every net left 4 at
-  the north-east corner, two on nets that its slew repair added
-  (`runs/slice_25.rst`).
+  markers and passes routing in sign-off before its ECO, but the first
+  ECO pass's route afresh of every net left 4 at the north-east corner,
+  two on nets that its slew repair added, and its second attempt stood at
+  8 when it was stopped (`runs/slice_25.rst`). Run 25 still needs its ECO
+  for hold (-12.6 ps at FF), port skew (72.0 ps) and slew (57 pins); an
+  ECO route that keeps the base wiring is the next thing to try.
 - Slice utilization 56.8% against 52 +- 3 (slice run 22e). Of about 9,960
   um2 of cells and macros in a core of 17,603 um2, hold buffers take about
   300 um2 (4,054 BUFx2 in run 22b, 2,361 of them from the tree step, where
@@ -238,8 +241,9 @@ Nothing is signed off. Each failing sign-off item stands in
   reroutes and a held net, since the detailed router does not check those
   rules against the special wiring that holds the other nets. Rerouting
   the 9 held nets in them gave 25, and keeping the nets around the
-  changed ones routable made the router's passes too slow (over 9 minutes
-  each at 10 GB, stopped); the ECO's timing and slew repair hold (setup
+  changed ones routable made the router too slow (a halo of 2 um: over 9
+  minutes into its first pass at 10 GB, stopped); the ECO's timing and
+  slew repair hold (setup
   +4.0 ps, hold +4.8 ps, no slew pin). Before its ECO, top run 16 met
   routing and missed setup by 21.6 ps and slew on 11 pins.
 - Flat timing on slice run 22e with top run 16 after its ECO fails (see
