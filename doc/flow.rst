@@ -124,12 +124,17 @@ delay counts from the mean clock arrival at the registers
 (``at_mean_arrival``).
 
 The top's budgets are the specification's. Its scan ports have none in the
-functional mode, so they take the slice's 300 ps there, which only keeps
-them constrained. Chains 0 to 15 run from the north edge to a slice's spine
-pin, and the two budgets and the wire between them must fit in one period.
-Half a period at the top left 120 ps for up to 250 um of wire, which the far
-slices missed at global route in top run 4. The slice's budgets are derived
-from the top's wires:
+functional mode, where scan_in reaches only the scan flops' SI pins, so a
+budget there only keeps them constrained. Chains 0 to 15 run from the north
+edge to a slice's spine pin, and the two budgets and the wire between them
+must fit in one period. Half a period at the top left 120 ps for up to 250 um
+of wire, which the far slices missed at global route in top run 4; with 300
+ps at both levels, flat timing of top run 16 found the wire taking up to 257
+ps at SS and missed by 41.6 ps. The top now keeps 150 ps and the slice 440
+ps. The slice's budgets are derived from the top's wires and, where marked,
+rebudgeted from flat timing of top run 16 (after its ECO) on slice run 22e
+(``scripts/flat_timing.sh``; the late figure at SS and the early one at FF,
+each from the worst of the four copies):
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +144,24 @@ from the top's wires:
      - Derivation
    * - spine inputs registered at the pins (``pkt_*``, ``tbl_*``, ``live_mask``)
      - 600 ps, at least 40 ps
-     - flat timing of top run 7 on slice run 9f: latest 432 ps at SS, earliest -22 ps at FF; the slice keeps 289 ps for its input buffer, the wire to the pin register, setup, uncertainty and the register's offset from the mean clock, and the top holds the earliest arrival once at the spine's drivers
-   * - ``rst`` and the spine outputs (``pkt_credit``, ``tbl_done``, ``tbl_rdata``, ``rel_*``, ``err_*``), scan
-     - 300 ps, ``rst`` at least 40 ps
-     - the spine register in the north strip is up to 220 um of buffered M5 and M6 from a slice pin: 60 ps clock to output, about 200 ps of repeaters and wire, 40 ps margin
+     - flat timing of top run 7 on slice run 9f: latest 432 ps at SS, earliest -22 ps at FF; the slice keeps 289 ps for its input buffer, the wire to the pin register, setup, uncertainty and the register's offset from the mean clock, and the top holds the earliest arrival once at the spine's drivers. Top run 16 on slice run 22e: latest 532 ps, earliest 14 ps (open: below the 40 ps that the top is to hold; flat hold passes by 10 ps)
+   * - ``rst``
+     - 360 ps, at least 40 ps
+     - rebudgeted: latest 338 ps at SS (300 ps before), earliest 41 ps at FF
+   * - ``pkt_credit``, ``tbl_done``, ``tbl_rdata``, ``err_*``
+     - 300 ps, at least 0
+     - the spine register in the north strip is up to 220 um of buffered M5 and M6 from a slice pin: 60 ps clock to output, about 200 ps of repeaters and wire, 40 ps margin. The top captured ``tbl_*`` and ``err_*`` up to 26 ps early at FF, where flat hold passed by 22 ps (open: the top is to hold 0); a minimum of -30 ps in slice run 26 took its hold repair at global route to 1,114 endpoints (run 25: 749) and 1,774 buffers, which overflowed
+   * - ``rel_*``
+     - 460 ps, at least 0
+     - rebudgeted: the release lanes left 430 ps to the top at SS (300 ps before); captured up to 26 ps early at FF, flat hold +17 ps (open, as above)
+   * - scan ports (``scan_in``, ``scan_en``, ``scan_out``)
+     - 440 ps, at least 0
+     - rebudgeted: the top's 150 ps and its wire of up to 257 ps at SS (300 ps at both levels before)
    * - pipe edge (``rep_*``)
-     - 400 ps
-     - the top's 360 ps, plus its port buffer and a few um of wire
+     - 440 ps, at least 0
+     - the top's 360 ps, plus its port buffer and a few um of wire; rebudgeted: ``rep_credit`` arrived at 403 ps at SS, the replica outputs needed 398 ps (400 ps before); ``rep_credit`` came 5 ps early at FF, flat hold +54 ps
    * - every port in shift
-     - 4 ns, spine inputs at least 40 ps
+     - 4 ns, spine inputs and ``rst`` at least 40 ps
      - the top's 3 ns shift budget plus its wire to the slice
 
 The first estimate gave every spine port 300 ps with a minimum of 0, and

@@ -1217,7 +1217,9 @@ The margins over the top's part go to the top, because the spine is the
 risk. The slice keeps at least 440 ps on every port path, which is ample
 since its port registers sit at the pins. ``rst`` is the exception inside
 the slice, a synchronous reset that fans out to every register with a reset,
-and it has about 460 ps for that tree.
+and it has about 460 ps for that tree. The budgets in force, and their
+rebudget from flat timing, are in *Implementation flow*, section
+Constraints and modes.
 
 Threshold voltages
 ------------------
