@@ -530,10 +530,26 @@ below.
   A net that stops the repair all the same joins them, and the repair runs
   again.
 * Cells already placed are locked while the new ones are legalized.
-* Every signal wire is removed and the router starts again from the global
-  routes of the incremental global route of the edits, which keep all but
-  the changed nets as they were. With the other wires left in place, the
-  router's first pass reported about 500,000 markers on both levels.
+* The nets of new and resized cells lose their wires, and the detailed
+  router routes them among the other wires, which stay as routed
+  (``RMR_ECO_KEEP_WIRES`` = 1, the slice's setting), on the guides of the
+  incremental global route of the edits. Each pass reads the parasitics of
+  its routed input from a SPEF extracted in another session (the flow's
+  final report for the first pass, ``flow/eco_extract.tcl`` for the second)
+  and never extracts in its own: extraction rewrites every wire it reads
+  without the router's patches (on top run 16 from 21,553 patch rectangles
+  to 1,789, with 9,647 M2 minimum-area markers after). That was why the
+  router's first pass had reported about 500,000 markers on both levels
+  with the other wires left in place, and why every signal wire was then
+  removed and routed again: on slice run 25 that route afresh stood at 4
+  markers from its 14th to its 30th iteration, and at 8 in a second attempt,
+  at the header store column's north-east corner, where the base route had
+  ended clean. Keeping the wires, the same pass ran its first two
+  iterations in 8.7 minutes against 28.1 (8,493 and 764 markers against
+  13,600 and 2,748) and also left 6 markers after 30 iterations, all on M4
+  against the header store's obstruction just outside its pin edges, where
+  the floorplan now bars V4 (*Embroidery-RMR specification*, section
+  Channel capacity); its second attempt was stopped for cores.
 * Where the detailed route leaves markers, the marked nets lose their wires
   and the router runs again, up to four attempts
   (``RMR_ECO_ROUTE_ATTEMPTS``, ``flow/eco_droute.tcl``). A second route of
@@ -595,7 +611,12 @@ counted 432,581 markers in its first pass (from a database whose in-session
 extraction had stripped the router's patches), and a route of the whole
 top afresh after the edits undid the closure that the flow's own route had
 reached (hold -113.1 ps at FF on 197 endpoints, port skew 122.7 ps, 106
-slew pins at SS).
+slew pins at SS). With ``RMR_ECO_KEEP_ROUTE`` = 1 the local ECO instead
+routes the changed nets itself among the kept wires, as the slice's ECO
+does, with the router checking every rule against every wire: on top run
+16 its first iteration took 43.6 minutes on 4 threads and left 174
+markers, and the run was stopped in the second (158 at half way) to free
+the cores, so ``make top-eco`` keeps the held route.
 
 Power sources at sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~

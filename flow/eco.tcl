@@ -18,10 +18,18 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_dir/eco_start.spef
+# Extracted parasitics come from the routed level's own SPEF (RMR_SPEF),
+# written by the flow's final report or flow/eco_extract.tcl in a session of
+# its own: extract_parasitics rewrites the wires it reads, without the
+# router's patches (on top run 16 from 21,553 patch rectangles to 1,789, and
+# 9,647 minimum-area markers), which only matters where wires are kept.
+if { [info exists ::env(RMR_SPEF)] && $::env(RMR_SPEF) ne "" } {
+  file copy -force $::env(RMR_SPEF) $eco_dir/eco_start.spef
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_dir/eco_start.spef
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_dir/eco_start.spef
 }
@@ -787,11 +795,13 @@ write_guides $eco_dir/eco.guide
 # reported about 500,000 markers on both levels (top run 4, slice run 9).
 # Every signal wire is therefore removed, and the router starts again from
 # the global routes, which keep all but the changed nets as they were.
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
+if { ![info exists ::env(RMR_ECO_KEEP_WIRES)] || !$::env(RMR_ECO_KEEP_WIRES) } {
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    rmr_eco_destroy_wire $net
   }
-  rmr_eco_destroy_wire $net
 }
 rmr_eco_detailed_route $eco_dir
 

@@ -68,6 +68,14 @@ close $stream
 utl::info FLW 1015 "local ECO: [dict size $nets] nets with a pin over the slew or capacitance limit"
 
 remove_fillers
+# Where the ECO routes in this session (RMR_ECO_KEEP_ROUTE), the global
+# router starts before the edits, so that it reroutes only the changed nets.
+set keep_route [expr { [info exists ::env(RMR_ECO_KEEP_ROUTE)] && $::env(RMR_ECO_KEEP_ROUTE) }]
+if { $keep_route } {
+  source $::env(FLOW_DIR)/eco_droute.tcl
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
 set changed {}
 set db [ord::get_db]
 foreach name [dict keys $nets] {
@@ -176,6 +184,32 @@ foreach inst $locked {
 # route of only the changed nets with the other wires left routable counted
 # 432,581 markers in its first pass.
 utl::info FLW 1024 "local ECO: [llength $changed] cells changed"
-write_db $eco_dir/eco_placed.odb
-write_def $eco_dir/eco_placed.def
-write_sdc $eco_dir/6_1_fill.sdc
+if { $keep_route } {
+  # Every other wire stays as routed, and the detailed router routes the
+  # changed nets among them, checking every rule against every wire, which
+  # the held route does not do against its special wiring.
+  set routed_nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set routed_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $routed_nets {
+    rmr_eco_destroy_wire $net
+  }
+  utl::info FLW 1025 "local ECO: [dict size $routed_nets] nets of the changed cells routed again"
+  global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
+  rmr_eco_detailed_route $eco_dir
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $eco_dir/6_1_fill.odb
+  write_sdc $eco_dir/6_1_fill.sdc
+} else {
+  write_db $eco_dir/eco_placed.odb
+  write_def $eco_dir/eco_placed.def
+  write_sdc $eco_dir/6_1_fill.sdc
+}

@@ -145,17 +145,25 @@ top-final: top-route
 
 # ECO on the routed slice, as on the top below. It runs twice: the first
 # pass sees the new cells' nets without wires, and the second starts from
-# that pass's routed and extracted result.
+# that pass's routed and extracted result. Each pass reads the parasitics
+# of its routed input from a SPEF extracted in another session (the flow's
+# final report, then flow/eco_extract.tcl) and keeps every wire but those of
+# the changed nets (RMR_ECO_KEEP_WIRES, the slice's configuration).
 SLICE_ECO = $(FLOW_BUILD)/rmr_slice/results/asap7/rmr_slice/eco
 SLICE_ECO_FIRST = $(FLOW_BUILD)/rmr_slice/results/asap7/rmr_slice/eco_first
 .PHONY: slice-eco
 slice-eco: slice-final
 	mkdir -p $(SLICE_ECO_FIRST) $(SLICE_ECO)
 	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RMR_ODB=$(call results,rmr_slice)/6_final.odb RMR_ECO_RESULTS=$(SLICE_ECO_FIRST) \
+	  RMR_ODB=$(call results,rmr_slice)/6_final.odb RMR_SPEF=$(call results,rmr_slice)/6_final.spef \
+	  RMR_ECO_RESULTS=$(SLICE_ECO_FIRST) \
 	  RMR_SCAN_PLAN=$(call results,rmr_slice)/scan_chains.txt RUN_LOG_NAME_STEM=eco_first
+	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+	  RMR_ODB=$(SLICE_ECO_FIRST)/6_1_fill.odb RMR_SPEF_OUT=$(SLICE_ECO_FIRST)/6_1_fill.spef \
+	  RUN_LOG_NAME_STEM=eco_first_extract
 	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RMR_ODB=$(SLICE_ECO_FIRST)/6_1_fill.odb RMR_ECO_RESULTS=$(SLICE_ECO) \
+	  RMR_ODB=$(SLICE_ECO_FIRST)/6_1_fill.odb RMR_SPEF=$(SLICE_ECO_FIRST)/6_1_fill.spef \
+	  RMR_ECO_RESULTS=$(SLICE_ECO) \
 	  RMR_SCAN_PLAN=$(SLICE_ECO_FIRST)/scan_chains.txt RUN_LOG_NAME_STEM=eco
 	cp $(SLICE_ECO)/6_1_fill.sdc $(SLICE_ECO)/6_final.sdc
 	cp $(call results,rmr_slice)/1_2_yosys.v $(SLICE_ECO)/

@@ -54,3 +54,7 @@ export RMR_ECO_GATE_LATE = 38
 # 16 minutes; it ran with these settings
 export RMR_ECO_ROUTE_END_ITER = 30
 export RMR_ECO_ROUTE_ATTEMPTS = 2
+# The ECO's detailed route keeps every wire but the changed nets'
+# (flow/eco.tcl): on slice run 25 a route of every net afresh stood at 4
+# markers where the base route had ended clean
+export RMR_ECO_KEEP_WIRES = 1
