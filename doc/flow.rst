@@ -352,7 +352,32 @@ hold slack at FF; the header store's high half missed by 22.4 ps with
 139.8 ps to spare on its inputs. With those leads (slice run 16, on run
 14's placement) setup at global route was -83.4 ps on 54 endpoints before
 repair and +0.1 ps after it, against -137.9 ps on 609 and -71.3 ps in run
-14b. ``RMR_SRAM_CLOCK_LEAD`` sets one lead for every SRAM in trials. The hook then reads the SDC again with
+14b. ``RMR_SRAM_CLOCK_LEAD`` sets one lead for every SRAM in trials.
+
+The tree builder takes the clock gates for sinks of its macro tree and
+balances the register tree against their clock pins, not against the
+registers below them, so each gated branch arrives early by its own depth.
+On slice run 27 the skid's three gated entries arrived 37 to 41 ps before
+the ungated registers' mean at SS (placement parasitics), and hold repair
+after the tree took 3,719 buffers (slice run 25: 3,744) on 1,080
+endpoints, headed by the shift from the first gated entry into the ungated
+head entry (-62 ps at FF). The hook now puts a chain of BUFx4f delay
+buffers in front of each gate whose registers arrive more than 10 ps early
+(``RMR_GATE_ALIGN_TOLERANCE``): one buffer for each 20 ps first, then as
+many as the delay those gave asks for. On run 27's tree that delayed 13 of
+the 30 gates (the skid's entries, the in-flight line, the input buffer's
+lines and the table controller's two), each to within 16 ps of the mean,
+and the repair after it took 2,425 buffers. A leaf buffer of the register
+tree whose registers arrive more than 15 ps after the mean is then fed from
+its parent's input where that brings it at least 5 ps closer
+(``RMR_LEAF_LATE_TOLERANCE``), as the ECO does with late subtrees: on run
+27's tree 12 leaves went from about 17 ps late to about 11 ps early, while
+the skid's head entry's leaves, 30 to 39 ps late on their long leaf wires,
+gained 0 to 4 ps. A trial on that tree that moved all 27 leaves with any
+gain took 2,337 repair buffers; the 5 ps floor keeps the others on their
+own parents. Slice run 28 is the first with both steps.
+
+The hook then reads the SDC again with
 ``::clock_tree_built`` set, so that the port budgets count from the tree's
 mean arrival, and repairs setup and hold (``SKIP_CTS_REPAIR_TIMING = 1``).
 Clock wires are estimated with M5's resistance in both the tree and global
@@ -545,7 +570,7 @@ below.
   markers from its 14th to its 30th iteration, and at 8 in a second attempt,
   at the header store column's north-east corner, where the base route had
   ended clean. Keeping the wires, the same pass ran its first two
-  iterations in 8.7 minutes against 28.1 (8,493 and 764 markers against
+  iterations in 8.7 minutes on 8 threads against 28.1 on 6 (8,493 and 764 markers against
   13,600 and 2,748) and also left 6 markers after 30 iterations, all on M4
   against the header store's obstruction just outside its pin edges, where
   the floorplan now bars V4 (*Embroidery-RMR specification*, section

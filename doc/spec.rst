@@ -971,6 +971,16 @@ markers at the north-east corner; slice run 24, with the strips alone, was
 stopped in its global route step, where hold repair stood at -115.1 ps on
 ``u_merge/m_handle[4]`` after 968 buffers.
 
+Every marker of those ECO routes, and the four of slice run 22e, was an M4
+spacing or end-of-line marker against a header store SRAM's obstruction
+0.015 to 0.086 um outside its pin edge: a net coming off an M5 track that
+close to the edge lands its V4 on an M4 pad inside M4's wide-metal spacing
+to the obstruction, and they stood from the corners down to 14 um below
+them. V4 is therefore barred in a strip 0.2 um wide outside each pin edge,
+over the column's height (``flow/rmr_slice/macros.tcl``). M4 and M5 still
+cross the strip, and the pins take their vias on themselves. Slice run 28
+is the first with it.
+
 Die
 ~~~
 

@@ -273,6 +273,212 @@ foreach entry $sram_buffers {
     $name $best_arrival [expr { $target + $sram_lead }] [expr { $target + $sram_lead - $best_arrival }] [$best_feed getName]]
 }
 
+# Clock gates against the register tree
+# The tree builder takes the clock gates for sinks of its macro tree and
+# balances the register tree against their clock pins, not against the
+# registers below them, so each gated branch arrives early by its own depth.
+# On slice run 27 at the slow corner on placement parasitics the skid's
+# gated entries arrived at 395 to 399 ps (means), the ungated registers at
+# about 455 ps and the skid's ungated head entry at 478 ps, and hold repair
+# after the tree took 3,719 buffers on 1,080 endpoints, headed by the shift
+# from the first gated entry into the head entry (-62 ps at FF). Each gate
+# whose registers' mean arrives more than RMR_GATE_ALIGN_TOLERANCE ps (10)
+# before the mean of the ungated registers gets a chain of delay buffers in
+# front of its clock pin, as many as bring the two means closest, each of
+# about 20 ps at SS, placed at the gate. The chains are named like the top's
+# delay buffers, which flow/eco.tcl never skips.
+proc rmr_gated_sinks { gate } {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [rmr_is_buffer $inst] } {
+        set out [rmr_output_net $inst]
+        if { $out != "NULL" } {
+          lappend nets $out
+        }
+      } elseif { [rmr_is_sink $iterm] && ![[$inst getMaster] isBlock] } {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+proc rmr_mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property [get_pins $pin] arrival_max_rise] }]
+  }
+  return [expr { $sum / max([llength $pins], 1) }]
+}
+set gate_tolerance [expr { [info exists ::env(RMR_GATE_ALIGN_TOLERANCE)] ? $::env(RMR_GATE_ALIGN_TOLERANCE) : 10.0 }]
+set gate_delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set gated [dict create]
+set gate_sinks [dict create]
+foreach gate $gates {
+  set pins [rmr_gated_sinks $gate]
+  dict set gate_sinks [$gate getName] $pins
+  foreach pin $pins {
+    dict set gated $pin 1
+  }
+}
+set ungated {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if { ![dict exists $gated $name] && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+    lappend ungated $name
+  }
+}
+if { [llength $ungated] == 0 } {
+  utl::error FLW 1053 "clock gates: no ungated register found"
+}
+set ungated_mean [rmr_mean_arrival $ungated]
+# A chain of round(early / 20 ps) buffers goes in first; the delay that it
+# gives then sets the length of each chain.
+proc rmr_gate_chain_set { gate feed buffers count } {
+  set block [ord::get_db_block]
+  set pin [$gate findITerm CLK]
+  $pin disconnect
+  while { [llength $buffers] > $count } {
+    lassign [lindex $buffers end] last last_net
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $last_net
+    set buffers [lrange $buffers 0 end-1]
+  }
+  set net [expr { [llength $buffers] > 0 ? [lindex $buffers end 1] : $feed }]
+  lassign [$gate getLocation] gate_x gate_y
+  while { [llength $buffers] < $count } {
+    set index [incr ::rmr_gate_delay_index]
+    set buffer [odb::dbInst_create $block $::rmr_gate_delay_master "rmr_clk_delay_gate_$index"]
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+    set next [odb::dbNet_create $block "rmr_clk_delay_gate_net_$index"]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    lappend buffers [list $buffer $next]
+    set net $next
+  }
+  $pin connect $net
+  return $buffers
+}
+set ::rmr_gate_delay_index 0
+set ::rmr_gate_delay_master $gate_delay_master
+set chains [dict create]
+foreach gate $gates {
+  set pins [dict get $gate_sinks [$gate getName]]
+  if { [llength $pins] == 0 } {
+    continue
+  }
+  set before [rmr_mean_arrival $pins]
+  set early [expr { $ungated_mean - $before }]
+  if { $early <= $gate_tolerance } {
+    continue
+  }
+  set feed [[$gate findITerm CLK] getNet]
+  set count [expr { max(1, int(round($early / 20.0))) }]
+  set buffers [rmr_gate_chain_set $gate $feed {} $count]
+  dict set chains [$gate getName] [list $gate $feed $buffers $early $before]
+}
+detailed_placement
+estimate_parasitics -placement
+set ungated_mean [rmr_mean_arrival $ungated]
+dict for {name chain} $chains {
+  lassign $chain gate feed buffers early before
+  set pins [dict get $gate_sinks $name]
+  set per_buffer [expr { ([rmr_mean_arrival $pins] - $before) / [llength $buffers] }]
+  if { $per_buffer <= 1.0 } {
+    utl::error FLW 1054 [format "clock gates: the delay buffers before %s gave %.1f ps each" $name $per_buffer]
+  }
+  set count [expr { max(0, int(round(($ungated_mean - $before) / $per_buffer))) }]
+  set buffers [rmr_gate_chain_set $gate $feed $buffers $count]
+  dict set chains $name [list $gate $feed $buffers $early $before]
+}
+detailed_placement
+estimate_parasitics -placement
+set ungated_mean [rmr_mean_arrival $ungated]
+dict for {name chain} $chains {
+  lassign $chain gate feed buffers early before
+  set pins [dict get $gate_sinks $name]
+  utl::info FLW 1055 [format "%s: %d registers %.1f ps before the ungated mean, %d delay buffers, now %.1f ps" \
+    $name [llength $pins] $early [llength $buffers] [expr { $ungated_mean - [rmr_mean_arrival $pins] }]]
+}
+utl::info FLW 1056 [format "clock gates: %d of %d delayed, ungated registers' mean %.1f ps" \
+  [dict size $chains] [llength $gates] $ungated_mean]
+
+# Late leaves of the register tree
+# With the gates aligned, the skid's ungated head entry still arrived about
+# 30 ps after the ungated mean on slice run 27's tree, and hold repair took
+# 2,425 buffers, 91 of the first 140 endpoints on that entry. A leaf buffer
+# whose registers' mean arrives more than RMR_LEAF_LATE_TOLERANCE ps (15)
+# after the ungated mean is fed from its parent buffer's input, as the ECO's
+# late subtrees are (flow/eco.tcl), where that brings its mean closer to the
+# ungated mean by at least 5 ps; delay buffers are never skipped. On slice
+# run 27's tree that moved 12 leaves from about 17 ps after the mean to
+# about 11 ps before it; the skid's head entry's leaves, 30 to 39 ps late on
+# their long leaf wires, gained 0 to 4 ps and stay.
+proc rmr_leaf_pins { leaf } {
+  set pins {}
+  foreach iterm [[rmr_output_net $leaf] getITerms] {
+    if { ![$iterm isOutputSignal] && [rmr_is_sink $iterm] && ![[[$iterm getInst] getMaster] isBlock] } {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+set leaf_tolerance [expr { [info exists ::env(RMR_LEAF_LATE_TOLERANCE)] ? $::env(RMR_LEAF_LATE_TOLERANCE) : 15.0 }]
+set late_leaves {}
+foreach inst [$block getInsts] {
+  if { ![rmr_is_buffer $inst] || [regexp {^(delaybuf_|rmr_clk_delay_)} [$inst getName]] } {
+    continue
+  }
+  set out [rmr_output_net $inst]
+  if { $out == "NULL" || [$out getSigType] ne "CLOCK" } {
+    continue
+  }
+  set pins [rmr_leaf_pins $inst]
+  if { [llength $pins] == 0 || [dict exists $gated [lindex $pins 0]] } {
+    continue
+  }
+  set late [expr { [rmr_mean_arrival $pins] - $ungated_mean }]
+  if { $late <= $leaf_tolerance } {
+    continue
+  }
+  set feed [[$inst findITerm A] getNet]
+  set parent [rmr_driver $feed]
+  if { $parent == "NULL" || ![rmr_is_buffer $parent] || [regexp {^(delaybuf_|rmr_clk_delay_)} [$parent getName]] } {
+    continue
+  }
+  lappend late_leaves [list $inst $feed [[$parent findITerm A] getNet] $late $pins]
+}
+foreach leaf $late_leaves {
+  lassign $leaf inst feed above late pins
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $above
+}
+estimate_parasitics -placement
+set moved 0
+foreach leaf $late_leaves {
+  lassign $leaf inst feed above late pins
+  set now [expr { [rmr_mean_arrival $pins] - $ungated_mean }]
+  if { abs($now) > abs($late) - 5.0 } {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $feed
+    set now $late
+  } else {
+    incr moved
+  }
+  utl::info FLW 1057 [format "%s: %d registers %.1f ps after the ungated mean, now %.1f ps" \
+    [$inst getName] [llength $pins] $late $now]
+}
+estimate_parasitics -placement
+utl::info FLW 1058 "late leaves: $moved of [llength $late_leaves] fed from one level up"
+
 # constraints again, with port budgets against the built tree
 read_sdc $::env(RMR_SDC)
 estimate_parasitics -placement

@@ -175,3 +175,26 @@ rmr_hard_blockage [expr {$header_low_x - $pin_corner_width}] [expr {$column_top 
   $header_low_x $column_top
 rmr_hard_blockage $column_right [expr {$column_top - $pin_corner_depth}] \
   [expr {$column_right + $pin_corner_width}] $column_top
+
+# No V4 beside the header store's pin edges
+# A net that comes off an M5 track within a few tens of nm of an SRAM's edge
+# lands its V4 on an M4 pad inside M4's wide-metal spacing to the SRAM's
+# obstruction. Every routing marker of slice run 22e (four) and of the ECO
+# routes of slice run 25 (four to eight) was of that kind, at 0.015 to 0.086
+# um from the header store's pin edges. V4 is barred in a strip
+# 0.2 um wide outside each pin edge, over the column's height; M4 and M5
+# still cross the strip, and the pins take their vias on themselves.
+set v4_strip_width 0.2
+proc rmr_cut_obstruction { layer_name x_min y_min x_max y_max } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if { $layer == "NULL" } {
+    utl::error FLW 917 "slice macros: no layer $layer_name"
+  }
+  odb::dbObstruction_create $block $layer [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
+    [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
+  utl::info FLW 918 "$layer_name obstruction $x_min $y_min $x_max $y_max"
+}
+rmr_cut_obstruction V4 [expr {$header_low_x - $v4_strip_width}] $column_y $header_low_x $column_top
+rmr_cut_obstruction V4 $column_right $column_y [expr {$column_right + $v4_strip_width}] $column_top
