@@ -181,10 +181,13 @@ rmr_hard_blockage $column_right [expr {$column_top - $pin_corner_depth}] \
 # lands its V4 on an M4 pad inside M4's wide-metal spacing to the SRAM's
 # obstruction. Every routing marker of slice run 22e (four) and of the ECO
 # routes of slice run 25 (four to eight) was of that kind, at 0.015 to 0.086
-# um from the header store's pin edges. V4 is barred in a strip
-# 0.2 um wide outside each pin edge, over the column's height; M4 and M5
-# still cross the strip, and the pins take their vias on themselves.
+# um from the header store's pin edges. V4 is barred in a strip 0.2 um wide
+# outside each pin edge, over the column's height, except beside the SRAM's
+# own pins (0.05 um above and below each), where the pins take their vias: a
+# strip over the pins' ends left one marker in slice run 28, a V4 of a
+# header store pin's access cutting into it. M4 and M5 still cross the strip.
 set v4_strip_width 0.2
+set v4_pin_clearance 0.05
 proc rmr_cut_obstruction { layer_name x_min y_min x_max y_max } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -196,5 +199,49 @@ proc rmr_cut_obstruction { layer_name x_min y_min x_max y_max } {
     [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
   utl::info FLW 918 "$layer_name obstruction $x_min $y_min $x_max $y_max"
 }
-rmr_cut_obstruction V4 [expr {$header_low_x - $v4_strip_width}] $column_y $header_low_x $column_top
-rmr_cut_obstruction V4 $column_right $column_y [expr {$column_right + $v4_strip_width}] $column_top
+# the y ranges (um) of a macro's pins that reach its edge at x_edge, widened
+# by the clearance
+proc rmr_edge_pin_ranges { inst_name x_edge clearance } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $inst_name]
+  set edge [expr {round($x_edge * $dbu)}]
+  set ranges {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set box [$iterm getBBox]
+    if { abs([$box xMin] - $edge) <= 1 || abs([$box xMax] - $edge) <= 1 } {
+      lappend ranges [list [expr {[$box yMin] / double($dbu) - $clearance}] \
+        [expr {[$box yMax] / double($dbu) + $clearance}]]
+    }
+  }
+  if { [llength $ranges] == 0 } {
+    utl::error FLW 919 "slice macros: no pin of $inst_name reaches x = $x_edge"
+  }
+  return [lsort -real -index 0 $ranges]
+}
+# V4 strips beside one pin edge, between the pins
+proc rmr_v4_strips { inst_name x_edge x_min x_max y_min y_max clearance } {
+  set y $y_min
+  set count 0
+  foreach range [rmr_edge_pin_ranges $inst_name $x_edge $clearance] {
+    lassign $range pin_min pin_max
+    if { $pin_min > $y } {
+      rmr_cut_obstruction V4 $x_min $y $x_max [expr {min($pin_min, $y_max)}]
+      incr count
+    }
+    set y [expr {max($y, $pin_max)}]
+  }
+  if { $y < $y_max } {
+    rmr_cut_obstruction V4 $x_min $y $x_max $y_max
+    incr count
+  }
+  return $count
+}
+set strips [rmr_v4_strips $header_low $header_low_x [expr {$header_low_x - $v4_strip_width}] $header_low_x \
+  $column_y $column_top $v4_pin_clearance]
+incr strips [rmr_v4_strips $header_high $column_right $column_right [expr {$column_right + $v4_strip_width}] \
+  $column_y $column_top $v4_pin_clearance]
+utl::info FLW 1059 "V4 strips beside the header store's pin edges: $strips"
