@@ -105,9 +105,13 @@ set_output_delay {*}$outside -min 0 $release_outputs
 # scan ports
 # They share the spine edge and its wires. In the functional modes scan_in
 # reaches only the scan flops' SI pins and a budget only keeps them
-# constrained: the top gives its scan ports 150 ps there, and its wire to a
-# slice pin took up to 257 ps at SS (flat timing, top run 16), so the slice
-# takes 440 ps.
+# constrained. The top gives its scan ports 300 ps there, the least that the
+# specification's rule for ports without a budget allows, and its wire to a
+# slice pin took up to 257 ps at SS (flat timing, top run 16): the scan
+# inputs arrived at up to 557 ps and the outputs needed up to 554 ps
+# outside. The slice takes 440 ps: its scan paths had 233 ps of slack and
+# more at 300 ps on slice run 22e, and would keep 93 ps. The rest is open
+# (Implementation flow, Constraints and modes).
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs

@@ -98,13 +98,15 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # scan ports
 # Chains 0 to 18 run on clk and chain 19 on pclk. Shift times them at 3 ns.
 # In the functional modes scan_in never reaches a flop's data, and a budget
-# only keeps these ports constrained. Chains 0 to 15 cross the top between
-# the north edge and a slice's spine pin, so this budget, the wire and the
-# slice's own budget share one period: with half a clk period here and
-# 300 ps in the slice, only 120 ps was left for up to 250 um of wire (top run
-# 4), and with 300 ps here the wire took up to 257 ps at SS (flat timing, top
-# run 16). The top keeps 150 ps, and the slice 440 ps at its pins.
-set scan_budget [expr {$shift ? 3000 : 150}]
+# only keeps these ports constrained. The specification's rule for ports
+# without a budget of their own asks for at least 300 ps. Chains 0 to 15
+# cross the top between the north edge and a slice's spine pin, so this
+# budget, the wire and the slice's own budget share one period: with half a
+# clk period here and 300 ps in the slice, only 120 ps was left for up to
+# 250 um of wire (top run 4), and with 300 ps at both levels the wire took up
+# to 257 ps at SS and flat setup missed by 41.6 ps (flat timing, top run 16).
+# A budget of 150 ps here failed that rule.
+set scan_budget [expr {$shift ? 3000 : 300}]
 set main_scan_inputs [get_ports scan_en]
 set main_scan_outputs {}
 for {set chain 0} {$chain < 19} {incr chain} {

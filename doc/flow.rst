@@ -130,8 +130,12 @@ edge to a slice's spine pin, and the two budgets and the wire between them
 must fit in one period. Half a period at the top left 120 ps for up to 250 um
 of wire, which the far slices missed at global route in top run 4; with 300
 ps at both levels, flat timing of top run 16 found the wire taking up to 257
-ps at SS and missed by 41.6 ps. The top now keeps 150 ps and the slice 440
-ps. The slice's budgets are derived from the top's wires and, where marked,
+ps at SS and missed by 41.6 ps. The specification's rule for ports without
+a budget of their own asks for at least 300 ps at the top (150 ps failed
+sign-off's SDC check), so the top keeps 300 ps and the slice takes 440 ps:
+the slice's scan paths had 233 ps of slack and more at 300 ps on slice run
+22e and would keep 93 ps, and flat timing needs the rest from faster scan
+wires at the top or chain ends nearer the spine edge (open). The slice's budgets are derived from the top's wires and, where marked,
 rebudgeted from flat timing of top run 16 (after its ECO) on slice run 22e
 (``scripts/flat_timing.sh``; the late figure at SS and the early one at FF,
 each from the worst of the four copies):
@@ -156,7 +160,7 @@ each from the worst of the four copies):
      - rebudgeted: the release lanes left 430 ps to the top at SS (300 ps before); captured up to 26 ps early at FF, flat hold +17 ps (open, as above)
    * - scan ports (``scan_in``, ``scan_en``, ``scan_out``)
      - 440 ps, at least 0
-     - rebudgeted: the top's 150 ps and its wire of up to 257 ps at SS (300 ps at both levels before)
+     - rebudgeted (300 ps before): the top's 300 ps and its wire of up to 257 ps at SS put the inputs at 557 ps and the outputs' need at 554 ps; 440 ps is what the slice's scan paths allow (open: flat timing of the scan ports)
    * - pipe edge (``rep_*``)
      - 440 ps, at least 0
      - the top's 360 ps, plus its port buffer and a few um of wire; rebudgeted: ``rep_credit`` arrived at 403 ps at SS, the replica outputs needed 398 ps (400 ps before); ``rep_credit`` came 5 ps early at FF, flat hold +54 ps
