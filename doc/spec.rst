@@ -977,9 +977,15 @@ spacing or end-of-line marker against a header store SRAM's obstruction
 close to the edge lands its V4 on an M4 pad inside M4's wide-metal spacing
 to the obstruction, and they stood from the corners down to 14 um below
 them. V4 is therefore barred in a strip 0.2 um wide outside each pin edge,
-over the column's height (``flow/rmr_slice/macros.tcl``). M4 and M5 still
-cross the strip, and the pins take their vias on themselves. Slice run 28
-is the first with it.
+over the column's height (``flow/rmr_slice/macros.tcl``), except 0.05 um
+above and below each SRAM pin. M4 and M5 still cross the strip, and the
+pins take their vias on themselves. Slice run 28, with the strip over the
+pins' ends too, routed with one marker (a pin's own V4 in the strip), but
+its first ECO route left 13: where the router ran out of room near the
+north corners it put V4 vias into the strip and reported them against it,
+with M4 markers against the SRAMs beside them. The strip does not remove
+the crowding at those corners once the ECO adds its repair buffers, which
+stays open.
 
 Die
 ~~~

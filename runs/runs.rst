@@ -446,6 +446,42 @@ estimate.
      - 56.8% routed
      - not read
      - ``slice_25.rst`` (routed without markers; the ECO's route afresh left markers at the north-east corner)
+   * - slice 26
+     - ab5970e
+     - RTL to global route with the first rebudget (output minimum -30 ps); stopped by GRT-0232 after hold repair
+     - not read
+     - not read
+     - -27.9 (FF, repair)
+     - GRT-0232
+     - not routed
+     - not read
+     - not read
+     - not read
+     - ``slice_26.rst`` (1,114 hold endpoints after global routing)
+   * - slice 27
+     - ab5970e
+     - RTL to global route with the rebudget of commit e96df7c; stopped by GRT-0232 after hold repair
+     - +0.9 (repair)
+     - 0
+     - -38.0 (FF, repair)
+     - GRT-0232
+     - not routed
+     - not read
+     - not read
+     - not read
+     - ``slice_26.rst`` (overflow at the south end of the spine edge; clock gates found early by their own depth)
+   * - slice 28
+     - ab5970e
+     - RTL to GDS with clock gate delay chains, late leaves and V4 strips (commit 988edca), partial sign-off; first ECO pass not ended
+     - -7.5
+     - -9.2
+     - -8.6 (FF)
+     - 0
+     - 1 (router and sign-off)
+     - 4,649 with taps (run 25 by the same count: 4,729)
+     - 56.3% routed
+     - not read
+     - ``slice_26.rst`` (hold buffers after the tree 2,407, was 3,719; port skew 66.2 ps)
    * - top 1
      - 42deb61
      - placement
@@ -686,5 +722,17 @@ estimate.
      - not read
      - not read
      - ``top_16.rst`` (setup, hold, slew and clocks pass; 12 markers between rerouted and held nets)
+   * - top 17
+     - ab5970e
+     - RTL to GDS with commit e96df7c on slice run 22e's views, partial sign-off (no ECO)
+     - -6.0
+     - -6.0
+     - +9.8 (FF)
+     - not read
+     - 0 (router and sign-off)
+     - not read
+     - not read
+     - not read
+     - ``top_17.rst`` (one setup endpoint and one slew pin; clocks pass)
 
 The top's utilization counts the four slices as macros.

@@ -29,23 +29,26 @@ stand as follows.
 - Slice, RTL ab5970e. Run 22e (`runs/slice_22e.rst`, floorplan of commit
   5a77fe2) passes every sign-off check but routing: 4 M4 markers where
   passing nets come off M5 tracks too close to the header store SRAMs'
-  edges at the column's north corners (SIGNOFF FAIL, 27 passed). The
-  floorplan of commit 035870b (slice run 25, `runs/slice_25.rst`) moves
-  the column 2.16 um south and keeps a cell-free strip beside the pin
-  edges below those corners: its detailed route ended with 0 markers
-  (runs 22 and 23: 1 and 2) and its sign-off before any ECO passes
-  routing, DRC, LVS, IR and the rest, and fails on what the ECO mends
-  (hold -12.6 ps at FF, port skew 72.0 ps, 57 slew pins). The first ECO
-  pass's route afresh of every net brought markers back at the north-east
-  corner (4, then 8) and was stopped. Utilization stays at 56.8% against
-  52 +- 3.
-- Top, top run 16 (`runs/top_16.rst`, on slice run 22e's views). Its
-  local ECO (`make top-eco`) now routes only the changed nets with every
-  other wire held: setup +4.0 ps and hold +4.8 ps in both modes at every
-  corner, no slew pin, clocks pass (before the ECO: setup -21.6 ps, 11
-  slew pins). Routing fails on 12 markers between rerouted and held nets,
-  which the router does not check. Levels waits for the slice. `make
-  signoff` takes the top's ECO again.
+  edges (SIGNOFF FAIL, 27 passed). Slice run 25 (`runs/slice_25.rst`,
+  column 2.16 um lower, cell-free strips below its north corners) routed
+  with 0 markers, but its ECO's routes left 4 to 8 markers of that kind.
+  Slice run 28 (`runs/slice_26.rst`, commit 988edca: the rebudgeted port
+  constraints, a delay chain before each clock gate that the tree builder
+  left early, and V4 barred beside the header store's pin edges) took
+  2,407 hold buffers after the tree where run 27 took 3,719, routed with
+  one marker (a V4 of an SRAM pin's access in the strip, which commit
+  3b396a3 now leaves open), and before its ECO misses setup by 7.5 ps,
+  hold by 8.6 ps, port skew (66.2 ps) and 41 slew pins; its ECO, which now
+  keeps the routed wires, left 13 router markers after its first attempt
+  and had not ended when the session closed.
+  Utilization 56.3% against 52 +- 3.
+- Top, top run 16 (`runs/top_16.rst`, on slice run 22e's views): after its
+  local ECO (`make top-eco`, held route) setup +4.0 ps, hold +4.8 ps, no
+  slew pin, clocks pass; routing fails on 12 markers between rerouted and
+  held nets. Top run 17 (`runs/top_17.rst`, rebudgeted constraints, slice
+  run 22e's views) routes with 0 markers and before any ECO misses setup
+  by 6.0 ps on one endpoint and the slew limit on one pin; clocks pass.
+  Levels waits for the slice.
 
 Every miss is listed below and in `signoff/pending`.
 
@@ -118,13 +121,28 @@ the development runs named.
   explains every difference over 5 ps between flat timing and the slice's
   timing view on release 1.0, with margins per interface, and `make
   top-views` writes the top's view without a driving cell.
+- The slice's port budgets, rebudgeted from flat timing of top run 16 on
+  slice run 22e (commits e96df7c, f9b57a1; `doc/flow.rst`, Constraints and
+  modes): `rst` 360 ps, `rel_*` 460 ps, scan ports 440 ps, the pipe edge
+  440 ps. The scan ports stay open: the top's functional scan budget
+  cannot go below 300 ps, and its wires took up to 257 ps.
+- The slice's ECO keeps every routed wire but the changed nets' and reads
+  its parasitics from a SPEF extracted in another session
+  (`flow/eco_extract.tcl`), since extraction in the ECO's own session
+  stripped the router's patches (commit b54cbdf).
+- The slice's tree gives each clock gate whose registers arrive early a
+  chain of delay buffers, and feeds late leaves from one level up (commit
+  988edca): the tree builder balances the register tree against the gates'
+  clock pins, not their registers.
 - `scripts/flat_timing.sh` takes the slice's views from
   `build/flow/rmr_slice/views` by default, as the release's flat timing
   needed by hand.
 
 ## Targets and results
 
-Figures are from the latest runs of each level: slice run 22e (the second
+The newest runs, slice run 28 before its ECO and top run 17 before its
+ECO, have partial sign-offs only (`runs/slice_26.rst`, `runs/top_17.rst`).
+Figures are from the latest fully signed-off runs of each level: slice run 22e (the second
 ECO pass on run 22d, scripts of commit 5a77fe2, RTL ab5970e) with a full
 sign-off, and top run 16 (commit be6d821 with the top's repair margins,
 RTL ab5970e, on slice run 22e's views) with a full sign-off before its
@@ -214,28 +232,35 @@ is rebuilt from the committed files.
 Nothing is signed off. Each failing sign-off item stands in
 `signoff/pending` with its figure and cause.
 
-- Slice routing: 4 M4 markers in sign-off at the pin edges of the header
-  store SRAMs (slice run 22e), where passing nets come off M5 tracks 0.038
-  to 0.086 um from the SRAM's edge and the via's M4 stands inside M4's
-  0.072 um wide-metal spacing to the SRAM obstruction, all at the column's
-  north corners. Six trials of routing them again, a V4 keep-out (run 23)
-  and a route of only the marked nets with every other wire held (7
-  markers) did not clear them. The floorplan of slice run 25 (column 2.16
-  um lower, cell-free strips below the north corners) routed with 0
-  markers and passes routing in sign-off before its ECO, but the first
-  ECO pass's route afresh of every net left 4 at the north-east corner,
-  two on nets that its slew repair added, and its second attempt stood at
-  8 when it was stopped (`runs/slice_25.rst`). Run 25 still needs its ECO
-  for hold (-12.6 ps at FF), port skew (72.0 ps) and slew (57 pins); an
-  ECO route that keeps the base wiring is the next thing to try.
-- Slice utilization 56.8% against 52 +- 3 (slice run 22e). Of about 9,960
-  um2 of cells and macros in a core of 17,603 um2, hold buffers take about
-  300 um2 (4,054 BUFx2 in run 22b, 2,361 of them from the tree step, where
-  placement parasitics read the gated branches early), the clock tree 267
-  um2 and the other repair buffers 133 um2. The HB delay cells (barred by
-  the platform's `*xp*` pattern) would need half the area a hold fix; they
-  and hold repair after global routing only are the measures to try, from
-  the tree step.
+- Slice routing: every marker of slice run 22e (4) and of slice run 25's
+  ECO routes (4 to 8) was an M4 spacing or end-of-line marker against a
+  header store SRAM's obstruction just outside its pin edge, where a net
+  comes off an M5 track too close to the edge. Slice run 28 bars V4 in a
+  0.2 um strip outside those edges and routed with one marker, a V4 of a
+  header store pin's own access cutting into the strip; the strips now
+  leave each pin open (commit 3b396a3, not yet routed). Run 28's first
+  ECO pass, with the routed wires kept, ended its first route attempt at
+  13 markers: the router put 8 V4 vias into the strips where it ran out of
+  room near the column's north corners, and M4 markers against the SRAMs
+  came back beside them. The strips do not remove the cause, the crowding
+  at those corners once the ECO adds its repair buffers.
+- Slice timing before the ECO (run 28): setup -7.5 ps, hold -8.6 ps at FF,
+  port skew 66.2 ps (the in-flight line's gate, delayed on placement
+  parasitics, arrives 66 ps late routed, since its clock runs round the
+  header store column) and 41 slew pins; the ECO mends these classes (it
+  did on slice run 22e), and its result has not been signed off.
+- Slice utilization 56.3% (run 28's routed database before its ECO)
+  against 52 +- 3. The gate chains cut the hold buffers after the tree from
+  3,719 to 2,407; about 3,250 hold buffers (BUFx2), the clock tree of
+  BUFx24 and other repair buffers remain. The skid's head entry still
+  arrives 30 to 39 ps after the other registers on long leaf wires, and
+  its shift paths take most of the rest; the HB delay cells (barred by the
+  platform's `*xp*` pattern) and a tighter leaf clustering there are the
+  measures to try.
+- Top run 17 (rebudgeted constraints, on slice run 22e's views) routes
+  clean and misses setup by 6.0 ps on one endpoint and slew on one pin
+  before its ECO, which has not run; the top is to be built again on the
+  final slice's views.
 - Top routing after its ECO: 12 markers (corner spacing on M2 to M4,
   end-of-line on M4), each between one of the 16 nets that the ECO
   reroutes and a held net, since the detailed router does not check those
@@ -247,13 +272,16 @@ Nothing is signed off. Each failing sign-off item stands in
   +4.0 ps, hold +4.8 ps, no slew pin). Before its ECO, top run 16 met
   routing and missed setup by 21.6 ps and slew on 11 pins.
 - Flat timing on slice run 22e with top run 16 after its ECO fails (see
-  Own checks), and the one rebudget of the slice's ports from it is not
-  done. The main term is the slew at a slice pin: the slice's view times
-  its inputs from a sharp edge, while the top delivers about 264 ps at
-  `u_slice1`'s `scan_in[1]`, which slows the hold buffers behind the pin.
-  A slew target at the slice pins in the top, or views written with the
-  slew that the top delivers, is the fix to try. The budget tables
-  (`doc/budgets.rst`) still show release 1.0's flat arrivals.
+  Own checks). The slice's budgets are rebudgeted from it (rst, release
+  lanes, pipe edge, scan ports) but not yet timed flat again. The scan
+  ports stay open: the top cannot give them less than 300 ps in the
+  functional mode (sign-off's SDC check), its wires took up to 257 ps, and
+  the slice's scan paths allow 440 ps; faster scan wires at the top or
+  chain ends nearer the spine edge are the fix to try. The main term of
+  the worst miss is the slew at a slice pin: the slice's view times its
+  inputs from a sharp edge, while the top delivers about 264 ps at
+  `u_slice1`'s `scan_in[1]`. The budget tables (`doc/budgets.rst`) still
+  show release 1.0's flat arrivals.
 - The release's M8 and M9 straps stood 0.4 um apart, under the kit's 1 um
   spacing for wide metal (M8.S.8, M9.S.8); sign-off does not judge that
   rule. The new mesh keeps 1 um.
