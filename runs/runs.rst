@@ -472,7 +472,7 @@ estimate.
      - ``slice_26.rst`` (overflow at the south end of the spine edge; clock gates found early by their own depth)
    * - slice 28
      - ab5970e
-     - RTL to GDS with clock gate delay chains, late leaves and V4 strips (commit 988edca), partial sign-off; first ECO pass not ended
+     - RTL to GDS with clock gate delay chains, late leaves and V4 strips (commit 988edca), partial sign-off before any ECO
      - -7.5
      - -9.2
      - -8.6 (FF)
@@ -482,6 +482,18 @@ estimate.
      - 56.3% routed
      - not read
      - ``slice_26.rst`` (hold buffers after the tree 2,407, was 3,719; port skew 66.2 ps)
+   * - slice 28 ECO
+     - ab5970e
+     - first ECO pass with the routed wires kept (commit b54cbdf), GDS, partial sign-off; second pass not run
+     - -54.2
+     - -76.8
+     - -13.2 (FF)
+     - not run
+     - 25 (router), 12 (sign-off)
+     - not read
+     - not read
+     - not read
+     - ``slice_26.rst`` (clocks and slew pass; V4 vias in the strips and M4 markers at the header store's pin edges)
    * - top 1
      - 42deb61
      - placement

@@ -253,5 +253,77 @@ corners, on nets of the merge and of the override's read data that turn
 there. The strips move the markers without removing their cause, the
 crowding where the read data and the nets round the column turn at those
 corners after the ECO adds its repair buffers. The second attempt (the
-marked nets routed again) had started when the session closed; the second
-pass, the views and the sign-off of the ECO result did not run.
+marked nets routed again, 30 iterations) ended at 25 markers, and the pass
+wrote its result with them (variant ``eco_first``, 15:10 UTC). The second
+ECO pass was stopped for the session's end.
+
+Partial sign-off of that first pass (``signoff run
+signoff/rmr_slice.toml -j 6 --only
+slack,clocks,electrical,parasitics,corners,routing``, variant
+``eco_first``): SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slice run 28 after its first ECO pass
+   * - setup
+     - -54.2 ps at SS on 2 endpoints (``u_merge/m_valid`` to the enable
+       of the skid's entry 1 clock gate)
+   * - hold
+     - -13.2 ps at FF on 22 endpoints (shift paths inside the skid's head
+       entry), -8.4 ps at SS on 3
+   * - clocks
+     - pass (port skew and clock pin slew, 10 of 10)
+   * - electrical
+     - pass (no slew pin)
+   * - routing
+     - 12 markers: 7 V4 cuts in the strips, 3 M4 spacing and 1 end-of-line
+       against the header store's obstruction, 1 M4 short to it, all at
+       the pin edges 75 to 92 um up (the column's top is 92.6 um)
+   * - parasitics, corners
+     - pass
+
+The scan shift test on its netlist and chain plan passes (4 chains of
+1,548 flops, 200 of 200 bits each). The setup miss is new with the gate
+chains: the enable of a delayed gate now has less of the cycle, since the
+ECO's late subtree step fed the launching merge register's subtree from
+one level up (its registers 521 to 553 ps against a mean of 492 ps). The
+second pass, whose setup repair works with a 40 ps margin, did not run.
+
+Flat timing on the new data
+---------------------------
+
+``scripts/flat_timing.sh`` on slice run 28 and top run 17, both before
+their ECOs, with run 28's views written from its routed database
+(``flow/write_views.tcl``, one session a corner) for the comparison. Top
+run 17 was built and its clock balanced on slice run 22e's views, so this
+run shows the two levels together, not a judgment of the rebudget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func SS
+     - -66.4 (``u_slice1/u_merge/m_value[22]`` to ``scan_out[6]``);
+       ``scan_in[7]`` into ``u_slice1`` -38.4; inside a slice -1.7
+     - -36.4 (``u_slice2`` table read data into ``u_table_ctrl``)
+   * - func FF
+     - +150.7
+     - -24.1 (``u_spine/pkt_valid[0]`` into ``u_slice0``); inside a
+       slice -3.7
+   * - func TT
+     - +67.8
+     - +6.6
+   * - shift SS, FF, TT
+     - +560.7, +716.6, +663.9
+     - +25.4, -24.1, +12.3
+
+The scan ports miss in both directions as the budgets predicted (inputs
+at up to 557 ps against the slice's 440 ps; run 28's scan paths had no
+ECO), and the hold misses from the slices into the top follow from a top
+balanced against another slice's clock, as does the spine's miss into
+``u_slice0`` at FF.
+

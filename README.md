@@ -38,9 +38,11 @@ stand as follows.
   2,407 hold buffers after the tree where run 27 took 3,719, routed with
   one marker (a V4 of an SRAM pin's access in the strip, which commit
   3b396a3 now leaves open), and before its ECO misses setup by 7.5 ps,
-  hold by 8.6 ps, port skew (66.2 ps) and 41 slew pins; its ECO, which now
-  keeps the routed wires, left 13 router markers after its first attempt
-  and had not ended when the session closed.
+  hold by 8.6 ps, port skew (66.2 ps) and 41 slew pins. After its first
+  ECO pass, which now keeps the routed wires, clocks and slew pass, setup
+  misses by 54.2 ps (the enable of a delayed skid clock gate), hold by
+  13.2 ps at FF, and routing by 12 markers at the header store's pin
+  edges (partial sign-off); the second pass was not run.
   Utilization 56.3% against 52 +- 3.
 - Top, top run 16 (`runs/top_16.rst`, on slice run 22e's views): after its
   local ECO (`make top-eco`, held route) setup +4.0 ps, hold +4.8 ps, no
@@ -180,7 +182,7 @@ timing view or on the slice's timing views are estimates.
 | four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in `make ci` on commit 5eee67b, and in the release run) |
 | scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, on run 22e's netlist and chain plan; top: passes, 16 chains through the slices and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`; top run 16 with slice run 22e's netlist and chain plan) |
 | floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.8% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.2% of the block pass (slice run 22e with top run 16, 74 passed); slice run 25's global placement alone: 0 failed (its routed utilization is 56.8% as well) |
-| flat timing across both levels | `scripts/flat_timing.sh` | fails: setup -41.6 ps at SS (`scan_in[5]` into `u_slice1`: the slew that the top delivers at the slice pin slows the hold buffers behind it beyond what the slice's view holds); the worst path inside the top +60.2 ps; hold -3.3 ps at SS inside the top (`scan_in[17]`) and -2.3 ps at SS from a slice into the top; FF and TT pass (slice run 22e with top run 16 after its ECO, `runs/top_16.rst`) |
+| flat timing across both levels | `scripts/flat_timing.sh` | fails on slice run 28 with top run 17, both before their ECOs and the top balanced on slice run 22e's views: setup -66.4 ps at SS (`scan_out[6]`), hold -36.4 ps at SS and -24.1 ps at FF between the levels (`runs/slice_26.rst`). Before: fails: setup -41.6 ps at SS (`scan_in[5]` into `u_slice1`: the slew that the top delivers at the slice pin slows the hold buffers behind it beyond what the slice's view holds); the worst path inside the top +60.2 ps; hold -3.3 ps at SS inside the top (`scan_in[17]`) and -2.3 ps at SS from a slice into the top; FF and TT pass (slice run 22e with top run 16 after its ECO, `runs/top_16.rst`) |
 
 ## Layout of the repository
 
@@ -239,16 +241,19 @@ Nothing is signed off. Each failing sign-off item stands in
   0.2 um strip outside those edges and routed with one marker, a V4 of a
   header store pin's own access cutting into the strip; the strips now
   leave each pin open (commit 3b396a3, not yet routed). Run 28's first
-  ECO pass, with the routed wires kept, ended its first route attempt at
-  13 markers: the router put 8 V4 vias into the strips where it ran out of
-  room near the column's north corners, and M4 markers against the SRAMs
-  came back beside them. The strips do not remove the cause, the crowding
+  ECO pass, with the routed wires kept, left 12 markers in sign-off: the
+  router put 7 V4 vias into the strips where it ran out of room near the
+  column's north corners, and M4 markers against the SRAMs came back
+  beside them. The strips do not remove the cause, the crowding
   at those corners once the ECO adds its repair buffers.
-- Slice timing before the ECO (run 28): setup -7.5 ps, hold -8.6 ps at FF,
-  port skew 66.2 ps (the in-flight line's gate, delayed on placement
+- Slice timing (run 28): before the ECO setup -7.5 ps, hold -8.6 ps at
+  FF, port skew 66.2 ps (the in-flight line's gate, delayed on placement
   parasitics, arrives 66 ps late routed, since its clock runs round the
-  header store column) and 41 slew pins; the ECO mends these classes (it
-  did on slice run 22e), and its result has not been signed off.
+  header store column) and 41 slew pins. The first ECO pass mended port
+  skew, clock slew and slew, and left setup -54.2 ps at the enable of a
+  delayed skid clock gate and hold -13.2 ps at FF in the skid's head
+  entry; the second pass, which repairs setup with a 40 ps margin, was not
+  run.
 - Slice utilization 56.3% (run 28's routed database before its ECO)
   against 52 +- 3. The gate chains cut the hold buffers after the tree from
   3,719 to 2,407; about 3,250 hold buffers (BUFx2), the clock tree of
