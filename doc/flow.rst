@@ -381,6 +381,41 @@ gained 0 to 4 ps. A trial on that tree that moved all 27 leaves with any
 gain took 2,337 repair buffers; the 5 ps floor keeps the others on their
 own parents. Slice run 28 is the first with both steps.
 
+Both steps first timed the tree on placement parasitics, which draw each
+clock net as a Steiner tree straight through the SRAMs. The SRAMs block M2
+to M4 and the slice routes no higher than M5, which runs north-south, so a
+clock net whose driver and loads stand on either side of the header store
+column is routed round one of its ends. The clock enters at the middle of
+the east edge, so every register west of the column is clocked that way.
+On slice run 28 the net into the leaf that feeds the skid's and the
+in-flight line's gates read 186.7 ps at the leaf's input on placement
+parasitics and 247.3 ps on the extracted ones (input slew 47.9 against
+107.7 ps): the delay chains sized on the estimate left those four gates'
+registers 35 to 46 ps after the ungated mean at sign-off, where the
+estimate had them within 5 ps, and the port skew at 66.2 ps. Three changes
+follow from it (``RMR_CTS_GLOBAL_ROUTE = 1``):
+
+- Before anything is timed, a clock buffer whose loads cannot be reached by
+  either L-shaped path without crossing an SRAM moves to those loads'
+  centroid, so that its input net crosses once where its output nets
+  crossed many times; where only some of its loads lie beyond an SRAM, two
+  or more, a copy of it fed from the same net drives those. On run 28's
+  placement the tree builder had left four of the register tree's
+  fourth-level buffers just east of the column with all their leaves west of
+  it; the step moved 2 buffers and copied 13.
+- The SRAM, gate and late-leaf steps time the tree on global-route
+  parasitics: the design is routed globally once, each edit is routed again
+  incrementally, and the repair after the tree runs on the same parasitics.
+  On those parasitics none of the 30 gates arrives early, so no delay chain
+  goes in.
+- The late-leaf step works top down, in rounds: a clock buffer whose
+  registers arrive more than 15 ps after the ungated mean, and whose
+  earliest register stays within 15 ps of it from one level up, is fed from
+  its parent's input, the highest such buffer of a branch first; a move
+  that gains less than 5 ps is taken back after the round's timing. On run
+  28's placement the copy that feeds the registers west of the column (332
+  of them) went from 57.0 ps late to 6.4 ps in its first round.
+
 The hook then reads the SDC again with
 ``::clock_tree_built`` set, so that the port budgets count from the tree's
 mean arrival, and repairs setup and hold (``SKIP_CTS_REPAIR_TIMING = 1``).
@@ -512,6 +547,16 @@ below.
 * Registers more than 25 um from their leaf clock buffer move to the
   nearest leaf of the same tree. Those with no leaf within 25 um get a copy
   of their leaf at their centroid, fed from the leaf's own input.
+* Clock gates whose registers arrive more than 10 ps after the ungated
+  registers' mean lose delay buffers of the chain in front of them, those
+  nearest the gate first, as many as the lateness over the chain's measured
+  delay a buffer (slice only, ``RMR_ECO_GATE_CHAIN_TOLERANCE`` = 10 ps).
+  On slice run 28 the four gates behind the leaf that the tree step had
+  timed without its route round the header store column arrived 35 to 46 ps
+  late with three buffers each; the step took two from each (19.3 to 19.9 ps
+  a buffer). Its nets are a few um long beside the gate. The step comes
+  before the late subtrees' and the gates' below, which then see the trimmed
+  arrivals.
 * Scan chain ends clocked late are replaced (slice only,
   ``RMR_ECO_CHAIN_END`` = 30 ps). A chain's last flop drives its
   ``scan_out`` port and so counts as a port register, and stitching by
@@ -589,8 +634,16 @@ below.
   its wires, and the router runs again. ``RMR_ECO_ROUTE_END_ITER`` bounds
   each attempt's iterations (64 by default): the second pass on slice run
   22d stood at 4 markers from its 33rd iteration on, with single iterations
-  of over 16 minutes past its 40th. The slice sets 30 iterations and two
-  attempts, as slice run 22e ran.
+  of over 16 minutes past its 40th. The slice sets 30 iterations and three
+  attempts. A net of more than 40 pins named by ``DRT-1231`` keeps its
+  wires the first time, and the small nets of the cells within 2 um of the
+  pin lose theirs instead: on slice run 28's ECO with the chain trim, the
+  route after a branch of ``scan_en``'s buffer tree lost its wires sat at
+  587 markers for 20 iterations. From the second attempt on, the nets of
+  every cell within 3 um of a marker are routed again with the marked nets
+  (``RMR_ECO_ROUTE_HALO``): on slice run 28's first pass, routing only the
+  marked nets again took the markers at the header store's north corners
+  from 13 to 25.
 
 The result goes through the flow's final report and GDS steps as the
 ``eco`` variant, which the slice's views, sign-off and hand-off then take

@@ -177,6 +177,128 @@ dict for {root buffers} $leaves {
 }
 utl::info FLW 962 "ECO: $new_leaves leaves added"
 
+# Clock gate delay chains trimmed on extracted parasitics
+# The tree step puts delay buffers in front of clock gates whose registers
+# arrive early on its estimate (flow/rmr_slice/cts_post.tcl). Where the
+# routed tree brings a gate's registers more than RMR_ECO_GATE_CHAIN_TOLERANCE
+# ps (the slice's configuration) after the mean of the ungated registers, the
+# buffers nearest the gate come out, as many as the lateness over the
+# chain's measured delay a buffer. On slice run 28 the four gates behind
+# clkbuf_leaf_7_clk, each with a chain of three, arrived 35 to 46 ps late:
+# their feed runs round the header store column, which the tree step's
+# estimate did not see. The chain's nets are a few um long and beside the
+# gate, so the step changes little routing; it runs before the late subtree
+# and gate steps below, which then see the trimmed arrivals.
+if { [info exists ::env(RMR_ECO_GATE_CHAIN_TOLERANCE)] && $::env(RMR_ECO_GATE_CHAIN_TOLERANCE) ne "" } {
+  set chain_tolerance $::env(RMR_ECO_GATE_CHAIN_TOLERANCE)
+  proc rmr_eco_gated_pins { gate } {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while { [llength $nets] > 0 } {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set sink [$iterm getInst]
+        if { [regexp {^(BUF|CKINV|INV|HB)} [[$sink getMaster] getName]] } {
+          set out [[$sink findITerm Y] getNet]
+          if { $out ne "NULL" } {
+            lappend nets $out
+          }
+        } elseif { [[$iterm getMTerm] getName] eq "CLK" && ![[$sink getMaster] isBlock] } {
+          lappend pins "[$sink getName]/CLK"
+        }
+      }
+    }
+    return $pins
+  }
+  set gated_pins [dict create]
+  set chain_gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend chain_gates $inst
+      foreach pin [rmr_eco_gated_pins $inst] {
+        dict set gated_pins $pin 1
+      }
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if { [dict exists $gated_pins $name] || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 1060 "ECO: no ungated register found"
+  }
+  set ungated_mean [expr { $sum / $count }]
+  set trimmed 0
+  foreach gate $chain_gates {
+    # the chain, from the gate back to its feed
+    set chain {}
+    set net [[$gate findITerm CLK] getNet]
+    while { 1 } {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "NULL" || ![string match rmr_clk_delay_gate_* [$driver getName]] } {
+        break
+      }
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if { [llength $chain] == 0 } {
+      continue
+    }
+    set pins [rmr_eco_gated_pins $gate]
+    if { [llength $pins] == 0 } {
+      continue
+    }
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr { $sum + [get_property [get_pins $pin] arrival_max_rise] }]
+    }
+    set late [expr { $sum / [llength $pins] - $ungated_mean }]
+    if { $late <= $chain_tolerance } {
+      continue
+    }
+    set per_buffer [expr { ([get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
+                            - [get_property [get_pins "[[lindex $chain end] getName]/A"] arrival_max_rise]) / [llength $chain] }]
+    if { $per_buffer <= 1.0 } {
+      utl::error FLW 1061 [format "ECO: the delay chain before %s reads %.1f ps a buffer" [$gate getName] $per_buffer]
+    }
+    set remove [expr { min([llength $chain], int(round($late / $per_buffer))) }]
+    if { $remove == 0 } {
+      continue
+    }
+    # The gate takes the net in front of the last buffer that goes.
+    set last_removed [lindex $chain [expr { $remove - 1 }]]
+    set feed [[$last_removed findITerm A] getNet]
+    [$gate findITerm CLK] disconnect
+    foreach buffer [lrange $chain 0 [expr { $remove - 1 }]] {
+      set out [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if { $out ne "NULL" && [llength [$out getITerms]] == 0 } {
+        odb::dbNet_destroy $out
+      }
+    }
+    [$gate findITerm CLK] connect $feed
+    rmr_eco_destroy_wire $feed
+    utl::info FLW 1062 [format "ECO: %s, %d registers %.1f ps after the ungated mean of %.1f ps: %d of %d delay buffers (%.1f ps each) removed, clock from %s" \
+      [$gate getName] [llength $pins] $late $ungated_mean $remove [llength $chain] $per_buffer [$feed getName]]
+    incr trimmed
+  }
+  utl::info FLW 1063 "ECO: $trimmed clock gate delay chains trimmed"
+}
+
 # Helpers for the clock tree and the port registers
 proc rmr_eco_clock_node { inst } {
   set name [[$inst getMaster] getName]

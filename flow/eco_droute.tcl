@@ -38,6 +38,85 @@ proc rmr_eco_marked_nets { report } {
   return [dict values $nets]
 }
 
+# With RMR_ECO_ROUTE_HALO (um) set, the signal nets of every cell within that
+# distance of a marker are routed again as well. On slice run 28's first ECO
+# pass, routing only the marked nets again took the markers at the header
+# store's north corners from 13 to 25: the router had no room beside the
+# kept wires of their neighbours. Clock nets keep their wires.
+proc rmr_eco_rip_halo { report } {
+  if { ![info exists ::env(RMR_ECO_ROUTE_HALO)] || $::env(RMR_ECO_ROUTE_HALO) eq "" || $::env(RMR_ECO_ROUTE_HALO) <= 0 } {
+    return
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set halo [expr { int($::env(RMR_ECO_ROUTE_HALO) * $units) }]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr { int($x1 * $units) - $halo }] [expr { int($y1 * $units) - $halo }] \
+      [expr { int($x2 * $units) + $halo }] [expr { int($y2 * $units) + $halo }]]
+  }
+  if { [llength $boxes] != [rmr_eco_marker_count $report] } {
+    utl::error FLW 1064 "ECO: [rmr_eco_marker_count $report] markers but [llength $boxes] boxes read from $report"
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker bx1 by1 bx2 by2
+      if { [$box xMax] < $bx1 || [$box xMin] > $bx2 || [$box yMax] < $by1 || [$box yMin] > $by2 } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} } {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+  dict for {name net} $nets {
+    rmr_eco_destroy_wire $net
+  }
+  utl::info FLW 1065 "ECO: [dict size $nets] nets within $::env(RMR_ECO_ROUTE_HALO) um of [llength $boxes] markers routed again"
+}
+
+# Removes the wires of every signal net of fewer than max_pins pins on the
+# cells within halo um of inst; returns their count.
+proc rmr_eco_rip_around { inst halo max_pins } {
+  set block [ord::get_db_block]
+  set margin [expr { int($halo * [$block getDbUnitsPerMicron]) }]
+  set box [$inst getBBox]
+  set x1 [expr { [$box xMin] - $margin }]
+  set y1 [expr { [$box yMin] - $margin }]
+  set x2 [expr { [$box xMax] + $margin }]
+  set y2 [expr { [$box yMax] + $margin }]
+  set nets [dict create]
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if { [$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2 } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}
+           && [llength [$net getITerms]] < $max_pins } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    rmr_eco_destroy_wire $net
+  }
+  return [dict size $nets]
+}
+
 proc rmr_eco_marker_count { report } {
   set stream [open $report]
   set text [read $stream]
@@ -83,6 +162,18 @@ proc rmr_eco_detailed_route { eco_dir } {
         utl::error FLW 973 "ECO: no net on $inst_name/$pin_name, named by the router: $message"
       }
       set net [[$inst findITerm $pin_name] getNet]
+      # A large net, such as a branch of scan_en's buffer tree, keeps its
+      # wires the first time: on slice run 28's ECO with the chain trim, the
+      # route after net4435 (a scan enable branch) lost its wires sat at 587
+      # markers for 20 iterations. The small nets of the cells around the pin
+      # are routed again instead, which gives the pin room.
+      set key "$inst_name/$pin_name"
+      if { [llength [$net getITerms]] > 40 && ![info exists ::rmr_eco_access_tried($key)] } {
+        set ::rmr_eco_access_tried($key) 1
+        set count [rmr_eco_rip_around $inst 2.0 40]
+        utl::warn FLW 1070 "ECO: route attempt $attempt stopped on $key without access; $count small nets within 2 um of it lose their wires, [$net getName] ([llength [$net getITerms]] pins) keeps its own"
+        continue
+      }
       rmr_eco_destroy_wire $net
       utl::warn FLW 974 "ECO: route attempt $attempt stopped on $inst_name/$pin_name without access; [$net getName] loses its wires"
       continue
@@ -103,6 +194,7 @@ proc rmr_eco_detailed_route { eco_dir } {
       rmr_eco_destroy_wire $net
       utl::info FLW 977 "ECO: [$net getName] routed again after a marker"
     }
+    rmr_eco_rip_halo $report
   }
   if { $failed } {
     utl::error FLW 979 "ECO: the last of $attempts route attempts stopped: $message"

@@ -35,6 +35,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/rmr_slice/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/rmr_slice/cts_post.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# The tree's own steps and the repair after it time the tree on global-route
+# parasitics (flow/rmr_slice/cts_post.tcl): clock nets across the header
+# store column run round its ends
+export RMR_CTS_GLOBAL_ROUTE = 1
+export RMR_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export RMR_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # routing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rmr_slice/final_pre.tcl
@@ -48,12 +54,19 @@ export RMR_ECO_CHAIN_END = 30
 # A clock gate whose latest register arrives more than this many ps after
 # the mean takes the ICGx4 of its family (flow/eco.tcl)
 export RMR_ECO_GATE_LATE = 38
+# A clock gate whose registers' mean arrives more than this many ps after the
+# ungated registers' loses delay buffers of its chain (flow/eco.tcl)
+export RMR_ECO_GATE_CHAIN_TOLERANCE = 10
 # Detailed route attempts of each ECO pass and their iterations
 # (flow/eco_droute.tcl): slice run 22e, the second ECO pass, sat at 4 markers from its
 # 33rd iteration on with the default of 64, single iterations taking over
-# 16 minutes; it ran with these settings
+# 16 minutes; it ran with these settings. A third attempt follows an attempt
+# that stops on a pin without access (DRT-1231) or leaves markers
 export RMR_ECO_ROUTE_END_ITER = 30
-export RMR_ECO_ROUTE_ATTEMPTS = 2
+export RMR_ECO_ROUTE_ATTEMPTS = 3
+# A further attempt also routes again the nets of every cell within this
+# many um of a marker (flow/eco_droute.tcl)
+export RMR_ECO_ROUTE_HALO = 3
 # The ECO's detailed route keeps every wire but the changed nets'
 # (flow/eco.tcl): on slice run 25 a route of every net afresh stood at 4
 # markers where the base route had ended clean

@@ -119,6 +119,132 @@ proc rmr_partner_arrival { name } {
   return [expr { $sum / $count }]
 }
 
+# clock buffers across a macro from their loads
+# The tree builder places its buffers on the tree's geometric branch points
+# and legalization moves those that fall on an SRAM to its nearest edge. On
+# slice run 28 four of the register tree's fourth-level buffers stood just
+# east of the header store column (x 66.4 to 69.1 um) while all 5 to 7 of
+# their leaf buffers stood west of it (x 5 to 25 um), so every one of those
+# leaf nets ran round an end of the column, and the skid's gated trees had the
+# same split the other way. Each clock buffer whose loads cannot be reached
+# by either L-shaped path without crossing an SRAM moves to those loads'
+# centroid, so that its input net crosses once where its output nets crossed
+# many times; where only some of its loads lie beyond an SRAM, two or more,
+# a copy of it fed from the same net drives those. Three passes let a moved
+# buffer's parent follow it.
+set ::rmr_macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::rmr_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc rmr_segment_blocked { x1 y1 x2 y2 } {
+  foreach box $::rmr_macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if { $y1 == $y2 } {
+      if { $y1 > $by1 && $y1 < $by2 && max($x1, $x2) > $bx1 && min($x1, $x2) < $bx2 } {
+        return 1
+      }
+    } elseif { $x1 > $bx1 && $x1 < $bx2 && max($y1, $y2) > $by1 && min($y1, $y2) < $by2 } {
+      return 1
+    }
+  }
+  return 0
+}
+proc rmr_path_blocked { x1 y1 x2 y2 } {
+  set first [expr { [rmr_segment_blocked $x1 $y1 $x2 $y1] || [rmr_segment_blocked $x2 $y1 $x2 $y2] }]
+  set second [expr { [rmr_segment_blocked $x1 $y1 $x1 $y2] || [rmr_segment_blocked $x1 $y2 $x2 $y2] }]
+  return [expr { $first && $second }]
+}
+proc rmr_inside_macro { x y } {
+  foreach box $::rmr_macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if { $x >= $bx1 && $x <= $bx2 && $y >= $by1 && $y <= $by2 } {
+      return 1
+    }
+  }
+  return 0
+}
+proc rmr_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+set far_index 0
+set far_moved 0
+set far_copied 0
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set changes 0
+  foreach inst [$block getInsts] {
+    if { ![rmr_is_buffer $inst] } {
+      continue
+    }
+    set out [rmr_output_net $inst]
+    if { $out == "NULL" || [$out getSigType] ne "CLOCK" } {
+      continue
+    }
+    lassign [rmr_center $inst] x y
+    set near {}
+    set far {}
+    foreach iterm [$out getITerms] {
+      if { [$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      lassign [rmr_center [$iterm getInst]] lx ly
+      if { [rmr_path_blocked $x $y $lx $ly] } {
+        lappend far $iterm
+      } else {
+        lappend near $iterm
+      }
+    }
+    if { [llength $far] == 0 || ([llength $near] > 0 && [llength $far] < 2) } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [rmr_center [$iterm getInst]] lx ly
+      incr sum_x $lx
+      incr sum_y $ly
+    }
+    set cx [expr { $sum_x / [llength $far] }]
+    set cy [expr { $sum_y / [llength $far] }]
+    if { [rmr_inside_macro $cx $cy] } {
+      continue
+    }
+    if { [llength $near] == 0 } {
+      $inst setLocation $cx $cy
+      utl::info FLW 1066 [format "%s moved to its %d loads beyond an SRAM, at (%.1f, %.1f) um" \
+        [$inst getName] [llength $far] [expr { $cx / 1000.0 }] [expr { $cy / 1000.0 }]]
+      incr far_moved
+    } else {
+      while { [$block findInst "rmr_clkbuf_far_$far_index"] != "NULL" } {
+        incr far_index
+      }
+      set copy [odb::dbInst_create $block [$inst getMaster] "rmr_clkbuf_far_$far_index"]
+      $copy setLocation $cx $cy
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block "rmr_clknet_far_$far_index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      utl::info FLW 1067 [format "%s: %d of its %d loads beyond an SRAM take a copy of it, at (%.1f, %.1f) um" \
+        [$inst getName] [llength $far] [expr { [llength $far] + [llength $near] }] [expr { $cx / 1000.0 }] [expr { $cy / 1000.0 }]]
+      incr far_copied
+    }
+    incr changes
+  }
+  if { $changes == 0 } {
+    break
+  }
+}
+detailed_placement
+utl::info FLW 1068 "clock buffers beyond an SRAM: $far_moved moved, $far_copied copied"
+
 # clock gates across the column
 # The tree builder clusters clock gates with the sinks nearest in a straight
 # line, and so fed the skid's fourth entry and the merge's line gate from a
@@ -238,7 +364,68 @@ detailed_placement
 
 set ::clock_tree_built 1
 read_sdc $::env(RMR_SDC)
-estimate_parasitics -placement
+# Parasitics for the steps below
+# The tree builder and the placement estimate draw each clock net as a
+# Steiner tree through the SRAMs, which block M2 to M4 (M5 runs north-south
+# only), so a net whose driver and load stand on either side of the header
+# store column is routed round one end of it. On slice run 28 the net into
+# the skid's and in-flight line's gate leaf (clkbuf_leaf_7_clk, fed from
+# east of the column) read 186.7 ps at the leaf's input on placement
+# parasitics and 247.3 ps routed (input slew 47.9 against 107.7 ps), so the
+# delay chains sized on the estimate left those four gates' registers 35 to
+# 46 ps after the ungated mean at sign-off (port skew 66.2 ps), where the
+# estimate had them within 5 ps. With RMR_CTS_GLOBAL_ROUTE set (the slice's
+# configuration), the steps from here on time the tree on global-route
+# parasitics: the design is routed globally once, each edit is routed again
+# incrementally, and timing repair runs on the same parasitics.
+set ::rmr_cts_grt [expr { [info exists ::env(RMR_CTS_GLOBAL_ROUTE)] && $::env(RMR_CTS_GLOBAL_ROUTE) }]
+proc rmr_clock_parasitics_start { } {
+  if { !$::rmr_cts_grt } {
+    estimate_parasitics -placement
+    return
+  }
+  # the platform's settings (its fastroute.tcl), from names that the tree
+  # step keeps
+  set_global_routing_layer_adjustment $::env(RMR_SIGNAL_LAYERS) 0.25
+  set_routing_layers -clock $::env(RMR_CLOCK_LAYERS) -signal $::env(RMR_SIGNAL_LAYERS)
+  global_route -allow_congestion -congestion_iterations 30
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+# after edits: the changed nets routed again and every net estimated
+proc rmr_clock_parasitics { } {
+  if { !$::rmr_cts_grt } {
+    estimate_parasitics -placement
+    return
+  }
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+# the last edit before timing repair, which updates its own routes
+proc rmr_clock_parasitics_end { } {
+  if { !$::rmr_cts_grt } {
+    estimate_parasitics -placement
+    return
+  }
+  global_route -end_incremental -allow_congestion
+  global_route -allow_congestion -congestion_iterations 30
+  # A placement estimate first empties the estimator's list of edited nets,
+  # which repair_timing otherwise reads as an inconsistent state (EST-0104).
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+# legalization after repair, with the moved cells' nets routed again
+proc rmr_clock_parasitics_place { } {
+  if { !$::rmr_cts_grt } {
+    detailed_placement
+    return
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+}
+rmr_clock_parasitics_start
 foreach entry $sram_buffers {
   lassign $entry inst buffer root
   set name [$inst getName]
@@ -257,7 +444,7 @@ foreach entry $sram_buffers {
     set feed [[$above findITerm A] getNet]
     $input disconnect
     $input connect $feed
-    estimate_parasitics -placement
+    rmr_clock_parasitics
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
     if { abs($arrival - $target) < abs($best_arrival - $target) } {
       set best_feed $feed
@@ -267,7 +454,7 @@ foreach entry $sram_buffers {
   if { [$input getNet] != $best_feed } {
     $input disconnect
     $input connect $best_feed
-    estimate_parasitics -placement
+    rmr_clock_parasitics
   }
   utl::info FLW 943 [format "%s clock %.1f ps, its registers %.1f ps, lead %.1f ps, from %s" \
     $name $best_arrival [expr { $target + $sram_lead }] [expr { $target + $sram_lead - $best_arrival }] [$best_feed getName]]
@@ -386,7 +573,7 @@ foreach gate $gates {
   dict set chains [$gate getName] [list $gate $feed $buffers $early $before]
 }
 detailed_placement
-estimate_parasitics -placement
+rmr_clock_parasitics
 set ungated_mean [rmr_mean_arrival $ungated]
 dict for {name chain} $chains {
   lassign $chain gate feed buffers early before
@@ -400,7 +587,7 @@ dict for {name chain} $chains {
   dict set chains $name [list $gate $feed $buffers $early $before]
 }
 detailed_placement
-estimate_parasitics -placement
+rmr_clock_parasitics
 set ungated_mean [rmr_mean_arrival $ungated]
 dict for {name chain} $chains {
   lassign $chain gate feed buffers early before
@@ -411,84 +598,177 @@ dict for {name chain} $chains {
 utl::info FLW 1056 [format "clock gates: %d of %d delayed, ungated registers' mean %.1f ps" \
   [dict size $chains] [llength $gates] $ungated_mean]
 
-# Late leaves of the register tree
+# Late subtrees of the register tree
 # With the gates aligned, the skid's ungated head entry still arrived about
 # 30 ps after the ungated mean on slice run 27's tree, and hold repair took
-# 2,425 buffers, 91 of the first 140 endpoints on that entry. A leaf buffer
+# 2,425 buffers, 91 of the first 140 endpoints on that entry. The clock
+# enters the slice at the middle of its east edge, and every register west of
+# the header store column is clocked round one of its ends: on the global
+# routes of slice run 29's tree the 26 leaves there arrived 55 to 59 ps after
+# the ungated mean, which feeding each leaf from one level up brought only to
+# 40 to 47 ps. The step therefore works top down, in rounds: a clock buffer
 # whose registers' mean arrives more than RMR_LEAF_LATE_TOLERANCE ps (15)
-# after the ungated mean is fed from its parent buffer's input, as the ECO's
-# late subtrees are (flow/eco.tcl), where that brings its mean closer to the
-# ungated mean by at least 5 ps; delay buffers are never skipped. On slice
-# run 27's tree that moved 12 leaves from about 17 ps after the mean to
-# about 11 ps before it; the skid's head entry's leaves, 30 to 39 ps late on
-# their long leaf wires, gained 0 to 4 ps and stay.
-proc rmr_leaf_pins { leaf } {
+# after the ungated mean, and whose earliest register would stay within that
+# tolerance of it, is fed from its parent buffer's input, the highest such
+# buffer of each branch first; after each round the tree is timed again, and
+# a move that brought its registers' mean less than 5 ps closer to the
+# ungated mean is taken back. Delay buffers are never skipped.
+proc rmr_subtree_pins { inst } {
   set pins {}
-  foreach iterm [[rmr_output_net $leaf] getITerms] {
-    if { ![$iterm isOutputSignal] && [rmr_is_sink $iterm] && ![[[$iterm getInst] getMaster] isBlock] } {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set nets [list [rmr_output_net $inst]]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set sink [$iterm getInst]
+      if { [rmr_is_buffer $sink] } {
+        lappend nets [rmr_output_net $sink]
+      } elseif { [string match ICG* [[$sink getMaster] getName]] } {
+        lappend nets [[$sink findITerm GCLK] getNet]
+      } elseif { [rmr_is_sink $iterm] && ![[$sink getMaster] isBlock] } {
+        lappend pins "[$sink getName]/[[$iterm getMTerm] getName]"
+      }
     }
   }
   return $pins
 }
-set leaf_tolerance [expr { [info exists ::env(RMR_LEAF_LATE_TOLERANCE)] ? $::env(RMR_LEAF_LATE_TOLERANCE) : 15.0 }]
-set late_leaves {}
-foreach inst [$block getInsts] {
-  if { ![rmr_is_buffer $inst] || [regexp {^(delaybuf_|rmr_clk_delay_)} [$inst getName]] } {
-    continue
+proc rmr_pins_range { pins } {
+  set sum 0.0
+  set low 1e9
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set sum [expr { $sum + $arrival }]
+    set low [expr { min($low, $arrival) }]
+  }
+  return [list [expr { $sum / max([llength $pins], 1) }] $low]
+}
+proc rmr_is_tree_buffer { inst } {
+  if { $inst == "NULL" || ![rmr_is_buffer $inst] || [regexp {^(delaybuf_|rmr_clk_delay_)} [$inst getName]] } {
+    return 0
   }
   set out [rmr_output_net $inst]
-  if { $out == "NULL" || [$out getSigType] ne "CLOCK" } {
-    continue
-  }
-  set pins [rmr_leaf_pins $inst]
-  if { [llength $pins] == 0 || [dict exists $gated [lindex $pins 0]] } {
-    continue
-  }
-  set late [expr { [rmr_mean_arrival $pins] - $ungated_mean }]
-  if { $late <= $leaf_tolerance } {
-    continue
-  }
-  set feed [[$inst findITerm A] getNet]
-  set parent [rmr_driver $feed]
-  if { $parent == "NULL" || ![rmr_is_buffer $parent] || [regexp {^(delaybuf_|rmr_clk_delay_)} [$parent getName]] } {
-    continue
-  }
-  lappend late_leaves [list $inst $feed [[$parent findITerm A] getNet] $late $pins]
+  return [expr { $out != "NULL" && [$out getSigType] eq "CLOCK" }]
 }
-foreach leaf $late_leaves {
-  lassign $leaf inst feed above late pins
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect $above
+set leaf_tolerance [expr { [info exists ::env(RMR_LEAF_LATE_TOLERANCE)] ? $::env(RMR_LEAF_LATE_TOLERANCE) : 15.0 }]
+# roots: clock nets that no tree buffer drives
+set roots {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && ![rmr_is_tree_buffer [rmr_driver $net]] } {
+    lappend roots $net
+  }
 }
-estimate_parasitics -placement
 set moved 0
-foreach leaf $late_leaves {
-  lassign $leaf inst feed above late pins
-  set now [expr { [rmr_mean_arrival $pins] - $ungated_mean }]
-  if { abs($now) > abs($late) - 5.0 } {
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $feed
-    set now $late
-  } else {
-    incr moved
+set taken_back 0
+for { set round 1 } { $round <= 4 } { incr round } {
+  set ungated_mean [rmr_mean_arrival $ungated]
+  set moves {}
+  set queue $roots
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set parent [rmr_driver $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        lappend queue [[$inst findITerm GCLK] getNet]
+        continue
+      }
+      if { ![rmr_is_buffer $inst] } {
+        continue
+      }
+      set out [rmr_output_net $inst]
+      if { $out == "NULL" } {
+        continue
+      }
+      if { ![rmr_is_tree_buffer $inst] || ![rmr_is_tree_buffer $parent] } {
+        lappend queue $out
+        continue
+      }
+      set pins [rmr_subtree_pins $inst]
+      if { [llength $pins] == 0 } {
+        continue
+      }
+      lassign [rmr_pins_range $pins] mean low
+      set late [expr { $mean - $ungated_mean }]
+      set shift [expr { [get_property [get_pins "[$parent getName]/Y"] arrival_max_rise]
+                        - [get_property [get_pins "[$parent getName]/A"] arrival_max_rise] }]
+      if { $late > $leaf_tolerance && $low - $shift > $ungated_mean - $leaf_tolerance } {
+        lappend moves [list $inst $net [[$parent findITerm A] getNet] $late $pins]
+      } else {
+        lappend queue $out
+      }
+    }
   }
-  utl::info FLW 1057 [format "%s: %d registers %.1f ps after the ungated mean, now %.1f ps" \
-    [$inst getName] [llength $pins] $late $now]
+  if { [llength $moves] == 0 } {
+    break
+  }
+  foreach move $moves {
+    lassign $move inst feed above late pins
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $above
+  }
+  rmr_clock_parasitics
+  set back 0
+  foreach move $moves {
+    lassign $move inst feed above late pins
+    set now [expr { [lindex [rmr_pins_range $pins] 0] - $ungated_mean }]
+    if { abs($now) > abs($late) - 5.0 } {
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $feed
+      incr back
+      utl::info FLW 1057 [format "round %d: %s, %d registers %.1f ps after the ungated mean, %.1f ps from one level up: taken back" \
+        $round [$inst getName] [llength $pins] $late $now]
+    } else {
+      incr moved
+      utl::info FLW 1057 [format "round %d: %s, %d registers %.1f ps after the ungated mean, now %.1f ps" \
+        $round [$inst getName] [llength $pins] $late $now]
+    }
+  }
+  incr taken_back $back
+  if { $back > 0 } {
+    rmr_clock_parasitics
+  }
+  if { $back == [llength $moves] } {
+    break
+  }
 }
-estimate_parasitics -placement
-utl::info FLW 1058 "late leaves: $moved of [llength $late_leaves] fed from one level up"
+utl::info FLW 1058 "late subtrees: $moved fed from one level up, $taken_back taken back"
 
 # constraints again, with port budgets against the built tree
 read_sdc $::env(RMR_SDC)
-estimate_parasitics -placement
+rmr_clock_parasitics_end
 report_clock_skew
 # Shift paths between branches of the tree need hold buffers beyond the
 # default cap of a fifth of the cells.
-repair_timing_helper -max_buffer_percent 35
-detailed_placement
+# On global-route parasitics, repair_timing stopped with EST-0104
+# (inconsistent parasitics state) after the tree steps' incremental routes;
+# the design is therefore routed globally afresh for it, and where it stops
+# all the same the repair runs on placement parasitics, as the flow's own
+# tree step does.
+if { [catch { repair_timing_helper -max_buffer_percent 35 } message] } {
+  if { !$::rmr_cts_grt || ![regexp {EST-0104} $message] } {
+    error $message
+  }
+  utl::warn FLW 1069 "repair after the tree on global-route parasitics stopped ($message); it runs on placement parasitics"
+  set ::rmr_cts_grt 0
+  estimate_parasitics -placement
+  repair_timing_helper -max_buffer_percent 35
+}
+rmr_clock_parasitics_place
 global_connect
-estimate_parasitics -placement
+rmr_clock_parasitics_end
 report_tns
 report_wns
 report_worst_slack -min
