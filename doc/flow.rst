@@ -404,10 +404,12 @@ follow from it (``RMR_CTS_GLOBAL_ROUTE = 1``):
   fourth-level buffers just east of the column with all their leaves west of
   it; the step moved 2 buffers and copied 13.
 - The SRAM, gate and late-leaf steps time the tree on global-route
-  parasitics: the design is routed globally once, each edit is routed again
-  incrementally, and the repair after the tree runs on the same parasitics.
-  On those parasitics none of the 30 gates arrives early, so no delay chain
-  goes in.
+  parasitics: the design is routed globally once, and each edit is routed
+  again incrementally. On those parasitics none of the 30 gates arrives
+  early, so no delay chain goes in. The repair after the tree stays on
+  placement parasitics: on global-route parasitics (slice run 30) its hold
+  repair had not converged after 35 minutes, its worst endpoint unchanged,
+  where on placement parasitics it took 37 seconds (slice run 29).
 - The late-leaf step works top down, in rounds: a clock buffer whose
   registers arrive more than 15 ps after the ungated mean, and whose
   earliest register stays within 15 ps of it from one level up, is fed from

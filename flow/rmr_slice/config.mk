@@ -45,9 +45,14 @@ export RMR_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # routing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rmr_slice/final_pre.tcl
 
-# ECO (flow/eco.tcl): a clock subtree whose registers all arrive after the
-# mean, the latest more than this many ps after it, is fed from one level up
-export RMR_ECO_LATE_SUBTREE = 36
+# ECO (flow/eco.tcl): with RMR_ECO_LATE_SUBTREE set, a clock subtree whose
+# registers all arrive after the mean, the latest more than that many ps
+# after it, is fed from one level up. The step is off: since the tree step
+# times the tree on global routes, slice run 29's routed tree passes the port
+# skew limit before the ECO, and the step still moved a subtree 19 to 37 ps
+# late, after which the repair found hold misses on 1,800 endpoints (-51.5
+# ps) and put in 1,209 hold buffers.
+export RMR_ECO_LATE_SUBTREE =
 # A scan chain whose last flop arrives more than this many ps after the mean
 # takes a flop near the mean as its end (flow/eco.tcl)
 export RMR_ECO_CHAIN_END = 30

@@ -376,8 +376,8 @@ read_sdc $::env(RMR_SDC)
 # 46 ps after the ungated mean at sign-off (port skew 66.2 ps), where the
 # estimate had them within 5 ps. With RMR_CTS_GLOBAL_ROUTE set (the slice's
 # configuration), the steps from here on time the tree on global-route
-# parasitics: the design is routed globally once, each edit is routed again
-# incrementally, and timing repair runs on the same parasitics.
+# parasitics: the design is routed globally once, and each edit is routed
+# again incrementally.
 set ::rmr_cts_grt [expr { [info exists ::env(RMR_CTS_GLOBAL_ROUTE)] && $::env(RMR_CTS_GLOBAL_ROUTE) }]
 proc rmr_clock_parasitics_start { } {
   if { !$::rmr_cts_grt } {
@@ -402,28 +402,19 @@ proc rmr_clock_parasitics { } {
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
-# the last edit before timing repair, which updates its own routes
+# The repair after the tree runs on placement parasitics, as the flow's own
+# tree step does; the global-route stage repairs again on its routes. On
+# global-route parasitics (slice run 30) the hold repair after the tree had
+# not converged after 35 minutes (1,070 iterations, TNS from -11.0 to -6.8
+# ns, its worst endpoint unchanged), where on placement parasitics it took
+# 37 seconds (slice run 29). Before it, repair_timing stopped with EST-0104
+# (inconsistent parasitics state) on the edits of the steps above until a
+# placement estimate had followed them.
 proc rmr_clock_parasitics_end { } {
-  if { !$::rmr_cts_grt } {
-    estimate_parasitics -placement
-    return
+  if { $::rmr_cts_grt } {
+    global_route -end_incremental -allow_congestion
   }
-  global_route -end_incremental -allow_congestion
-  global_route -allow_congestion -congestion_iterations 30
-  # A placement estimate first empties the estimator's list of edited nets,
-  # which repair_timing otherwise reads as an inconsistent state (EST-0104).
   estimate_parasitics -placement
-  estimate_parasitics -global_routing
-}
-# legalization after repair, with the moved cells' nets routed again
-proc rmr_clock_parasitics_place { } {
-  if { !$::rmr_cts_grt } {
-    detailed_placement
-    return
-  }
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -allow_congestion
 }
 rmr_clock_parasitics_start
 foreach entry $sram_buffers {
@@ -752,23 +743,10 @@ rmr_clock_parasitics_end
 report_clock_skew
 # Shift paths between branches of the tree need hold buffers beyond the
 # default cap of a fifth of the cells.
-# On global-route parasitics, repair_timing stopped with EST-0104
-# (inconsistent parasitics state) after the tree steps' incremental routes;
-# the design is therefore routed globally afresh for it, and where it stops
-# all the same the repair runs on placement parasitics, as the flow's own
-# tree step does.
-if { [catch { repair_timing_helper -max_buffer_percent 35 } message] } {
-  if { !$::rmr_cts_grt || ![regexp {EST-0104} $message] } {
-    error $message
-  }
-  utl::warn FLW 1069 "repair after the tree on global-route parasitics stopped ($message); it runs on placement parasitics"
-  set ::rmr_cts_grt 0
-  estimate_parasitics -placement
-  repair_timing_helper -max_buffer_percent 35
-}
-rmr_clock_parasitics_place
+repair_timing_helper -max_buffer_percent 35
+detailed_placement
 global_connect
-rmr_clock_parasitics_end
+estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
