@@ -645,7 +645,15 @@ below.
   every cell within 3 um of a marker are routed again with the marked nets
   (``RMR_ECO_ROUTE_HALO``): on slice run 28's first pass, routing only the
   marked nets again took the markers at the header store's north corners
-  from 13 to 25.
+  from 13 to 25. On the slice each attempt runs in a session of its own
+  (``RMR_ECO_ROUTE_SESSIONS`` = 1, ``flow/eco_route.tcl``), from the
+  database and guides that the pass wrote: a second detailed route in one
+  session starts from the router's own state of the first, not from the
+  database. On slice run 29's first ECO pass the first attempt stopped
+  with ``DRT-1231`` after its first iteration, and the second and third
+  ended on the same 302 markers at the same places, although the third had
+  removed the wires of 13,827 nets round them; the second pass, a new
+  session, routed them from 465 markers to 0.
 
 The result goes through the flow's final report and GDS steps as the
 ``eco`` variant, which the slice's views, sign-off and hand-off then take

@@ -925,11 +925,21 @@ if { ![info exists ::env(RMR_ECO_KEEP_WIRES)] || !$::env(RMR_ECO_KEEP_WIRES) } {
     rmr_eco_destroy_wire $net
   }
 }
-rmr_eco_detailed_route $eco_dir
+# With RMR_ECO_ROUTE_SESSIONS set (the slice's configuration), the detailed
+# route runs in sessions of its own (flow/eco_route.tcl, make slice-eco),
+# one attempt each, from the database and guides written here.
+if { [info exists ::env(RMR_ECO_ROUTE_SESSIONS)] && $::env(RMR_ECO_ROUTE_SESSIONS) } {
+  file delete $eco_dir/eco_route.status $eco_dir/eco_access_tried.txt
+  write_db $eco_dir/eco_route_in.odb
+  write_sdc $eco_dir/6_1_fill.sdc
+  utl::info FLW 1071 "ECO: edits written for the route sessions ($eco_dir/eco_route_in.odb)"
+} else {
+  rmr_eco_detailed_route $eco_dir
 
-# filler cells, supplies, result
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $eco_dir/6_1_fill.odb
-write_sdc $eco_dir/6_1_fill.sdc
+  # filler cells, supplies, result
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $eco_dir/6_1_fill.odb
+  write_sdc $eco_dir/6_1_fill.sdc
+}

@@ -202,6 +202,91 @@ proc rmr_eco_detailed_route { eco_dir } {
   utl::warn FLW 978 "ECO: markers left after $attempts route attempts (eco_route_drc.rpt)"
 }
 
+# One detailed route attempt of an ECO, in a session of its own
+# (flow/eco_route.tcl, RMR_ECO_ROUTE_SESSIONS). After a detailed route in a
+# session has stopped with DRT-1231, or has left markers, a second call in
+# the same session starts from the router's own state of the first rather
+# than from the database: on slice run 29's first ECO pass the second and
+# third attempts ended on the same 302 markers, at the same places, that the
+# interrupted first attempt had left after its first iteration, though the
+# third had removed the wires of 13,827 nets round them; routed in a new
+# session, the second pass cleared them (465 markers to 0). Returns done
+# when the attempt leaves no marker or is the last, and again when a further
+# session is to route; the database then holds this attempt's wires without
+# those of the nets to be routed again.
+proc rmr_eco_route_attempt { eco_dir attempt } {
+  set block [ord::get_db_block]
+  set attempts [expr { [info exists ::env(RMR_ECO_ROUTE_ATTEMPTS)] ? $::env(RMR_ECO_ROUTE_ATTEMPTS) : 4 }]
+  set end_iter [expr { [info exists ::env(RMR_ECO_ROUTE_END_ITER)] ? $::env(RMR_ECO_ROUTE_END_ITER) : 64 }]
+  set report $eco_dir/eco_route_drc_$attempt.rpt
+  file delete $report
+  set log $eco_dir/eco_route_$attempt.log
+  utl::teeFileBegin $log
+  set failed [catch { detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1 } message]
+  utl::teeFileEnd
+  if { $failed } {
+    if { ![regexp {DRT-1231} $message] } {
+      error $message
+    }
+    if { $attempt >= $attempts } {
+      utl::error FLW 979 "ECO: the last of $attempts route attempts stopped: $message"
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if { ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name] } {
+      utl::error FLW 972 "ECO: cannot read the pin of DRT-1231 from $log"
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL" } {
+      utl::error FLW 973 "ECO: no net on $inst_name/$pin_name, named by the router: $message"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    # pins already given room by an earlier session
+    set tried_file $eco_dir/eco_access_tried.txt
+    set tried {}
+    if { [file exists $tried_file] } {
+      set stream [open $tried_file]
+      set tried [split [string trim [read $stream]] "\n"]
+      close $stream
+    }
+    set key "$inst_name/$pin_name"
+    if { [llength [$net getITerms]] > 40 && $key ni $tried } {
+      set stream [open $tried_file a]
+      puts $stream $key
+      close $stream
+      set count [rmr_eco_rip_around $inst 2.0 40]
+      utl::warn FLW 1070 "ECO: route attempt $attempt stopped on $key without access; $count small nets within 2 um of it lose their wires, [$net getName] ([llength [$net getITerms]] pins) keeps its own"
+    } else {
+      rmr_eco_destroy_wire $net
+      utl::warn FLW 974 "ECO: route attempt $attempt stopped on $key without access; [$net getName] loses its wires"
+    }
+    return again
+  }
+  if { ![file exists $report] } {
+    utl::error FLW 975 "ECO: the router wrote no marker report $report"
+  }
+  file copy -force $report $eco_dir/eco_route_drc.rpt
+  set count [rmr_eco_marker_count $report]
+  utl::info FLW 976 "ECO: route attempt $attempt left $count markers"
+  if { $count == 0 } {
+    return done
+  }
+  if { $attempt >= $attempts } {
+    utl::warn FLW 978 "ECO: markers left after $attempts route attempts (eco_route_drc.rpt)"
+    return done
+  }
+  foreach net [rmr_eco_marked_nets $report] {
+    rmr_eco_destroy_wire $net
+    utl::info FLW 977 "ECO: [$net getName] routed again after a marker"
+  }
+  rmr_eco_rip_halo $report
+  return again
+}
+
 # A copy of a SPEF file without the nets named in the dict 'skip' (names
 # compared without backslashes). The nets that an ECO edits keep the global
 # route's estimates, and every other net its extracted parasitics.

@@ -151,6 +151,16 @@ top-final: top-route
 # the changed nets (RMR_ECO_KEEP_WIRES, the slice's configuration).
 SLICE_ECO = $(FLOW_BUILD)/rmr_slice/results/asap7/rmr_slice/eco
 SLICE_ECO_FIRST = $(FLOW_BUILD)/rmr_slice/results/asap7/rmr_slice/eco_first
+# The detailed route of each pass runs one attempt a session
+# (flow/eco_route.tcl), until an attempt says done; the slice's
+# configuration bounds the attempts (RMR_ECO_ROUTE_ATTEMPTS, at most 6 here).
+# $(1): the pass's results, $(2): its log name
+slice_eco_route = for attempt in 1 2 3 4 5 6; do \
+	  $(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RMR_ECO_RESULTS=$(1) RMR_ECO_ATTEMPT=$$attempt RUN_LOG_NAME_STEM=$(2)_route_$$attempt || exit 1; \
+	  if [ "$$(cat $(1)/eco_route.status)" = done ]; then break; fi; \
+	done; test "$$(cat $(1)/eco_route.status)" = done
+
 .PHONY: slice-eco
 slice-eco: slice-final
 	mkdir -p $(SLICE_ECO_FIRST) $(SLICE_ECO)
@@ -158,6 +168,7 @@ slice-eco: slice-final
 	  RMR_ODB=$(call results,rmr_slice)/6_final.odb RMR_SPEF=$(call results,rmr_slice)/6_final.spef \
 	  RMR_ECO_RESULTS=$(SLICE_ECO_FIRST) \
 	  RMR_SCAN_PLAN=$(call results,rmr_slice)/scan_chains.txt RUN_LOG_NAME_STEM=eco_first
+	$(call slice_eco_route,$(SLICE_ECO_FIRST),eco_first)
 	$(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 	  RMR_ODB=$(SLICE_ECO_FIRST)/6_1_fill.odb RMR_SPEF_OUT=$(SLICE_ECO_FIRST)/6_1_fill.spef \
 	  RUN_LOG_NAME_STEM=eco_first_extract
@@ -165,6 +176,7 @@ slice-eco: slice-final
 	  RMR_ODB=$(SLICE_ECO_FIRST)/6_1_fill.odb RMR_SPEF=$(SLICE_ECO_FIRST)/6_1_fill.spef \
 	  RMR_ECO_RESULTS=$(SLICE_ECO) \
 	  RMR_SCAN_PLAN=$(SLICE_ECO_FIRST)/scan_chains.txt RUN_LOG_NAME_STEM=eco
+	$(call slice_eco_route,$(SLICE_ECO),eco)
 	cp $(SLICE_ECO)/6_1_fill.sdc $(SLICE_ECO)/6_final.sdc
 	cp $(call results,rmr_slice)/1_2_yosys.v $(SLICE_ECO)/
 	$(call orfs,rmr_slice) FLOW_VARIANT=eco do-6_report do-gds

@@ -72,6 +72,8 @@ export RMR_ECO_ROUTE_ATTEMPTS = 3
 # A further attempt also routes again the nets of every cell within this
 # many um of a marker (flow/eco_droute.tcl)
 export RMR_ECO_ROUTE_HALO = 3
+# Each attempt routes in a session of its own (flow/eco_route.tcl)
+export RMR_ECO_ROUTE_SESSIONS = 1
 # The ECO's detailed route keeps every wire but the changed nets'
 # (flow/eco.tcl): on slice run 25 a route of every net afresh stood at 4
 # markers where the base route had ended clean
