@@ -645,15 +645,19 @@ below.
   every cell within 3 um of a marker are routed again with the marked nets
   (``RMR_ECO_ROUTE_HALO``): on slice run 28's first pass, routing only the
   marked nets again took the markers at the header store's north corners
-  from 13 to 25. On the slice each attempt runs in a session of its own
-  (``RMR_ECO_ROUTE_SESSIONS`` = 1, ``flow/eco_route.tcl``), from the
-  database and guides that the pass wrote: a second detailed route in one
-  session starts from the router's own state of the first, not from the
-  database. On slice run 29's first ECO pass the first attempt stopped
-  with ``DRT-1231`` after its first iteration, and the second and third
-  ended on the same 302 markers at the same places, although the third had
-  removed the wires of 13,827 nets round them; the second pass, a new
-  session, routed them from 465 markers to 0.
+  from 13 to 25. A second detailed route in one session starts from the
+  router's own state of the first, not from the database: on slice run
+  29's first ECO pass the first attempt stopped with ``DRT-1231`` after its
+  first iteration, and the second and third ended on the same 302 markers
+  at the same places, although the third had removed the wires of 13,827
+  nets round them; the second pass, a new session, routed them from 465
+  markers to 0, and that result passes sign-off. With
+  ``RMR_ECO_ROUTE_SESSIONS`` = 1 each attempt runs in a session of its own
+  (``flow/eco_route.tcl``, from the database and guides that the pass
+  wrote). On run 29 (run 29b) that routed the first pass to 0 markers in
+  two sessions, but the second pass then stopped in ``repair_design``
+  (``RSZ-0074`` on 50 nets whose global routes reach only some of their
+  pins), so the slice keeps it off until that is understood.
 
 The result goes through the flow's final report and GDS steps as the
 ``eco`` variant, which the slice's views, sign-off and hand-off then take

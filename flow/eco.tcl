@@ -925,11 +925,11 @@ if { ![info exists ::env(RMR_ECO_KEEP_WIRES)] || !$::env(RMR_ECO_KEEP_WIRES) } {
     rmr_eco_destroy_wire $net
   }
 }
-# With RMR_ECO_ROUTE_SESSIONS set (the slice's configuration), the detailed
+# With RMR_ECO_ROUTE_SESSIONS = 1 (off on the slice, flow/rmr_slice/config.mk), the detailed
 # route runs in sessions of its own (flow/eco_route.tcl, make slice-eco),
 # one attempt each, from the database and guides written here.
+file delete $eco_dir/eco_route.status $eco_dir/eco_access_tried.txt
 if { [info exists ::env(RMR_ECO_ROUTE_SESSIONS)] && $::env(RMR_ECO_ROUTE_SESSIONS) } {
-  file delete $eco_dir/eco_route.status $eco_dir/eco_access_tried.txt
   write_db $eco_dir/eco_route_in.odb
   write_sdc $eco_dir/6_1_fill.sdc
   utl::info FLW 1071 "ECO: edits written for the route sessions ($eco_dir/eco_route_in.odb)"
@@ -942,4 +942,8 @@ if { [info exists ::env(RMR_ECO_ROUTE_SESSIONS)] && $::env(RMR_ECO_ROUTE_SESSION
   check_placement
   write_db $eco_dir/6_1_fill.odb
   write_sdc $eco_dir/6_1_fill.sdc
+  # the route sessions of make slice-eco have nothing left to do
+  set stream [open $eco_dir/eco_route.status w]
+  puts $stream done
+  close $stream
 }

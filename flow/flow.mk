@@ -155,7 +155,9 @@ SLICE_ECO_FIRST = $(FLOW_BUILD)/rmr_slice/results/asap7/rmr_slice/eco_first
 # (flow/eco_route.tcl), until an attempt says done; the slice's
 # configuration bounds the attempts (RMR_ECO_ROUTE_ATTEMPTS, at most 6 here).
 # $(1): the pass's results, $(2): its log name
+# flow/eco.tcl says done itself where it routes in its own session.
 slice_eco_route = for attempt in 1 2 3 4 5 6; do \
+	  if [ "$$(cat $(1)/eco_route.status)" = done ]; then break; fi; \
 	  $(call orfs,rmr_slice) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	    RMR_ECO_RESULTS=$(1) RMR_ECO_ATTEMPT=$$attempt RUN_LOG_NAME_STEM=$(2)_route_$$attempt || exit 1; \
 	  if [ "$$(cat $(1)/eco_route.status)" = done ]; then break; fi; \

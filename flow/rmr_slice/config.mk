@@ -72,8 +72,13 @@ export RMR_ECO_ROUTE_ATTEMPTS = 3
 # A further attempt also routes again the nets of every cell within this
 # many um of a marker (flow/eco_droute.tcl)
 export RMR_ECO_ROUTE_HALO = 3
-# Each attempt routes in a session of its own (flow/eco_route.tcl)
-export RMR_ECO_ROUTE_SESSIONS = 1
+# With RMR_ECO_ROUTE_SESSIONS = 1 each attempt routes in a session of its own
+# (flow/eco_route.tcl). It is off: on slice run 29 (run 29b) its first pass
+# routed to 0 markers in two sessions, but the second pass then stopped in
+# repair_design (RSZ-0074 on 50 nets whose global routes reach only some of
+# their pins), while the attempts in one session, with the second pass as
+# the new session, gave the run that passes sign-off
+export RMR_ECO_ROUTE_SESSIONS = 0
 # The ECO's detailed route keeps every wire but the changed nets'
 # (flow/eco.tcl): on slice run 25 a route of every net afresh stood at 4
 # markers where the base route had ended clean
