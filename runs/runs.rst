@@ -494,6 +494,54 @@ estimate.
      - not read
      - not read
      - ``slice_26.rst`` (clocks and slew pass; V4 vias in the strips and M4 markers at the header store's pin edges)
+   * - slice 29
+     - ab5970e
+     - run 28's placement, tree timed on global routes (commits b03031d, b213c58), RTL to GDS, partial sign-off before any ECO
+     - -5.4
+     - -5.4
+     - +0.5 (FF)
+     - 0
+     - 0 (router and sign-off)
+     - not read
+     - 56% routed (report_design_area, 9,890 um2)
+     - not read
+     - ``slice_29.rst`` (clock spread 12.8 ps standard deviation, was 26.2; port skew passes; 80 slew pins)
+   * - slice 29 ECO
+     - ab5970e
+     - two ECO passes (commit b213c58; the second routed 465 markers to 0), GDS, full sign-off with ``--record``
+     - +37.4
+     - 0
+     - +8.2 (FF)
+     - not run
+     - 0 (router and sign-off)
+     - 4,621.5
+     - 56.6% routed
+     - not read
+     - ``slice_29.rst`` (SIGNOFF PASS)
+   * - slice 29b ECO
+     - ab5970e
+     - the same ECO with each route attempt in a session of its own (commit 15e14ad); first pass routed to 0 markers, second pass stopped in repair_design (RSZ-0074 on 50 nets)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 after the first pass (router)
+     - not read
+     - not read
+     - not read
+     - ``slice_29.rst``
+   * - slice 30
+     - ab5970e
+     - run 29's tree with the repair after it on global-route parasitics; stopped in that repair after 35 minutes
+     - not read
+     - not read
+     - -39.6 (FF, repair's own)
+     - not run
+     - not run
+     - not read
+     - not read
+     - not read
+     - ``slice_29.rst``
    * - top 1
      - 42deb61
      - placement
@@ -746,5 +794,17 @@ estimate.
      - not read
      - not read
      - ``top_17.rst`` (one setup endpoint and one slew pin; clocks pass)
+   * - top 18
+     - ab5970e
+     - RTL to GDS with commit b213c58 on slice run 29's views before its ECO, partial sign-off (no ECO)
+     - +10.4
+     - 0
+     - -3.0 (SS); -1.5 on run 29's views after its ECO
+     - not read
+     - 0 (router and sign-off)
+     - not read
+     - not read
+     - not read
+     - ``top_18.rst`` (6 slew pins; clocks pass)
 
 The top's utilization counts the four slices as macros.

@@ -223,3 +223,32 @@ pin slew) pass, no slew or capacitance pin, LVS, DRC and IR pass; power
 40.9 mW; cell area 4,621.5 um2. The scan shift test on its netlist passes
 (4 chains of 1,548 flops, 200 of 200 bits each). Design area 9,969 um2
 (report_design_area, 57%), so the utilization stays over its target.
+
+Slice run 29b: the same ECO with each route attempt in a session of its own
+----------------------------------------------------------------------------
+
+The ECO of commit 15e14ad (``RMR_ECO_ROUTE_SESSIONS = 1``,
+``flow/eco_route.tcl``) on run 29's routed database, 6 threads, made the
+same edits as the pass above (the same 388 hold buffers). Its first route
+session stopped with DRT-1231 on ``u_in/row_slot[15][1]/SI`` as before;
+the second session, from the database with that net's wires removed, went
+from 5,962 markers to 0 in about 12 minutes. Its second ECO pass then
+stopped in ``repair_design``: ``RSZ-0074`` (a net's global route reaches
+only some of its pins, "found route to 1 pins, expected 9") on 50 nets in
+the route expander, x 90 to 105 um, y 43 to 50 um, one after another, and
+the ECO gives up after 50 (``FLW-0991``). The guides that the database
+holds for those nets are the same in number and place as in run 29's first
+pass result, whose second pass had none of these stops; the cause is not
+found. The sessions are off again (commit 75a5788), so that ``make
+slice-eco`` is the flow of the run that passes sign-off.
+
+Sign-off of slice run 29 after its ECO, with the stale routing and record
+rows taken out of ``signoff/pending`` and ``--record`` (``signoff run
+signoff/rmr_slice.toml -j 6 --record``, 20:18 to 20:45 UTC)::
+
+   SIGNOFF PASS rmr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` again (setup +37.4 ps, hold +8.2 ps,
+power 40.9 mW, cell area 4,621.5 um2, 22,293 synthesized cells). The
+floorplan check on the same database with top run 18 passes 74 items and
+fails one, the utilization (56.6% against 52 +- 3).

@@ -1,0 +1,82 @@
+Top run 18: the top on slice run 29's views
+===========================================
+
+Top run 18 is the top built from RTL ab5970e with the committed constraints
+(commit b213c58's flow; the top's scripts as in top run 17) on the views of
+slice run 29 before its ECO (``flow/write_views.tcl`` from run 29's routed
+database, one session a corner), 6 threads, 17:41 to 20:08 UTC on
+2026-12-27. Detailed route took 89 minutes and ended with 0 markers.
+
+Partial sign-off (``signoff run signoff/rmr_top.toml -j 4 --only
+slack,clocks,electrical,parasitics,corners,routing``), once on the views it
+was built on and once on the views of slice run 29 after its ECO (the
+slice's signed-off state, only slack and electrical):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - On run 29's views before its ECO
+     - On run 29's views after its ECO
+   * - setup
+     - +10.4 ps
+     - pass
+   * - hold
+     - -3.0 ps at SS on 8 endpoints (``u_slice2/tbl_rdata[60]`` into
+       ``u_table_ctrl/g_rdata[2].rdata[60]``)
+     - -1.5 ps at SS on 3 endpoints (``u_slice2/tbl_rdata[51]`` into
+       ``u_table_ctrl/g_rdata[2].rdata[51]``)
+   * - slew
+     - 6 pins at SS, worst 444.0 ps (``hold8313/A``; also
+       ``u_table_ctrl/_3347_/Y``)
+     - 6 pins, worst 442.2 ps
+   * - clocks
+     - pass (16 of 16; port skew 22.4 ps, clock pin slew 44.0 ps)
+     - not run
+   * - routing
+     - 0 markers; the pending row for the top's routing fails as stale
+     - not run
+   * - parasitics, corners
+     - pass
+     - not run
+
+The hold misses are the slice's table read data into the top's table
+controller, within a few ps; the top's local ECO (``make top-eco``)
+repairs slew and capacitance only, so those endpoints need a hold repair
+of their own. Neither has run.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on slice run 29 after its ECO (its sign-off's
+netlist and parasitics) and top run 18 (its partial sign-off above), with
+the views top run 18 was built on for the comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flat setup / hold WNS (ps)
+     - Top on the slice's views (ps)
+     - Inside a slice, flat (ps)
+   * - func SS
+     - -3.9 (``u_slice3/u_merge/m_value[22]`` to ``scan_out[14]``) /
+       -23.5 (``u_slice2/u_tables/tbl_rdata[51]`` to
+       ``u_table_ctrl/g_rdata[2].rdata[51]``)
+     - +11.0 / -3.0
+     - +37.5 / +29.2
+   * - func FF
+     - +144.1 / -6.1
+     - +102.5 / +5.0
+     - +148.2 / +8.3
+   * - shift SS
+     - +664.9 / +29.9
+     - +664.9 / +37.1
+     - passes
+   * - shift FF
+     - +777.8 / -6.1
+     - +777.8 / +5.0
+     - passes
+
+At the table read data the slice's views read about 20 ps more
+optimistically than the flat netlists; the cause is not yet found.

@@ -20,37 +20,31 @@ before its ECO: the SRAMs in orange, the header store column's channels
 and the cell-free strips below its north corners in pink, the registers
 in green.
 
-**Status: not signed off.** Only SIGNOFF PASS is signed off, and neither
-level has it. Release 1.0 is the design as the `make signoff` run of
+**Status: not signed off.** Only SIGNOFF PASS is signed off. The slice
+has it on a development run (slice run 29, below); the top does not, and
+the block is not signed off until both levels and flat timing pass in one
+`make signoff` run. Release 1.0 is the design as the `make signoff` run of
 commit c32b227 left it (section Release 1.0). Main has moved on since, and
 its latest runs, which are development runs and not a `make signoff` run,
 stand as follows.
 
-- Slice, RTL ab5970e. Run 22e (`runs/slice_22e.rst`, floorplan of commit
-  5a77fe2) passes every sign-off check but routing: 4 M4 markers where
-  passing nets come off M5 tracks too close to the header store SRAMs'
-  edges (SIGNOFF FAIL, 27 passed). Slice run 25 (`runs/slice_25.rst`,
-  column 2.16 um lower, cell-free strips below its north corners) routed
-  with 0 markers, but its ECO's routes left 4 to 8 markers of that kind.
-  Slice run 28 (`runs/slice_26.rst`, commit 988edca: the rebudgeted port
-  constraints, a delay chain before each clock gate that the tree builder
-  left early, and V4 barred beside the header store's pin edges) took
-  2,407 hold buffers after the tree where run 27 took 3,719, routed with
-  one marker (a V4 of an SRAM pin's access in the strip, which commit
-  3b396a3 now leaves open), and before its ECO misses setup by 7.5 ps,
-  hold by 8.6 ps, port skew (66.2 ps) and 41 slew pins. After its first
-  ECO pass, which now keeps the routed wires, clocks and slew pass, setup
-  misses by 54.2 ps (the enable of a delayed skid clock gate), hold by
-  13.2 ps at FF, and routing by 12 markers at the header store's pin
-  edges (partial sign-off); the second pass was not run.
-  Utilization 56.3% against 52 +- 3.
-- Top, top run 16 (`runs/top_16.rst`, on slice run 22e's views): after its
-  local ECO (`make top-eco`, held route) setup +4.0 ps, hold +4.8 ps, no
-  slew pin, clocks pass; routing fails on 12 markers between rerouted and
-  held nets. Top run 17 (`runs/top_17.rst`, rebudgeted constraints, slice
-  run 22e's views) routes with 0 markers and before any ECO misses setup
-  by 6.0 ps on one endpoint and the slew limit on one pin; clocks pass.
-  Levels waits for the slice.
+- Slice, RTL ab5970e. Slice run 29 (`runs/slice_29.rst`, commits
+  b03031d and b213c58) passes sign-off: SIGNOFF PASS with `--record`
+  (the first for the slice), after its ECO's second pass, with setup
+  +37.4 ps at SS, hold +8.2 ps at FF, port skew 31.8 ps, clock pin slew
+  25.9 ps at TT, no slew pin, 0 routing and DRC markers, IR drop 0.80%.
+  Its tree step now times the clock on global routes and moves the clock
+  buffers that stood across the header store column from their loads:
+  the registers' clock spread at SS fell from 26.2 to 12.8 ps (standard
+  deviation), and port skew and hold passed before the ECO. The own
+  floorplan check still fails on utilization (56.6% against 52 +- 3).
+  The run is a development run, not a `make signoff` run.
+- Top, RTL ab5970e. Top run 18 (`runs/top_18.rst`, on slice run 29's
+  views before its ECO) routes with 0 markers; read on the views of slice
+  run 29 after its ECO it misses hold by 1.5 ps on 3 endpoints at SS (the
+  slice's table read data into the table controller) and the slew limit
+  on 6 pins (partial sign-off); setup +10.4 ps and clocks pass. Its ECO
+  has not run; `levels` waits for it.
 
 Every miss is listed below and in `signoff/pending`.
 
@@ -142,151 +136,88 @@ the development runs named.
 
 ## Targets and results
 
-The newest runs, slice run 28 before its ECO and top run 17 before its
-ECO, have partial sign-offs only (`runs/slice_26.rst`, `runs/top_17.rst`).
-Figures are from the latest fully signed-off runs of each level: slice run 22e (the second
-ECO pass on run 22d, scripts of commit 5a77fe2, RTL ab5970e) with a full
-sign-off, and top run 16 (commit be6d821 with the top's repair margins,
-RTL ab5970e, on slice run 22e's views) with a full sign-off before its
-ECO and a partial one (slack, clocks, electrical, parasitics, corners,
-routing) after its held-route ECO of commit e317178 (variant `ecoh4`).
-Slice run 25's figures are in `runs/slice_25.rst`. None is a `make
-signoff` run; the release run's figures are in the release section above
-and in `runs/release_1.rst`. Figures that rest on the SRAMs' typical-only
-timing view or on the slice's timing views are estimates.
+Slice figures are from slice run 29 after its two ECO passes (commit
+b213c58's scripts, RTL ab5970e), whose full sign-off with `--record`
+passes (`runs/slice_29.rst`). Top figures are from top run 16 (commit
+be6d821, on slice run 22e's views) with a full sign-off before its ECO and
+a partial one after its held-route ECO (variant `ecoh4`), the last top
+with a full sign-off; top run 18 (`runs/top_18.rst`, on slice run 29's
+views, no ECO) has a partial one. None is a `make signoff` run; the
+release run's figures are in the release section above and in
+`runs/release_1.rst`. Figures that rest on the SRAMs' typical-only timing
+view or on the slice's timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +42.1 ps; top +4.0 ps after its ECO (-21.6 ps on one endpoint before) | sign-off of slice 22e, top 16 and its ECO |
-| hold at SS and FF | >= 0 | slice +8.7 ps (FF); top +4.8 ps (FF), also after its ECO | sign-off of slice 22e, top 16 and its ECO |
-| clock pin slew at TT | <= 60 ps | slice 24.2 ps; top 43.8 ps | sign-off of slice 22e, top 16 and its ECO |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice 34.5 ps; top 35.6 ps after its ECO | sign-off of slice 22e, top 16's ECO |
-| slew at SS, TT, FF | <= 320 ps | slice none over; top none over after its ECO, worst 307.6 ps at SS (11 pins at SS before) | sign-off of slice 22e, top 16 and its ECO |
-| routing | 0 markers | slice 4 on M4 at SRAM edges (router 9) on 22e, 0 on slice run 25 before its ECO; top 12 after its ECO, between rerouted and held nets (0 before) | sign-off of slice 22e and 25, top 16 and its ECO |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +37.4 ps; top +4.0 ps after its ECO (run 16), +10.4 ps before any ECO (run 18) | sign-off of slice 29, top 16 and its ECO, top 18 |
+| hold at SS and FF | >= 0 | slice +8.2 ps (FF); top +4.8 ps (run 16), -1.5 ps at SS on 3 endpoints (run 18 on slice 29's views, no ECO) | sign-off of slice 29, top 16, top 18 |
+| clock pin slew at TT | <= 60 ps | slice 25.9 ps; top 43.8 ps (run 16), 44.0 ps (run 18) | sign-off of slice 29, top 16, top 18 |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 31.8 ps; top 35.6 ps after its ECO (run 16), 22.4 ps (run 18) | sign-off of slice 29, top 16's ECO, top 18 |
+| slew at SS, TT, FF | <= 320 ps | slice none over; top none over after its ECO (run 16), 6 pins at SS before any ECO (run 18, worst 442.2 ps) | sign-off of slice 29, top 16's ECO, top 18 |
+| routing | 0 markers | slice 0 (router and sign-off); top 0 on run 18 before its ECO, 12 after run 16's held-route ECO | sign-off of slice 29, top 16's ECO, top 18 |
 | replica rate | 1000 per mille | 1000 | bench workload in both sign-offs |
 | first replica | <= 11 cycles | 11 | bench workload in both sign-offs |
-| slice utilization | 52% | 56.8% routed | floorplan check on slice 22e |
-| slice die area | <= 18,200 um2 | 18,196 um2 | sign-off of slice 22e |
-| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on top 16 |
-| SLVT share of cells | <= 28% | slice 15.2% of 27,811 cells; top 6.3% of 13,177; block 14.2% of 124,421 | floorplan check on slice 22e and top 16 |
-| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | slice 22e, top 16 |
-| static IR drop | 1% slice, 2% top | slice 0.77% at 40.9 mW (22e); top 1.42% (VDD) and 1.52% (VSS) at 160.5 mW for the whole block (top 13). Top runs 15 and 16 counted the slices at 0 W in their sign-off, since `levels` found no passing run of the slice's own on its GDS, so their drop says nothing about the block | sign-off of slice 22e, top 13 |
-| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 22e, top 16 |
-| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 22e, top 16 |
-| sign-off | SIGNOFF PASS at both levels | slice FAIL on routing alone (27 passed) on 22e; slice run 25 before its ECO FAIL on hold -12.6 ps, port skew 72.0 ps and 57 slew pins, routing clean (24 passed); top OPEN before its ECO (26 passed; open: slack, electrical, levels, record); after its ECO slack, electrical and clocks pass and routing fails (partial run) | slice 22e and 25, top 16 and its ECO |
+| slice utilization | 52% | 56.6% routed | floorplan check on slice 29 with top 18 |
+| slice die area | <= 18,200 um2 | 18,196 um2 | sign-off of slice 29 |
+| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on slice 29 with top 18 |
+| SLVT share of cells | <= 28% | slice 15.7% of 27,293 cells | floorplan check on slice 29 with top 18 |
+| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | slice 29, top 16 |
+| static IR drop | 1% slice, 2% top | slice 0.80% at 40.9 mW (29); top 1.42% (VDD) and 1.52% (VSS) at 160.5 mW for the whole block (top 13). Top runs 15 and 16 counted the slices at 0 W in their sign-off, since `levels` found no passing run of the slice's own on its GDS, so their drop says nothing about the block | sign-off of slice 29, top 13 |
+| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 29, top 16 |
+| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 29, top 16 |
+| sign-off | SIGNOFF PASS at both levels | slice PASS (run 29 after its ECO, with `--record`); top OPEN before its ECO on run 16 (26 passed; open: slack, electrical, levels, record); top run 18 partial: slack (hold) and electrical fail, clocks and routing pass | slice 29, top 16 and 18 |
 
 ## Own checks
 
 | Check | Command | Last result |
 |---|---|---|
-| four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in `make ci` on commit 5eee67b, and in the release run) |
-| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, on run 22e's netlist and chain plan; top: passes, 16 chains through the slices and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`; top run 16 with slice run 22e's netlist and chain plan) |
-| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.8% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 14.2% of the block pass (slice run 22e with top run 16, 74 passed); slice run 25's global placement alone: 0 failed (its routed utilization is 56.8% as well) |
-| flat timing across both levels | `scripts/flat_timing.sh` | fails on slice run 28 with top run 17, both before their ECOs and the top balanced on slice run 22e's views: setup -66.4 ps at SS (`scan_out[6]`), hold -36.4 ps at SS and -24.1 ps at FF between the levels (`runs/slice_26.rst`). Before: fails: setup -41.6 ps at SS (`scan_in[5]` into `u_slice1`: the slew that the top delivers at the slice pin slows the hold buffers behind it beyond what the slice's view holds); the worst path inside the top +60.2 ps; hold -3.3 ps at SS inside the top (`scan_in[17]`) and -2.3 ps at SS from a slice into the top; FF and TT pass (slice run 22e with top run 16 after its ECO, `runs/top_16.rst`) |
-
-## Layout of the repository
-
-| Path | Contents |
-|---|---|
-| `rtl/` | SystemVerilog: `top/`, `slice/`, and `common/` (clock gate, synchronizers, SRAM wrappers) |
-| `tb/` | self-checking testbench (`rmr_tb`, twelve runs) and behavioural SRAM models |
-| `model/` | Python reference model, case generator, and the Murphi protocol models |
-| `tests/` | model tests, generated cases, and the four-state reset check |
-| `constraints/` | one SDC per level, with the mode (`func`, `shift`) as a variable |
-| `flow/` | OpenROAD-flow-scripts configurations and our floorplan, pin, grid and scan scripts |
-| `signoff/` | sign-off configurations, with the specification's limits |
-| `doc/` | specification, interface, design review, protocol models, flow |
-| `runs/` | run table, run records, layout picture |
-
-## Build and test
-
-Required tools: the `signoff` command (the project's sign-off, required for
-the test command and every sign-off claim), OpenROAD-flow-scripts with the
-ASAP7 platform, Yosys with its built-in slang front end, Verilator, Icarus
-Verilog, Python 3 with pytest, and rumur for `make model`.
-
-The test command is `make ci` (run by `.ci/run`). It runs the model tests,
-the four-state reset check, `signoff run --only
-lock,design,bench,coverage,mutants` at the top and `--only
-lock,design,bench,coverage` at the slice, the slice flow through global
-placement with its checks and `signoff run --early`, and the top's synthesis
-with `signoff run --early` on its netlist. It ends on a line `ci: N passed,
-N failed`.
-
-| Command | What it does |
-|---|---|
-| `make ci` | the landing checks above |
-| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the own checks; fails unless every level gives SIGNOFF PASS and every own check passes (hours) |
-| `make handoff` | each level's GDS, LEF, Liberty and SPEF per corner, netlist and each mode's SDC in `build/handoff/`, with a manifest (see `doc/integration.rst`) |
-| `make bench` | the testbench through `signoff` at the top |
-| `make model` | both Murphi models (outside CI, about 1.5 minutes) |
-| `make fourstate` | Icarus four-state reset check of the RTL |
-| `make slice-final`, `make top-final` | each level from RTL to GDS (`slice-place`, `-cts`, `-grt`, `-route` stop earlier) |
-| `make slice-eco`, `make top-eco` | the ECO stage on a level's routed database; the level's views, sign-off and hand-off take its result |
-| `make pin-plan` | `doc/pin_plan.rst` from both final databases |
-| `make slice-views`, `make top-views` | a level's LEF and one Liberty view per corner, each corner in its own session |
-
-`build/` holds every result; it may be a link to a cache folder. Every result
-is rebuilt from the committed files.
+| four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in the CI run of commit 567b745, and in the release run) |
+| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, on slice run 29's netlist and chain plan after its ECO; top: passes, 16 chains through the slices and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`; top run 16 with slice run 22e's netlist and chain plan) |
+| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.6% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 15.7% of the slice's cells pass (slice run 29 after its ECO with top run 18, 74 passed) |
+| flat timing across both levels | `scripts/flat_timing.sh` | fails on slice run 29 after its ECO with top run 18 (no ECO, built on the slice's views before its ECO): func SS setup -3.9 ps (`u_slice3/u_merge/m_value[22]` to `scan_out[14]`), hold -23.5 ps (`u_slice2` table read data into `u_table_ctrl`, where the top's own timing on the slice's views reads -3.0 ps); func FF hold -6.1 ps; shift SS passes (setup +664.9 ps, hold +29.9 ps), shift FF hold -6.1 ps; inside the slice the flat paths pass (`runs/top_18.rst`) |
 
 ## Open
 
-Nothing is signed off. Each failing sign-off item stands in
-`signoff/pending` with its figure and cause.
+The slice is signed off on a development run (slice run 29); the top is
+not, and no `make signoff` run has been made since release 1.0. Each
+failing or open item stands in `signoff/pending` with its figure and cause.
 
-- Slice routing: every marker of slice run 22e (4) and of slice run 25's
-  ECO routes (4 to 8) was an M4 spacing or end-of-line marker against a
-  header store SRAM's obstruction just outside its pin edge, where a net
-  comes off an M5 track too close to the edge. Slice run 28 bars V4 in a
-  0.2 um strip outside those edges and routed with one marker, a V4 of a
-  header store pin's own access cutting into the strip; the strips now
-  leave each pin open (commit 3b396a3, not yet routed). Run 28's first
-  ECO pass, with the routed wires kept, left 12 markers in sign-off: the
-  router put 7 V4 vias into the strips where it ran out of room near the
-  column's north corners, and M4 markers against the SRAMs came back
-  beside them. The strips do not remove the cause, the crowding
-  at those corners once the ECO adds its repair buffers.
-- Slice timing (run 28): before the ECO setup -7.5 ps, hold -8.6 ps at
-  FF, port skew 66.2 ps (the in-flight line's gate, delayed on placement
-  parasitics, arrives 66 ps late routed, since its clock runs round the
-  header store column) and 41 slew pins. The first ECO pass mended port
-  skew, clock slew and slew, and left setup -54.2 ps at the enable of a
-  delayed skid clock gate and hold -13.2 ps at FF in the skid's head
-  entry; the second pass, which repairs setup with a 40 ps margin, was not
-  run.
-- Slice utilization 56.3% (run 28's routed database before its ECO)
-  against 52 +- 3. The gate chains cut the hold buffers after the tree from
-  3,719 to 2,407; about 3,250 hold buffers (BUFx2), the clock tree of
-  BUFx24 and other repair buffers remain. The skid's head entry still
-  arrives 30 to 39 ps after the other registers on long leaf wires, and
-  its shift paths take most of the rest; the HB delay cells (barred by the
-  platform's `*xp*` pattern) and a tighter leaf clustering there are the
-  measures to try.
-- Top run 17 (rebudgeted constraints, on slice run 22e's views) routes
-  clean and misses setup by 6.0 ps on one endpoint and slew on one pin
-  before its ECO, which has not run; the top is to be built again on the
-  final slice's views.
-- Top routing after its ECO: 12 markers (corner spacing on M2 to M4,
-  end-of-line on M4), each between one of the 16 nets that the ECO
-  reroutes and a held net, since the detailed router does not check those
-  rules against the special wiring that holds the other nets. Rerouting
-  the 9 held nets in them gave 25, and keeping the nets around the
-  changed ones routable made the router too slow (a halo of 2 um: over 9
-  minutes into its first pass at 10 GB, stopped); the ECO's timing and
-  slew repair hold (setup
-  +4.0 ps, hold +4.8 ps, no slew pin). Before its ECO, top run 16 met
-  routing and missed setup by 21.6 ps and slew on 11 pins.
-- Flat timing on slice run 22e with top run 16 after its ECO fails (see
-  Own checks). The slice's budgets are rebudgeted from it (rst, release
-  lanes, pipe edge, scan ports) but not yet timed flat again. The scan
-  ports stay open: the top cannot give them less than 300 ps in the
-  functional mode (sign-off's SDC check), its wires took up to 257 ps, and
-  the slice's scan paths allow 440 ps; faster scan wires at the top or
-  chain ends nearer the spine edge are the fix to try. The main term of
-  the worst miss is the slew at a slice pin: the slice's view times its
-  inputs from a sharp edge, while the top delivers about 264 ps at
-  `u_slice1`'s `scan_in[1]`. The budget tables (`doc/budgets.rst`) still
-  show release 1.0's flat arrivals.
+- Slice utilization 56.6% (slice run 29 after its ECO) against 52 +- 3.
+  The gate delay chains (run 28), the tree timed on global routes (run 29)
+  and the ECO without clock edits (659 new or resized cells, against 1,303
+  on run 28) each moved it by under a point. What remains is the register
+  file (6,192 flops, 2,265 um2), 537 BUFx24 clock buffers (235 um2), 3,755
+  repair and port buffers (318 um2) and about 2,000 hold buffers (124
+  um2) in a die at its area limit; smaller leaf buffers are the next
+  measure to try.
+- Slice ECO: a detailed route attempt that follows another in the same
+  session starts from the router's state of the first (302 markers kept at
+  the same places, `runs/slice_29.rst`). Slice run 29 passes because its
+  second ECO pass, a new session, routed them away; with every attempt in
+  a session of its own (`RMR_ECO_ROUTE_SESSIONS = 1`, run 29b) the first
+  pass routed clean but the second stopped in `repair_design` on 50 nets
+  (`RSZ-0074`), whose cause is not found, so the option is off.
+- Top: top run 18 (on slice run 29's views before the slice's ECO) routes
+  clean; on the views after the slice's ECO it misses hold by 1.5 ps on 3
+  endpoints at SS (slice table read data into the table controller) and
+  slew on 6 pins. Its local ECO repairs slew only, so those endpoints need
+  a hold repair of their own; neither has run. The held-route ECO left 12
+  markers between rerouted and held nets on top run 16 (corner spacing on
+  M2 to M4, end-of-line on M4), since the detailed router does not check
+  those rules against the special wiring that holds the other nets.
+- `levels` at the top waits for a top built and signed off on the
+  signed-off slice, and `record` for a passing run of the top.
+- Flat timing (slice run 29 after its ECO with top run 18 before any ECO)
+  fails hold by 23.5 ps at SS from the slice's table read data into the
+  table controller, where the top's own timing on the slice's views reads
+  3.0 ps: the slice's views read that interface about 20 ps more
+  optimistically than the flat netlists with their parasitics, and the
+  cause (the views' clock to output or the slice's clock latency in them)
+  is not yet found. Setup misses by 3.9 ps at `scan_out[14]`. The
+  scan ports stay open as before: the top cannot give them less than 300
+  ps in the functional mode (sign-off's SDC check), and the slice's scan
+  paths allow 440 ps. The budget tables (`doc/budgets.rst`) still show
+  release 1.0's flat arrivals.
 - The release's M8 and M9 straps stood 0.4 um apart, under the kit's 1 um
   spacing for wide metal (M8.S.8, M9.S.8); sign-off does not judge that
   rule. The new mesh keeps 1 um.
@@ -295,10 +226,9 @@ Nothing is signed off. Each failing sign-off item stands in
   the slices at 0 W without a failure of its own: top runs 14 to 16 read
   about 2.4 mW and under 0.7% of drop so. Top run 13's 1.42% and 1.52% remain the last drop figures
   of the whole block.
-- `levels` at the top waits for the slice's pass, and `record` for a
-  passing run of each level.
-- No `make signoff` run has been made since release 1.0. With two ECO
-  passes at the slice, its detailed routes of 40 to 80 minutes each and
-  the top after it, the whole run takes longer than one working session.
+- No `make signoff` run has been made since release 1.0. The slice alone
+  took about 3 hours on 7 threads (RTL to its second ECO pass, slice run
+  29), and the top about 2.5 hours before its ECO (top run 18), so the
+  whole run takes longer than one working session.
 - The tbl_done bound of 12 cycles is checked at APB, exact only to one
   `pclk` period.
