@@ -15,10 +15,10 @@ The routed top of top run 16 (drawn by `flow/picture.py`): four slices
 (orange) with the spine channel between the west and east pairs, the top's
 registers (green) in the north strip and along the spine, filler and the
 rest of the cells in blue, and the keep-out at the north-east corner
-(pink). `runs/slice_route.png` shows the routed slice of slice run 25
-before its ECO: the SRAMs in orange, the header store column's channels
-and the cell-free strips below its north corners in pink, the registers
-in green.
+(pink). `runs/slice_route.png` shows the routed slice of slice run 29
+after its ECO, the signed-off one: the SRAMs in orange, the header store
+column's channels and the cell-free strips beside its north corners in
+pink, the registers in green.
 
 **Status: not signed off.** Only SIGNOFF PASS is signed off. The slice
 has it on a development run (slice run 29, below); the top does not, and
