@@ -29,9 +29,8 @@ its latest runs, which are development runs and not a `make signoff` run,
 stand as follows.
 
 - Slice, RTL ab5970e. Slice run 29 (`runs/slice_29.rst`, commits
-  b03031d and b213c58) passes sign-off: SIGNOFF PASS with `--record`
-  (the first for the slice), after its ECO's second pass, with setup
-  +37.4 ps at SS, hold +8.2 ps at FF, port skew 31.8 ps, clock pin slew
+  b03031d and b213c58) passes sign-off after its ECO's second pass:
+  SIGNOFF PASS with `--record`, setup +37.4 ps at SS, hold +8.2 ps at FF, port skew 31.8 ps, clock pin slew
   25.9 ps at TT, no slew pin, 0 routing and DRC markers, IR drop 0.80%.
   Its tree step now times the clock on global routes and moves the clock
   buffers that stood across the header store column from their loads:
