@@ -570,8 +570,12 @@ below.
   whose clock lies from 15 ps before to 5 ps after the mean moves to the end
   of the chain, and the chain plan ``scan_chains.txt`` is written again
   beside the result.
-* Late subtrees of the clock tree skip their parent buffer (slice only,
-  ``RMR_ECO_LATE_SUBTREE`` = 36 ps). Each highest subtree (below a buffer or
+* Late subtrees of the clock tree skip their parent buffer
+  (``RMR_ECO_LATE_SUBTREE``, in ps; off on the slice since slice run 29,
+  whose routed tree passed the port skew limit before the ECO, and where
+  the step's one move, of a subtree 19 to 37 ps late, led the repair to
+  1,800 hold endpoints and 1,209 hold buffers; it had run with 36 ps).
+  Each highest subtree (below a buffer or
   a clock gate) whose latest port register arrives more than 36 ps after the
   mean of all registers is fed from its parent buffer's input, and so gains
   that buffer's delay, provided that at least half its registers are port
