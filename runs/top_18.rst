@@ -79,4 +79,13 @@ the views top run 18 was built on for the comparison:
      - passes
 
 At the table read data the slice's views read about 20 ps more
-optimistically than the flat netlists; the cause is not yet found.
+optimistically than the flat netlists; the cause is not yet found. In the
+flat path the slice's clock pin is reached at 253.9 ps, its launching
+register at 585.6 ps (through the slice's tree and the table read gate),
+and the top's capturing register at 734.2 ps (through the top's 16 delay
+buffers of its balance against the slices and its own table gate); the
+data reaches the top's register 468.7 ps after the slice's clock pin, about
+441 ps of it inside the slice. A lead to check: 5% of those 441 ps, the
+early derate that flat timing puts on every cell inside the slice, is 22
+ps, the size of the difference, as if the top's timing did not derate the
+views' arcs in the same way.
