@@ -111,7 +111,7 @@ top-synth:
 	  --out $(call reports,rmr_top)/cells_by_unit.txt
 
 top-floorplan: top-synth
-	test -f $(SLICE_VIEWS)/rmr_slice.lef || $(MAKE) --no-print-directory slice-place slice-views $(if $(RTL_COMMIT),RTL_COMMIT=$(RTL_COMMIT))
+	test -f $(RMR_SLICE_VIEWS)/rmr_slice.lef || $(MAKE) --no-print-directory slice-place slice-views $(if $(RTL_COMMIT),RTL_COMMIT=$(RTL_COMMIT))
 	$(call orfs,rmr_top) floorplan
 
 top-place: top-floorplan
