@@ -38,6 +38,22 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# The slices' timing views hold one delay for each arc, taken from the
+# slice's latest paths without derates (write_timing_model), so a view read
+# with the 5% early derate above gives hold at the slice pins up to about
+# 25 ps better than flat timing. Measured on slice run 29 after its ECO, on
+# every slice pin (Integration notes, Derates on the slice views at the
+# top): an output's early arrival is 0.954 of its view's delay times 0.95 at
+# SS and 0.960 at FF, so the views' arcs take 0.90 early; flat timing's hold
+# requirement at a spine or table input is up to 1.113 times its view's
+# hold check at SS and 1.090 at FF, so the checks take 1.12 early. Setup is
+# left as the views give it. Flat timing reads no view, and no derate here.
+set rmr_slice_views [get_lib_cells -quiet */rmr_slice]
+if {[llength $rmr_slice_views]} {
+  set_timing_derate -early -cell_delay 0.90 $rmr_slice_views
+  set_timing_derate -early -cell_check 1.12 $rmr_slice_views
+}
+
 # port electrical
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -882,6 +882,55 @@ comparison reads:
 
 These figures are development runs, not the closing run's.
 
+Derates on the slice views at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two of the causes above, the derate and the latest output arcs, come from
+how ``write_timing_model`` builds the views, and both make hold at the
+slice pins look better than it is. Since top run 19 the top's SDC derates
+the views' arcs early to take them in (its on-chip variation section):
+clock-to-output arcs by 0.90 in place of 0.95, and the hold checks at the
+slice's inputs by 1.12. Flat timing reads no view and
+keeps the 5%. The factors come from slice run 29 after its ECO, timed alone
+in its views' SDC at SS and FF, every pin and both edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Measure
+     - SS
+     - FF
+   * - outputs (``tbl_rdata``, ``tbl_done``, ``pkt_credit``, ``err_*``,
+       ``rel_*``, ``rep_*``, ``scan_out``)
+     - early arrival with the 5% derate, over 0.95 times the latest
+       arrival without derate (the view's arc as the top derates it)
+     - 0.954 (``tbl_rdata``) to 0.970
+     - 0.960 to 0.972
+   * - spine and table inputs (``pkt_*``, ``tbl_*``, ``live_mask``, ``rst``)
+     - hold requirement with the derates (late clock, early data), over
+       the view's hold check
+     - 1.078 to 1.113 (23 to 27 ps)
+     - 1.071 to 1.090 (15 to 17 ps)
+   * - ``scan_in``, ``rep_credit``
+     - as above
+     - 1.20, 1.30 (29, 31 ps)
+     - 1.18, 1.19 (19 ps)
+
+So an output's arc takes 0.95 x 0.954 = 0.906 at the worst, and the 0.90
+leaves about 3 ps at SS. The 1.12 covers the spine and table inputs at SS
+and is up to 11 ps pessimistic at FF; ``scan_in`` and ``rep_credit`` stay
+up to 17 ps optimistic, where hold has over 100 ps to spare. Setup is left
+as the views give it, which reads setup into the slices up to 41 ps better
+than flat (the table above), so the top's ECO keeps 40 ps of setup on the
+views at any pin where it adds hold delay (Implementation flow, Routing
+and finish at the top).
+
+On top run 18 with slice run 29's views after its ECO, the derates move the
+top's own hold from -1.5 ps to -25.6 ps at SS (``u_slice2`` table read
+data into the table controller; flat timing -23.5 ps) and into the slices
+from +5.6 ps to -20.6 ps at FF (``u_slice2/pkt_valid``; flat -6.1 ps).
+
 Release 1.0 figures
 -------------------
 
