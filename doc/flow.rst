@@ -517,7 +517,12 @@ route step repairs once more on global-route parasitics.
 The top repairs with wider margins than the slice (``flow/rmr_top/config.mk``):
 slew 30% and capacitance 20% below their limits at placement and after
 global routing (``SLEW_MARGIN``, ``CAP_MARGIN``), and hold with 15 ps
-(``HOLD_SLACK_MARGIN``; the slice keeps 6 ps). Top run 15 had repaired
+(``HOLD_SLACK_MARGIN``; the slice keeps 6 ps), and since top run 19 setup
+with 20 ps (``SETUP_SLACK_MARGIN``): flat timing counts the top's port
+budgets from the mean clock arrival over the slices' registers too, 17.6
+ps before the top's own on top run 18 (643.5 against 661.1 ps at SS), and
+there read the top's outputs 15 ps worse than the top's own timing
+(``scan_out[14]`` -3.9 ps). Top run 15 had repaired
 without a slew margin and with 6 ps of hold margin, and its extraction at
 sign-off read 80 pins over the 320 ps slew limit at SS (up to 419.2 ps, 31%
 over: spine repeaters from placement, table control gates and the input
@@ -683,6 +688,23 @@ threshold for its driver: three times the drive for a buffer or inverter,
 the next drive for any other cell. Where a slice pin drives the net, a
 ``BUFx6f`` beside the pin takes every load. Only the changed cells move
 while they are legalized.
+
+With ``RMR_ECO_HOLD_MARGIN`` set (10 ps at the top), the local ECO then
+repairs hold itself (``flow/eco_hold.tcl``): every endpoint under the margin
+at SS or FF gets a ``BUFx2`` (RVT) in front of its pin, placed on the pin,
+in rounds of timing, up to four an endpoint, so long as the endpoint keeps
+40 ps of setup on the views (the views read setup into the slices up to 41
+ps better than flat timing; a buffer that leaves less is taken off again).
+An endpoint that is a top-level port is named and left. The spine's
+designed nets keep their ``dont_touch``, which the new buffer's net takes
+over. The flow's ``repair_timing -hold`` would estimate the changed nets
+as its ``repair_design`` does above. On top run 18 with slice run 29's
+views after its ECO and the derated views (Integration notes, Derates on
+the slice views at the top), 468 endpoints started under 10 ps (worst
+-25.6 ps: the table controller's registers behind the slices' read data at
+SS, and the slices' spine and table input pins at FF), and four rounds put
+681 buffers at 481 endpoints, leaving 2 under 10 ps (worst +7.3 ps) on the
+views before routing.
 
 Only the nets of the changed cells are then routed, with every other wire
 held as it was (``flow/eco_held_route.tcl``). In a scratch session read

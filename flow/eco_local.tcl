@@ -1,6 +1,8 @@
 # Local ECO on a routed level: the drivers of nets over the slew or
 # capacitance limit on the level's own extraction are made stronger, or,
-# where the driver is a macro pin, get a buffer beside it
+# where the driver is a macro pin, get a buffer beside it; with
+# RMR_ECO_HOLD_MARGIN set, endpoints under that hold slack then get delay
+# buffers (flow/eco_hold.tcl)
 # Run through the flow's environment (make run). RMR_ODB is the routed
 # database, RMR_ECO_RESULTS the eco variant's results folder, where it
 # leaves the placed result (eco_placed.odb and eco_placed.def). Only the
@@ -157,6 +159,14 @@ foreach name [dict keys $nets] {
     [$buffer findITerm Y] connect $new_net
     lappend changed $buffer
     utl::info FLW 1022 "local ECO: [$buffer getName] beside [$inst getName]/[[$driver getMTerm] getName] for $name"
+  }
+}
+# hold (flow/eco_hold.tcl): delay buffers in front of the endpoints under
+# the margin, once the drivers above are changed
+if { [info exists ::env(RMR_ECO_HOLD_MARGIN)] && $::env(RMR_ECO_HOLD_MARGIN) ne "" } {
+  source $::env(FLOW_DIR)/eco_hold.tcl
+  foreach buffer [rmr_eco_hold $block] {
+    lappend changed $buffer
   }
 }
 if { [llength $changed] == 0 } {

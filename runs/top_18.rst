@@ -89,3 +89,36 @@ data reaches the top's register 468.7 ps after the slice's clock pin, about
 early derate that flat timing puts on every cell inside the slice, is 22
 ps, the size of the difference, as if the top's timing did not derate the
 views' arcs in the same way.
+
+The cause, found since: the views' arcs are the slice's latest paths
+without derate, and flat timing takes the earliest with it. Timed alone in
+its views' SDC, slice run 29 after its ECO gives ``tbl_rdata[51]`` an early
+arrival of 453.4 ps with the 5% derate (falling, 10 fF), where the view's
+arc is 498.9 ps and the top reads 0.95 of it, 474.0 ps: 20.6 ps, the
+difference above. The lead was half of it: the top does derate the arcs,
+but from the latest delay. The top's SDC now derates the views early
+(Integration notes, Derates on the slice views at the top).
+
+Hold ECO on top run 18 (top run 18e)
+------------------------------------
+
+The local ECO with its new hold step (``flow/eco_hold.tcl``) on top run 18,
+read with slice run 29's views after its ECO and the derated views: the
+slew step changed 4 drivers (``u_table_ctrl`` inverters INVx3 to INVx11 on
+``tbl_wdata[29]`` and ``tbl_wdata[38]``, two placement buffers); 468
+endpoints started under 10 ps of hold (worst -25.6 ps at SS, the table
+controller behind ``u_slice2``'s read data; at FF 282 of them the slices'
+spine and table input pins, worst -20.6 ps at ``u_slice2/pkt_valid``), and
+four rounds put 681 BUFx2 at 481 endpoints, leaving 2 under 10 ps (worst
++7.3 ps) before routing. No buffer met the 40 ps setup floor.
+
+The held route of the 1,069 changed nets (every other net held) ended its
+iterations with 514 markers: 216 shorts, 159 end-of-line keep-outs, 66
+metal spacing, 40 end-of-line spacing, 25 cut spacing, 8 cut shorts. 388 of
+them lie in one 20 um square of the spine channel (x 180 to 200 um, y 120
+to 140 um) and 80 in the square above it. 33 of the new buffers stand in
+that square and 69 in the one above, where the spine nets into the slices'
+spine-side pins run among the spine's repeaters; each such net is routed
+again whole among the held wiring. The run was stopped there and not signed
+off. Top run 19 repairs those pins in the flow instead, on the derated
+views, before routing.

@@ -69,6 +69,21 @@ export CAP_MARGIN = 20
 # ps at SS on scan_in[17], -2.1 ps at FF between two top registers, after a
 # 6 ps margin), so the top repairs hold with 15 ps.
 export HOLD_SLACK_MARGIN = 15
+# Flat timing counts the top's port budgets from the mean clock arrival
+# over the slices' registers too, which came 17.6 ps before the top's own
+# (643.5 against 661.1 ps at SS, top run 18 on slice run 29): there the
+# top's outputs had 15 ps less setup slack than on its own (scan_out[14]
+# -3.9 ps). The top repairs setup with 20 ps.
+export SETUP_SLACK_MARGIN = 20
+# The local ECO's hold step (flow/eco_hold.tcl): endpoints under 10 ps at
+# SS or FF get up to four BUFx2 in front of them, so long as setup keeps
+# 40 ps on the views, which read setup at the slices' inputs up to 41 ps
+# better than flat timing (Integration notes, Flat timing against the
+# timing abstract).
+export RMR_ECO_HOLD_MARGIN ?= 10
+export RMR_ECO_HOLD_MOST ?= 4
+export RMR_ECO_HOLD_SETUP_FLOOR ?= 40
+export RMR_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rmr_top/grt_pre.tcl
