@@ -6,17 +6,21 @@ odb = "$top_results/6_final.odb"
 gds = "$top_results/6_final.gds"
 
 # the hardened slice; the SRAMs inside it are named in rmr_top.toml
-# -D slice_views=DIR and -D top_results=DIR name other copies of the slice's
-# views and of the top's results, for a run kept apart from the flow's own.
+# -D slice_views=DIR, -D top_results=DIR and -D slice_signoff=DIR name other
+# copies of the slice's views, of the top's results and of the slice's own
+# sign-off run (whose verdict, GDS and RTL levels, drc and lvs read), for a
+# run kept apart from the flow's own.
 [vars]
 slice_views = "build/flow/rmr_slice/views"
 top_results = "build/flow/rmr_top/results/asap7/rmr_top/eco"
+slice_signoff = "build/signoff/rmr_slice"
 
 [[macro]]
 name = "rmr_slice"
 lef = "$slice_views/rmr_slice.lef"
 gds = "$slice_views/rmr_slice.gds"
 lib = { slow = "$slice_views/rmr_slice_slow.lib", typical = "$slice_views/rmr_slice_typical.lib", fast = "$slice_views/rmr_slice_fast.lib" }
+report = "$slice_signoff/report.json"
 
 # one SDC, with the mode as a variable
 [[mode]]
