@@ -704,7 +704,11 @@ the slice views at the top), 468 endpoints started under 10 ps (worst
 -25.6 ps: the table controller's registers behind the slices' read data at
 SS, and the slices' spine and table input pins at FF), and four rounds put
 681 buffers at 481 endpoints, leaving 2 under 10 ps (worst +7.3 ps) on the
-views before routing.
+views before routing. The held route of the 1,069 changed nets then left
+514 markers, 468 of them in the spine channel, where the spine nets into
+the slices' spine-side pins were routed again among the held wiring
+(``runs/top_18.rst``), so those pins are left to the flow's own hold repair
+before routing.
 
 Only the nets of the changed cells are then routed, with every other wire
 held as it was (``flow/eco_held_route.tcl``). In a scratch session read
