@@ -46,12 +46,15 @@ set_timing_derate -late -net_delay 1.05
 # top): an output's early arrival is 0.954 of its view's delay times 0.95 at
 # SS and 0.960 at FF, so the views' arcs take 0.90 early; flat timing's hold
 # requirement at a spine or table input is up to 1.113 times its view's
-# hold check at SS and 1.090 at FF, so the checks take 1.12 early. Setup is
-# left as the views give it. Flat timing reads no view, and no derate here.
+# hold check at SS and 1.090 at FF, so the checks take 1.09 early: hold into
+# the slices binds at FF, while at SS it keeps over 100 ps (flat timing of
+# top run 18), and 1.12 had put 3,810 hold buffers into the top at its tree
+# (top run 19). Setup is left as the views give it. Flat timing reads no
+# view, and no derate here.
 set rmr_slice_views [get_lib_cells -quiet */rmr_slice]
 if {[llength $rmr_slice_views]} {
   set_timing_derate -early -cell_delay 0.90 $rmr_slice_views
-  set_timing_derate -early -cell_check 1.12 $rmr_slice_views
+  set_timing_derate -early -cell_check 1.09 $rmr_slice_views
 }
 
 # port electrical

@@ -699,8 +699,8 @@ An endpoint that is a top-level port is named and left. The spine's
 designed nets keep their ``dont_touch``, which the new buffer's net takes
 over. The flow's ``repair_timing -hold`` would estimate the changed nets
 as its ``repair_design`` does above. On top run 18 with slice run 29's
-views after its ECO and the derated views (Integration notes, Derates on
-the slice views at the top), 468 endpoints started under 10 ps (worst
+views after its ECO and the derated views (then 1.12 on the hold checks;
+Integration notes, Derates on the slice views at the top), 468 endpoints started under 10 ps (worst
 -25.6 ps: the table controller's registers behind the slices' read data at
 SS, and the slices' spine and table input pins at FF), and four rounds put
 681 buffers at 481 endpoints, leaving 2 under 10 ps (worst +7.3 ps) on the

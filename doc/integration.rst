@@ -890,7 +890,7 @@ how ``write_timing_model`` builds the views, and both make hold at the
 slice pins look better than it is. Since top run 19 the top's SDC derates
 the views' arcs early to take them in (its on-chip variation section):
 clock-to-output arcs by 0.90 in place of 0.95, and the hold checks at the
-slice's inputs by 1.12. Flat timing reads no view and
+slice's inputs by 1.09. Flat timing reads no view and
 keeps the 5%. The factors come from slice run 29 after its ECO, timed alone
 in its views' SDC at SS and FF, every pin and both edges:
 
@@ -918,9 +918,13 @@ in its views' SDC at SS and FF, every pin and both edges:
      - 1.18, 1.19 (19 ps)
 
 So an output's arc takes 0.95 x 0.954 = 0.906 at the worst, and the 0.90
-leaves about 3 ps at SS. The 1.12 covers the spine and table inputs at SS
-and is up to 11 ps pessimistic at FF; ``scan_in`` and ``rep_credit`` stay
-up to 17 ps optimistic, where hold has over 100 ps to spare. Setup is left
+leaves about 3 ps at SS. The 1.09 covers the spine and table inputs at FF,
+where hold into the slices binds; at SS it leaves them up to 2% of the
+check (about 5 ps) optimistic, where flat timing of top run 18 gives them
+over 100 ps. ``scan_in`` and ``rep_credit`` stay up to 17 ps optimistic,
+with over 100 ps to spare. Top run 19 was built with 1.12 on the checks,
+which covers SS too: its repair at the tree put 3,810 hold buffers into the
+top, against 2,331 on top run 18, and top run 19b takes 1.09. Setup is left
 as the views give it, which reads setup into the slices up to 41 ps better
 than flat (the table above), so the top's ECO keeps 40 ps of setup on the
 views at any pin where it adds hold delay (Implementation flow, Routing
@@ -929,7 +933,8 @@ and finish at the top).
 On top run 18 with slice run 29's views after its ECO, the derates move the
 top's own hold from -1.5 ps to -25.6 ps at SS (``u_slice2`` table read
 data into the table controller; flat timing -23.5 ps) and into the slices
-from +5.6 ps to -20.6 ps at FF (``u_slice2/pkt_valid``; flat -6.1 ps).
+from +5.6 ps to -14.0 ps at FF (``u_slice2/pkt_valid``; flat -6.1 ps;
+-20.6 ps with 1.12 on the checks).
 
 Release 1.0 figures
 -------------------

@@ -103,7 +103,8 @@ Hold ECO on top run 18 (top run 18e)
 ------------------------------------
 
 The local ECO with its new hold step (``flow/eco_hold.tcl``) on top run 18,
-read with slice run 29's views after its ECO and the derated views: the
+read with slice run 29's views after its ECO and the derated views (1.12
+on the hold checks): the
 slew step changed 4 drivers (``u_table_ctrl`` inverters INVx3 to INVx11 on
 ``tbl_wdata[29]`` and ``tbl_wdata[38]``, two placement buffers); 468
 endpoints started under 10 ps of hold (worst -25.6 ps at SS, the table
