@@ -152,3 +152,15 @@ set_output_delay {*}$apb -min 0 $apb_scan_outputs
 if {$rmr_mode eq "flow"} {
   set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 }
+
+# scan_en into clk's registers, flow mode only
+# As in the slice, scan_en's own setup at the functional period means
+# nothing in the flow mode: it is static in both signed-off modes, and the
+# shift mode times it at 10 ns. Timed there, it was the top's worst setup
+# endpoint through its repairs (u_spine/u_data_gate/u_icg/SE, -26.0 ps in
+# the report of the repair at global routing of top run 19b, which works to
+# a 20 ps setup margin). Hold stays checked, so that the shift paths still
+# get hold repair.
+if {$rmr_mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk]
+}

@@ -806,5 +806,31 @@ estimate.
      - not read
      - not read
      - ``top_18.rst`` (6 slew pins; clocks pass)
+   * - top 18e
+     - ab5970e
+     - top run 18's local ECO with the hold step (commit de63c3e), derated views (1.12 on hold checks), on slice run 29's views after its ECO; held route only
+     - not read
+     - not read
+     - +7.3 before routing (2 endpoints under 10 ps of 481 repaired)
+     - not read
+     - 514 (held route)
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``top_18.rst`` (681 hold buffers; markers in the spine channel; stopped)
+   * - top 19
+     - ab5970e
+     - RTL to global route with commit 0278e04's constraints (1.12 on hold checks) and setup margin 20, on slice run 29's views after its ECO, 8 threads
+     - +25.9 after the tree
+     - 0
+     - +11.6 (FF) after the tree
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``top_19.rst`` (3,810 hold buffers at the tree; repair after global routing stalled, stopped)
 
 The top's utilization counts the four slices as macros.

@@ -97,7 +97,13 @@ arrival of 453.4 ps with the 5% derate (falling, 10 fF), where the view's
 arc is 498.9 ps and the top reads 0.95 of it, 474.0 ps: 20.6 ps, the
 difference above. The lead was half of it: the top does derate the arcs,
 but from the latest delay. The top's SDC now derates the views early
-(Integration notes, Derates on the slice views at the top).
+(Integration notes, Derates on the slice views at the top). Sign-off of
+top run 18 on slice run 29's views after its ECO with that SDC (``--only
+slack``, commit 6f4beaf's constraints): setup +10.4 ps; hold -25.6 ps at SS
+on 110 endpoints (``u_slice2/tbl_rdata[51]`` into
+``u_table_ctrl/g_rdata[2].rdata[51]``, 1.098 ns in all) and -14.0 ps at FF
+on 37 (``u_spine/pkt_valid[2]`` into ``u_slice2/pkt_valid``, 0.234 ns in
+all), in both modes.
 
 Hold ECO on top run 18 (top run 18e)
 ------------------------------------

@@ -40,10 +40,28 @@ stand as follows.
   The run is a development run, not a `make signoff` run.
 - Top, RTL ab5970e. Top run 18 (`runs/top_18.rst`, on slice run 29's
   views before its ECO) routes with 0 markers; read on the views of slice
-  run 29 after its ECO it misses hold by 1.5 ps on 3 endpoints at SS (the
-  slice's table read data into the table controller) and the slew limit
-  on 6 pins (partial sign-off); setup +10.4 ps and clocks pass. Its ECO
-  has not run; `levels` waits for it.
+  run 29 after its ECO it missed hold by 1.5 ps on 3 endpoints at SS and
+  the slew limit on 6 pins. Flat timing read the same hold 20 ps worse.
+  The cause is found: the slice's views keep each arc's latest delay
+  without derate, so the top read hold at the slice pins too well. The
+  top's SDC now derates the views early (0.90 on clock-to-output arcs,
+  1.09 on hold checks; Integration notes, Derates on the slice views at
+  the top), and top run 18's sign-off (slack only) then reads hold -25.6
+  ps at SS against flat -23.5 ps. The local ECO has a hold step now
+  (`flow/eco_hold.tcl`). On top run 18 it repaired 481 endpoints, but the
+  held route of the changed nets left 514 markers in the spine channel,
+  so that run was not signed off. Top runs 19 and 19b (`runs/top_19.rst`)
+  rebuild the top on the derated views: the repair after the tree put
+  3,810 and 3,668 hold buffers into the top (top run 18: 2,331). Top run
+  19's repair after global routing stalled in the global router's
+  incremental maze route and was stopped. Top run 19b was still in that
+  step's last incremental global route when this commit was written (see
+  its record). `levels` waits for a top signed off on the signed-off
+  slice.
+- Reproduction: a clean clone of commit 7b61edd rebuilds the slice with
+  `make slice-eco FLOW_CORES=7`, and its routed result before the ECO
+  (DEF, SPEF and netlist) is identical to slice run 29's
+  (`runs/slice_29.rst`).
 
 Every miss is listed below and in `signoff/pending`.
 
@@ -132,6 +150,16 @@ the development runs named.
 - `scripts/flat_timing.sh` takes the slice's views from
   `build/flow/rmr_slice/views` by default, as the release's flat timing
   needed by hand.
+- The top's SDC derates the slices' views early (0.90 on clock-to-output
+  arcs, 1.09 on hold checks), measured on every pin of slice run 29 after
+  its ECO (Integration notes, Derates on the slice views at the top),
+  repairs setup with 20 ps for flat timing's earlier port reference, and
+  in the flow mode no longer times `scan_en`'s setup into `clk`'s
+  registers, as the slice's flow mode already did. The top's local ECO has
+  a hold step (`flow/eco_hold.tcl`), and the top's sign-off reads the
+  slice's own sign-off run from `slice_signoff`. A top built on another
+  copy of the slice's views no longer builds a slice to placement first
+  (`flow/flow.mk`).
 
 ## Targets and results
 
@@ -149,7 +177,7 @@ view or on the slice's timing views are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +37.4 ps; top +4.0 ps after its ECO (run 16), +10.4 ps before any ECO (run 18) | sign-off of slice 29, top 16 and its ECO, top 18 |
-| hold at SS and FF | >= 0 | slice +8.2 ps (FF); top +4.8 ps (run 16), -1.5 ps at SS on 3 endpoints (run 18 on slice 29's views, no ECO) | sign-off of slice 29, top 16, top 18 |
+| hold at SS and FF | >= 0 | slice +8.2 ps (FF); top +4.8 ps (run 16), -1.5 ps at SS on 3 endpoints (run 18 on slice 29's views, no ECO), -25.6 ps at SS on the derated views (run 18; flat -23.5 ps) | sign-off of slice 29, top 16, top 18; sign-off of top 18 on the derated views, slack only (`runs/top_18.rst`) |
 | clock pin slew at TT | <= 60 ps | slice 25.9 ps; top 43.8 ps (run 16), 44.0 ps (run 18) | sign-off of slice 29, top 16, top 18 |
 | port registers from the mean arrival | <= 44.4 ps (5%) | slice 31.8 ps; top 35.6 ps after its ECO (run 16), 22.4 ps (run 18) | sign-off of slice 29, top 16's ECO, top 18 |
 | slew at SS, TT, FF | <= 320 ps | slice none over; top none over after its ECO (run 16), 6 pins at SS before any ECO (run 18, worst 442.2 ps) | sign-off of slice 29, top 16's ECO, top 18 |
@@ -196,27 +224,37 @@ failing or open item stands in `signoff/pending` with its figure and cause.
   a session of its own (`RMR_ECO_ROUTE_SESSIONS = 1`, run 29b) the first
   pass routed clean but the second stopped in `repair_design` on 50 nets
   (`RSZ-0074`), whose cause is not found, so the option is off.
-- Top: top run 18 (on slice run 29's views before the slice's ECO) routes
-  clean; on the views after the slice's ECO it misses hold by 1.5 ps on 3
-  endpoints at SS (slice table read data into the table controller) and
-  slew on 6 pins. Its local ECO repairs slew only, so those endpoints need
-  a hold repair of their own; neither has run. The held-route ECO left 12
-  markers between rerouted and held nets on top run 16 (corner spacing on
-  M2 to M4, end-of-line on M4), since the detailed router does not check
-  those rules against the special wiring that holds the other nets.
+- Top: no top is signed off on the signed-off slice. On the derated views
+  (since commit 0278e04) the top's hold repair at its tree needs about
+  3,700 hold buffers, against 2,331 on top run 18, and the repair at
+  global routing then spends its time in the global router's incremental
+  maze route: top run 19 stalled in `repair_design` (over 70 minutes on
+  one net, 80 seconds on top run 18), top run 19b in the last incremental
+  route (`runs/top_19.rst`). Global congestion sits in the spine channel's
+  upper half (x 174 to 199 um, y 137 to 163 um), where the spine and table
+  buses into the four slices run. The top's 15 ps hold margin on views
+  that are now pessimistic by up to about 8 ps at FF into the slices (-14.0
+  ps against flat -6.1 ps on top run 18) is a measure to weigh next.
+- Top ECO: its hold step puts the delay on the endpoint's pin; for the
+  slices' spine-side pins the held route of the rerouted spine nets left
+  514 markers in the spine channel on top run 18. The held-route ECO also
+  left 12 markers between rerouted and held nets on top run 16 (corner
+  spacing on M2 to M4, end-of-line on M4), since the detailed router does
+  not check those rules against the special wiring that holds the other
+  nets.
 - `levels` at the top waits for a top built and signed off on the
   signed-off slice, and `record` for a passing run of the top.
 - Flat timing (slice run 29 after its ECO with top run 18 before any ECO)
   fails hold by 23.5 ps at SS from the slice's table read data into the
-  table controller, where the top's own timing on the slice's views reads
-  3.0 ps: the slice's views read that interface about 20 ps more
-  optimistically than the flat netlists with their parasitics, and the
-  cause (the views' clock to output or the slice's clock latency in them)
-  is not yet found. Setup misses by 3.9 ps at `scan_out[14]`. The
-  scan ports stay open as before: the top cannot give them less than 300
-  ps in the functional mode (sign-off's SDC check), and the slice's scan
-  paths allow 440 ps. The budget tables (`doc/budgets.rst`) still show
-  release 1.0's flat arrivals.
+  table controller, which the derated views now show at the top (-25.6
+  ps), and setup by 3.9 ps at `scan_out[14]`, where flat timing counts the
+  top's port budgets from the mean clock arrival over the slices'
+  registers too, 17.6 ps before the top's own; the top now repairs setup
+  with 20 ps for that (top runs 19 and 19b). The scan ports stay open as
+  before: the top cannot give them less than 300 ps in the functional
+  mode (sign-off's SDC check), and the slice's scan paths allow 440 ps.
+  The budget tables (`doc/budgets.rst`) still show release 1.0's flat
+  arrivals.
 - The release's M8 and M9 straps stood 0.4 um apart, under the kit's 1 um
   spacing for wide metal (M8.S.8, M9.S.8); sign-off does not judge that
   rule. The new mesh keeps 1 um.
