@@ -28,3 +28,31 @@ Top run 19b takes run 19's placement and builds the tree again with the
 views' hold checks derated by 1.09, which covers the inputs at FF, where
 hold into the slices binds, and puts fewer hold buffers into the spine
 channel.
+
+Top run 19b (from 23:32): the tree step kept the 16 delay buffers (hold
+into the slices -43.7 ps, out of them -39.4 ps before repair), and the
+repair after it found 1,807 endpoints and put in 3,668 hold buffers. Global
+routing took 12 minutes with 0 overflow; ``repair_design`` then took 98
+seconds (212 slew violations, 202 buffers in 161 nets), the incremental
+route after it 480 seconds, and ``repair_timing`` 477 seconds (12 buffers,
+48 resized, 180 hold buffers at 709 endpoints; setup left at -26.0 ps in
+its report, with its 20 ps margin, at ``u_spine/u_data_gate/u_icg/SE``, the
+scan enable of the spine's data gate, which the flow mode then timed at the
+functional period). The last incremental route after it ran for 41 minutes
+in ``FastRouteCore::mazeRouteMSMD`` without output (top run 18: 120
+seconds) and was stopped at 00:46. The congestion reports of its global
+route name the spine channel's upper half, x 174 to 199 um and y 137 to
+163 um, on the spine header and table write buses and the table
+controller's nets.
+
+Top run 19c (from 00:40) takes run 19's placement and run 19b's
+constraints, with the top's hold margin at 8 ps in place of 15 and the
+flow mode's ``scan_en`` setup into ``clk`` cut (commit 620ee0c): the derated
+views read hold into the slices at FF up to about 8 ps worse than flat
+timing (-14.0 ps against -6.1 ps on top run 18), so 8 ps on them keeps
+about 16 ps against flat there, above the 10 ps by which routed hold came
+under the repair's estimates on top run 15; out of the slices at SS they
+read about 2 ps worse than flat (-25.6 against -23.5 ps), so 8 ps keeps
+about 10 ps there, and the ECO's hold step takes what routing leaves. Its repair after the tree put
+in 2,645 hold buffers at 1,280 endpoints.
+

@@ -52,12 +52,13 @@ stand as follows.
   held route of the changed nets left 514 markers in the spine channel,
   so that run was not signed off. Top runs 19 and 19b (`runs/top_19.rst`)
   rebuild the top on the derated views: the repair after the tree put
-  3,810 and 3,668 hold buffers into the top (top run 18: 2,331). Top run
-  19's repair after global routing stalled in the global router's
-  incremental maze route and was stopped. Top run 19b was still in that
-  step's last incremental global route when this commit was written (see
-  its record). `levels` waits for a top signed off on the signed-off
-  slice.
+  3,810 and 3,668 hold buffers into the top (top run 18: 2,331), and the
+  repair after global routing then stalled in the global router's
+  incremental maze route (run 19 in `repair_design`, run 19b in the last
+  incremental route); both were stopped. Top run 19c, with the top's hold
+  margin at 8 ps in place of 15, put in 2,645 and was in global routing
+  when this commit was written. `levels` waits for a top signed off on
+  the signed-off slice.
 - Reproduction: a clean clone of commit 7b61edd rebuilds the slice with
   `make slice-eco FLOW_CORES=7`, and its routed result before the ECO
   (DEF, SPEF and netlist) is identical to slice run 29's
@@ -230,11 +231,13 @@ failing or open item stands in `signoff/pending` with its figure and cause.
   global routing then spends its time in the global router's incremental
   maze route: top run 19 stalled in `repair_design` (over 70 minutes on
   one net, 80 seconds on top run 18), top run 19b in the last incremental
-  route (`runs/top_19.rst`). Global congestion sits in the spine channel's
-  upper half (x 174 to 199 um, y 137 to 163 um), where the spine and table
-  buses into the four slices run. The top's 15 ps hold margin on views
-  that are now pessimistic by up to about 8 ps at FF into the slices (-14.0
-  ps against flat -6.1 ps on top run 18) is a measure to weigh next.
+  route (41 minutes, 120 seconds on top run 18; `runs/top_19.rst`). Global
+  congestion sits in the spine channel's upper half (x 174 to 199 um, y
+  137 to 163 um), where the spine and table buses into the four slices
+  run. Top run 19c takes the top's hold margin from 15 to 8 ps, since the
+  derated views read hold into the slices at FF about 8 ps worse than flat
+  timing (-14.0 ps against -6.1 ps on top run 18); it had not reached
+  detailed routing when this commit was written.
 - Top ECO: its hold step puts the delay on the endpoint's pin; for the
   slices' spine-side pins the held route of the rerouted spine nets left
   514 markers in the spine channel on top run 18. The held-route ECO also
