@@ -67,8 +67,15 @@ export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 # The same run's routed hold came 10 ps below its repair's estimates (-3.9
 # ps at SS on scan_in[17], -2.1 ps at FF between two top registers, after a
-# 6 ps margin), so the top repairs hold with 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# 6 ps margin), so the top repaired hold with 15 ps. Since the top derates
+# the slices' views (top run 19), those read hold into the slices at FF
+# about 8 ps worse than flat timing and out of them at SS about 2 ps worse,
+# and with 15 ps the repair after the tree put 3,668 hold buffers into the
+# top, after which the repair at global routing stalled in the global
+# router (top run 19b). With 8 ps it put in 2,645, and global routing and
+# its repair took 19 minutes (top run 19c); the ECO's hold step takes what
+# routing leaves.
+export HOLD_SLACK_MARGIN = 8
 # Flat timing counts the top's port budgets from the mean clock arrival
 # over the slices' registers too, which came 17.6 ps before the top's own
 # (643.5 against 661.1 ps at SS, top run 18 on slice run 29): there the
