@@ -46,13 +46,18 @@ route name the spine channel's upper half, x 174 to 199 um and y 137 to
 controller's nets.
 
 Top run 19c (from 00:40) takes run 19's placement and run 19b's
-constraints, with the top's hold margin at 8 ps in place of 15 and the
-flow mode's ``scan_en`` setup into ``clk`` cut (commit 620ee0c): the derated
-views read hold into the slices at FF up to about 8 ps worse than flat
-timing (-14.0 ps against -6.1 ps on top run 18), so 8 ps on them keeps
+constraints, with the top's hold margin at 8 ps in place of 15 and the flow
+mode's ``scan_en`` setup into ``clk`` cut (the flow of commit f4a48c5): the
+derated views read hold into the slices at FF up to about 8 ps worse than
+flat timing (-14.0 ps against -6.1 ps on top run 18), so 8 ps on them keeps
 about 16 ps against flat there, above the 10 ps by which routed hold came
 under the repair's estimates on top run 15; out of the slices at SS they
 read about 2 ps worse than flat (-25.6 against -23.5 ps), so 8 ps keeps
-about 10 ps there, and the ECO's hold step takes what routing leaves. Its repair after the tree put
-in 2,645 hold buffers at 1,280 endpoints.
-
+about 10 ps there, and the ECO's hold step takes what routing leaves. Its
+repair after the tree put in 2,645 hold buffers at 1,280 endpoints. Global
+routing took 630 seconds and ended with 0 overflow (8.6% of the tracks),
+``repair_design`` 91 seconds (177 buffers in 143 nets), the incremental
+route 57 seconds, ``repair_timing`` 140 seconds (setup +26.0 ps in its
+report, so its 20 ps margin met; 26 hold buffers at 382 endpoints, hold
++8.0 ps), and the last incremental route 225 seconds. Detailed routing
+started at 01:05 on 8 threads.
