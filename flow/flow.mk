@@ -2,7 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
+# Thread counts. Results repeat exactly only at a fixed count: the slice's
+# run 29 was built on 7 threads, and a clean clone on 7 threads
+# gave its result again (runs/slice_29.rst). FLOW_CORES sets the top's.
 FLOW_CORES ?= 8
+SLICE_CORES ?= 7
 FLOW_BUILD = $(CURDIR)/build/flow
 SLICE_SIGNOFF ?= signoff/rmr_slice.toml
 TOP_SIGNOFF ?= signoff/rmr_top.toml
@@ -30,7 +34,7 @@ rtl_stamp = mkdir -p $(call results,$(1)) && \
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
-  NUM_CORES=$(FLOW_CORES) \
+  NUM_CORES=$(if $(filter rmr_slice,$(1)),$(SLICE_CORES),$(FLOW_CORES)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(RMR_RTL_DIR),RMR_RTL_DIR='$(RMR_RTL_DIR)') \
   $(if $(RMR_SLICE_RTL),RMR_SLICE_RTL='$(RMR_SLICE_RTL)') \

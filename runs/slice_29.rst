@@ -252,3 +252,18 @@ It wrote ``runs/signoff.csv`` again (setup +37.4 ps, hold +8.2 ps,
 power 40.9 mW, cell area 4,621.5 um2, 22,293 synthesized cells). The
 floorplan check on the same database with top run 18 passes 74 items and
 fails one, the utilization (56.6% against 52 +- 3).
+
+Reproduction from a clean clone
+-------------------------------
+
+A clean clone of commit 7b61edd (whose slice flow, constraints and RTL are
+those of slice run 29), with ``build/`` a new folder, ran ``make slice-eco
+FLOW_CORES=7 && make slice-views FLOW_CORES=7`` from 23:02 to 01:36 UTC
+(2 hours 34 minutes, RTL from the clone's ``rtl/``). Its placement database
+is byte for byte slice run 29's; its routed result before the ECO and its
+result after the ECO's two passes (netlist, DEF, SPEF and scan chain plan)
+equal run 29's once the date lines are left out, as do its LEF and its
+three Liberty views, and its GDS differs only in the date fields of its
+library and structure records. The ECO's first pass again ended on 302
+markers in its second and third attempts, and its second pass routed to 0
+markers in its first attempt.

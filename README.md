@@ -59,10 +59,12 @@ stand as follows.
   margin at 8 ps in place of 15, put in 2,645 and was in global routing
   when this commit was written. `levels` waits for a top signed off on
   the signed-off slice.
-- Reproduction: a clean clone of commit 7b61edd rebuilds the slice with
-  `make slice-eco FLOW_CORES=7`, and its routed result before the ECO
-  (DEF, SPEF and netlist) is identical to slice run 29's
-  (`runs/slice_29.rst`).
+- Reproduction: a clean clone of commit 7b61edd rebuilt the slice with
+  `make slice-eco FLOW_CORES=7 && make slice-views FLOW_CORES=7` in 2 hours
+  34 minutes, and its result after the ECO (netlist, DEF, SPEF, scan chain
+  plan, LEF and Liberty views) equals slice run 29's but for date lines;
+  its GDS differs only in its date fields (`runs/slice_29.rst`). At 8
+  threads, `make`'s default, the slice's results are not known to repeat.
 
 Every miss is listed below and in `signoff/pending`.
 
