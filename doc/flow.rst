@@ -86,8 +86,9 @@ Targets
 ``RTL_COMMIT=<rev>`` builds from that commit's RTL, unpacked under
 ``build/flow/rtl``, instead of the tree. The slice runs on ``SLICE_CORES``
 threads (7) and the top on ``FLOW_CORES`` (8): results repeat exactly only
-at a fixed count, and a clean clone on 7 threads rebuilt slice run 29 to
-the byte but for dates (``runs/slice_29.rst``). Every result lands under
+at a fixed count, and a clean clone on 7 threads rebuilt slice run 29
+with the same netlist, DEF, SPEF and views but for their date lines
+(``runs/slice_29.rst``). Every result lands under
 ``build/flow/<level>``, with the stock flow's ``results``, ``reports`` and
 ``logs`` folders below it.
 

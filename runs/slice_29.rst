@@ -266,4 +266,5 @@ equal run 29's once the date lines are left out, as do its LEF and its
 three Liberty views, and its GDS differs only in the date fields of its
 library and structure records. The ECO's first pass again ended on 302
 markers in its second and third attempts, and its second pass routed to 0
-markers in its first attempt.
+markers in its first attempt. The databases after placement differ as
+files from run 29's; what they write out does not.
