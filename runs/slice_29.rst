@@ -268,3 +268,11 @@ library and structure records. The ECO's first pass again ended on 302
 markers in its second and third attempts, and its second pass routed to 0
 markers in its first attempt. The databases after placement differ as
 files from run 29's; what they write out does not.
+
+Sign-off of the reproduced slice, from the clone (``signoff run
+signoff/rmr_slice.toml -j 5 --out build/signoff/rmr_slice -D
+slice_results=build/flow/rmr_slice/results/asap7/rmr_slice/eco``, with the
+specification's lock beside the clone): SIGNOFF PASS, 29 passed (``lock``
+among them), not applicable: frozen, antenna, rebuilt, levels, faults;
+``record`` within 2% of ``runs/signoff.csv``. Setup +37.4 ps, hold +8.2 ps,
+port skew 31.8 ps, clock pin slew 25.9 ps, the figures of run 29.

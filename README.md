@@ -63,8 +63,10 @@ stand as follows.
   `make slice-eco FLOW_CORES=7 && make slice-views FLOW_CORES=7` in 2 hours
   34 minutes, and its result after the ECO (netlist, DEF, SPEF, scan chain
   plan, LEF and Liberty views) equals slice run 29's but for date lines;
-  its GDS differs only in its date fields (`runs/slice_29.rst`). At 8
-  threads, `make`'s default, the slice's results are not known to repeat.
+  its GDS differs only in its date fields, and its sign-off from the clone
+  gives SIGNOFF PASS (29 passed, `lock` and `record` among them;
+  `runs/slice_29.rst`). The slice now builds on 7 threads by default
+  (`SLICE_CORES`).
 
 Every miss is listed below and in `signoff/pending`.
 
