@@ -270,9 +270,12 @@ failing or open item stands in `signoff/pending` with its figure and cause.
   the slices at 0 W without a failure of its own: top runs 14 to 16 read
   about 2.4 mW and under 0.7% of drop so. Top run 13's 1.42% and 1.52% remain the last drop figures
   of the whole block.
-- No `make signoff` run has been made since release 1.0. The slice alone
-  took about 3 hours on 7 threads (RTL to its second ECO pass, slice run
-  29), and the top about 2.5 hours before its ECO (top run 18), so the
-  whole run takes longer than one working session.
+- No `make signoff` run has been made since release 1.0. From a clean
+  clone the slice took 2 hours 34 minutes on 7 threads to its views (RTL
+  to its second ECO pass) and its sign-off 22 minutes more; the top took
+  2 hours 27 minutes from synthesis to its final report on 6 threads (top
+  run 18) before its ECO and sign-off, so the whole run is close to a
+  working session's length. `make signoff` runs the slice's ECO again whenever it
+  is called, so it cannot reuse a slice built in an earlier session.
 - The tbl_done bound of 12 cycles is checked at APB, exact only to one
   `pclk` period.
