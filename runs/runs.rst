@@ -832,5 +832,31 @@ estimate.
      - not read
      - not read
      - ``top_19.rst`` (3,810 hold buffers at the tree; repair after global routing stalled, stopped)
+   * - top 19b
+     - ab5970e
+     - top run 19's placement, tree onwards with 1.09 on the views' hold checks
+     - -26.0 in the repair's report at global routing (scan enable of the spine's data gate, flow mode)
+     - not read
+     - +8.0 (repair's report)
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``top_19.rst`` (3,668 hold buffers at the tree; last incremental global route stalled, stopped)
+   * - top 19c
+     - ab5970e
+     - top run 19's placement, tree to GDS with commit f4a48c5's flow (hold margin 8 ps), partial sign-off on slice run 29's views after its ECO (no ECO)
+     - -27.4
+     - -27.4
+     - -9.8 (FF); +4.6 (SS)
+     - 0
+     - 0 (router and sign-off)
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``top_19.rst`` (3 slew pins; clocks pass)
 
 The top's utilization counts the four slices as macros.

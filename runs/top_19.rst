@@ -61,3 +61,43 @@ route 57 seconds, ``repair_timing`` 140 seconds (setup +26.0 ps in its
 report, so its 20 ps margin met; 26 hold buffers at 382 endpoints, hold
 +8.0 ps), and the last incremental route 225 seconds. Detailed routing
 started at 01:05 on 8 threads.
+
+Detailed routing took 69 minutes and ended with 0 markers (02:14); the
+final report and GDS followed by 02:18.
+
+Partial sign-off of top run 19c on slice run 29's views after its ECO
+(``signoff run signoff/rmr_top.toml -j 6 --only
+slack,clocks,electrical,parasitics,corners,routing``, the constraints of
+commit f4a48c5), no ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - pass: 0 markers
+   * - clocks
+     - pass: port skew 27.2 ps at FF (``u_release/rel_handle[41]``),
+       clock pin slew 34.0 ps at TT
+   * - setup
+     - -27.4 ps at SS on 1 endpoint, ``u_slice3/scan_out[3]`` to the
+       port ``scan_out[15]`` (func): 317 ps from the slice pin to the
+       port, 133 ps of it in ``wire7423`` (BUFx2) behind ``place3483``
+       (BUFx3, 164 ps of slew); +129.3 ps at FF, shift passes
+   * - hold
+     - +4.6 ps at SS; -9.8 ps at FF on 7 endpoints,
+       ``u_table_ctrl/tbl_wdata[40]`` into ``u_slice0/tbl_wdata[40]``
+       (21.7 ps in all), on views that read that side about 8 ps worse
+       than flat timing
+   * - slew
+     - 3 pins over at SS, worst ``wire4589/A`` 353.4 ps and
+       ``hold7484/A`` 331.1 ps against 320 ps; TT and FF pass
+   * - parasitics, corners
+     - pass
+
+Against top run 18 on the same views (its sign-off with the derated
+constraints, above in ``runs/top_18.rst``), hold at SS went from -25.6 ps on
+110 endpoints to +4.6 ps, at FF from -14.0 ps on 37 endpoints to -9.8 ps on
+7, and the slew pins from 6 to 3; setup at the scan output is new. Its
+ECO has not run.

@@ -56,9 +56,14 @@ stand as follows.
   repair after global routing then stalled in the global router's
   incremental maze route (run 19 in `repair_design`, run 19b in the last
   incremental route); both were stopped. Top run 19c, with the top's hold
-  margin at 8 ps in place of 15, put in 2,645 and was in global routing
-  when this commit was written. `levels` waits for a top signed off on
-  the signed-off slice.
+  margin at 8 ps in place of 15 (commit f4a48c5), put in 2,645, went
+  through global routing in 19 minutes and routed with 0 markers. Its
+  partial sign-off before any ECO: routing and clocks pass (port skew 27.2
+  ps, clock pin slew 34.0 ps); hold +4.6 ps at SS and -9.8 ps at FF on 7
+  endpoints (table write data into `u_slice0`); setup -27.4 ps on one
+  endpoint, `u_slice3`'s scan output to the port `scan_out[15]`; 3 slew
+  pins at SS (worst 353.4 ps). Its ECO has not run. `levels` waits for a
+  top signed off on the signed-off slice.
 - Reproduction: a clean clone of commit 7b61edd rebuilt the slice with
   `make slice-eco FLOW_CORES=7 && make slice-views FLOW_CORES=7` in 2 hours
   34 minutes, and its result after the ECO (netlist, DEF, SPEF, scan chain
@@ -240,8 +245,10 @@ failing or open item stands in `signoff/pending` with its figure and cause.
   137 to 163 um), where the spine and table buses into the four slices
   run. Top run 19c takes the top's hold margin from 15 to 8 ps, since the
   derated views read hold into the slices at FF about 8 ps worse than flat
-  timing (-14.0 ps against -6.1 ps on top run 18); it had not reached
-  detailed routing when this commit was written.
+  timing (-14.0 ps against -6.1 ps on top run 18), and routes clean; its
+  ECO (slew on 3 pins, hold on 7 endpoints at FF, setup on the path to
+  `scan_out[15]`, whose BUFx2 `wire7423` takes 133 ps) and full sign-off
+  are next.
 - Top ECO: its hold step puts the delay on the endpoint's pin; for the
   slices' spine-side pins the held route of the rerouted spine nets left
   514 markers in the spine channel on top run 18. The held-route ECO also
