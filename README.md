@@ -179,19 +179,22 @@ passes (`runs/slice_29.rst`). Top figures are from top run 16 (commit
 be6d821, on slice run 22e's views) with a full sign-off before its ECO and
 a partial one after its held-route ECO (variant `ecoh4`), the last top
 with a full sign-off; top run 18 (`runs/top_18.rst`, on slice run 29's
-views, no ECO) has a partial one. None is a `make signoff` run; the
+views, no ECO) has a partial one, and so has top run 19c
+(`runs/top_19.rst`, commit f4a48c5's flow on run 19's placement, on slice
+run 29's views after its ECO with the derated constraints, no ECO). None
+is a `make signoff` run; the
 release run's figures are in the release section above and in
 `runs/release_1.rst`. Figures that rest on the SRAMs' typical-only timing
 view or on the slice's timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +37.4 ps; top +4.0 ps after its ECO (run 16), +10.4 ps before any ECO (run 18) | sign-off of slice 29, top 16 and its ECO, top 18 |
-| hold at SS and FF | >= 0 | slice +8.2 ps (FF); top +4.8 ps (run 16), -1.5 ps at SS on 3 endpoints (run 18 on slice 29's views, no ECO), -25.6 ps at SS on the derated views (run 18; flat -23.5 ps) | sign-off of slice 29, top 16, top 18; sign-off of top 18 on the derated views, slack only (`runs/top_18.rst`) |
-| clock pin slew at TT | <= 60 ps | slice 25.9 ps; top 43.8 ps (run 16), 44.0 ps (run 18) | sign-off of slice 29, top 16, top 18 |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice 31.8 ps; top 35.6 ps after its ECO (run 16), 22.4 ps (run 18) | sign-off of slice 29, top 16's ECO, top 18 |
-| slew at SS, TT, FF | <= 320 ps | slice none over; top none over after its ECO (run 16), 6 pins at SS before any ECO (run 18, worst 442.2 ps) | sign-off of slice 29, top 16's ECO, top 18 |
-| routing | 0 markers | slice 0 (router and sign-off); top 0 on run 18 before its ECO, 12 after run 16's held-route ECO | sign-off of slice 29, top 16's ECO, top 18 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +37.4 ps; top +4.0 ps after its ECO (run 16), +10.4 ps before any ECO (run 18), -27.4 ps on one scan output before any ECO (run 19c) | sign-off of slice 29, top 16 and its ECO, top 18, top 19c (partial) |
+| hold at SS and FF | >= 0 | slice +8.2 ps (FF); top +4.8 ps (run 16), -1.5 ps at SS on 3 endpoints (run 18 on slice 29's views, no ECO), -25.6 ps at SS on the derated views (run 18; flat -23.5 ps), +4.6 ps at SS and -9.8 ps at FF on 7 endpoints (run 19c, no ECO) | sign-off of slice 29, top 16, top 18; sign-off of top 18 on the derated views, slack only (`runs/top_18.rst`) |
+| clock pin slew at TT | <= 60 ps | slice 25.9 ps; top 43.8 ps (run 16), 44.0 ps (run 18), 34.0 ps (run 19c) | sign-off of slice 29, top 16, top 18, top 19c (partial) |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 31.8 ps; top 35.6 ps after its ECO (run 16), 22.4 ps (run 18), 27.2 ps (run 19c) | sign-off of slice 29, top 16's ECO, top 18, top 19c (partial) |
+| slew at SS, TT, FF | <= 320 ps | slice none over; top none over after its ECO (run 16), 6 pins at SS before any ECO (run 18, worst 442.2 ps), 3 (run 19c, worst 353.4 ps) | sign-off of slice 29, top 16's ECO, top 18, top 19c (partial) |
+| routing | 0 markers | slice 0 (router and sign-off); top 0 on runs 18 and 19c before any ECO, 12 after run 16's held-route ECO | sign-off of slice 29, top 16's ECO, top 18, top 19c (partial) |
 | replica rate | 1000 per mille | 1000 | bench workload in both sign-offs |
 | first replica | <= 11 cycles | 11 | bench workload in both sign-offs |
 | slice utilization | 52% | 56.6% routed | floorplan check on slice 29 with top 18 |
