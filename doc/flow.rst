@@ -520,8 +520,8 @@ route step repairs once more on global-route parasitics.
 
 The top repairs with wider margins than the slice (``flow/rmr_top/config.mk``):
 slew 30% and capacitance 20% below their limits at placement and after
-global routing (``SLEW_MARGIN``, ``CAP_MARGIN``), and hold with 15 ps
-(``HOLD_SLACK_MARGIN``; the slice keeps 6 ps), and since top run 19 setup
+global routing (``SLEW_MARGIN``, ``CAP_MARGIN``), hold with 8 ps
+(``HOLD_SLACK_MARGIN``, below; the slice keeps 6 ps), and since top run 19 setup
 with 20 ps (``SETUP_SLACK_MARGIN``): flat timing counts the top's port
 budgets from the mean clock arrival over the slices' registers too, 17.6
 ps before the top's own on top run 18 (643.5 against 661.1 ps at SS), and
@@ -531,7 +531,14 @@ without a slew margin and with 6 ps of hold margin, and its extraction at
 sign-off read 80 pins over the 320 ps slew limit at SS (up to 419.2 ps, 31%
 over: spine repeaters from placement, table control gates and the input
 buffer's scan enable tree) and hold at -3.9 ps (SS) and -2.1 ps (FF), about
-10 ps below the repair's estimates. Filler cells go in
+10 ps below the repair's estimates, so hold was repaired with 15 ps until
+top run 19. On the derated slice views (Integration notes, Derates on the
+slice views at the top), which read hold into the slices at FF about 8 ps
+worse than flat timing, 15 ps put 3,668 hold buffers into the top at its
+tree (top run 19b, against 2,331 on top run 18), and the repair after
+global routing then stalled in the global router's incremental maze route
+(``runs/top_19.rst``); since top run 19c hold is repaired with 8 ps (2,645
+buffers, global routing and its repair in 19 minutes). Filler cells go in
 after detailed routing, and metal density fill is off, since the platform
 has no rule file for it. The final report sets the resistance of M8 and M9,
 which the platform leaves out, so that the flow's drop analysis runs. The
