@@ -101,3 +101,36 @@ constraints, above in ``runs/top_18.rst``), hold at SS went from -25.6 ps on
 110 endpoints to +4.6 ps, at FF from -14.0 ps on 37 endpoints to -9.8 ps on
 7, and the slew pins from 6 to 3; setup at the scan output is new. Its
 ECO has not run.
+
+Flat timing (``scripts/flat_timing.sh``) of top run 19c (its partial
+sign-off's netlist and parasitics) with slice run 29 after its ECO (its
+sign-off's), every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+   * - func SS
+     - -36.4 / -43.9 (``u_slice3/u_merge/flight_line[144]`` to
+       ``scan_out[15]``; also -4.6 on ``rst_q`` into
+       ``u_slice3/u_walker/w_valid``)
+     - +8.3 (``u_slice2`` table read data into ``u_table_ctrl``)
+   * - func FF
+     - +156.6
+     - +3.0 (inside the top); into the slices +5.9
+   * - func TT
+     - +96.9
+     - +12.5
+   * - shift SS, FF, TT
+     - +584.6, +734.2, +681.9
+     - +24.5, +5.6, +13.8
+
+Hold passes flat in every mode and corner, where top run 18 missed it by
+23.5 ps at SS and 6.1 ps at FF: the derated views and the repair on them
+did what flat timing asks. Setup misses on the scan output of
+``u_slice3`` (the same path as in the top's own sign-off, 9 ps worse flat:
+the flat mean clock arrival is 636.5 ps at SS against the top's 646.3 ps)
+and by 4.6 ps on the reset into ``u_slice3``. The flat run ended at
+02:40.

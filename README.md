@@ -214,7 +214,7 @@ view or on the slice's timing views are estimates.
 | four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in the CI run of commit 567b745, and in the release run) |
 | scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, on slice run 29's netlist and chain plan after its ECO; top: passes, 16 chains through the slices and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`; top run 16 with slice run 22e's netlist and chain plan) |
 | floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.6% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 15.7% of the slice's cells pass (slice run 29 after its ECO with top run 18, 74 passed) |
-| flat timing across both levels | `scripts/flat_timing.sh` | fails on slice run 29 after its ECO with top run 18 (no ECO, built on the slice's views before its ECO): func SS setup -3.9 ps (`u_slice3/u_merge/m_value[22]` to `scan_out[14]`), hold -23.5 ps (`u_slice2` table read data into `u_table_ctrl`, where the top's own timing on the slice's views reads -3.0 ps); func FF hold -6.1 ps; shift SS passes (setup +664.9 ps, hold +29.9 ps), shift FF hold -6.1 ps; inside the slice the flat paths pass (`runs/top_18.rst`) |
+| flat timing across both levels | `scripts/flat_timing.sh` | fails on slice run 29 after its ECO with top run 19c (no ECO): func SS setup -36.4 ps (`u_slice3`'s scan output to `scan_out[15]`) and -4.6 ps (`rst_q` into `u_slice3`); hold passes in every mode and corner (func SS +8.3 ps, FF +3.0 ps; shift FF +5.6 ps), where top run 18 missed it by 23.5 ps at SS (`runs/top_19.rst`) |
 
 ## Open
 
@@ -261,13 +261,14 @@ failing or open item stands in `signoff/pending` with its figure and cause.
   nets.
 - `levels` at the top waits for a top built and signed off on the
   signed-off slice, and `record` for a passing run of the top.
-- Flat timing (slice run 29 after its ECO with top run 18 before any ECO)
-  fails hold by 23.5 ps at SS from the slice's table read data into the
-  table controller, which the derated views now show at the top (-25.6
-  ps), and setup by 3.9 ps at `scan_out[14]`, where flat timing counts the
-  top's port budgets from the mean clock arrival over the slices'
-  registers too, 17.6 ps before the top's own; the top now repairs setup
-  with 20 ps for that (top runs 19 and 19b). The scan ports stay open as
+- Flat timing of top run 19c (no ECO) with slice run 29 after its ECO
+  passes hold everywhere (top run 18 missed it by 23.5 ps at SS) and
+  misses setup at SS by 36.4 ps on `u_slice3`'s scan output to
+  `scan_out[15]` and by 4.6 ps on `rst_q` into `u_slice3`. Flat timing
+  counts the top's port budgets from the mean clock arrival over the
+  slices' registers too (636.5 ps at SS against the top's own 646.3 ps on
+  run 19c, 17.6 ps apart on run 18); the top repairs setup with 20 ps for
+  that. The scan ports stay open as
   before: the top cannot give them less than 300 ps in the functional
   mode (sign-off's SDC check), and the slice's scan paths allow 440 ps.
   The budget tables (`doc/budgets.rst`) still show release 1.0's flat
