@@ -62,8 +62,11 @@ stand as follows.
   ps, clock pin slew 34.0 ps); hold +4.6 ps at SS and -9.8 ps at FF on 7
   endpoints (table write data into `u_slice0`); setup -27.4 ps on one
   endpoint, `u_slice3`'s scan output to the port `scan_out[15]`; 3 slew
-  pins at SS (worst 353.4 ps). Its ECO has not run. `levels` waits for a
-  top signed off on the signed-off slice.
+  pins at SS (worst 353.4 ps). Flat timing of top run 19c with slice run
+  29 passes hold in every mode and corner and misses setup at SS by 36.4
+  ps on that scan output and by 4.6 ps on the reset into `u_slice3`. Its
+  ECO has not run. `levels` waits for a top signed off on the signed-off
+  slice.
 - Reproduction: a clean clone of commit 7b61edd rebuilt the slice with
   `make slice-eco FLOW_CORES=7 && make slice-views FLOW_CORES=7` in 2 hours
   34 minutes, and its result after the ECO (netlist, DEF, SPEF, scan chain
