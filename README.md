@@ -288,7 +288,7 @@ failing or open item stands in `signoff/pending` with its figure and cause.
   clone the slice took 2 hours 34 minutes on 7 threads to its views (RTL
   to its second ECO pass) and its sign-off 22 minutes more; the top took
   2 hours 27 minutes from synthesis to its final report on 6 threads (top
-  run 18) before its ECO and sign-off, so the whole run takes about six
+  run 18) before its ECO and sign-off, so the whole run takes six to seven
   hours. `make signoff` runs the slice's ECO again whenever it is called,
   so it cannot reuse a slice built by an earlier run.
 - The tbl_done bound of 12 cycles is checked at APB, exact only to one
