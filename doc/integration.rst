@@ -890,8 +890,8 @@ how ``write_timing_model`` builds the views, and both make hold at the
 slice pins look better than it is. Since top run 19 the top's SDC derates
 the views' arcs early to take them in (its on-chip variation section):
 clock-to-output arcs by 0.90 in place of 0.95, and the hold checks at the
-slice's inputs by 1.09. Flat timing reads no view and
-keeps the 5%. The factors come from slice run 29 after its ECO, timed alone
+slice's inputs by 1.09. Flat timing reads no view and keeps the 5%. The
+factors come from slice run 29 after its ECO, timed alone
 in its views' SDC at SS and FF, every pin and both edges:
 
 .. list-table::
@@ -921,8 +921,8 @@ So an output's arc takes 0.95 x 0.954 = 0.906 at the worst, and the 0.90
 leaves about 3 ps at SS. The 1.09 covers the spine and table inputs at FF,
 where hold into the slices binds; at SS it leaves them up to 2% of the
 check (about 5 ps) optimistic, where flat timing of top run 18 gives them
-over 100 ps. ``scan_in`` and ``rep_credit`` stay up to 17 ps optimistic,
-with over 100 ps to spare. Top run 19 was built with 1.12 on the checks,
+over 100 ps. ``scan_in`` and ``rep_credit`` stay up to 21 ps optimistic,
+with over 60 ps of hold to spare at either corner in that flat timing. Top run 19 was built with 1.12 on the checks,
 which covers SS too: its repair at the tree put 3,810 hold buffers into the
 top, against 2,331 on top run 18, and top run 19b takes 1.09. Setup is left
 as the views give it, which reads setup into the slices up to 41 ps better
@@ -934,7 +934,10 @@ On top run 18 with slice run 29's views after its ECO, the derates move the
 top's own hold from -1.5 ps to -25.6 ps at SS (``u_slice2`` table read
 data into the table controller; flat timing -23.5 ps) and into the slices
 from +5.6 ps to -14.0 ps at FF (``u_slice2/pkt_valid``; flat -6.1 ps;
--20.6 ps with 1.12 on the checks).
+-20.6 ps with 1.12 on the checks). Top run 19c, built and repaired on the
+derated views, reads hold +4.6 ps at SS and -9.8 ps at FF in its own
+sign-off before any ECO, and flat timing with slice run 29 passes hold in
+every mode and corner (+8.3 ps at SS, +3.0 ps at FF; ``runs/top_19.rst``).
 
 Release 1.0 figures
 -------------------
