@@ -2,7 +2,6 @@
   "top": "rmr_top",
   "files": [
     "rtl/common/rmr_sync.sv",
-    "rtl/common/rmr_reset_sync.sv",
     "rtl/common/rmr_clock_gate.sv",
     "rtl/common/rmr_sram_256x32.sv",
     "rtl/common/rmr_sram_256x64.sv",

@@ -2,7 +2,7 @@
 # ASAP7's SDFH has the pins of DFFHQN plus SI and SE, with QN equal to the
 # inverse of D (SE low) or of SI (SE high), so the swap keeps the logic.
 # Synchronizer stages keep their plain flops, as the scan plan excludes them.
-# A first stage is the stage1 register of an rmr_sync or rmr_reset_sync
+# A first stage is the stage1 register of an rmr_sync
 # instance (u_*sync). Synthesis names the second stage after the net it
 # drives, so it is found as the flop fed by a first stage, directly or
 # through up to four inverters or buffers.

@@ -56,10 +56,16 @@ reason = "scan flops are swapped in at the floorplan and the top's chains 16 to 
 # Shift is not searched for crossings, and its case analysis holds both
 # resets inactive, so that mode needs no entry.
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-to = ["u_clk_reset_sync.*", "u_pclk_reset_sync.*"]
-reason = "asynchronous resets from outside, each asserted directly into its own two-stage reset synchronizer and released on its own clock"
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage1"]
+reason = "asynchronous reset from outside, two stages on clk, so that the synchronous logic sees it assert and release only at clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.stage1"]
+reason = "asynchronous reset from outside, two stages on pclk, so that the synchronous logic sees it assert and release only at pclk edges"
 
 # table handshake, pclk to clk
 [[crossing]]
@@ -72,7 +78,7 @@ reason = "four-phase request level of a table command, two stages on clk"
 scheme = "qualified"
 from = ["u_regfile.command_write", "u_regfile.command_address", "u_regfile.command_wdata"]
 to = ["u_table_ctrl.tbl_write", "u_table_ctrl.tbl_index", "u_table_ctrl.tbl_wdata", "u_table_ctrl.table_select", "u_table_ctrl.slice_select", "u_table_ctrl.range_error", "u_table_ctrl.control_table", "u_table_ctrl.live_mask_write", "u_table_ctrl.errors_write", "u_table_ctrl.fence_write"]
-reason = "command holding registers without reset, held from the request's rise until the acknowledge is seen, and taken on clk through a clock gate enabled by the synchronized request"
+reason = "command holding registers without reset, loaded at the pclk edge where the request rises, by the same enable and with the reset synchronous to pclk, held from then until the acknowledge is seen, and taken on clk through a clock gate enabled by the synchronized request"
 
 # table handshake and status, clk to pclk
 [[crossing]]

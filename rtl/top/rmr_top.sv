@@ -100,16 +100,19 @@ module rmr_top (
   logic         fence_done;
 
   // Main clock reset
-  // rst_q resets the top's own registers and every slice, so both levels
-  // enter and leave reset on the same edge. The port registers take rst_next,
-  // its input, so they are already low in the first cycle of rst_q. The slice
-  // outputs are registers that rst_q clears, so they can still be high in that
-  // cycle. The top's registers that take them are cleared at the same edge and
-  // ignore them, so only repN_valid can be high at a port in that cycle.
-  rmr_reset_sync u_clk_reset_sync (
-    .clk          (clk),
-    .reset_n      (rst_n),
-    .reset_n_sync (clk_reset_n)
+  // rst_n crosses a two-stage synchronizer, so the synchronized reset and
+  // rst_next, its inverse, change only at clk edges and can feed synchronous
+  // logic. rst_q resets the top's own registers and every slice, so both
+  // levels enter and leave reset on the same edge. The port registers take
+  // rst_next, its input, so they are already low in the first cycle of rst_q.
+  // The slice outputs are registers that rst_q clears, so they can still be
+  // high in that cycle. The top's registers that take them are cleared at the
+  // same edge and ignore them, so only repN_valid can be high at a port in
+  // that cycle.
+  rmr_sync u_clk_reset_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (clk_reset_n)
   );
 
   assign rst_next = !clk_reset_n;
@@ -119,10 +122,12 @@ module rmr_top (
   end
 
   // APB clock reset
-  rmr_reset_sync u_pclk_reset_sync (
-    .clk          (pclk),
-    .reset_n      (presetn),
-    .reset_n_sync (pclk_reset_n)
+  // presetn crosses its own two-stage synchronizer, so the APB side's reset
+  // changes only at pclk edges.
+  rmr_sync u_pclk_reset_sync (
+    .clk (pclk),
+    .d   (presetn),
+    .q   (pclk_reset_n)
   );
 
   // Ingress and spine
