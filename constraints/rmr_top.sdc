@@ -80,7 +80,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # asynchronous resets
-# rst_n and presetn assert asynchronously into their reset synchronizers.
+# rst_n and presetn reach only the first stages of their synchronizers.
 # Their paths are bounded at one clk period, and hold is left to the
 # synchronizers' second stage.
 if {$rmr_mode ne "shift"} {

@@ -68,15 +68,37 @@ collect() {
     done
 }
 
+# A level's layout is reused while the content stamp of its inputs equals
+# the one written after its last good run (scripts/layout_stamp.sh).
+layout() {
+    local level=$1 name=$2 done_file=$3 stamp_file=build/flow/$1/layout.stamp
+    shift 3
+    local stamp
+    stamp=$(scripts/layout_stamp.sh "$level" 2>/dev/null) || stamp=
+    if [ -n "$stamp" ] && [ -f "$done_file" ] && [ "$(cat "$stamp_file" 2>/dev/null)" = "$stamp" ]; then
+        echo "== $name: reused, inputs unchanged since the run that wrote $stamp_file"
+        passed=$((passed + 1))
+        return
+    fi
+    rm -f "$stamp_file"
+    local before=$failed
+    step "$name" "$@"
+    if [ "$failed" -eq "$before" ]; then
+        scripts/layout_stamp.sh "$level" >"$stamp_file"
+    fi
+}
+
 # The views come from a make run of their own, which looks for the ECO's
 # database afresh.
-step slice-layout bash -c 'make slice-eco && make slice-views'
+layout rmr_slice slice-layout build/flow/rmr_slice/views/rmr_slice.gds \
+    bash -c 'make slice-eco && make slice-views'
 
 # The slice's sign-off and scan run beside the top's layout, which needs
 # only the slice's views.
 step_background slice-signoff signoff_pass signoff/rmr_slice.toml --out build/signoff/rmr_slice -D slice_results=$slice_results
 step_background scan-slice tests/scan/run.sh rmr_slice
-step top-layout bash -c 'make top-eco && make top-views'
+layout rmr_top top-layout build/flow/rmr_top/views/rmr_top_typical.lib \
+    bash -c 'make top-eco && make top-views'
 collect slice-signoff scan-slice
 
 step top-signoff signoff_pass signoff/rmr_top.toml --out build/signoff/rmr_top
