@@ -92,6 +92,15 @@ with the same netlist, DEF, SPEF and views but for their date lines
 ``build/flow/<level>``, with the stock flow's ``results``, ``reports`` and
 ``logs`` folders below it.
 
+The stock flow compares only file times, and a fresh checkout makes every
+committed file newer than the build. ``make signoff`` therefore stamps each
+level's layout with a hash of what it reads (``scripts/layout_stamp.sh``):
+its RTL, constraints and flow scripts, the thread counts, the tool versions
+and, for the top, the slice's views without their date lines. It writes the
+stamp after a good run of the level and reuses the layout while the stamp is
+unchanged. The slice's stamp leaves out the top's own ECO scripts and the
+hand-off.
+
 Constraints and modes
 ---------------------
 
@@ -699,6 +708,15 @@ threshold for its driver: three times the drive for a buffer or inverter,
 the next drive for any other cell. Where a slice pin drives the net, a
 ``BUFx6f`` beside the pin takes every load. Only the changed cells move
 while they are legalized.
+
+With ``RMR_ECO_SETUP_MARGIN`` set (20 ps at the top, the flow's setup
+margin), the local ECO sizes up the buffers and inverters of each worst path
+under the margin at SS or FF where a stage takes over 60 ps, one drive step
+a round for up to three rounds (``flow/eco_setup.tcl``). A step that does
+not help its endpoint, or that lowers the level's worst slack at a corner,
+is taken back. On top run 19c the only setup miss at sign-off was of this
+kind: the path from ``u_slice3``'s scan output to ``scan_out[15]`` spent 133
+ps in one ``BUFx2`` on a long wire.
 
 With ``RMR_ECO_HOLD_MARGIN`` set (10 ps at the top), the local ECO then
 repairs hold itself (``flow/eco_hold.tcl``): every endpoint under the margin

@@ -1,6 +1,8 @@
 # Local ECO on a routed level: the drivers of nets over the slew or
 # capacitance limit on the level's own extraction are made stronger, or,
 # where the driver is a macro pin, get a buffer beside it; with
+# RMR_ECO_SETUP_MARGIN set, the worst paths of endpoints under that setup
+# slack get stronger buffers (flow/eco_setup.tcl), and with
 # RMR_ECO_HOLD_MARGIN set, endpoints under that hold slack then get delay
 # buffers (flow/eco_hold.tcl)
 # Run through the flow's environment (make run). RMR_ODB is the routed
@@ -159,6 +161,16 @@ foreach name [dict keys $nets] {
     [$buffer findITerm Y] connect $new_net
     lappend changed $buffer
     utl::info FLW 1022 "local ECO: [$buffer getName] beside [$inst getName]/[[$driver getMTerm] getName] for $name"
+  }
+}
+# setup (flow/eco_setup.tcl): stronger buffers and inverters on the worst
+# paths of the endpoints under the margin
+if { [info exists ::env(RMR_ECO_SETUP_MARGIN)] && $::env(RMR_ECO_SETUP_MARGIN) ne "" } {
+  source $::env(FLOW_DIR)/eco_setup.tcl
+  foreach inst [rmr_eco_setup $block] {
+    if { [lsearch -exact $changed $inst] < 0 } {
+      lappend changed $inst
+    }
   }
 }
 # hold (flow/eco_hold.tcl): delay buffers in front of the endpoints under

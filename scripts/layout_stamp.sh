@@ -24,7 +24,7 @@ esac
 for script in flow/*.tcl flow/*.py flow/*.mk; do
   if [ "$level" = rmr_slice ]; then
     case ${script#flow/} in
-      eco_local.tcl|eco_hold.tcl|eco_held_*.tcl|eco_splice.py|handoff*|picture*) continue ;;
+      eco_local.tcl|eco_hold.tcl|eco_setup.tcl|eco_held_*.tcl|eco_splice.py|handoff*|picture*) continue ;;
     esac
   fi
   inputs+=("$script")

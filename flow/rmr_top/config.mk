@@ -91,6 +91,12 @@ export RMR_ECO_HOLD_MARGIN ?= 10
 export RMR_ECO_HOLD_MOST ?= 4
 export RMR_ECO_HOLD_SETUP_FLOOR ?= 40
 export RMR_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+# The local ECO's setup step (flow/eco_setup.tcl): on endpoints under 20 ps,
+# the setup margin of the flow, buffers and inverters over 60 ps a stage
+# are sized up a step a round, for up to three rounds.
+export RMR_ECO_SETUP_MARGIN ?= 20
+export RMR_ECO_SETUP_STAGE ?= 60
+export RMR_ECO_SETUP_ROUNDS ?= 3
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rmr_top/grt_pre.tcl
