@@ -86,11 +86,11 @@ Resets
    * - ``rst_n``
      - ``clk``
      - 8 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer (40 ns in ``func``), with ``clk`` running
-     - asynchronous assertion, released through a two-stage synchronizer and one register
+     - asynchronous at the port, asserted and released through a two-stage synchronizer and one register
    * - ``presetn``
      - ``pclk``
-     - 4 ``pclk`` cycles (40 ns), with ``pclk`` running
-     - asynchronous assertion, released through a two-stage synchronizer
+     - 7 ``pclk`` cycles (70 ns), with ``pclk`` running
+     - asynchronous at the port, asserted and released through a two-stage synchronizer
 
 The interface sets no order between the two resets, and each can be
 asserted alone, in mid-traffic. Packets keep flowing through a ``presetn``,

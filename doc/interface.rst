@@ -533,7 +533,8 @@ lanes, the live mask, the error counters and the drain fence. It clears no
 table. Every packet in flight is dropped with its handle, and the queue
 manager and the parsers are reset with the block. The internal reset is a
 register that follows ``rst_n`` through a two-stage synchronizer, and it rises
-at the first ``clk`` edge after ``rst_n`` falls. In every cycle in which it is
+at the third ``clk`` edge after ``rst_n`` falls, or the fourth if the
+synchronizer's first stage resolves late. In every cycle in which it is
 high, ``qm_ready`` is low and no release leaves, so the block takes no packet
 at an edge where the logic behind the port is reset. A packet taken at the
 last edge before that is dropped with the others. Replicas stop one cycle
@@ -549,8 +550,12 @@ leaves no earlier than the 15th ``clk`` edge after ``rst_n`` rises, so a
 parser must have left its own reset by the 14th.
 
 ``presetn`` resets the ``pclk`` domain: the APB slave, IRQ_ENABLE, TBL_ADDR,
-the write data and the ``pclk`` side of the table handshake. It must be low
-for at least 4 ``pclk`` cycles, with ``pclk`` running. Packets keep flowing.
+the write data and the ``pclk`` side of the table handshake. It reaches them
+through a two-stage synchronizer, so the ``pclk`` side's internal reset rises
+at the second ``pclk`` edge after ``presetn`` falls, or the third if the first
+stage resolves late, and an access is served normally until then. It must be
+low for at least 7 ``pclk`` cycles, with ``pclk`` running. Packets keep
+flowing.
 
 Table commands and resets:
 

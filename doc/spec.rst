@@ -579,14 +579,20 @@ Synchronizer stages are not on scan chains.
 Reset structure
 ~~~~~~~~~~~~~~~
 
-Both resets are asynchronous in assertion. ``rst_n`` goes through a two-stage
-reset synchronizer and then one register, whose output resets the top's own
+Both resets are asynchronous at the ports, and every register uses them as
+synchronous resets or in its D-pin logic. Each therefore crosses a plain
+two-stage synchronizer on its own clock before any use, so it asserts and
+releases only at a clock edge. A reset that asserted between edges could
+reach registers that share a function on different sides of one edge, for
+example the table request and the holding registers' load enable. ``rst_n``'s
+synchronizer is followed by one register, whose output resets the top's own
 ``clk`` logic and the four slices alike, so both levels enter and leave reset
-on the same edge. Inside the slices that reset is synchronous. ``presetn``
-goes through its own two-stage synchronizer for the ``pclk`` logic.
+on the same edge. ``presetn``'s synchronizer resets the ``pclk`` logic.
 
-When ``rst_n`` falls, the registered reset rises at the next ``clk`` edge and
-every register with a reset is cleared at the edge after it. The top's
+When ``rst_n`` falls, the synchronized reset rises at the second ``clk`` edge,
+or the third if the first stage resolves late. The registered reset rises at
+the edge after it, and every register with a reset is cleared at the edge
+after that. The top's
 ``qm_ready`` and ``rel_valid`` registers take the registered reset's input as
 well, so they are already low in the first cycle of reset. The slice drives
 every output from a register and has no path from ``rst`` to a port, because
@@ -635,7 +641,7 @@ Minimum reset lengths
      - 8 ``clk`` cycles
      - clearing the ``clk`` logic and dropping the parsers' last credits
    * - ``presetn``
-     - 4 ``pclk`` cycles
+     - 7 ``pclk`` cycles
      - clearing the ``pclk`` side and letting the ``clk`` side go idle before the ``pclk`` side samples the acknowledge again
 
 The ``pclk`` term of ``rst_n`` comes from the handshake. After a reset the
@@ -646,26 +652,36 @@ with PSLVERR itself, or the transfer would wait for an acknowledge that never
 comes. The reset indication crosses a two-flop synchronizer, which shows it
 at the second ``pclk`` edge, or the third if the first stage resolves late,
 and at the next edge the APB slave ends the command and drops the request.
-That is 4 ``pclk`` edges.
+That is 4 ``pclk`` edges. The registered reset rises at most 4 ``clk`` edges
+(3.6 ns) after ``rst_n`` falls and falls at the third edge after it rises, so
+it is high for about as long as ``rst_n`` is low.
 
-The ``clk`` term covers 2 edges to clear the ``clk`` logic, and the credits
-that a parser sends before its own reset takes effect. We allow the parsers
-a reset path as deep as ours (3 edges), and a credit sent then reaches the
-counter 2 edges later, 5 edges in all. The specification's 8 cycles leave 3
-for the queue manager's and the parsers' own reset paths, which lie outside
-the block. In ``func`` the ``pclk`` term (40 ns, 45 ``clk`` cycles) is always
-the longer.
+The ``clk`` term covers the reset's own path and the credits that a parser
+sends before its own reset takes effect. The registered reset rises at the
+third ``clk`` edge after ``rst_n`` falls (the fourth if a synchronizer stage
+resolves late) and clears the ``clk`` logic at the next. We allow the parsers
+a reset path as deep as ours, so a parser can still send a credit at edge 5,
+and it reaches the counter 2 edges later, at edge 7. The registered reset
+falls at the third edge after ``rst_n`` rises, so the counter drops that
+credit if ``rst_n`` stays low for 4 cycles. The specification's 8 cycles
+leave 4 for the queue manager's and the parsers' own reset paths, which lie
+outside the block. In ``func`` the ``pclk`` term (40 ns, 45 ``clk`` cycles)
+is always the longer.
 
-For ``presetn``, the request falls with the ``pclk`` logic. The ``clk``
-side sees it fall within 3 ``clk`` edges, finishes a command that it had
-already taken and drops its acknowledge. A command takes 3 ``clk`` cycles in
-the slice, or at most 12 for a group head command that waits for the input
-buffer, so the acknowledge falls within about 2 ``pclk`` cycles. The
-``pclk`` side's
-acknowledge synchronizer then needs 2 edges to flush an acknowledge that it
-may have caught, and one more if a stage resolves late. A new command starts
-only while the synchronized acknowledge is low, so with 4 ``pclk`` cycles
-the ``pclk`` side never starts one against the old command's acknowledge.
+For ``presetn``, the request falls with the ``pclk`` logic, at the third
+``pclk`` edge after ``presetn`` falls (the fourth if a synchronizer stage
+resolves late). The ``clk`` side sees it fall within 3 ``clk`` edges,
+finishes a command that it had already taken and drops its acknowledge. A
+command takes 4 ``clk`` cycles in the slice, or at most 13 for a group head
+command that waits for the input buffer, so the acknowledge falls within 2
+``pclk`` cycles, before edge 6. The ``pclk`` side's acknowledge synchronizer
+then needs 2 edges to flush an acknowledge that it may have caught, and one
+more if a stage resolves late, so the synchronized acknowledge is low from
+edge 8. A new command starts only while it is low. The internal reset ends
+at the second edge after ``presetn`` rises, and a command can start at the
+edge after that, so with ``presetn`` low for 6 ``pclk`` cycles the first
+start comes at edge 9 at the earliest. The specification's 7 cycles leave
+one edge spare.
 
 Drain fence
 -----------
@@ -1266,7 +1282,8 @@ lines (the protocol model showed that a short one overflows) and the range
 table's 16 comparators and select tree are larger than estimated. The hold
 and repair buffers that layout adds come on top of it.
 
-The top's own logic synthesizes to 7,043 cells against the estimated 9,500.
+The top's own logic synthesizes to 6,941 cells against the estimated 9,500
+(top synthesis of commit 67c886f).
 The ingress needs fewer lines than planned because its input register is
 the head of the queue. The top's planned 15,000 cells after layout rest on
 the 1,773 port buffers, spine repeaters and hold buffers, which the routed
@@ -1333,16 +1350,16 @@ top will show.
      - 249
    * - ``rmr_table_ctrl``
      - 2,000
-     - 2,880
+     - 2,780
    * - ``rmr_regfile``
      - 1,800
      - 1,165
    * - synchronizers and the top's own cells
      -
-     - 23
+     - 21
    * - synthesized total
      - 9,500
-     - 7,043 (1,975 flops)
+     - 6,941 (1,975 flops)
    * - after layout, with spine repeaters, 1,773 port buffers and hold buffers
      - 15,000
      - not routed yet
@@ -1355,6 +1372,8 @@ RTL freeze
 
 The RTL was frozen at commit a17a179, after the registered reset of the
 slice's outputs, the shorter offset decode into the merge's header parity and
-the credit hold-back of R17. Both levels are laid out from that commit's RTL.
-From here on an RTL change needs a reason from a report, a review finding or
-a failing test, and its commit names that reason.
+the credit hold-back of R17. The slice is laid out from that commit's RTL.
+The top's RTL changed once since, for R18: both resets cross plain
+synchronizers (commit 67c886f), and the top is laid out from that commit's
+RTL. An RTL change needs a reason from a report, a review finding or a
+failing test, and its commit names that reason.
