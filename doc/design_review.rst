@@ -205,15 +205,15 @@ finding except where a reason is given.
      - The slice holds back its packet credits while a group head command
        waits and returns them one per cycle afterwards. The top can then
        send at most 8 more packets, the buffer drains, and ``tbl_done``
-       comes at most 12 cycles after ``tbl_valid``. Without a waiting
+       comes at most 13 cycles after ``tbl_valid``. Without a waiting
        command the credits return as before.
      - Bench run ``head_wait``: a stream that sends nothing in the pipe
        keeps the buffer full while group head writes are issued. Every
        slice table command in every run is also held to the bound at APB.
        Before the fix the run's commands waited about 1,085 cycles and it
        failed; after it they wait 11. At APB the bound is exact only to one
-       ``pclk`` period, so a slice wait of 13 to about 21 cycles would still
-       pass.
+       ``pclk`` period, so a slice command that overran it by up to about 12
+       cycles could still pass.
 
 The review also worked through these and found them sound: the descriptor
 and replica widths, the override address and offset range, the range table's

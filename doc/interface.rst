@@ -659,7 +659,7 @@ cycle. ``rep_valid`` goes to ``repN_valid`` as described under Resets.
    * - ``tbl_done``
      - out
      - 1
-     - one cycle, 3 cycles after ``tbl_valid``. A group head command that meets a full input buffer waits, and its ``tbl_done`` comes at most 12 cycles after ``tbl_valid``, whatever the traffic. One command at a time
+     - one cycle, 4 cycles after ``tbl_valid``. A group head command that meets a full input buffer waits, and its ``tbl_done`` comes at most 13 cycles after ``tbl_valid``, whatever the traffic. One command at a time
    * - ``tbl_rdata``
      - out
      - 64

@@ -622,12 +622,12 @@ Open
 
 The input buffer rule is checked at up to 6 slots, and with table accesses at
 up to 4. The 16 slots of the slice and lists of two-port nodes at 4 slots did
-not fit the limit. The specification's argument for the ``presetn`` minimum
-assumes that a table command wins its SRAM. The group head access now waits
-while the input buffer is full, so that wait needs a bound in the
-specification, and the ``presetn`` test above covers it. The slice
-partition's ``tbl_done`` is specified only as coming some cycles after
-``tbl_valid``, and the ``presetn`` minimum depends on a bound for it.
+not fit the limit. The links model lets a slice access take any number of
+cycles and takes the ``presetn`` minimum as given. That minimum rests on the
+bound of ``tbl_done`` (*Embroidery-RMR interface*, section Slice partition
+ports), 13 cycles for a group head access that waits for a full input buffer
+and 4 otherwise, and neither model checks that bound. The ``presetn`` test
+above covers it.
 Throughput (R5 and R6) is left to the testbench's workload run. ``make
 model`` runs the pipeline with skids of 3 and 2, and the slice's depth of 4
 only by hand (see Runs).

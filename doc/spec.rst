@@ -205,16 +205,18 @@ one per cycle once the command has its SRAM cycle. Without a waiting command
 nothing is owed, and a release returns its credit at the next edge as
 before, so the throughput is unchanged.
 
-The wait is bounded as follows. Take edge T as the one at which the slice
-registers the command and finds all 8 lines full. Those 8 packets hold 8 of
-the top's 16 credits, so at most 8 more packets can reach the slice after T,
-counting the ones already on the spine and the credits on their way back to
-the top. The full buffer writes one line every cycle, so it stays full only
-while a packet arrives at every edge, and at the latest at edge T + 9 it has
-a free line. The command then takes the group head at edge T + 10 and
-``tbl_done`` is high in the cycle after edge T + 11. With ``tbl_valid`` in
-the cycle before edge T, that is at most 12 cycles from ``tbl_valid`` to
-``tbl_done`` against 3 without the wait.
+The wait is bounded as follows. Take edge T as the one at which the slice's
+command register, behind its spine input register, takes the command and
+finds all 8 lines full. Those 8 packets hold 8 of the top's 16 credits, so
+at most 8 more packets can reach the slice after T, counting the ones
+already on the spine and the credits on their way back to the top. The full
+buffer writes one line every cycle, so it stays full only while a packet
+arrives at every edge, and at the latest at edge T + 9 it has a free line.
+The command then takes the group head at edge T + 10 and ``tbl_done`` is
+high in the cycle after edge T + 11. The spine input register takes
+``tbl_valid`` at edge T - 1, so ``tbl_valid`` is high in the cycle that ends
+there, and that is at most 13 cycles from ``tbl_valid`` to ``tbl_done``
+against 4 without the wait.
 
 A packet with two or more replicas in the pipe therefore uses two port
 cycles and sends at least two replicas, so the port keeps up with one
@@ -658,8 +660,8 @@ the longer.
 
 For ``presetn``, the request falls with the ``pclk`` logic. The ``clk``
 side sees it fall within 3 ``clk`` edges, finishes a command that it had
-already taken and drops its acknowledge. A command takes 3 ``clk`` cycles in
-the slice, or at most 12 for a group head command that waits for the input
+already taken and drops its acknowledge. A command takes 4 ``clk`` cycles in
+the slice, or at most 13 for a group head command that waits for the input
 buffer, so the acknowledge falls within about 2 ``pclk`` cycles. The
 ``pclk`` side's
 acknowledge synchronizer then needs 2 edges to flush an acknowledge that it

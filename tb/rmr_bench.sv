@@ -487,8 +487,8 @@ package rmr_bench_pkg;
     // APB master
 
     // A slice table command may take 9 clk cycles more than the fastest one
-    // (tbl_done at most 12 cycles after tbl_valid for a group head command that
-    // waits for the input buffer, 3 otherwise). The acknowledge reaches APB at a
+    // (tbl_done at most 13 cycles after tbl_valid for a group head command that
+    // waits for the input buffer, 4 otherwise). The acknowledge reaches APB at a
     // pclk edge, so one pclk period (12 clk cycles, rounded up) is added.
     localparam int TABLE_WAIT_BOUND = 9 + 12;
     int reset_count = 0;

@@ -291,5 +291,5 @@ failing or open item stands in `signoff/pending` with its figure and cause.
   run 18) before its ECO and sign-off, so the whole run takes six to seven
   hours. `make signoff` runs the slice's ECO again whenever it is called,
   so it cannot reuse a slice built by an earlier run.
-- The tbl_done bound of 12 cycles is checked at APB, exact only to one
+- The tbl_done bound of 13 cycles is checked at APB, exact only to one
   `pclk` period.
