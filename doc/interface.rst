@@ -659,11 +659,11 @@ cycle. ``rep_valid`` goes to ``repN_valid`` as described under Resets.
    * - ``tbl_done``
      - out
      - 1
-     - one cycle, 4 cycles after ``tbl_valid``. A group head command that meets a full input buffer waits, and its ``tbl_done`` comes at most 13 cycles after ``tbl_valid``, whatever the traffic. One command at a time
+     - one cycle, 4 cycles after ``tbl_valid``. A group head command that meets a full input buffer waits, and its ``tbl_done`` comes at most 13 cycles after ``tbl_valid``, whatever the traffic. One command at a time, and the next ``tbl_valid`` may come in the cycle after ``tbl_done``
    * - ``tbl_rdata``
      - out
      - 64
-     - valid with ``tbl_done``
+     - valid with ``tbl_done``, and bits above the entry's width are 0
    * - ``live_mask``
      - in
      - 16
