@@ -314,8 +314,9 @@ For each node:
 A node with the end bit set ends the walk whether it sent anything or not,
 a node skipped by xid included.
 
-A walk that reaches 512 nodes without an end bit stops there and counts one
-walk-limit error (a loop in the list). Nodes sent before that stay sent.
+A walk whose 512th node has no end bit handles that node in full, then stops
+and counts one walk-limit error (a loop in the list). Nodes sent before that
+stay sent.
 
 The override class of a replica comes from the range table and the node's
 replication ID: it is the class of the highest-numbered valid entry whose
@@ -337,11 +338,11 @@ Ordering. Within a pipe, replicas leave in packet order, and within a
 packet in list order and ascending port. There is no order between pipes.
 
 Release. When a packet's walk in a pipe has ended and all of its replicas in
-that pipe have left, lane n carries its handle for one cycle. Each packet is
-released exactly once on each lane that its pipe mask names, including
-packets that send no replica there. Releases on one lane may come in another
-order than the packets arrived, and several lanes may release in the same
-cycle.
+that pipe have left, lane n carries its handle for one cycle, in a cycle
+after that of its last replica in the pipe. Each packet is released exactly
+once on each lane that its pipe mask names, including packets that send no
+replica there. Releases on one lane may come in another order than the
+packets arrived, and several lanes may release in the same cycle.
 
 Queue manager link
 ------------------
