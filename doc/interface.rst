@@ -374,8 +374,9 @@ APB registers
 
 APB3 with wait states and PSLVERR. Register accesses complete in the first
 access-phase cycle, except a write of TBL_CMD, which holds ``apb_pready``
-low until the command is done. An unmapped address, and a write to a
-read-only register, end with PSLVERR and change nothing.
+low until the command is done. That write takes at most 7 access cycles when
+no reset meets it. An unmapped address, and a write to a read-only register,
+end with PSLVERR and change nothing.
 
 .. list-table::
    :header-rows: 1

@@ -578,6 +578,23 @@ next command. The holding registers are a qualified crossing, and every
 crossing is bounded by a maximum delay of one ``clk`` period (888.9 ps).
 Synchronizer stages are not on scan chains.
 
+The handshake sets the length of a TBL_CMD write. The request rises at the
+``pclk`` edge that ends the write's first access cycle. The ``clk`` side's
+synchronizer shows it after 2 ``clk`` edges, the command registers take it
+at the 3rd edge, and it goes to the slice at the 4th. The slice's
+``tbl_done`` comes 4 cycles later, the top registers it at the 9th edge and
+raises the acknowledge at the 10th, at most 8.9 ns after the request. That is less
+than one ``pclk`` period, so the ``pclk`` side's synchronizer shows the
+acknowledge at the 3rd ``pclk`` edge of the write, the request falls at the
+4th and ``apb_pready`` is high in the 5th access cycle. The longest group
+head wait adds 9 ``clk`` cycles and brings the acknowledge to 16.9 ns, past
+the 2nd ``pclk`` edge, so the write then takes 6 access cycles. A
+synchronizer stage that resolves late adds at most one access cycle, which
+gives the interface's bound of 7. The acknowledge falls within 3 ``clk``
+edges of the request falling, so the ``pclk`` side sees it low before the
+next command's first access cycle, and back-to-back commands do not wait for
+it.
+
 Reset structure
 ~~~~~~~~~~~~~~~
 
