@@ -564,7 +564,7 @@ Table commands and resets:
    * - command issued while the ``clk`` domain is in reset (STATUS[0] set)
      - PSLVERR at once, no effect
    * - ``rst_n`` while a command is outstanding
-     - the command ends with PSLVERR, or with OKAY if the ``clk`` side finished it first. A write that ends with PSLVERR was done once or not at all. A read that ends with OKAY returns the entry's data.
+     - the command ends with PSLVERR, or with OKAY if the ``clk`` side finished it first. It ends by the 4th ``pclk`` edge after the internal reset rises (the 5th if a synchronizer stage resolves late). A write that ends with PSLVERR was done once or not at all. A read that ends with OKAY returns the entry's data.
    * - ``presetn`` while a command is outstanding
      - the APB transfer is abandoned. The ``clk`` side does the command exactly once or not at all, with the address and data that software gave.
    * - command in the first ``pclk`` cycle after ``presetn`` rises
