@@ -430,7 +430,11 @@ IRQ_ENABLE resets to 0. TBL_ADDR and the write data reset to 0 on
 ``presetn``. A command copies them into holding registers that no reset
 touches, and the ``clk`` side reads only those. TBL_CMD's read fields and
 TBL_RDATA take no reset either, and are unknown until the first command.
-Unused register bits read as 0.
+A command that ``presetn`` abandons changes neither, except that a read whose
+acknowledge the ``pclk`` side takes by the edge at which its internal reset
+rises (the 2nd ``pclk`` edge after ``presetn`` falls, or the 3rd if a
+synchronizer stage resolves late) still loads TBL_RDATA with the entry's
+data. Unused register bits read as 0.
 
 Tables by TBL_ADDR.table:
 
