@@ -434,7 +434,7 @@ A command that ``presetn`` abandons changes neither, except that a read whose
 acknowledge the ``pclk`` side takes by the edge at which its internal reset
 rises (the 2nd ``pclk`` edge after ``presetn`` falls, or the 3rd if a
 synchronizer stage resolves late) still loads TBL_RDATA with the entry's
-data. Unused register bits read as 0.
+data. Unused register bits read as 0 and are ignored on write.
 
 Tables by TBL_ADDR.table:
 
