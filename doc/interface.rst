@@ -523,6 +523,8 @@ Requests that meet
      - each replica uses the old or the new entry; the order is free
    * - two releases on one lane in one cycle
      - one waits a cycle in a holding register; both leave
+   * - ERRORS clear against an error of that slice in the same cycle
+     - the clear wins and that error is not counted
    * - fence start against a release in the same cycle
      - the release counts towards the fence if its packet was sent before the fence started
    * - APB access against ``rst_n``
