@@ -494,9 +494,10 @@ Drain fence
 
 A fence write takes effect when its command completes. The fence is done when
 every packet that was sent to a slice before that point has been released on
-that slice's lane. Packets sent later do not hold it up and do not count
-towards it. A new fence can start only once the previous one is done. The
-done bit stays set until the next fence starts.
+that slice's lane. The done bit sets within 2 ``clk`` cycles of the last such
+release. Packets sent later do not hold it up and do not count towards it. A
+new fence can start only once the previous one is done. The done bit stays
+set until the next fence starts.
 
 Software changes a list under traffic in this order: unlink the node, start a
 fence, wait for done, and only then reuse the node. A packet that read the
