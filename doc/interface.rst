@@ -314,8 +314,9 @@ For each node:
 A node with the end bit set ends the walk whether it sent anything or not,
 a node skipped by xid included.
 
-A walk that reaches 512 nodes without an end bit stops there and counts one
-walk-limit error (a loop in the list). Nodes sent before that stay sent.
+A walk whose 512th node has no end bit handles that node in full, then stops
+and counts one walk-limit error (a loop in the list). Nodes sent before that
+stay sent.
 
 The override class of a replica comes from the range table and the node's
 replication ID: it is the class of the highest-numbered valid entry whose
@@ -337,11 +338,11 @@ Ordering. Within a pipe, replicas leave in packet order, and within a
 packet in list order and ascending port. There is no order between pipes.
 
 Release. When a packet's walk in a pipe has ended and all of its replicas in
-that pipe have left, lane n carries its handle for one cycle. Each packet is
-released exactly once on each lane that its pipe mask names, including
-packets that send no replica there. Releases on one lane may come in another
-order than the packets arrived, and several lanes may release in the same
-cycle.
+that pipe have left, lane n carries its handle for one cycle, in a cycle
+after that of its last replica in the pipe. Each packet is released exactly
+once on each lane that its pipe mask names, including packets that send no
+replica there. Releases on one lane may come in another order than the
+packets arrived, and several lanes may release in the same cycle.
 
 Queue manager link
 ------------------
@@ -373,8 +374,9 @@ APB registers
 
 APB3 with wait states and PSLVERR. Register accesses complete in the first
 access-phase cycle, except a write of TBL_CMD, which holds ``apb_pready``
-low until the command is done. An unmapped address, and a write to a
-read-only register, end with PSLVERR and change nothing.
+low until the command is done. That write takes at most 7 access cycles when
+no reset meets it. An unmapped address, and a write to a read-only register,
+end with PSLVERR and change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +430,11 @@ IRQ_ENABLE resets to 0. TBL_ADDR and the write data reset to 0 on
 ``presetn``. A command copies them into holding registers that no reset
 touches, and the ``clk`` side reads only those. TBL_CMD's read fields and
 TBL_RDATA take no reset either, and are unknown until the first command.
-Unused register bits read as 0.
+A command that ``presetn`` abandons changes neither, except that a read whose
+acknowledge the ``pclk`` side takes by the edge at which its internal reset
+rises (the 2nd ``pclk`` edge after ``presetn`` falls, or the 3rd if a
+synchronizer stage resolves late) still loads TBL_RDATA with the entry's
+data. Unused register bits read as 0 and are ignored on write.
 
 Tables by TBL_ADDR.table:
 
@@ -488,9 +494,10 @@ Drain fence
 
 A fence write takes effect when its command completes. The fence is done when
 every packet that was sent to a slice before that point has been released on
-that slice's lane. Packets sent later do not hold it up and do not count
-towards it. A new fence can start only once the previous one is done. The
-done bit stays set until the next fence starts.
+that slice's lane. The done bit sets within 2 ``clk`` cycles of the last such
+release. Packets sent later do not hold it up and do not count towards it. A
+new fence can start only once the previous one is done. The done bit stays
+set until the next fence starts.
 
 Software changes a list under traffic in this order: unlink the node, start a
 fence, wait for done, and only then reuse the node. A packet that read the
@@ -517,6 +524,8 @@ Requests that meet
      - each replica uses the old or the new entry; the order is free
    * - two releases on one lane in one cycle
      - one waits a cycle in a holding register; both leave
+   * - ERRORS clear against an error of that slice in the same cycle
+     - the clear wins and that error is not counted
    * - fence start against a release in the same cycle
      - the release counts towards the fence if its packet was sent before the fence started
    * - APB access against ``rst_n``
@@ -567,9 +576,9 @@ Table commands and resets:
    * - command issued while the ``clk`` domain is in reset (STATUS[0] set)
      - PSLVERR at once, no effect
    * - ``rst_n`` while a command is outstanding
-     - the command ends with PSLVERR, or with OKAY if the ``clk`` side finished it first. A write that ends with PSLVERR was done once or not at all. A read that ends with OKAY returns the entry's data.
+     - the command ends with PSLVERR, or with OKAY if the ``clk`` side finished it first. It ends by the 4th ``pclk`` edge after the internal reset rises (the 5th if a synchronizer stage resolves late). A write that ends with PSLVERR was done once or not at all. A read that ends with OKAY returns the entry's data.
    * - ``presetn`` while a command is outstanding
-     - the APB transfer is abandoned. The ``clk`` side does the command exactly once or not at all, with the address and data that software gave.
+     - the APB transfer is abandoned, unless it ends normally by the edge at which the ``pclk`` side's internal reset rises. The ``clk`` side does the command exactly once or not at all, with the address and data that software gave.
    * - command in the first ``pclk`` cycle after ``presetn`` rises
      - ignored by APB until ``presetn`` has been seen high; the first access after that is served normally
    * - command in the first cycles after ``rst_n`` rises
@@ -664,11 +673,11 @@ cycle. ``rep_valid`` goes to ``repN_valid`` as described under Resets.
    * - ``tbl_done``
      - out
      - 1
-     - one cycle, 3 cycles after ``tbl_valid``. A group head command that meets a full input buffer waits, and its ``tbl_done`` comes at most 12 cycles after ``tbl_valid``, whatever the traffic. One command at a time
+     - one cycle, 4 cycles after ``tbl_valid``. A group head command that meets a full input buffer waits, and its ``tbl_done`` comes at most 13 cycles after ``tbl_valid``, whatever the traffic. One command at a time, and the next ``tbl_valid`` may come in the cycle after ``tbl_done``
    * - ``tbl_rdata``
      - out
      - 64
-     - valid with ``tbl_done``
+     - valid with ``tbl_done``, and bits above the entry's width are 0
    * - ``live_mask``
      - in
      - 16

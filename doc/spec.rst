@@ -205,16 +205,18 @@ one per cycle once the command has its SRAM cycle. Without a waiting command
 nothing is owed, and a release returns its credit at the next edge as
 before, so the throughput is unchanged.
 
-The wait is bounded as follows. Take edge T as the one at which the slice
-registers the command and finds all 8 lines full. Those 8 packets hold 8 of
-the top's 16 credits, so at most 8 more packets can reach the slice after T,
-counting the ones already on the spine and the credits on their way back to
-the top. The full buffer writes one line every cycle, so it stays full only
-while a packet arrives at every edge, and at the latest at edge T + 9 it has
-a free line. The command then takes the group head at edge T + 10 and
-``tbl_done`` is high in the cycle after edge T + 11. With ``tbl_valid`` in
-the cycle before edge T, that is at most 12 cycles from ``tbl_valid`` to
-``tbl_done`` against 3 without the wait.
+The wait is bounded as follows. Take edge T as the one at which the slice's
+command register, behind its spine input register, takes the command and
+finds all 8 lines full. Those 8 packets hold 8 of the top's 16 credits, so
+at most 8 more packets can reach the slice after T, counting the ones
+already on the spine and the credits on their way back to the top. The full
+buffer writes one line every cycle, so it stays full only while a packet
+arrives at every edge, and at the latest at edge T + 9 it has a free line.
+The command then takes the group head at edge T + 10 and ``tbl_done`` is
+high in the cycle after edge T + 11. The spine input register takes
+``tbl_valid`` at edge T - 1, so ``tbl_valid`` is high in the cycle that ends
+there, and that is at most 13 cycles from ``tbl_valid`` to ``tbl_done``
+against 4 without the wait.
 
 A packet with two or more replicas in the pipe therefore uses two port
 cycles and sends at least two replicas, so the port keeps up with one
@@ -575,6 +577,23 @@ drops the acknowledge, and the ``pclk`` side waits to see it low before the
 next command. The holding registers are a qualified crossing, and every
 crossing is bounded by a maximum delay of one ``clk`` period (888.9 ps).
 Synchronizer stages are not on scan chains.
+
+The handshake sets the length of a TBL_CMD write. The request rises at the
+``pclk`` edge that ends the write's first access cycle. The ``clk`` side's
+synchronizer shows it after 2 ``clk`` edges, the command registers take it
+at the 3rd edge, and it goes to the slice at the 4th. The slice's
+``tbl_done`` comes 4 cycles later, the top registers it at the 9th edge and
+raises the acknowledge at the 10th, at most 8.9 ns after the request. That is less
+than one ``pclk`` period, so the ``pclk`` side's synchronizer shows the
+acknowledge at the 3rd ``pclk`` edge of the write, the request falls at the
+4th and ``apb_pready`` is high in the 5th access cycle. The longest group
+head wait adds 9 ``clk`` cycles and brings the acknowledge to 16.9 ns, past
+the 2nd ``pclk`` edge, so the write then takes 6 access cycles. A
+synchronizer stage that resolves late adds at most one access cycle, which
+gives the interface's bound of 7. The acknowledge falls within 3 ``clk``
+edges of the request falling, so the ``pclk`` side sees it low before the
+next command's first access cycle, and back-to-back commands do not wait for
+it.
 
 Reset structure
 ~~~~~~~~~~~~~~~
