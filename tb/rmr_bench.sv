@@ -11,6 +11,10 @@ package rmr_bench_pkg;
     localparam int PARSER_RANDOM = 2;
     localparam int PARSER_RETURN_IN_RESET = 3;
 
+    // The internal clk reset rises at the third clk edge after rst_n falls, or
+    // at the fourth if the synchronizer's first stage resolves late.
+    localparam int CLK_RESET_EDGE = 4;
+
     virtual rmr_ports ports;
     real clk_period = 0.8889;
     real pclk_period = 10.04;
@@ -323,16 +327,25 @@ package rmr_bench_pkg;
       end
 
       // reset at the ports
-      if (!ports.rst_n && low_edges >= 4) begin
+      // A sample at edge k shows what edge k - 1 drove. qm_ready and the
+      // release lanes go low at the edge where the internal reset rises, the
+      // replica links one edge later.
+      if (!ports.rst_n && low_edges > CLK_RESET_EDGE) begin
         if (ports.qm_ready)
-          fail("qm_ready is high while the clk domain is in reset");
-        if (ports.rep_valid != 0)
-          fail($sformatf("replica valid %b while the clk domain is in reset", ports.rep_valid));
+          fail($sformatf("qm_ready is high at clk edge %0d of rst_n, in the internal reset",
+                         low_edges));
         if (ports.rel_valid != 0)
-          fail($sformatf("release valid %b while the clk domain is in reset", ports.rel_valid));
+          fail($sformatf("release valid %b at clk edge %0d of rst_n, in the internal reset",
+                         ports.rel_valid, low_edges));
       end
+      if (!ports.rst_n && low_edges > CLK_RESET_EDGE + 1 && ports.rep_valid != 0)
+        fail($sformatf("replica valid %b at clk edge %0d of rst_n, in the internal reset",
+                       ports.rep_valid, low_edges));
       if (ports.rst_n && high_edges == 7 && !ports.qm_ready)
         fail("qm_ready did not rise by the sixth clk edge after rst_n rose");
+      if (ports.rst_n && high_edges < 15 && ports.rep_valid != 0)
+        fail($sformatf("replica valid %b at clk edge %0d after rst_n rose, before the 15th",
+                       ports.rep_valid, high_edges));
 
       // queue manager
       if (ports.qm_valid && ports.qm_ready && ports.rst_n)
@@ -401,7 +414,8 @@ package rmr_bench_pkg;
             PARSER_HOLD:            give = 0;
             PARSER_RANDOM:          give = random_range(0, 99) < parser_percent[p];
             PARSER_RETURN_IN_RESET: give = $realtime >= stale_from &&
-                                            (!ports.rst_n && low_edges >= 4 || ports.rst_n && high_edges <= 1);
+                                            (!ports.rst_n && low_edges > CLK_RESET_EDGE ||
+                                             ports.rst_n && high_edges <= 1);
             default:                give = 0;
           endcase
           if (give && parser_held[p] > 0) begin
@@ -858,6 +872,7 @@ package rmr_bench_pkg;
     // Resets
 
     real reset_minimum;
+    real apb_reset_minimum;
 
     task clk_reset(real length);
       ports.rst_n = 1'b0;
@@ -2054,7 +2069,7 @@ package rmr_bench_pkg;
         @(posedge ports.pclk);
         #(random_real(0.2, 4.0));
         ports.presetn = 1'b0;
-        #(4.0 * pclk_period + 0.05);
+        #(apb_reset_minimum);
         ports.presetn = 1'b1;
         first_access_after_apb_reset(round % 2 == 1 ? 3'(round) : 3'h0);
         after_apb_reset(round % 2 == 1 ? 3'(round) : 3'h0);
@@ -2072,7 +2087,7 @@ package rmr_bench_pkg;
           clk_reset(reset_minimum + random_real(0.0, 2.0));
           begin
             #(random_real(0.0, 6.0));
-            apb_reset(4.0 * pclk_period + 0.05);
+            apb_reset(apb_reset_minimum);
             first_access_after_apb_reset();
           end
         join
@@ -2191,7 +2206,7 @@ package rmr_bench_pkg;
       int iteration;
       measure_command(write, duration);
       iteration = 0;
-      length = use_presetn ? 4.0 * pclk_period + 0.05 : reset_minimum;
+      length = use_presetn ? apb_reset_minimum : reset_minimum;
       for (real offset = 0.0; offset < duration + 4.0 * pclk_period; offset += step) begin
         command_against_reset(use_presetn, write, iteration % SLICES, 200 + iteration % 2,
                               offset + random_real(0.0, 0.1), length + random_real(0.0, 0.3));
@@ -2510,8 +2525,9 @@ package rmr_bench_pkg;
       if (!$value$plusargs("period_ns=%f", clk_period))
         clk_period = 0.8889;
       reset_minimum = 4.0 * pclk_period + 0.05;
-      if (8.0 * clk_period > reset_minimum)
-        reset_minimum = 8.0 * clk_period + 0.05;
+      if (10.0 * clk_period > reset_minimum)
+        reset_minimum = 10.0 * clk_period + 0.05;
+      apb_reset_minimum = 7.0 * pclk_period + 0.05;
 
       fork
         monitor();
@@ -2520,7 +2536,7 @@ package rmr_bench_pkg;
       join_none
 
       // power-up resets
-      #(random_real(20.0, 30.0));
+      #(apb_reset_minimum + random_real(0.0, 10.0));
       ports.presetn = 1'b1;
       #(random_real(5.0, 10.0));
       ports.rst_n = 1'b1;
