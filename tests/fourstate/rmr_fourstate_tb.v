@@ -78,11 +78,12 @@ module rmr_fourstate_tb;
   wire [2:0]  pclk_controls = {apb_pready, apb_pslverr, apb_irq};
 
   // Edge-exact checks, sampled at the falling edge, which shows what the next
-  // rising edge takes. The internal reset rises at the first clk edge after
-  // rst_n falls: qm_ready and the release lanes are low from that cycle, the
-  // slice outputs and replicas from the second, and every control output is
-  // known from then on. The pclk outputs are known from the second pclk edge
-  // of presetn.
+  // rising edge takes. The internal reset rises at the third clk edge after
+  // rst_n falls, or the fourth if the synchronizer resolves late: qm_ready and
+  // the release lanes are low from the fourth cycle, the slice outputs and
+  // replicas from the fifth, and every control output is known from then on.
+  // The APB side's reset rises at the second pclk edge of presetn, or the
+  // third, and the pclk outputs are known from the fourth.
   integer clk_low_edges = 0;
   integer pclk_low_edges = 0;
   reg clk_watch = 1'b0;
@@ -119,7 +120,7 @@ module rmr_fourstate_tb;
   end
 
   always @(negedge clk) begin
-    if (clk_low_edges >= 2) begin
+    if (clk_low_edges >= 5) begin
       clk_watch = 1'b1;
     end
     if (clk_watch && ^clk_controls === 1'bx) begin
@@ -128,12 +129,12 @@ module rmr_fourstate_tb;
         $display("FAIL unknown control output at %0t: qm_ready=%b rel_valid=%b rep_valid=%b credit=%b done=%b parity=%b walk=%b release=%b",
                  $time, qm_ready, rel_valid, rep_valid, slice_credit, slice_done, slice_parity, slice_walk, slice_release);
     end
-    if (clk_low_edges >= 1 && (qm_ready !== 1'b0 || rel_valid !== 4'b0)) begin
+    if (clk_low_edges >= 4 && (qm_ready !== 1'b0 || rel_valid !== 4'b0)) begin
       edge_failures = edge_failures + 1;
       if (edge_failures < 10)
         $display("FAIL edge %0d of rst_n at %0t: qm_ready=%b rel_valid=%b", clk_low_edges, $time, qm_ready, rel_valid);
     end
-    if (clk_low_edges >= 2 && (rep_valid !== 4'b0 || slice_controls !== 20'b0)) begin
+    if (clk_low_edges >= 5 && (rep_valid !== 4'b0 || slice_controls !== 20'b0)) begin
       edge_failures = edge_failures + 1;
       if (edge_failures < 10)
         $display("FAIL edge %0d of rst_n at %0t: rep_valid=%b credit=%b done=%b parity=%b walk=%b release=%b",
@@ -142,7 +143,7 @@ module rmr_fourstate_tb;
   end
 
   always @(negedge pclk) begin
-    if (pclk_low_edges >= 2) begin
+    if (pclk_low_edges >= 4) begin
       pclk_watch = 1'b1;
     end
     if (pclk_watch && ^pclk_controls === 1'bx) begin
@@ -257,10 +258,12 @@ module rmr_fourstate_tb;
     end
   endtask
 
+  // The command rewrites group 1's head with its own value, because a
+  // presetn that falls in its setup phase can still let it run.
   task command_in_flight;
     begin
       apb_write_abandon(12'h010, {18'd0, 2'd0, 3'd0, 9'd1});
-      apb_write_abandon(12'h014, {21'd0, 1'b1, 1'b0, 9'd0});
+      apb_write_abandon(12'h014, {1'b1, 21'd0, 1'b1, 9'd0});
       apb_write_abandon(12'h018, 32'd0);
       command_outstanding = 1'b1;
       apb_write_abandon(12'h01C, 32'd1);
@@ -307,10 +310,10 @@ module rmr_fourstate_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     rep_credit = 4'b0;
-    repeat (2) @(posedge clk);
+    repeat (5) @(posedge clk);
     #0.1;
     in_reset = 1;
-    #50;
+    #70;
     check_known("in power-up reset");
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -346,7 +349,7 @@ module rmr_fourstate_tb;
     repeat (3) @(posedge clk);
     #0.2;
     rst_n = 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (5) @(posedge clk);
     #0.1;
     in_reset = 1;
     rep_credit <= 4'b0;
@@ -361,7 +364,7 @@ module rmr_fourstate_tb;
 
     // presetn alone
     presetn = 1'b0;
-    repeat (4) @(posedge pclk);
+    repeat (7) @(posedge pclk);
     presetn = 1'b1;
     repeat (4) @(posedge pclk);
     check_known("after presetn");
@@ -391,6 +394,9 @@ module rmr_fourstate_tb;
           end
           #41;
           rst_n = 1'b1;
+          if (round == 3 || round == 5) begin
+            #30;
+          end
           presetn = 1'b1;
         end
       join
