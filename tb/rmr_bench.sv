@@ -27,6 +27,9 @@ package rmr_bench_pkg;
     longint cycle = 0;
     int low_edges = 0;
     int high_edges = 0;
+    int early_ready = 0;
+    int early_ready_edge = 0;
+    int early_release = 0;
     logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
     logic [27:0] next_handle = 28'h0100000;
 
@@ -337,6 +340,15 @@ package rmr_bench_pkg;
         if (ports.rel_valid != 0)
           fail($sformatf("release valid %b at clk edge %0d of rst_n, in the internal reset",
                          ports.rel_valid, low_edges));
+      end
+      if (!ports.rst_n && low_edges <= CLK_RESET_EDGE) begin
+        if (ports.qm_ready) begin
+          early_ready++;
+          if (low_edges > early_ready_edge)
+            early_ready_edge = low_edges;
+        end
+        if (ports.rel_valid != 0)
+          early_release++;
       end
       if (!ports.rst_n && low_edges > CLK_RESET_EDGE + 1 && ports.rep_valid != 0)
         fail($sformatf("replica valid %b at clk edge %0d of rst_n, in the internal reset",
@@ -2244,6 +2256,163 @@ package rmr_bench_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Run: resets close to the clock edges where they take effect
+
+    logic [13:0] edge_entries [$];
+
+    // Every entry that a command mixed from slice 0 node 5 and slice 3 group
+    // head 200 could address: each slice and both tables at either index, and
+    // every index between them bit by bit in the two tables named.
+    task setup_edge_entries();
+      logic [8:0] spread;
+      logic [13:0] address;
+      edge_entries.delete();
+      spread = 9'd5 ^ 9'd200;
+      for (int s = 0; s < SLICES; s++)
+        for (int t = TABLE_HEAD; t <= TABLE_NODE; t++) begin
+          edge_entries.push_back({2'(s), 3'(t), 9'd5});
+          edge_entries.push_back({2'(s), 3'(t), 9'd200});
+        end
+      for (int index = 0; index < 256; index++)
+        if ((9'(index) & ~spread) == 9'd0 && index != 5 && index != 200) begin
+          edge_entries.push_back({2'd3, 3'(TABLE_HEAD), 9'(index)});
+          edge_entries.push_back({2'd0, 3'(TABLE_NODE), 9'(index)});
+        end
+
+      // entries already written, such as the sentinels, keep their value
+      foreach (edge_entries[i]) begin
+        address = edge_entries[i];
+        if (!tables.known(address[13:12], address[11:9], address[8:0]))
+          write_entry(address[13:12], address[11:9], address[8:0],
+                      address[11:9] == TABLE_HEAD ? {32'h0, head_entry(1'b1, 9'(random32()), 21'(random32()))} :
+                                                    {random32(), random32()});
+      end
+    endtask
+
+    task check_edge_entries();
+      logic [13:0] address;
+      foreach (edge_entries[i]) begin
+        address = edge_entries[i];
+        check_entry(address[13:12], address[11:9], address[8:0]);
+      end
+    endtask
+
+    // The last command written slice 0 node 5, so the holding registers still
+    // hold it when the TBL_CMD below loads them at its access edge, two pclk
+    // edges after its setup edge. presetn falls at the given offset from that
+    // load edge. The group head must then hold the old or the new entry, the
+    // node its own data, and nothing else may change.
+    task presetn_at_load(real offset, ref int ran, ref int skipped);
+      logic [63:0] last_data;
+      logic [63:0] next_data;
+      logic [31:0] old_head;
+      logic [63:0] data;
+      logic [31:0] unused;
+      int result;
+      old_head = tables.head[3][200];
+      last_data = {random32(), random32()};
+      do
+        next_data = {~last_data[63:32], head_entry(1'b1, 9'(random32()), 21'(random32()))};
+      while (next_data[31:0] == last_data[31:0] || next_data[31:0] == old_head);
+      write_entry(0, TABLE_NODE, 5, last_data);
+      load_command(3, TABLE_HEAD, 200, next_data, 1);
+
+      @(posedge ports.pclk);
+      fork
+        apb_transfer(1, REG_TBL_CMD, 32'h1, unused, result, 1);
+        begin
+          #(2.0 * pclk_period + offset);
+          apb_reset(apb_reset_minimum + random_real(0.0, 0.3));
+        end
+      join
+
+      read_entry(3, TABLE_HEAD, 200, data);
+      if (data[31:0] == next_data[31:0])
+        ran++;
+      else if (data[31:0] == old_head)
+        skipped++;
+      else
+        fail($sformatf("presetn %0.3f ns from the TBL_CMD load edge: slice 3 group head 200 reads %h, neither old %h nor new %h",
+                       offset, data[31:0], old_head, next_data[31:0]));
+      if (result == APB_OKAY && data[31:0] != next_data[31:0])
+        fail($sformatf("presetn %0.3f ns from the TBL_CMD load edge: the command ended OKAY but the group head reads %h",
+                       offset, data[31:0]));
+      tables.store(3, TABLE_HEAD, 200, {32'h0, data[31:0]});
+      read_entry(0, TABLE_NODE, 5, data);
+      if (data != last_data)
+        fail($sformatf("presetn %0.3f ns from the TBL_CMD load edge: slice 0 node 5 reads %h, last written %h",
+                       offset, data, last_data));
+      tables.store(0, TABLE_NODE, 5, data);
+    endtask
+
+    // rst_n falls at the given offset from a clk edge while replicas and
+    // releases stream, and the queue manager keeps offering through the reset.
+    // edge_step checks every cycle of the internal reset.
+    task rst_n_at_edge(real offset);
+      for (int i = 0; i < 40; i++)
+        send(make_packet(8'(random_range(2, 8)), 4'hF));
+      wait_cycles(random_range(20, 30));
+      qm_hold_in_reset = 1;
+      @(posedge ports.clk);
+      #(clk_period + offset);
+      clk_reset(reset_minimum + random_real(0.0, 0.5));
+      wait_drain();
+      qm_hold_in_reset = 0;
+      restore_live();
+    endtask
+
+    task test_reset_edges();
+      real offsets [$];
+      int ran;
+      int skipped;
+
+      // presetn from a pclk cycle before the load edge to one after it
+      setup_sentinels();
+      setup_edge_entries();
+      write_entry(3, TABLE_HEAD, 200, {32'h0, head_entry(1'b1, 9'h0AB, 21'h15555)});
+      for (int step = -8; step <= 8; step++)
+        offsets.push_back(1.25 * step);
+      offsets.push_back(-0.02);
+      offsets.push_back(-0.003);
+      offsets.push_back(-0.001);
+      offsets.push_back(0.001);
+      offsets.push_back(0.003);
+      offsets.push_back(0.02);
+      ran = 0;
+      skipped = 0;
+      foreach (offsets[i])
+        presetn_at_load(offsets[i], ran, skipped);
+      check_edge_entries();
+      check_sentinels();
+      $display("presetn around the TBL_CMD load edge: %0d resets, the command ran in %0d and not in %0d",
+               offsets.size(), ran, skipped);
+      if (ran == 0 || skipped == 0)
+        fail("the presetn sweep did not straddle the TBL_CMD load edge");
+
+      // rst_n from 0.3 ns before a clk edge to 0.3 ns after it, in traffic
+      setup_ranges();
+      setup_overrides(1);
+      setup_groups(0, 0);
+      for (int s = 0; s < SLICES; s++)
+        set_live(s, 16'hFFFF);
+      set_parsers(PARSER_AT_ONCE);
+      offsets = '{-0.3, -0.02, -0.003, -0.001, 0.0, 0.001, 0.003, 0.02, 0.3};
+      early_ready = 0;
+      early_ready_edge = 0;
+      early_release = 0;
+      foreach (offsets[i])
+        rst_n_at_edge(offsets[i]);
+      $display("rst_n around clk edges: %0d resets, qm_ready high in %0d samples up to clk edge %0d of rst_n, a release in %0d",
+               offsets.size(), early_ready, early_ready_edge, early_release);
+      if (early_ready == 0 || early_release == 0)
+        fail("no rst_n met qm_ready or a release high before the internal reset");
+      start_traffic(20);
+      wait_drain();
+      check_error_counters();
+      check_sentinels();
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Run: a group head command against full-rate traffic that sends nothing in its pipe
 
     localparam int HEAD_STREAM = 1500;
@@ -2499,6 +2668,8 @@ package rmr_bench_pkg;
 
     task run();
       int seed;
+      string names [$];
+      int start;
       tables = new();
       alt_tables = new();
       for (int p = 0; p < SLICES; p++) begin
@@ -2542,21 +2713,32 @@ package rmr_bench_pkg;
       ports.rst_n = 1'b1;
       wait_cycles(10);
 
-      case (test_name)
-        "workload":    test_workload();
-        "model":       test_model();
-        "random":      test_random();
-        "tables":      test_tables();
-        "errors":      test_errors();
-        "credits":     test_credits();
-        "live":        test_live();
-        "apb":         test_apb();
-        "resets":      test_resets();
-        "reset_sweep": test_reset_sweep();
-        "head_wait":   test_head_wait();
-        "directed":    test_directed();
-        default:       fail($sformatf("unknown test %s", test_name));
-      endcase
+      // a list such as +test=reset_sweep,reset_edges runs its tests in turn
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        case (names[i])
+          "workload":    test_workload();
+          "model":       test_model();
+          "random":      test_random();
+          "tables":      test_tables();
+          "errors":      test_errors();
+          "credits":     test_credits();
+          "live":        test_live();
+          "apb":         test_apb();
+          "resets":      test_resets();
+          "reset_sweep": test_reset_sweep();
+          "reset_edges": test_reset_edges();
+          "head_wait":   test_head_wait();
+          "directed":    test_directed();
+          default:       fail($sformatf("unknown test %s", names[i]));
+        endcase
+      end
 
       wait_drain();
       if (tables.unknown_uses != 0)
