@@ -3,13 +3,14 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci signoff bench bench-slice model-tests fourstate help
+.PHONY: all ci signoff bench bench-slice model-tests fourstate reset-edge help
 
 all: help
 
 help:
 	@echo "make ci           landing checks (bench, mutants, model tests, slice to global placement, early sign-off)"
 	@echo "make bench        testbench through signoff at the top"
+	@echo "make reset-edge   reset terms of synchronous logic move only at clock edges (Icarus)"
 	@echo "make model        Murphi protocol models (outside CI)"
 	@echo "make slice-place  slice from RTL to placement"
 	@echo "make top-place    top from RTL to placement"
@@ -32,6 +33,9 @@ model-tests:
 
 fourstate:
 	tests/fourstate/run.sh
+
+reset-edge:
+	tests/reset_edge/run.sh
 
 -include flow/flow.mk
 -include model/murphi/model.mk

@@ -26,6 +26,7 @@ step() {
 
 step model-tests python3 -m pytest -q tests
 step fourstate tests/fourstate/run.sh
+step reset-edge tests/reset_edge/run.sh
 step top-function signoff run signoff/rmr_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top_function
 step slice-function signoff run signoff/rmr_slice.toml --only lock,design,bench,coverage -j 4 --out build/ci/slice_function
 step slice-flow make ci-flow
