@@ -58,7 +58,7 @@
       "+test=live",
       "+test=apb",
       "+test=resets +seed=3",
-      "+test=reset_sweep",
+      "+test=reset_sweep,reset_edges",
       "+test=head_wait",
       "+test=directed"
     ],
