@@ -7,8 +7,9 @@ it step by step, recomputed its budgets, and reported only faults they could
 show with a failing case. R1 to R12 came from that review, and R13 and R14
 from a second reading of the plan afterwards. R15 and R16 were found by the
 protocol models, which changed the architecture, and R17 by reasoning about
-the changed input buffer. The plan was fixed for every
-finding except where a reason is given.
+the changed input buffer. R18 was found by reasoning about reset assertion
+against the clock after both levels had been laid out. The plan was fixed
+for every finding except where a reason is given.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +212,36 @@ finding except where a reason is given.
        keeps the buffer full while group head writes are issued. Every
        slice table command in every run is also held to the bound at APB.
        Before the fix the run's commands waited about 1,085 cycles and it
-       failed; after it they wait 11. At APB the bound is exact only to one
-       ``pclk`` period, so a slice command that overran it by up to about 12
-       cycles could still pass.
+       failed; after it they wait 12 (figure ``head_wait_cycles``). At APB
+       the bound is exact only to one ``pclk`` period, so a slice command
+       that overran it by up to about 12 cycles could still pass.
+   * - R18
+     - Both resets asserted asynchronously through their reset synchronizers,
+       and the synchronized resets were then used in D-pin logic. A
+       ``presetn`` edge close to the ``pclk`` edge that loads a TBL_CMD write
+       could reach the request register and the holding registers' load
+       enable on different sides of that edge, so the request rose while the
+       holding registers kept the previous command, and the ``clk`` side
+       carried out a command with a mixed address and data. ``rst_n`` could
+       likewise set the registered reset while ``qm_ready`` or a release lane
+       took its normal value.
+     - serious
+     - Each reset crosses a plain two-stage synchronizer on its own clock,
+       so every register sees it assert and release only at a clock edge.
+       Release timing is unchanged. The internal resets assert two edges
+       later, and ``presetn`` must now be low for 7 ``pclk`` cycles
+       (specification, Reset structure and Minimum reset lengths).
+     - ``tests/reset_edge``: a white-box simulation of the top in which
+       ``rst_n`` and ``presetn`` fall at random times, a few ps from clock
+       edges and during TBL_CMD access phases, and the synchronized resets
+       may move only at their clock's edges. On the RTL before the fix it
+       failed (27 of 63 ``rst_next`` and 18 of 42 APB reset events off the
+       edge); after it, it passes. Bench run ``reset_edges``: ``presetn`` at
+       23 offsets around a TBL_CMD write's load edge and ``rst_n`` at 9
+       offsets around ``clk`` edges in traffic, with the command checked to
+       run exactly once or not at all and ``qm_ready`` and ``rel_valid``
+       checked low in reset. Zero-delay simulation cannot show the race
+       itself, so that run passes on the old RTL as well.
 
 The review also worked through these and found them sound: the descriptor
 and replica widths, the override address and offset range, the range table's

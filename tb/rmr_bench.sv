@@ -2696,8 +2696,8 @@ package rmr_bench_pkg;
       if (!$value$plusargs("period_ns=%f", clk_period))
         clk_period = 0.8889;
       reset_minimum = 4.0 * pclk_period + 0.05;
-      if (10.0 * clk_period > reset_minimum)
-        reset_minimum = 10.0 * clk_period + 0.05;
+      if (8.0 * clk_period > reset_minimum)
+        reset_minimum = 8.0 * clk_period + 0.05;
       apb_reset_minimum = 7.0 * pclk_period + 0.05;
 
       fork
