@@ -1,9 +1,9 @@
 name,figure,value
 rmr_slice,bench_first_replica_cycles,11
-rmr_slice,bench_head_wait_cycles,11
+rmr_slice,bench_head_wait_cycles,12
 rmr_slice,bench_replica_rate_permille,1000
-rmr_slice,bench_workload_end_ns,31192
-rmr_slice,bench_workload_start_ns,27679
+rmr_slice,bench_workload_end_ns,31242
+rmr_slice,bench_workload_start_ns,27730
 rmr_slice,cell_area_um2,4621.48
 rmr_slice,core_area_um2,17603.3
 rmr_slice,die_area_um2,18195.8
@@ -11,7 +11,7 @@ rmr_slice,excepted_endpoints,0
 rmr_slice,exceptions,2
 rmr_slice,hold_slack_ns,0.008183
 rmr_slice,period_ns,0.8889
-rmr_slice,power_mw,40.8629
+rmr_slice,power_mw,40.8622
 rmr_slice,setup_slack_ns,0.037439
 rmr_slice,synth_cells,22293
 rmr_slice,timed_endpoints,26680
