@@ -66,7 +66,7 @@ foreach line [split [read $stream] "\n"] {
   if { [llength $net] == 0 } {
     utl::error FLW 1014 "local ECO: no net on $name"
   }
-  dict set nets [get_full_name $net] 1
+  dict lappend nets [get_full_name $net] $pin
 }
 close $stream
 utl::info FLW 1015 "local ECO: [dict size $nets] nets with a pin over the slew or capacitance limit"
@@ -88,10 +88,66 @@ foreach name [dict keys $nets] {
     set net [$block findNet [string map {[ \\[ ] \\]} $name]]
   }
   if { $net eq "NULL" } {
+    set net [$block findNet [string map {/ \\/ [ \\[ ] \\]} $name]]
+  }
+  if { $net eq "NULL" } {
     utl::error FLW 1016 "local ECO: no database net $name"
   }
   if { [$net getSigType] eq "CLOCK" } {
-    utl::warn FLW 1017 "local ECO: $name is a clock net and is left to the clock checks"
+    # A clock net's driver keeps its size, since the tree is balanced. The
+    # pins over the limit take a repeater of the driver's cell, placed
+    # halfway from the driver to them: on top run 20 a BUFx24 drove three
+    # far leaf buffers of the spine's data clock through 90 um of wire.
+    set clock_driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set clock_driver $iterm
+      }
+    }
+    if { $clock_driver eq {} || ![regexp {^BUF} [[[$clock_driver getInst] getMaster] getName]] } {
+      utl::warn FLW 1017 "local ECO: $name is a clock net without a buffer driving it, left as it is"
+      continue
+    }
+    set far {}
+    foreach pin [lsort -unique [dict get $nets $name]] {
+      if { [catch { sta::sta_to_db_pin $pin } iterm] } {
+        continue
+      }
+      if { $iterm ne "NULL" && $iterm ne $clock_driver && [$iterm getNet] eq $net } {
+        lappend far $iterm
+      }
+    }
+    if { [llength $far] == 0 } {
+      utl::warn FLW 1026 "local ECO: $name is a clock net whose driver is over the limit, left as it is"
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr { $x + $pin_x }]
+      set y [expr { $y + $pin_y }]
+    }
+    lassign [$clock_driver getAvgXY] found driver_x driver_y
+    set x [expr { round(($driver_x + $x / [llength $far]) / 2.0) }]
+    set y [expr { round(($driver_y + $y / [llength $far]) / 2.0) }]
+    set index 0
+    while { [$block findInst eco_clock_buf_$index] ne "NULL" } {
+      incr index
+    }
+    set repeater [odb::dbInst_create $block [[$clock_driver getInst] getMaster] eco_clock_buf_$index]
+    set new_net [odb::dbNet_create $block eco_clock_net_$index]
+    $new_net setSigType CLOCK
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $new_net
+    lappend changed $repeater
+    utl::info FLW 1027 "local ECO: [$repeater getName] halfway to [llength $far] pins of clock net $name"
     continue
   }
   set driver {}

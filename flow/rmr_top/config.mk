@@ -82,12 +82,15 @@ export HOLD_SLACK_MARGIN = 8
 # top's outputs had 15 ps less setup slack than on its own (scan_out[14]
 # -3.9 ps). The top repairs setup with 20 ps.
 export SETUP_SLACK_MARGIN = 20
-# The local ECO's hold step (flow/eco_hold.tcl): endpoints under 10 ps at
+# The local ECO's hold step (flow/eco_hold.tcl): endpoints under 5 ps at
 # SS or FF get up to four BUFx2 in front of them, so long as setup keeps
 # 40 ps on the views, which read setup at the slices' inputs up to 41 ps
 # better than flat timing (Integration notes, Flat timing against the
 # timing abstract).
-export RMR_ECO_HOLD_MARGIN ?= 10
+# On top run 18 a 10 ps margin put 681 buffers at the slices' spine pins
+# and their held route failed; top run 20 missed hold by 6.0 ps on 9
+# endpoints after the flow's own repair.
+export RMR_ECO_HOLD_MARGIN ?= 5
 export RMR_ECO_HOLD_MOST ?= 4
 export RMR_ECO_HOLD_SETUP_FLOOR ?= 40
 export RMR_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
