@@ -771,7 +771,14 @@ routes the changed nets itself among the kept wires, as the slice's ECO
 does, with the router checking every rule against every wire: on top run
 16 its first iteration took 43.6 minutes on 4 threads and left 174
 markers, and the run was stopped in the second (158 at half way) to free
-the cores, so ``make top-eco`` keeps the held route.
+the cores. On top run 20 the held route left 27 markers where the hold
+buffers' pins stood on held wiring (5 shorts, 14 corner spacing, 7
+end-of-line and 1 metal spacing), and a halo of 0.5 um kept 6,383 nets
+routable and stood at 291 markers after its second iteration. The kept
+route of the same 40 changed cells went from 594 markers to 0 in six
+iterations in 30 minutes on 7 threads, so ``make top-eco`` now takes the
+kept route, on ``TOP_ECO_CORES`` (7) threads, and ``TOP_ECO_HELD = 1``
+takes the held route.
 
 Power sources at sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~

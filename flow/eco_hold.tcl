@@ -139,7 +139,8 @@ proc rmr_eco_hold { block } {
     utl::info FLW 1085 "hold ECO: round $round, [llength $round_entries] endpoints, $kept buffers kept"
   }
   set left [rmr_eco_hold_endpoints $margin]
-  utl::info FLW 1086 [format "hold ECO: %d buffers at %d endpoints; %d endpoints under %.1f ps left, worst %.1f ps" \
-    [llength $added] [dict size $count] [dict size $left] $margin [tcl::mathfunc::min 1e9 {*}[dict values $left]]]
+  set worst [expr { [dict size $left] ? [format "%.1f ps" [tcl::mathfunc::min {*}[dict values $left]]] : "none" }]
+  utl::info FLW 1086 [format "hold ECO: %d buffers at %d endpoints; %d endpoints under %.1f ps left, worst %s" \
+    [llength $added] [dict size $count] [dict size $left] $margin $worst]
   return $added
 }

@@ -200,19 +200,26 @@ slice-eco: slice-final
 TOP_ECO = $(FLOW_BUILD)/rmr_top/results/asap7/rmr_top/eco
 # The top's final database is the ECO's once it has run, as for the slice.
 TOP_FINAL = $(strip $(if $(wildcard $(TOP_ECO)/6_final.spef),$(TOP_ECO),$(call results,rmr_top)))
-# Each further attempt also reroutes the held nets that the last one's
-# markers name (flow/eco_held_finish.tcl); nets within TOP_ECO_HALO um of a
-# changed net stay routable, with guides around their own wiring
-# (flow/eco_held_route.tcl). On top run 16 one attempt without a halo left
-# 12 markers between rerouted and held nets, a second 25, and a halo of 2
-# um took 10 GB and over 9 minutes in the router's first pass, so the
-# defaults are one attempt and no halo.
+# The ECO routes the changed nets in its own session among the kept wires
+# (RMR_ECO_KEEP_ROUTE, flow/eco_local.tcl), with the router checking every
+# rule against every wire. On top run 20 the held route left 27 markers
+# where hold buffers stood on held wiring (shorts, corner spacing and
+# end-of-line), and the kept route went from 594 markers to 0 in four
+# iterations in 30 minutes. The ECO runs on TOP_ECO_CORES threads, which
+# that result was made with. TOP_ECO_HELD = 1 takes the held route instead:
+# each further attempt also reroutes the held nets that the last one's
+# markers name (flow/eco_held_finish.tcl), and nets within TOP_ECO_HALO um
+# of a changed net stay routable, with guides around their own wiring
+# (flow/eco_held_route.tcl).
+TOP_ECO_CORES ?= 7
+TOP_ECO_HELD ?= 0
 TOP_ECO_ATTEMPTS ?= 1
 TOP_ECO_HALO ?= 0
 .PHONY: top-eco
 top-eco: top-final
 	mkdir -p $(TOP_ECO)
 	rm -f $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
+ifeq ($(TOP_ECO_HELD),1)
 	$(call orfs,rmr_top) run RUN_SCRIPT=$(CURDIR)/flow/eco_local.tcl \
 	  RMR_ODB=$(call results,rmr_top)/6_final.odb RMR_SPEF=$(call results,rmr_top)/6_final.spef \
 	  RMR_ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=eco_local
@@ -233,6 +240,11 @@ top-eco: top-final
 	  if [ "$$markers" = 0 ] || [ ! -s $(TOP_ECO)/held_more.txt ]; then break; fi; \
 	  cat $(TOP_ECO)/held_more.txt >> $(TOP_ECO)/eco_nets.txt; \
 	done
+else
+	$(call orfs,rmr_top) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_local.tcl \
+	  RMR_ODB=$(call results,rmr_top)/6_final.odb RMR_SPEF=$(call results,rmr_top)/6_final.spef \
+	  RMR_ECO_RESULTS=$(TOP_ECO) RMR_ECO_KEEP_ROUTE=1 RUN_LOG_NAME_STEM=eco_local
+endif
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	cp $(call results,rmr_top)/1_2_yosys.v $(TOP_ECO)/
 	$(call orfs,rmr_top) FLOW_VARIANT=eco do-6_report do-gds
