@@ -246,7 +246,7 @@ else
 	  RMR_ECO_RESULTS=$(TOP_ECO) RMR_ECO_KEEP_ROUTE=1 RUN_LOG_NAME_STEM=eco_local
 endif
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
-	cp $(call results,rmr_top)/1_2_yosys.v $(TOP_ECO)/
+	cp $(call results,rmr_top)/1_2_yosys.v $(call results,rmr_top)/scan_chains.txt $(TOP_ECO)/
 	$(call orfs,rmr_top) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI: the slice from RTL through global placement, then its checks

@@ -31,7 +31,9 @@ PERIOD_NS = 10.0
 DRIVE_NS = 6.0
 SAMPLE_NS = 9.0
 EXTRA_CYCLES = 200
-TRACE_DEPTH = 12
+# Hold repair strings up to a dozen buffers onto a scan path (12 from
+# u_spine's pkt_hdr[33] to pkt_epoch on top run 20).
+TRACE_DEPTH = 64
 SEED = 20260
 
 PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
