@@ -55,7 +55,9 @@ FIRST_STAGE = re.compile(r"sync/stage1\$")
 EDGE_TOLERANCE_UM = 0.5
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
-TRACE_DEPTH = 12
+# Hold repair strings up to a dozen buffers onto a scan path (12 from
+# u_spine's pkt_hdr[33] to pkt_epoch on top run 20).
+TRACE_DEPTH = 64
 CLOCK_DEPTH = 40
 
 
