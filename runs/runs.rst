@@ -858,5 +858,41 @@ estimate.
      - not read
      - not read
      - ``top_19.rst`` (3 slew pins; clocks pass)
+   * - slice 29 (rebuilt)
+     - ab5970e
+     - ``make slice-eco`` and ``make slice-views`` on 7 threads from a clean build folder, commit 4b837ff's flow, sign-off with ``--record``
+     - +37.4
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 4,621
+     - 56.6%
+     - 15.7%
+     - ``top_20.rst`` (SIGNOFF PASS, 28 passed; figures equal slice run 29's)
+   * - top 20
+     - 67c886f
+     - GDS from synthesis on the rebuilt slice's views, partial sign-off before any ECO
+     - +27.7
+     - 0
+     - -6.0 (FF, 9 endpoints)
+     - 0
+     - 0 (router and sign-off)
+     - not read
+     - not read
+     - not read
+     - ``top_20.rst`` (6 slew pins at SS; clocks pass)
+   * - top 20 ECO
+     - 67c886f
+     - local ECO (3 resized, 1 clock repeater, 36 hold buffers) routed among the kept wires on 7 threads, full sign-off
+     - +31.5
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 1,866
+     - not read
+     - 6.2% of the top's cells
+     - ``top_20.rst``
 
 The top's utilization counts the four slices as macros.

@@ -9,72 +9,50 @@ built in ASAP7 at 1.125 GHz as a top level (`rmr_top`) that holds four copies
 of a hardened slice partition (`rmr_slice`, two of them mirrored), 24 SRAM
 macros in all.
 
-![Routed top level, top run 16](runs/top_route.png)
+![Routed top level, top run 20 after its ECO](runs/top_route.png)
 
-The routed top of top run 16 (drawn by `flow/picture.py`): four slices
-(orange) with the spine channel between the west and east pairs, the top's
-registers (green) in the north strip and along the spine, filler and the
-rest of the cells in blue, and the keep-out at the north-east corner
-(pink). `runs/slice_route.png` shows the routed slice of slice run 29
-after its ECO, the signed-off one: the SRAMs in orange, the header store
-column's channels and the cell-free strips beside its north corners in
-pink, the registers in green.
+The routed top of top run 20 after its ECO (drawn by `flow/picture.py`):
+four slices (orange) with the spine channel between the west and east
+pairs, the top's registers (green) in the north strip and along the spine,
+filler and the rest of the cells in blue, and the keep-out at the
+north-east corner (pink). `runs/slice_route.png` shows the routed slice of
+slice run 29 after its ECO: the SRAMs in orange, the header store column's
+channels and the cell-free strips beside its north corners in pink, the
+registers in green.
 
-**Status: not signed off.** Only SIGNOFF PASS is signed off. The slice
-has it on a development run (slice run 29, below); the top does not, and
-the block is not signed off until both levels and flat timing pass in one
-`make signoff` run. Release 1.0 is the design as the `make signoff` run of
-commit c32b227 left it (section Release 1.0). Main has moved on since, and
-its latest runs, which are development runs and not a `make signoff` run,
-stand as follows.
+**Status: not signed off.** Only SIGNOFF PASS is signed off. The figures
+below come from development runs made in one checkout at commits 4b837ff
+to 279d18c (`runs/top_20.rst`), not from one `make signoff` run.
 
-- Slice, RTL ab5970e. Slice run 29 (`runs/slice_29.rst`, commits
-  b03031d and b213c58) passes sign-off after its ECO's second pass:
-  SIGNOFF PASS with `--record`, setup +37.4 ps at SS, hold +8.2 ps at FF, port skew 31.8 ps, clock pin slew
-  25.9 ps at TT, no slew pin, 0 routing and DRC markers, IR drop 0.80%.
-  Its tree step now times the clock on global routes and moves the clock
-  buffers that stood across the header store column from their loads:
-  the registers' clock spread at SS fell from 26.2 to 12.8 ps (standard
-  deviation), and port skew and hold passed before the ECO. The own
-  floorplan check still fails on utilization (56.6% against 52 +- 3).
-  The run is a development run, not a `make signoff` run.
-- Top, RTL ab5970e. Top run 18 (`runs/top_18.rst`, on slice run 29's
-  views before its ECO) routes with 0 markers; read on the views of slice
-  run 29 after its ECO it missed hold by 1.5 ps on 3 endpoints at SS and
-  the slew limit on 6 pins. Flat timing read the same hold 20 ps worse.
-  The cause is found: the slice's views keep each arc's latest delay
-  without derate, so the top read hold at the slice pins too well. The
-  top's SDC now derates the views early (0.90 on clock-to-output arcs,
-  1.09 on hold checks; Integration notes, Derates on the slice views at
-  the top), and top run 18's sign-off (slack only) then reads hold -25.6
-  ps at SS against flat -23.5 ps. The local ECO has a hold step now
-  (`flow/eco_hold.tcl`). On top run 18 it repaired 481 endpoints, but the
-  held route of the changed nets left 514 markers in the spine channel,
-  so that run was not signed off. Top runs 19 and 19b (`runs/top_19.rst`)
-  rebuild the top on the derated views: the repair after the tree put
-  3,810 and 3,668 hold buffers into the top (top run 18: 2,331), and the
-  repair after global routing then stalled in the global router's
-  incremental maze route (run 19 in `repair_design`, run 19b in the last
-  incremental route); both were stopped. Top run 19c, with the top's hold
-  margin at 8 ps in place of 15 (commit f4a48c5), put in 2,645, went
-  through global routing in 19 minutes and routed with 0 markers. Its
-  partial sign-off before any ECO: routing and clocks pass (port skew 27.2
-  ps, clock pin slew 34.0 ps); hold +4.6 ps at SS and -9.8 ps at FF on 7
-  endpoints (table write data into `u_slice0`); setup -27.4 ps on one
-  endpoint, `u_slice3`'s scan output to the port `scan_out[15]`; 3 slew
-  pins at SS (worst 353.4 ps). Flat timing of top run 19c with slice run
-  29 passes hold in every mode and corner and misses setup at SS by 36.4
-  ps on that scan output and by 4.6 ps on the reset into `u_slice3`. Its
-  ECO has not run. `levels` waits for a top signed off on the signed-off
-  slice.
-- Reproduction: a clean clone of commit 7b61edd rebuilt the slice with
-  `make slice-eco FLOW_CORES=7 && make slice-views FLOW_CORES=7` in 2 hours
-  34 minutes, and its result after the ECO (netlist, DEF, SPEF, scan chain
-  plan, LEF and Liberty views) equals slice run 29's but for date lines;
-  its GDS differs only in its date fields, and its sign-off from the clone
-  gives SIGNOFF PASS (29 passed, `lock` and `record` among them;
-  `runs/slice_29.rst`). The slice now builds on 7 threads by default
-  (`SLICE_CORES`).
+- RTL: both resets now cross plain two-stage synchronizers on their own
+  clocks (commit 67c886f, design review R18), so no reset reaches
+  synchronous logic between clock edges. The internal resets assert two
+  edges later than before, and `presetn` must be low for 7 `pclk` cycles
+  (*Embroidery-RMR interface*, section Resets). The top is laid out again
+  from this RTL; the slice's RTL is unchanged.
+- Slice: rebuilt from a clean build folder with `make slice-eco` and
+  `make slice-views` on 7 threads in 79 minutes, it gives slice run 29's
+  result, and its sign-off gives SIGNOFF PASS (28 passed): setup +37.4 ps
+  at SS, hold +8.2 ps at FF, port skew 31.8 ps, clock pin slew 25.9 ps, 0
+  routing and DRC markers, IR drop 0.80%. Its row in `runs/signoff.csv`
+  was recorded again, since the bench's longer power-up resets moved its
+  workload times and `head_wait_cycles` (11 to 12).
+- Top: top run 20, from synthesis on that slice's views in 45 minutes on 8
+  threads, then `make top-eco` (3 drivers sized, a repeater on one clock
+  net, 36 hold buffers, routed among the kept wires on 7 threads to 0
+  markers). Its sign-off passes 28 checks, among them slack (setup +31.5
+  ps at SS, hold +1.0 ps at FF), clocks, electrical, routing, crossings,
+  drc, lvs, ir, equiv, rtl and gatesim, and fails `levels`: the check
+  finds no passing run of the slice's own on the GDS that the top reads
+  (see Open). While `levels` fails, sign-off counts the slices at 0 W in
+  the top's power and drop.
+- Flat timing of top run 20 after its ECO with the slice passes in every
+  mode and corner (func SS setup +8.5 ps, FF hold +6.0 ps).
+- Own checks: scan shift passes on both levels, the four-state check and
+  the reset edge check pass, and the floorplan check fails only on slice
+  utilization (56.6% against 52 +- 3).
+- Local CI (empty HOME, clean clone) passes on commit 1359c42: `ci: 7
+  passed, 0 failed`.
 
 Every miss is listed below and in `signoff/pending`.
 
@@ -103,6 +81,14 @@ Since release 1.0 (tag `release-1.0`), main also carries the following.
 None of it has been through a `make signoff` run yet; the figures come from
 the development runs named.
 
+- Both resets cross plain two-stage synchronizers (R18, commit 67c886f),
+  with `presetn`'s minimum length 7 `pclk` cycles; the bench has a
+  `reset_edges` run and `make reset-edge` checks the reset terms' edges.
+- The top's local ECO sizes up slow buffers on paths under 20 ps of setup
+  (`flow/eco_setup.tcl`), gives a clock net's pins over the slew limit a
+  repeater, repairs hold under 5 ps, and routes the changed nets among the
+  kept wires on 7 threads (`runs/top_20.rst`). `make signoff` reuses a
+  level's layout while its inputs' content stamp is unchanged.
 - A merge register in the slice (`doc/spec.rst`, Cycle plan and Merge cycle
   budget): the header store's line and the override entry, checked and with
   its offset decoded, are registered before the merge, and the skid's first
@@ -176,120 +162,123 @@ the development runs named.
 
 ## Targets and results
 
-Slice figures are from slice run 29 after its two ECO passes (commit
-b213c58's scripts, RTL ab5970e), whose full sign-off with `--record`
-passes (`runs/slice_29.rst`). Top figures are from top run 16 (commit
-be6d821, on slice run 22e's views) with a full sign-off before its ECO and
-a partial one after its held-route ECO (variant `ecoh4`), the last top
-with a full sign-off; top run 18 (`runs/top_18.rst`, on slice run 29's
-views, no ECO) has a partial one, and so has top run 19c
-(`runs/top_19.rst`, commit f4a48c5's flow on run 19's placement, on slice
-run 29's views after its ECO with the derated constraints, no ECO). None
-is a `make signoff` run; the
-release run's figures are in the release section above and in
+Slice figures are from the slice rebuilt in the checkout of top run 20,
+which equals slice run 29 after its two ECO passes (RTL ab5970e), and its
+full sign-off (SIGNOFF PASS). Top figures are from top run 20 after its
+ECO (RTL 67c886f, commit 043123a's flow) and its full sign-off, which
+fails only `levels` (`runs/top_20.rst`). Neither is a `make signoff` run;
+the release run's figures are in the release section above and in
 `runs/release_1.rst`. Figures that rest on the SRAMs' typical-only timing
 view or on the slice's timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +37.4 ps; top +4.0 ps after its ECO (run 16), +10.4 ps before any ECO (run 18), -27.4 ps on one scan output before any ECO (run 19c) | sign-off of slice 29, top 16 and its ECO, top 18, top 19c (partial) |
-| hold at SS and FF | >= 0 | slice +8.2 ps (FF); top +4.8 ps (run 16), -1.5 ps at SS on 3 endpoints (run 18 on slice 29's views, no ECO), -25.6 ps at SS on the derated views (run 18; flat -23.5 ps), +4.6 ps at SS and -9.8 ps at FF on 7 endpoints (run 19c, no ECO) | sign-off of slice 29, top 16, top 18; sign-off of top 18 on the derated views, slack only (`runs/top_18.rst`) |
-| clock pin slew at TT | <= 60 ps | slice 25.9 ps; top 43.8 ps (run 16), 44.0 ps (run 18), 34.0 ps (run 19c) | sign-off of slice 29, top 16, top 18, top 19c (partial) |
-| port registers from the mean arrival | <= 44.4 ps (5%) | slice 31.8 ps; top 35.6 ps after its ECO (run 16), 22.4 ps (run 18), 27.2 ps (run 19c) | sign-off of slice 29, top 16's ECO, top 18, top 19c (partial) |
-| slew at SS, TT, FF | <= 320 ps | slice none over; top none over after its ECO (run 16), 6 pins at SS before any ECO (run 18, worst 442.2 ps), 3 (run 19c, worst 353.4 ps) | sign-off of slice 29, top 16's ECO, top 18, top 19c (partial) |
-| routing | 0 markers | slice 0 (router and sign-off); top 0 on runs 18 and 19c before any ECO, 12 after run 16's held-route ECO | sign-off of slice 29, top 16's ECO, top 18, top 19c (partial) |
+| main clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, WNS >= 0 | slice +37.4 ps; top +31.5 ps; flat +8.5 ps | sign-off of the slice and of top 20 after its ECO; flat timing of the two |
+| hold at SS and FF | >= 0 | slice +8.2 ps (FF); top +1.0 ps (FF); flat +6.0 ps (FF) | as above |
+| clock pin slew at TT | <= 60 ps | slice 25.9 ps; top 27.6 ps | as above |
+| port registers from the mean arrival | <= 44.4 ps (5%) | slice 31.8 ps; top 23.5 ps | as above |
+| slew at SS, TT, FF | <= 320 ps | none over at either level | as above |
+| routing | 0 markers | 0 at both levels (router and sign-off) | as above |
 | replica rate | 1000 per mille | 1000 | bench workload in both sign-offs |
 | first replica | <= 11 cycles | 11 | bench workload in both sign-offs |
-| slice utilization | 52% | 56.6% routed | floorplan check on slice 29 with top 18 |
-| slice die area | <= 18,200 um2 | 18,196 um2 | sign-off of slice 29 |
-| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on slice 29 with top 18 |
-| SLVT share of cells | <= 28% | slice 15.7% of 27,293 cells | floorplan check on slice 29 with top 18 |
-| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | slice 29, top 16 |
-| static IR drop | 1% slice, 2% top | slice 0.80% at 40.9 mW (29); top 1.42% (VDD) and 1.52% (VSS) at 160.5 mW for the whole block (top 13). Top runs 15 and 16 counted the slices at 0 W in their sign-off, since `levels` found no passing run of the slice's own on its GDS, so their drop says nothing about the block | sign-off of slice 29, top 13 |
-| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | sign-off of slice 29, top 16 |
-| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | sign-off of slice 29, top 16 |
-| sign-off | SIGNOFF PASS at both levels | slice PASS (run 29 after its ECO, with `--record`); top OPEN before its ECO on run 16 (26 passed; open: slack, electrical, levels, record); top run 18 partial: slack (hold) and electrical fail, clocks and routing pass | slice 29, top 16 and 18 |
+| slice utilization | 52% | 56.6% routed | floorplan check on the slice with top 20 |
+| slice die area | <= 18,200 um2 | 18,196 um2 | sign-off of the slice |
+| channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on the slice with top 20 |
+| SLVT share of cells | <= 28% | slice 15.7% of 27,293 cells; top 6.2% of 13,253; block 14.7% | floorplan check on the slice with top 20 |
+| routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | floorplan check |
+| static IR drop | 1% slice, 2% top | slice 0.80% at 40.9 mW; top 0.54% (VDD) and 0.58% (VSS) at 2.3 mW, with the slices counted at 0 W while `levels` fails, so it says nothing about the block; top run 13's 1.42% and 1.52% at 160.5 mW remain the last figures of the whole block | sign-off of the slice and of top 20; top 13 |
+| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | both sign-offs |
+| mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | both sign-offs |
+| sign-off | SIGNOFF PASS at both levels | slice PASS (28 passed); top FAIL on `levels` alone (28 passed) | both sign-offs |
 
 ## Own checks
 
 | Check | Command | Last result |
 |---|---|---|
-| four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in the CI run of commit 567b745, and in the release run) |
-| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | slice: passes, 4 chains of 1,548 flops, 200 of 200 bits each, on slice run 29's netlist and chain plan after its ECO; top: passes, 16 chains through the slices and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`; top run 16 with slice run 22e's netlist and chain plan) |
-| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.6% against 52 +- 3; channels 12.00, 12.00 and 2.78 um, keep-out, pin sides, layers, 20 of 20 chains traced, SLVT 15.7% of the slice's cells pass (slice run 29 after its ECO with top run 18, 74 passed) |
-| flat timing across both levels | `scripts/flat_timing.sh` | fails on slice run 29 after its ECO with top run 19c (no ECO): func SS setup -36.4 ps (`u_slice3`'s scan output to `scan_out[15]`) and -4.6 ps (`rst_q` into `u_slice3`); hold passes in every mode and corner (func SS +8.3 ps, FF +3.0 ps; shift FF +5.6 ps), where top run 18 missed it by 23.5 ps at SS (`runs/top_19.rst`) |
+| four-state reset, in mid-traffic too (R9) | `make fourstate` | passes (in the CI run of commit 1359c42) |
+| reset terms move only at clock edges (R18) | `make reset-edge` | passes (CI run of commit 1359c42); on the RTL before the synchronizers (commit 8f8688e) it fails, 27 of 63 `rst_next` and 18 of 42 APB reset events off the edge |
+| scan shift through every chain | `tests/scan/run.sh rmr_slice`, `tests/scan/run.sh rmr_top` | passes on both levels: slice 4 chains of 1,548 flops, 200 of 200 bits each; top 16 chains through the slices and 4 of the top (576, 576, 577 on `clk`, 230 on `pclk`), top run 20 after its ECO |
+| floorplan, scan and layer targets | `scripts/check_floorplan.py` | 1 failed: slice utilization 56.6% against 52 +- 3; 74 passed, among them channels, keep-out, pin sides, layers, 20 of 20 chains traced and SLVT (the slice with top run 20 after its ECO) |
+| flat timing across both levels | `scripts/flat_timing.sh` | passes on the slice with top run 20 after its ECO: func SS setup +8.5 ps, FF hold +6.0 ps, every mode and corner met |
+| layout stamps | `scripts/layout_stamp.sh` | changes on an edit of the slice's RTL or of `flow/eco.tcl`, stays on an edit of `flow/eco_hold.tcl` for the slice |
+
+## Build and test
+
+Required tools: the `signoff` command (the project's sign-off, required for
+the test command and every sign-off claim), OpenROAD-flow-scripts with the
+ASAP7 platform, Yosys with its built-in slang front end, Verilator, Icarus
+Verilog, Python 3 with pytest, and rumur for `make model`.
+
+The test command is `make ci` (run by `.ci/run`). It runs the model tests,
+the four-state reset check, the reset edge check, `signoff run --only
+lock,design,bench,coverage,mutants` at the top and `--only
+lock,design,bench,coverage` at the slice, the slice flow through global
+placement with its checks and `signoff run --early`, and the top's
+synthesis with `signoff run --early` on its netlist. It ends on a line
+`ci: N passed, N failed`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the landing checks above |
+| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the own checks; fails unless every level gives SIGNOFF PASS and every own check passes. A level's layout is reused while the content stamp of its inputs is unchanged (`doc/flow.rst`) |
+| `make handoff` | each level's GDS, LEF, Liberty and SPEF per corner, netlist and each mode's SDC in `build/handoff/`, with a manifest (see `doc/integration.rst`) |
+| `make bench` | the testbench through `signoff` at the top |
+| `make model` | both Murphi models (outside CI, about 1.5 minutes) |
+| `make fourstate`, `make reset-edge` | Icarus four-state reset check, and the check that the reset terms of synchronous logic move only at clock edges |
+| `make slice-final`, `make top-final` | each level from RTL to GDS (`slice-place`, `-cts`, `-grt`, `-route` stop earlier) |
+| `make slice-eco`, `make top-eco` | the ECO stage on a level's routed database; the level's views, sign-off and hand-off take its result |
+| `make pin-plan` | `doc/pin_plan.rst` from both final databases |
+| `make slice-views`, `make top-views` | a level's LEF and one Liberty view per corner, each corner in its own session |
+
+`build/` holds every result; it may be a link to a cache folder. Every result
+is rebuilt from the committed files. No ECO patch or metal-change script
+stands outside the flow: the top's ECO is the scripted `make top-eco` stage.
 
 ## Open
 
-The slice is signed off on a development run (slice run 29); the top is
-not, and no `make signoff` run has been made since release 1.0. Each
-failing or open item stands in `signoff/pending` with its figure and cause.
+Neither the block nor the top is signed off, and no `make signoff` run has
+been made since release 1.0. Each failing or open item stands in
+`signoff/pending` or below with its figure and cause.
 
-- Slice utilization 56.6% (slice run 29 after its ECO) against 52 +- 3.
-  The gate delay chains (run 28), the tree timed on global routes (run 29)
-  and the ECO without clock edits (659 new or resized cells, against 1,303
-  on run 28) each moved it by under a point. What remains is the register
-  file (6,192 flops, 2,265 um2), 537 BUFx24 clock buffers (235 um2), 3,755
+- `levels` at the top: sign-off finds no passing run of the slice's own on
+  the GDS that the top reads, though the slice's run passed on the same
+  file (`cmp` equal) and the top was pointed at that very file too. The
+  slice's report lists only the project's own sources among its inputs
+  when its results are given by an absolute path, so its sign-off was
+  made again with the flow's own relative path (`runs/top_20.rst`). Until
+  `levels` passes, the top counts the slices at 0 W in its power and drop.
+- Slice utilization 56.6% against 52 +- 3 (floorplan check). The gate
+  delay chains, the tree timed on global routes and the ECO without clock
+  edits each moved it by under a point. What remains is the register file
+  (6,192 flops, 2,265 um2), 537 BUFx24 clock buffers (235 um2), 3,755
   repair and port buffers (318 um2) and about 2,000 hold buffers (124
   um2) in a die at its area limit; smaller leaf buffers are the next
   measure to try.
 - Slice ECO: a detailed route attempt that follows another in the same
-  session starts from the router's state of the first (302 markers kept at
-  the same places, `runs/slice_29.rst`). Slice run 29 passes because its
-  second ECO pass, a new session, routed them away; with every attempt in
-  a session of its own (`RMR_ECO_ROUTE_SESSIONS = 1`, run 29b) the first
-  pass routed clean but the second stopped in `repair_design` on 50 nets
-  (`RSZ-0074`), whose cause is not found, so the option is off.
-- Top: no top is signed off on the signed-off slice. On the derated views
-  (since commit 0278e04) the top's hold repair at its tree needs about
-  3,700 hold buffers, against 2,331 on top run 18, and the repair at
-  global routing then spends its time in the global router's incremental
-  maze route: top run 19 stalled in `repair_design` (over 70 minutes on
-  one net, 80 seconds on top run 18), top run 19b in the last incremental
-  route (41 minutes, 120 seconds on top run 18; `runs/top_19.rst`). Global
-  congestion sits in the spine channel's upper half (x 174 to 199 um, y
-  137 to 163 um), where the spine and table buses into the four slices
-  run. Top run 19c takes the top's hold margin from 15 to 8 ps, since the
-  derated views read hold into the slices at FF about 8 ps worse than flat
-  timing (-14.0 ps against -6.1 ps on top run 18), and routes clean; its
-  ECO (slew on 3 pins, hold on 7 endpoints at FF, setup on the path to
-  `scan_out[15]`, whose BUFx2 `wire7423` takes 133 ps) and full sign-off
-  are next.
-- Top ECO: its hold step puts the delay on the endpoint's pin; for the
-  slices' spine-side pins the held route of the rerouted spine nets left
-  514 markers in the spine channel on top run 18. The held-route ECO also
-  left 12 markers between rerouted and held nets on top run 16 (corner
-  spacing on M2 to M4, end-of-line on M4), since the detailed router does
-  not check those rules against the special wiring that holds the other
-  nets.
-- `levels` at the top waits for a top built and signed off on the
-  signed-off slice, and `record` for a passing run of the top.
-- Flat timing of top run 19c (no ECO) with slice run 29 after its ECO
-  passes hold everywhere (top run 18 missed it by 23.5 ps at SS) and
-  misses setup at SS by 36.4 ps on `u_slice3`'s scan output to
-  `scan_out[15]` and by 4.6 ps on `rst_q` into `u_slice3`. Flat timing
-  counts the top's port budgets from the mean clock arrival over the
-  slices' registers too (636.5 ps at SS against the top's own 646.3 ps on
-  run 19c, 17.6 ps apart on run 18); the top repairs setup with 20 ps for
-  that. The scan ports stay open as
-  before: the top cannot give them less than 300 ps in the functional
-  mode (sign-off's SDC check), and the slice's scan paths allow 440 ps.
-  The budget tables (`doc/budgets.rst`) still show release 1.0's flat
-  arrivals.
+  session starts from the router's state of the first (`runs/slice_29.rst`);
+  with every attempt in a session of its own the second pass stopped in
+  `repair_design` (`RSZ-0074`), whose cause is not found, so the option is
+  off.
+- The top's ECO routes the changed nets among the kept wires on 7 threads
+  (30 minutes on top run 20). The held route, kept as `TOP_ECO_HELD = 1`,
+  leaves markers where new cells' pins stand on held wiring (27 on top run
+  20, 12 on top run 16). The ECO's setup step found nothing to do on top
+  run 20, so it has run only on the slice's placement as a trial.
+- The scan ports stay open as budgets: the top cannot give them less than
+  300 ps in the functional mode (sign-off's SDC check), and flat timing of
+  top run 20 shows its wires taking up to 567.7 ps on `scan_out` at SS
+  against the slice's 440 ps. Flat timing still passes, with 8.5 ps on
+  `u_slice3`'s scan output to `scan_out[14]`. The budget tables
+  (`doc/budgets.rst`) still show release 1.0's flat arrivals.
 - The release's M8 and M9 straps stood 0.4 um apart, under the kit's 1 um
   spacing for wide metal (M8.S.8, M9.S.8); sign-off does not judge that
   rule. The new mesh keeps 1 um.
-- At the top, sign-off takes the slices' power from a full run of the
-  slice's own that judged the same GDS. Where `levels` finds none, it counts
-  the slices at 0 W without a failure of its own: top runs 14 to 16 read
-  about 2.4 mW and under 0.7% of drop so. Top run 13's 1.42% and 1.52% remain the last drop figures
-  of the whole block.
-- No `make signoff` run has been made since release 1.0. From a clean
-  clone the slice took 2 hours 34 minutes on 7 threads to its views (RTL
-  to its second ECO pass) and its sign-off 22 minutes more; the top took
-  2 hours 27 minutes from synthesis to its final report on 6 threads (top
-  run 18) before its ECO and sign-off, so the whole run takes six to seven
-  hours. `make signoff` runs the slice's ECO again whenever it is called,
-  so it cannot reuse a slice built by an earlier run.
+- No `make signoff` run has been made since release 1.0. On this machine
+  the slice took 79 minutes to its views and 14 minutes to sign off, the
+  top 45 minutes to its final report, 30 minutes of ECO and 19 minutes of
+  sign-off, and flat timing 12 minutes. `make signoff` now reuses a
+  level's layout while the content stamp of its inputs is unchanged.
 - The tbl_done bound of 13 cycles is checked at APB, exact only to one
-  `pclk` period.
+  `pclk` period. The port-level bench cannot tell a table write done once
+  from one done twice, and zero-delay simulation cannot show a reset race
+  itself; the reset edge check reads the reset terms' edges instead.
