@@ -893,6 +893,6 @@ estimate.
      - 1,866
      - not read
      - 6.2% of the top's cells
-     - ``top_20.rst``
+     - ``top_20.rst`` (SIGNOFF PASS, 29 passed, with ``--record``)
 
 The top's utilization counts the four slices as macros.

@@ -76,9 +76,26 @@ views): 28 passed, among them slack (setup +31.5 ps, hold +1.0 ps),
 clocks, electrical, routing, crossings (10 of 10, with the new
 synchronizer entries), equiv, rtl, gatesim, drc, lvs and ir. ``levels``
 found no passing slice run on the same GDS because the run was made from a
-checkout whose ``build`` did not hold the slice's results, and ``record``
-failed on its stale pending row. The run made again with the flow's own
-paths is in the README's Status and in ``runs/runs.rst``.
+checkout whose ``build`` did not hold the slice's results: the slice's
+report lists a layout file among its inputs only when it is given by a
+path inside the project, and its run had been given an absolute one.
+``record`` failed on its stale pending row.
+
+With the slice signed off again from ``build/flow`` (SIGNOFF PASS, 29
+passed, its GDS, database and netlist now among its inputs) and the
+pending rows gone, the top's sign-off at commit ab8fe31 gives SIGNOFF PASS,
+29 passed, with ``--record``:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rmr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   ir drop/VDD 1.4624 % (at most 2), 10.2 mV at u_slice2 (275.643, 166.416)
+   ir drop/VSS 1.5677 % (at most 2), 11 mV at u_slice2 (275.835, 166.416)
+   figures: ... power_mw=165.77 ... setup_slack_ns=0.031506 hold_slack_ns=0.000987
+
+Flat timing of the slice with top run 20 after its ECO passes in every
+mode and corner (func SS setup +8.5 ps, FF hold +6.0 ps).
 
 The scan shift test and the floorplan check first stopped chain 17 at 12
 hold buffers in a row (``u_spine/pkt_hdr[33]`` to ``pkt_epoch``), past

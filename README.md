@@ -20,9 +20,10 @@ slice run 29 after its ECO: the SRAMs in orange, the header store column's
 channels and the cell-free strips beside its north corners in pink, the
 registers in green.
 
-**Status: not signed off.** Only SIGNOFF PASS is signed off. The figures
-below come from development runs made in one checkout at commits 4b837ff
-to 279d18c (`runs/top_20.rst`), not from one `make signoff` run.
+**Status: both levels give SIGNOFF PASS on development runs; the block is
+not signed off until one `make signoff` run passes.** The figures below
+come from runs made in one checkout at commits 4b837ff to ab8fe31
+(`runs/top_20.rst`), not from one `make signoff` run.
 
 - RTL: both resets now cross plain two-stage synchronizers on their own
   clocks (commit 67c886f, design review R18), so no reset reaches
@@ -40,12 +41,11 @@ to 279d18c (`runs/top_20.rst`), not from one `make signoff` run.
 - Top: top run 20, from synthesis on that slice's views in 45 minutes on 8
   threads, then `make top-eco` (3 drivers sized, a repeater on one clock
   net, 36 hold buffers, routed among the kept wires on 7 threads to 0
-  markers). Its sign-off passes 28 checks, among them slack (setup +31.5
-  ps at SS, hold +1.0 ps at FF), clocks, electrical, routing, crossings,
-  drc, lvs, ir, equiv, rtl and gatesim, and fails `levels`: the check
-  finds no passing run of the slice's own on the GDS that the top reads
-  (see Open). While `levels` fails, sign-off counts the slices at 0 W in
-  the top's power and drop.
+  markers). Its sign-off (commit ab8fe31) gives SIGNOFF PASS, 29 passed,
+  with `--record`: setup +31.5 ps at SS, hold +1.0 ps at FF, port skew
+  23.5 ps, clock pin slew 27.6 ps, 0 routing and DRC markers, IR drop
+  1.46% (VDD) and 1.57% (VSS) at 165.8 mW for the whole block, and
+  `levels` on the slice's own passing run of the same GDS and RTL.
 - Flat timing of top run 20 after its ECO with the slice passes in every
   mode and corner (func SS setup +8.5 ps, FF hold +6.0 ps).
 - Own checks: scan shift passes on both levels, the four-state check and
@@ -165,8 +165,8 @@ the development runs named.
 Slice figures are from the slice rebuilt in the checkout of top run 20,
 which equals slice run 29 after its two ECO passes (RTL ab5970e), and its
 full sign-off (SIGNOFF PASS). Top figures are from top run 20 after its
-ECO (RTL 67c886f, commit 043123a's flow) and its full sign-off, which
-fails only `levels` (`runs/top_20.rst`). Neither is a `make signoff` run;
+ECO (RTL 67c886f, commit 043123a's flow) and its full sign-off (SIGNOFF
+PASS, `runs/top_20.rst`). Neither is a `make signoff` run;
 the release run's figures are in the release section above and in
 `runs/release_1.rst`. Figures that rest on the SRAMs' typical-only timing
 view or on the slice's timing views are estimates.
@@ -186,10 +186,10 @@ view or on the slice's timing views are estimates.
 | channels between slices | <= 12 um | 12.00, 12.00, 2.78 um | floorplan check on the slice with top 20 |
 | SLVT share of cells | <= 28% | slice 15.7% of 27,293 cells; top 6.2% of 13,253; block 14.7% | floorplan check on the slice with top 20 |
 | routing layers | slice M1-M5, top M1-M7 | slice on M2-M5; top on M2-M7 | floorplan check |
-| static IR drop | 1% slice, 2% top | slice 0.80% at 40.9 mW; top 0.54% (VDD) and 0.58% (VSS) at 2.3 mW, with the slices counted at 0 W while `levels` fails, so it says nothing about the block; top run 13's 1.42% and 1.52% at 160.5 mW remain the last figures of the whole block | sign-off of the slice and of top 20; top 13 |
+| static IR drop | 1% slice, 2% top | slice 0.80% at 40.9 mW; top 1.46% (VDD) and 1.57% (VSS) at 165.8 mW for the whole block | both sign-offs |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 100% | both sign-offs |
 | mutants | 85% of 30, 70% of 20 in control | slice 100%; top 100% | both sign-offs |
-| sign-off | SIGNOFF PASS at both levels | slice PASS (28 passed); top FAIL on `levels` alone (28 passed) | both sign-offs |
+| sign-off | SIGNOFF PASS at both levels | slice PASS (29 passed, `record` compared); top PASS (29 passed, recorded with `--record`) | both sign-offs |
 
 ## Own checks
 
@@ -240,13 +240,9 @@ Neither the block nor the top is signed off, and no `make signoff` run has
 been made since release 1.0. Each failing or open item stands in
 `signoff/pending` or below with its figure and cause.
 
-- `levels` at the top: sign-off finds no passing run of the slice's own on
-  the GDS that the top reads, though the slice's run passed on the same
-  file (`cmp` equal) and the top was pointed at that very file too. The
-  slice's report lists only the project's own sources among its inputs
-  when its results are given by an absolute path, so its sign-off was
-  made again with the flow's own relative path (`runs/top_20.rst`). Until
-  `levels` passes, the top counts the slices at 0 W in its power and drop.
+- Both levels pass sign-off on development runs, but the block is signed
+  off only by one `make signoff` run, which has not been made since
+  release 1.0.
 - Slice utilization 56.6% against 52 +- 3 (floorplan check). The gate
   delay chains, the tree timed on global routes and the ECO without clock
   edits each moved it by under a point. What remains is the register file
